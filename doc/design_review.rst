@@ -1,0 +1,248 @@
+=========================
+Cosenza-DTE Design Review
+=========================
+
+The architecture plan was reviewed before any design work by reviewers who had no part in it and were
+given only the requirements and the plan. They worked concrete cases through it and reported only
+faults that they could show. The micro-architecture that followed, which fixes every interface and
+changes the plan in places, was reviewed again in the same way before the RTL. No requirement was
+eased.
+
+In the tables below, bench runs are named by their ``+test`` argument. The floorplan check is the CI
+check of the placed design against the floorplan and scan targets.
+
+
+1 Faults in the plan
+--------------------
+
+The faults found in the architecture plan are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 31 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The plan spread 598 west pins and 538 east pins over the whole edge, so about 43 completion
+       pins and 45 stream pins sat in the north strip that the second revision gives up. They would
+       have to move, and the pin comparison could not show zero moved pins.
+     - high
+     - All west and east pins lie below the strip and its 8 um margin from the base revision on.
+     - Floorplan check, pin comparison of the two revisions
+   * - R2
+     - A tag released at the end of cycle 255 is taken again in cycle 256, and its new ranges were
+       written into ``u_meta`` before the old line's ranges were read in cycle 259. At full rate every
+       line was packed with wrong offsets, and a fast host could overwrite a slot before its read.
+     - high
+     - A slot is released only when its line has left it and its metadata has been read ahead. The
+       metadata travels with the line. The host's minimum round trip of 16 cycles is specified and
+       asserted.
+     - ``mixed``, ``min_rtt``, bench assertion on the round trip
+   * - R3
+     - Four read-buffer entries, each held about 5 cycles, carry at most 0.80 lines a cycle against
+       the 0.889 needed.
+     - high
+     - The read path holds 8 lines and is managed by credits.
+     - ``workload``
+   * - R4
+     - With completion writes first at a bank, a deferred head read delays a release by a cycle that
+       is never made up. A host that repeats this once a ring turn gives 8/9 x 256/257 = 0.885 beats a
+       cycle.
+     - high
+     - The head read has priority at its bank, and the completion waits in the write pool (S1).
+     - ``workload``, ``bank_aim``
+   * - R5
+     - A core reset alone leaves reads outstanding at the host. Their completions arrive up to 253
+       cycles later, match reused tags of a new job and corrupt it, and the request credits restart
+       while the host still owes returns.
+     - high
+     - The core reset also resets the host port's credit state and lasts at least 256 cycles. A
+       completion whose tag is not outstanding is dropped, counted and flagged.
+     - ``core_reset``, ``errors``
+   * - R6
+     - Port outputs forced from the raw reset change between clock edges, inside the neighbours'
+       input budgets, so a neighbour out of reset could see half a transfer.
+     - medium
+     - Port outputs change only at clock edges. A flop closes the ports at the first edge of the
+       synchronized reset and the rest of the domain is cleared one edge later.
+     - ``core_reset``, ``fabric_reset``, four-state simulation
+   * - R7
+     - A gated register with a synchronous reset keeps its old value when its enable is low during
+       reset, for example a done flag left set.
+     - medium
+     - The clock-gate wrapper enables its clock while the domain's reset is asserted.
+     - ``core_reset`` and ``fabric_reset`` from random start states, mutants on the resets
+   * - R8
+     - The 4-entry job queue was the only store of ``stream_job``. Back-to-back jobs of 64 blocks live
+       about 335 cycles, so four entries give at most 0.76 beats a cycle.
+     - medium
+     - Job records travel in FIFOs of 32 jobs. Jobs of 16 or more blocks of 64 bytes run at full rate
+       back to back.
+     - ``jobs16``
+   * - R9
+     - A third merge source cannot raise the small-block rate, because a line record names two ranges
+       (three need 36 bits). About 6,000 cells would do nothing.
+     - medium
+     - Trial synthesis compares 1 and 2 merge sources only.
+     - ``small``, cell count at first synthesis
+   * - R10
+     - The plan's 280 by 200 um core is really at 42.6%. With less than about 6,250 um2 of cells the
+       frozen top row would fall inside the strip, and at 44% it had only 6.6 um of margin.
+     - medium
+     - The top row is placed from the frozen outline, its top edge at or below the strip less 8 um,
+       and the band takes the height that is left.
+     - Floorplan check, second-revision floorplan
+
+The reviewers also checked, and found no fault in, the SRAM read and write paths and the cross-die
+wires at 888.8 ps, the port budgets with every port registered at its pin, the IR drop with M6 to M8
+via stacks between reserved M7 tracks, and the cell count. They estimated about 13,900 hold buffers at
+the macro inputs (an estimate from the typical-only macro model), which the clock plan for the macros
+is meant to reduce.
+
+
+2 Faults in the micro-architecture
+----------------------------------
+
+The faults found when the micro-architecture was reviewed are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 31 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Completions aimed at one bank overflow a two-entry write buffer of that bank, since the bank
+       takes only 3 writes in 4 cycles while the head reads it. A safe credit count would be 3, and 3
+       credits against a 3-cycle credit loop leave nothing for a waiting completion, so no single count
+       is both safe and fast.
+     - high
+     - A write pool of 4 entries shared by all banks, with 5 completion credits. The completion
+       register and the pool can hold every credit, so the pool cannot overflow.
+     - ``bank_aim``, ``workload``
+   * - S2
+     - The data address of a block was not defined, so the RTL and the reference model could differ
+       on any block.
+     - high
+     - The data address is the list base plus the zero-extended displacement, modulo 2\ :sup:`64`.
+     - ``mixed``, ``errors``
+   * - S3
+     - An empty job, or a job ending in an empty block, had no line to carry its end, so no last beat
+       was sent.
+     - high
+     - An empty record carries the end of a job with no byte and gives a zero-byte last beat. The open
+       line is held until the next block with bytes, or the job's end, is known.
+     - ``errors``
+   * - S4
+     - Repeated or overlapping blocks could ask for 128 bytes from one line in one record, more than one
+       line holds.
+     - high
+     - The ranges kept from one line total at most 64 bytes. Otherwise the line is read again under a
+       new tag.
+     - ``errors``
+   * - S5
+     - The reset synchronizer's asynchronous assertion reached synchronous resets, port registers and
+       clock-gate enables directly, so it could arrive inside a setup window.
+     - medium
+     - Two plain flops after the synchronizer drive the port closing, and a third the domain's reset and
+       the clock-gate enables.
+     - ``core_reset``, ``fabric_reset``, four-state simulation
+   * - S6
+     - A four-line read that waits for four free tags stalls the tail up to 3 cycles a ring turn, which
+       lengthens the tag loop and drops the rate below 8 in 9.
+     - high
+     - A read is issued for the tags that are free, and its other lines go into the next read.
+     - ``adjacent``
+
+
+3 Changes to the plan
+---------------------
+
+The changes that the micro-architecture made to the plan are listed in the following table, each with
+the case that called for it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 31 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Change
+     - Covered by
+   * - C1
+     - S1
+     - high
+     - One shared write pool of 4 entries replaces the two-entry write buffer of each bank, with 5
+       completion credits granted after reset.
+     - ``bank_aim``
+   * - C2
+     - S3
+     - high
+     - The empty record, which takes a tag as done, issues no read and gives the zero-byte last beat.
+     - ``errors``
+   * - C3
+     - A four-line read that starts in the last lines of a 4 KB page crosses into the next page, which
+       a PCIe read request must not do and which the host translates as a separate page.
+     - high
+     - All lines of a read have equal address bits 63:12. A block that crosses a page continues in a
+       new read.
+     - ``errors``, ``adjacent``
+   * - C4
+     - S2
+     - high
+     - The data address rule, with wrap modulo 2\ :sup:`64`.
+     - ``mixed``, ``errors``
+   * - C5
+     - S4
+     - high
+     - At most 64 bytes kept from one line in one record.
+     - ``errors``
+   * - C6
+     - S5
+     - medium
+     - The reset synchronizer is followed by three plain stages, with separate port-closing and reset
+       outputs.
+     - ``core_reset``, ``fabric_reset``
+   * - C7
+     - S6
+     - high
+     - Reads are shortened to the free tags.
+     - ``adjacent``
+   * - C8
+     - The plan required an 8-byte aligned list base but gave no outcome for a base with bits 2:0 set.
+     - low
+     - Those bits are treated as zero, and the descriptor is counted in ``MISALIGNED_COUNT`` and
+       flagged in ``ERROR``.
+     - ``errors``, ``ahb``
+   * - C9
+     - Counters in the fabric domain would need each event, up to one a ``core_clk`` cycle, to cross
+       to a 500 MHz domain one by one, and events would be lost.
+     - medium
+     - The counters count in the core domain and are copied as one word through a four-phase
+       handshake. The fabric keeps the last word while the core is in reset.
+     - ``ahb``, ``core_reset``
+   * - C10
+     - Limit registers in the fabric domain read directly by the core's allocation logic would be an
+       unsynchronized multi-bit crossing.
+     - medium
+     - The limits reach the core through a second handshake. The core copies reset to 256 and 3 and
+       then follow the fabric registers.
+     - ``backpressure``, ``fabric_reset``
+   * - C11
+     - A ``LIMIT_TAGS`` of 0 stops allocation and hangs every job.
+     - low
+     - A written value is clipped into 1 to 256.
+     - ``ahb``
+   * - C12
+     - The plan gave no response for a register access of the wrong size, alignment or address.
+     - low
+     - Such an access gets the two-cycle ERROR response and changes nothing.
+     - ``ahb``
