@@ -5,7 +5,7 @@
 
 module dte #(
     parameter int MERGE_SOURCES = 2,
-    parameter int SCAN_CHAINS   = 40
+    parameter int SCAN_CHAINS   = 52
 ) (
     input  logic                   core_clk,
     input  logic                   fabric_clk,
