@@ -37,6 +37,59 @@ name  = "fakeregfile_128x64"
 model = ["rtl/models/fakeregfile_128x64.sv"]
 
 # -----------------------------------------------------------------------------
+# Ports that the specification's budgets leave out
+# -----------------------------------------------------------------------------
+
+# Scan ports carry no traffic in functional mode. Their budget there is looser
+# than any interface's, and shift mode holds them to the specification's.
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["func"]
+input_ns  = [0.0, 0.2]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 5
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func"]
+output_ns = [0.0, 0.2]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 5
+
+[[timing.port]]
+name    = "scan_en"
+modes   = ["func"]
+driver  = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name    = "*_rst_n"
+modes   = ["func"]
+driver  = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+# -----------------------------------------------------------------------------
+# Clock-domain crossings
+# -----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "fabric_rst_n"]
+modes  = ["func"]
+reason = "each reset input is asserted asynchronously and released through its own synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_config_handshake.request", "u_config_handshake.acknowledge",
+          "u_status_handshake.request", "u_status_handshake.acknowledge"]
+reason = "four-phase handshake request and acknowledge, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_config_handshake.held_data", "u_status_handshake.held_data"]
+reason = "handshake words, held by the source from request to acknowledge and captured after the synchronized request"
+
+# -----------------------------------------------------------------------------
 # Scan
 # -----------------------------------------------------------------------------
 
