@@ -1,0 +1,120 @@
+# =============================================================================
+# config.mk
+# OpenROAD-flow-scripts settings for the dte block
+# =============================================================================
+
+DTE_ROOT := $(realpath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+DTE_FLOW := $(DTE_ROOT)/flow
+DTE_KIT   = $(FLOW_HOME)/platforms/asap7
+
+export PLATFORM        = asap7
+export DESIGN_NAME     = dte
+export DESIGN_NICKNAME = dte
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+
+# The RTL list is design.json's, without the simulation models of the macros.
+DTE_RTL := $(shell python3 -c 'import json, sys; print(" ".join(f for f in json.load(open(sys.argv[1]))["files"] if not f.startswith("rtl/models/")))' $(DTE_ROOT)/design.json)
+export VERILOG_FILES      ?= $(addprefix $(DTE_ROOT)/,$(DTE_RTL))
+export SYNTH_HDL_FRONTEND  = slang
+export SDC_FILE            = $(DTE_ROOT)/constraints/func.sdc
+
+# Map at the slow corner with LVT first, so flops and clock buffers are LVT.
+# The stock adder map and the ABC area script give slower logic at this clock.
+export CORNER                 = WC
+export ASAP7_USE_VT           = LVT SLVT
+export ADDER_MAP_FILE         =
+export SYNTH_ARGS             = -noabc
+export ABC_AREA               = 0
+export ABC_CLOCK_PERIOD_IN_PS = 888.8
+
+# SRAM macros are black boxes with the kit's abstract views.
+export ADDITIONAL_LEFS = $(DTE_KIT)/lef/fakeram7_64x256.lef \
+                         $(DTE_KIT)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(DTE_KIT)/lib/NLDM/fakeram7_64x256.lib \
+                         $(DTE_KIT)/lib/NLDM/fakeregfile_128x64.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# Analysis corners for every stage after synthesis
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+
+# The outline follows the synthesized cell area at 44% utilization until
+# RTL freeze fixes DIE_AREA and CORE_AREA here.
+export DTE_UTILIZATION    = 44
+export DTE_ASPECT_RATIO   = 1.4
+export PRE_FLOORPLAN_TCL  = $(DTE_FLOW)/outline.tcl
+export FOOTPRINT_TCL      = $(DTE_FLOW)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(DTE_FLOW)/scan_insert.tcl
+
+export MACRO_PLACEMENT_TCL = $(DTE_FLOW)/macro_place.tcl
+
+export PDN_TCL      = $(DTE_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(DTE_FLOW)/pdn_stacks.tcl
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PLACE_DENSITY_LB_ADDON = 0.20
+export POST_GLOBAL_PLACE_TCL  = $(DTE_FLOW)/scan_stitch.tcl
+export HOLD_SLACK_MARGIN      = 10
+
+# Every stage estimates wires with the project's layer values.
+export LAYER_PARASITICS_FILE = $(DTE_FLOW)/rc.tcl
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+
+# LVT buffers, with a BUFx12 at each root (set in the pre-tree hook). The
+# SRAM clock pins are kept off the tree and hung on it afterwards, each macro
+# through a BUFx4 of its own beside a register leaf.
+export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export DTE_CTS_ROOT_BUF       = BUFx12_ASAP7_75t_L
+export DTE_CTS_SRAM_BUF       = BUFx4_ASAP7_75t_L
+export PRE_CTS_TCL            = $(DTE_FLOW)/cts_prepare.tcl
+export POST_CTS_TCL           = $(DTE_FLOW)/cts_repair.tcl
+
+# Timing is repaired in the post-tree hook, once the SDC has been read again
+# with the tree built. SDC_FILE is no longer set by then.
+export SKIP_CTS_REPAIR_TIMING = 1
+export DTE_SDC_FILE           = $(DTE_ROOT)/constraints/func.sdc
+export SETUP_SLACK_MARGIN     = 0
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+
+# M8 and M9 carry the supply mesh only.
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+export MIN_CLK_ROUTING_LAYER = M4
+export PRE_GLOBAL_ROUTE_TCL  = $(DTE_FLOW)/global_route.tcl
+
+export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L \
+                    DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L \
+                    DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L
+
+# -----------------------------------------------------------------------------
+# Final report
+# -----------------------------------------------------------------------------
+
+# The stock drop analysis knows no macro power and is replaced by the
+# project's own in the post-report hook. The layer values, M8 and M9
+# included, are set again ahead of it.
+export PWR_NETS_VOLTAGES    =
+export GND_NETS_VOLTAGES    =
+export PRE_FINAL_REPORT_TCL  = $(DTE_FLOW)/rc.tcl
+export POST_FINAL_REPORT_TCL = $(DTE_FLOW)/final_report.tcl
+export DTE_RAM_POWER_MW      = 4.0
+export DTE_REGFILE_POWER_MW  = 1.0

@@ -1,0 +1,215 @@
+# =============================================================================
+# flow.mk
+# ORFS stages, ECO, hand-off views and layout checks
+# =============================================================================
+
+FLOW_VARIANT ?= base
+ECO_VARIANT  ?= eco
+WORK_HOME    ?= $(CURDIR)/build/flow
+FLOW_RESULTS  = $(WORK_HOME)/results/asap7/dte/$(FLOW_VARIANT)
+FLOW_REPORTS  = $(WORK_HOME)/reports/asap7/dte/$(FLOW_VARIANT)
+ECO_RESULTS   = $(WORK_HOME)/results/asap7/dte/$(ECO_VARIANT)
+ECO_REPORTS   = $(WORK_HOME)/reports/asap7/dte/$(ECO_VARIANT)
+STAMPS        = $(WORK_HOME)/stamps/$(FLOW_VARIANT)
+VIEWS         = $(CURDIR)/build/views
+
+PLACED_ODB = $(FLOW_RESULTS)/3_3_place_gp.odb
+FINAL_ODB  = $(ECO_RESULTS)/6_final.odb
+
+# The platform sets DONT_USE_CELLS with '=', so the list is given on the
+# command line. DFFHQx4 is added because it has no scan twin.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+FLOW_CORES    = 8
+
+orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+       DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+       WORK_HOME=$(WORK_HOME) \
+       FLOW_VARIANT=$(1) \
+       NUM_CORES=$(FLOW_CORES) \
+       DONT_USE_CELLS="$(FLOW_DONT_USE)"
+ORFS = $(call orfs,$(FLOW_VARIANT))
+
+# -----------------------------------------------------------------------------
+# Stage inputs
+# -----------------------------------------------------------------------------
+
+# Each stage reruns only when the content of one of its inputs changes: the
+# previous stage's result, its own scripts, and its own section of the flow
+# settings (config.mk@Title).
+STAMP = DTE_STAMP_SETTINGS='$(FLOW_DONT_USE) $(FLOW_CORES)' flow/stamp.sh
+
+FLOW_RTL := $(shell python3 -c 'import json; print(" ".join(f for f in json.load(open("design.json"))["files"] if not f.startswith("rtl/models/")))')
+
+SYNTH_INPUTS     = $(FLOW_RTL) design.json constraints/func.sdc \
+                   flow/config.mk@ flow/config.mk@Synthesis
+FLOORPLAN_INPUTS = $(FLOW_RESULTS)/1_synth.odb flow/config.mk@Floorplan \
+                   flow/outline.tcl flow/geometry.tcl flow/floorplan.tcl flow/macro_place.tcl \
+                   flow/scan_insert.tcl flow/pdn.tcl flow/pdn_stacks.tcl flow/rc.tcl
+PLACE_INPUTS     = $(FLOW_RESULTS)/2_floorplan.odb flow/config.mk@Placement flow/scan_stitch.tcl
+RESIZE_INPUTS    = $(PLACED_ODB) flow/config.mk@Placement
+CTS_INPUTS       = $(FLOW_RESULTS)/3_place.odb flow/config.mk@Clock\ tree \
+                   flow/cts_prepare.tcl flow/cts_repair.tcl
+GRT_INPUTS       = $(FLOW_RESULTS)/4_cts.odb flow/config.mk@Routing flow/global_route.tcl
+ROUTE_INPUTS     = $(FLOW_RESULTS)/5_1_grt.odb flow/config.mk@Routing
+FINAL_INPUTS     = $(FLOW_RESULTS)/5_route.odb flow/config.mk@Final\ report \
+                   flow/rc.tcl flow/final_report.tcl
+ECO_INPUTS       = $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.spef \
+                   flow/config.mk@Final\ report flow/eco.tcl
+
+.PHONY: FORCE
+FORCE:
+
+$(STAMPS)/%.sum: FORCE
+	@$(STAMP) $@ $($(shell echo $* | tr a-z A-Z)_INPUTS)
+
+$(STAMPS)/floorplan.sum: $(FLOW_RESULTS)/1_synth.odb
+$(STAMPS)/place.sum:     $(FLOW_RESULTS)/2_floorplan.odb
+$(STAMPS)/resize.sum:    $(PLACED_ODB)
+$(STAMPS)/cts.sum:       $(FLOW_RESULTS)/3_place.odb
+$(STAMPS)/grt.sum:       $(FLOW_RESULTS)/4_cts.odb
+$(STAMPS)/route.sum:     $(FLOW_RESULTS)/5_1_grt.odb
+$(STAMPS)/final.sum:     $(FLOW_RESULTS)/5_route.odb
+$(STAMPS)/eco.sum:       $(FLOW_RESULTS)/6_final.odb
+
+.PHONY: synth floorplan place cts grt route final eco views signoff
+
+# -----------------------------------------------------------------------------
+# Stages
+# -----------------------------------------------------------------------------
+
+synth: $(FLOW_RESULTS)/1_synth.odb
+$(FLOW_RESULTS)/1_synth.odb: $(STAMPS)/synth.sum
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+
+floorplan: $(FLOW_RESULTS)/2_floorplan.odb
+$(FLOW_RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sum
+	$(ORFS) do-floorplan
+
+# Global placement with the scan chains stitched, which CI checks
+place: $(PLACED_ODB)
+$(PLACED_ODB): $(STAMPS)/place.sum
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(FLOW_RESULTS)/3_place.odb: $(STAMPS)/resize.sum
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+cts: $(FLOW_RESULTS)/4_cts.odb
+$(FLOW_RESULTS)/4_cts.odb: $(STAMPS)/cts.sum
+	$(ORFS) do-cts
+
+grt: $(FLOW_RESULTS)/5_1_grt.odb
+$(FLOW_RESULTS)/5_1_grt.odb: $(STAMPS)/grt.sum
+	$(ORFS) do-5_1_grt
+
+route: $(FLOW_RESULTS)/5_route.odb
+$(FLOW_RESULTS)/5_route.odb: $(STAMPS)/route.sum
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+final: $(FLOW_RESULTS)/6_final.gds
+$(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.spef: $(FLOW_RESULTS)/6_final.gds
+$(FLOW_RESULTS)/6_final.gds: $(STAMPS)/final.sum
+	$(ORFS) do-finish do-gds
+
+# -----------------------------------------------------------------------------
+# ECO
+# -----------------------------------------------------------------------------
+
+# The ECO script repairs the routed base database and saves it as the
+# filled database of its own variant, which then gets the stock final
+# report and GDS.
+eco: $(ECO_RESULTS)/6_final.gds
+$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_final.gds
+$(ECO_RESULTS)/6_final.gds: $(STAMPS)/eco.sum
+	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
+	cp $(FLOW_REPORTS)/scan_chains.rpt $(ECO_REPORTS)/scan_chains.rpt
+	DTE_ECO_SOURCE=$(FLOW_RESULTS) $(call orfs,$(ECO_VARIANT)) run \
+	    RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	test -f $(ECO_RESULTS)/6_1_fill.odb
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(call orfs,$(ECO_VARIANT)) do-6_report do-gds
+
+# -----------------------------------------------------------------------------
+# Hand-off views
+# -----------------------------------------------------------------------------
+
+# Liberty is written in one session a corner, from an SDC without
+# set_driving_cell, so that neither corner's view takes the other's delays
+# and no arc counts the port driver.
+views: $(VIEWS)/dte.lef
+$(VIEWS)/dte.lef: $(FINAL_ODB) flow/views.tcl constraints/func.sdc
+	mkdir -p $(VIEWS)
+	grep -v '^ *set_driving_cell' constraints/func.sdc > $(VIEWS)/view_constraints.sdc
+	cp $(ECO_RESULTS)/6_final.gds $(VIEWS)/dte.gds
+	cp $(ECO_RESULTS)/6_final.v $(VIEWS)/dte.v
+	cp $(ECO_RESULTS)/6_final.sdc $(VIEWS)/dte.sdc
+	for corner in slow fast; do \
+	    DTE_ODB=$(FINAL_ODB) DTE_SPEF=$(ECO_RESULTS)/6_final.spef DTE_CORNER=$$corner \
+	    DTE_SDC=$(VIEWS)/view_constraints.sdc DTE_VIEWS=$(VIEWS) \
+	    openroad -no_init -no_splash -threads 4 -exit flow/views.tcl || exit 1; \
+	done
+
+# -----------------------------------------------------------------------------
+# Layout checks
+# -----------------------------------------------------------------------------
+
+.PHONY: check-place check-floorplan check-floorplan-selftest check-floorplan-final \
+        check-clocks check-clocks-selftest check-vt check-vt-selftest \
+        scan-shift scan-shift-selftest layout-checks
+
+CHECK_FLOORPLAN = DTE_FLOW_CONFIG=$(CURDIR)/flow/config.mk \
+                  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+check-place:
+	PLACED_ODB=$(PLACED_ODB) openroad -no_init -no_splash -exit scripts/check_place.tcl
+
+check-floorplan:
+	DTE_ODB=$(PLACED_ODB) $(CHECK_FLOORPLAN)
+
+check-floorplan-selftest:
+	DTE_ODB=$(PLACED_ODB) DTE_SELFTEST_DIR=$(CURDIR)/build/flow/selftest $(CHECK_FLOORPLAN)
+
+check-floorplan-final:
+	DTE_ODB=$(FINAL_ODB) DTE_STAGE=final $(CHECK_FLOORPLAN)
+
+CHECK_CLOCKS = DTE_ODB=$(FINAL_ODB) DTE_SPEF=$(ECO_RESULTS)/6_final.spef \
+               openroad -no_init -no_splash -exit scripts/check_clocks.tcl
+
+check-clocks:
+	$(CHECK_CLOCKS)
+
+check-clocks-selftest:
+	DTE_SELFTEST_DIR=$(CURDIR)/build/checks/clocks $(CHECK_CLOCKS)
+
+check-vt:
+	DTE_ODB=$(FINAL_ODB) openroad -no_init -no_splash -exit scripts/check_vt.tcl
+
+check-vt-selftest:
+	DTE_ODB=$(FINAL_ODB) DTE_SELFTEST=1 openroad -no_init -no_splash -exit scripts/check_vt.tcl
+
+SCAN_SHIFT = scripts/scan_shift.sh $(ECO_RESULTS)/6_final.v $(ECO_REPORTS)/scan_chains.rpt
+
+scan-shift:
+	$(SCAN_SHIFT)
+
+scan-shift-selftest:
+	$(SCAN_SHIFT) --selftest
+
+# Every check runs, and the target fails at the end if any of them failed.
+layout-checks:
+	@failed=0; \
+	for target in check-floorplan-final check-clocks check-vt scan-shift; do \
+	    $(MAKE) --no-print-directory $$target || { failed=1; echo "layout check failed: $$target"; }; \
+	done; \
+	exit $$failed
+
+# -----------------------------------------------------------------------------
+# Sign-off
+# -----------------------------------------------------------------------------
+
+# Rebuilds what changed from synthesis to the ECO's GDS, then runs the
+# sign-off command and the project's own layout checks. Both always run.
+signoff: eco
+	@status=0; \
+	$(SIGNOFF) run $(CONFIG) --out build/signoff/dte || status=1; \
+	$(MAKE) --no-print-directory layout-checks || status=1; \
+	exit $$status

@@ -1,0 +1,50 @@
+#!/usr/bin/env bash
+# =============================================================================
+# stamp.sh
+# Content stamp of a flow stage's inputs
+# =============================================================================
+
+# Usage: flow/stamp.sh STAMP INPUT...
+# STAMP is rewritten only when the content of the inputs or the settings in
+# DTE_STAMP_SETTINGS change, so make reruns a stage for a changed input and
+# never for a newer time alone. An input FILE@Title stands for the section
+# of FILE under that ruled title, and FILE@ for the lines above the first
+# one. A missing input is an error.
+
+set -euo pipefail
+
+stamp=$1
+shift
+
+sum=$(
+    for input in "$@"; do
+        file=${input%%@*}
+        if [ ! -f "$file" ]; then
+            echo "stamp: missing input $file" >&2
+            exit 1
+        fi
+        if [ "$file" = "$input" ]; then
+            sha256sum "$file" | cut -d' ' -f1
+            continue
+        fi
+        section=${input#*@}
+        if [ -n "$section" ] && ! grep -qx "# $section" "$file"; then
+            echo "stamp: no section '$section' in $file" >&2
+            exit 1
+        fi
+        awk -v want="$section" '
+            /^# -------/    { rule = 1; next }
+            rule && /^# / { current = substr($0, 3); rule = 0; next }
+                            { rule = 0 }
+            current == want { print }
+        ' "$file" | sha256sum | cut -d' ' -f1
+    done
+    printf '%s\n' "${DTE_STAMP_SETTINGS:-}"
+)
+sum=$(printf '%s\n' "$sum" | sha256sum | cut -d' ' -f1)
+
+mkdir -p "$(dirname "$stamp")"
+if [ ! -f "$stamp" ] || [ "$(cat "$stamp")" != "$sum" ]; then
+    echo "$sum" > "$stamp"
+    echo "stamp: $(basename "$stamp" .sum) inputs changed"
+fi

@@ -1,0 +1,586 @@
+# =============================================================================
+# check_floorplan.tcl
+# Floorplan and scan targets of a placed dte database
+# =============================================================================
+
+# Run as: DTE_ODB=placed.odb DTE_FLOW_CONFIG=flow/config.mk openroad -exit check_floorplan.tcl
+# With DTE_STAGE=final the database is the routed one, whose utilization is
+# reported only.
+# With DTE_SELFTEST_DIR set, one macro and then one pin are moved in a copy
+# of the database written there, and each move must fail its target.
+
+foreach name {DTE_ODB DTE_FLOW_CONFIG} {
+    if {![info exists ::env($name)] || ![file exists $::env($name)]} {
+        puts "FAIL setup: $name does not name a file"
+        exit 1
+    }
+}
+set stage [expr {[info exists ::env(DTE_STAGE)] ? $::env(DTE_STAGE) : "place"}]
+if {$stage ni {place final}} {
+    puts "FAIL setup: DTE_STAGE is $stage, not place or final"
+    exit 1
+}
+read_db $::env(DTE_ODB)
+
+set block [ord::get_db_block]
+set tech  [[ord::get_db] getTech]
+set dbu   [$block getDbUnitsPerMicron]
+
+set utilization_target 44.0
+set utilization_band   1.0
+set strip_margin       8.0
+set channel_min        15.0
+set chain_max          500
+set fabric_chains      2
+
+set bottom_row {u_dq_lo u_rob_lo_0 u_rob_lo_1 u_rob_lo_2 u_rob_lo_3}
+set top_row    {u_dq_hi u_rob_hi_0 u_rob_hi_1 u_rob_hi_2 u_rob_hi_3}
+set macro_masters [dict create u_meta fakeregfile_128x64]
+foreach name [concat $bottom_row $top_row] {
+    dict set macro_masters $name fakeram7_64x256
+}
+
+set interface_edge   [dict create cpl west req west stream east desc north ahb north \
+                          core south fabric south scan south]
+set edge_layers      [dict create west {M4 M6} east {M4 M6} north {M5} south {M5}]
+
+# -----------------------------------------------------------------------------
+# Results
+# -----------------------------------------------------------------------------
+
+set failed {}
+
+proc result {name pass figure} {
+    global failed
+    if {$pass} {
+        puts "PASS $name: $figure"
+    } else {
+        puts "FAIL $name: $figure"
+        lappend failed $name
+    }
+}
+
+# A target that cannot be measured fails with the reason.
+proc target {name body} {
+    if {[catch {uplevel 1 $body} message]} {
+        result $name 0 "not measured ($message)"
+    }
+}
+
+proc um {value} {
+    global dbu
+    return [expr {$value / double($dbu)}]
+}
+
+# -----------------------------------------------------------------------------
+# Geometry
+# -----------------------------------------------------------------------------
+
+proc outline {} {
+    global block
+    set core [$block getCoreArea]
+    set die  [$block getDieArea]
+    set row_height [um [[[lindex [$block getRows] 0] getSite] getHeight]]
+    set core_h [um [expr {[$core yMax] - [$core yMin]}]]
+    set strip  [expr {ceil($core_h / 12.0 / $row_height - 1e-6) * $row_height}]
+    return [dict create \
+        core_lx [um [$core xMin]] core_ly [um [$core yMin]] core_ux [um [$core xMax]] core_uy [um [$core yMax]] \
+        die_lx [um [$die xMin]] die_ly [um [$die yMin]] die_ux [um [$die xMax]] die_uy [um [$die yMax]] \
+        strip $strip keepout [expr {[um [$core yMax]] - $strip - $::strip_margin}]]
+}
+
+proc macros {} {
+    global block
+    set found {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            dict set found [lindex [split [$inst getName] ./] 0] $inst
+        }
+    }
+    return $found
+}
+
+proc box_of {object} {
+    set box [$object getBBox]
+    return [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+
+# Edge and layer of each port
+proc pins {} {
+    global block
+    set geometry [outline]
+    set found {}
+    foreach term [$block getBTerms] {
+        if {[$term getSigType] in {POWER GROUND}} continue
+        foreach pin [$term getBPins] {
+            foreach box [$pin getBoxes] {
+                set x0 [um [$box xMin]]; set y0 [um [$box yMin]]
+                set x1 [um [$box xMax]]; set y1 [um [$box yMax]]
+                set edge inside
+                if {$x0 <= [dict get $geometry die_lx]} { set edge west }
+                if {$x1 >= [dict get $geometry die_ux]} { set edge east }
+                if {$y0 <= [dict get $geometry die_ly]} { set edge south }
+                if {$y1 >= [dict get $geometry die_uy]} { set edge north }
+                dict set found [$term getName] [list $edge [[$box getTechLayer] getName] $x0 $y0 $x1 $y1]
+            }
+        }
+        if {![dict exists $found [$term getName]]} {
+            error "port [$term getName] has no pin shape"
+        }
+    }
+    return $found
+}
+
+# -----------------------------------------------------------------------------
+# Netlist tracing for the chains
+# -----------------------------------------------------------------------------
+
+proc driver_of {net} {
+    if {$net eq "NULL"} {
+        return {}
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return {}
+}
+
+proc buffer_like {inst} {
+    return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+}
+
+proc clock_port {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+        foreach term [$net getBTerms] {
+            return [$term getName]
+        }
+        set driver [driver_of $net]
+        if {$driver eq ""} {
+            break
+        }
+        set cell [$driver getInst]
+        set net  [[$cell findITerm [expr {[string match ICG* [[$cell getMaster] getName]] ? "CLK" : "A"}]] getNet]
+    }
+    error "no clock port behind [$inst getName]"
+}
+
+# The scan input of the next flop, through port and repair buffers
+proc next_in_chain {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set pin  [[$iterm getMTerm] getName]
+        if {[string match SDFH* [[$inst getMaster] getName]] && $pin eq "SI"} {
+            lappend found [list flop $inst]
+        } elseif {[buffer_like $inst]} {
+            set output [[$inst findITerm Y] getNet]
+            if {$output ne "NULL"} {
+                lappend found {*}[next_in_chain $output]
+            }
+        }
+    }
+    foreach term [$net getBTerms] {
+        if {[string match scan_out* [$term getName]]} {
+            lappend found [list port [$term getName]]
+        }
+    }
+    return $found
+}
+
+# Flops whose D the net drives, through buffers and inverters
+proc d_loads {net} {
+    set found {}
+    foreach load [$net getITerms] {
+        if {[$load isOutputSignal]} continue
+        set cell [$load getInst]
+        if {[regexp {^(SDFH|DFF)} [[$cell getMaster] getName]] && [[$load getMTerm] getName] eq "D"} {
+            lappend found $cell
+        } elseif {[buffer_like $cell]} {
+            lappend found {*}[d_loads [[$cell findITerm Y] getNet]]
+        }
+    }
+    return $found
+}
+
+# A synchronizer's first stage takes D straight from a flop of the other
+# domain and feeds exactly one flop.
+proc synchronizer_stage {inst domain} {
+    if {![foreign_source $inst $domain]} {
+        return 0
+    }
+    return [expr {[llength [d_loads [[$inst findITerm QN] getNet]]] == 1}]
+}
+
+proc foreign_source {inst domain} {
+    set net [[$inst findITerm D] getNet]
+    while {1} {
+        set driver [driver_of $net]
+        if {$driver eq ""} {
+            return 0
+        }
+        set cell [$driver getInst]
+        if {![buffer_like $cell]} {
+            break
+        }
+        set net [[$cell findITerm A] getNet]
+    }
+    if {![regexp {^(SDFH|DFF)} [[$cell getMaster] getName]]} {
+        return 0
+    }
+    return [expr {[clock_port $cell] ne $domain}]
+}
+
+# -----------------------------------------------------------------------------
+# Targets
+# -----------------------------------------------------------------------------
+
+proc check_all {} {
+    global block tech bottom_row top_row macro_masters interface_edge edge_layers
+    global utilization_target utilization_band channel_min chain_max fabric_chains failed
+    set failed {}
+    set geometry [outline]
+    dict with geometry {}
+
+    target utilization {
+        set cells 0.0
+        set macro_area 0.0
+        foreach inst [$block getInsts] {
+            set master [$inst getMaster]
+            set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+            if {[$master isBlock]} {
+                set macro_area [expr {$macro_area + $area}]
+            } elseif {![string match "*FILL*" [$master getName]] && ![string match "DECAP*" [$master getName]]} {
+                set cells [expr {$cells + $area}]
+            }
+        }
+        set percent [expr {100.0 * ($cells + $macro_area) / (($core_ux - $core_lx) * ($core_uy - $core_ly))}]
+
+        # Tree, repair and hold buffers raise the figure after placement, so
+        # the target is judged on the placed database only.
+        if {$::stage eq "final"} {
+            puts [format "INFO utilization: %.2f%% in the final layout, target judged after placement" $percent]
+        } else {
+            result utilization [expr {abs($percent - $utilization_target) <= $utilization_band}] \
+                [format "%.2f%% (target %.0f%% within %.0f point)" $percent $utilization_target $utilization_band]
+        }
+    }
+
+    set found [macros]
+    target macro_count {
+        set names [lsort [dict keys $found]]
+        set wrong {}
+        dict for {name master} $macro_masters {
+            if {![dict exists $found $name] || [[[dict get $found $name] getMaster] getName] ne $master} {
+                lappend wrong $name
+            }
+        }
+        result macro_count [expr {[dict size $found] == 11 && ![llength $wrong]}] \
+            "[dict size $found] macros ([join $names { }]), missing or wrong master: [llength $wrong] [join $wrong { }]"
+    }
+
+    target macro_orientation {
+        set wrong {}
+        foreach name $bottom_row {
+            if {[[dict get $found $name] getOrient] ne "MX"} { lappend wrong "$name [[dict get $found $name] getOrient]" }
+        }
+        foreach name [concat $top_row u_meta] {
+            if {[[dict get $found $name] getOrient] ne "R0"} { lappend wrong "$name [[dict get $found $name] getOrient]" }
+        }
+        result macro_orientation [expr {![llength $wrong]}] \
+            "bottom row FS (MX), top row and u_meta R0, wrong: [llength $wrong] [join $wrong {, }]"
+    }
+
+    target macro_rows {
+        set problems {}
+        set previous -1
+        foreach low $bottom_row high $top_row {
+            lassign [box_of [dict get $found $low]] lx0 ly0 lx1 ly1
+            lassign [box_of [dict get $found $high]] hx0 hy0 hx1 hy1
+            if {abs($ly0 - $core_ly) > 0.001} { lappend problems "$low not on the south core edge" }
+            if {abs($lx0 - $hx0) > 0.001} { lappend problems "$high not above $low" }
+            if {$lx0 <= $previous} { lappend problems "$low out of west-to-east order" }
+            set previous $lx0
+        }
+        lassign [box_of [dict get $found u_meta]] mx0 my0 mx1 my1
+        set band_low  [lindex [box_of [dict get $found u_dq_lo]] 3]
+        set band_high [lindex [box_of [dict get $found u_dq_hi]] 1]
+        if {$my0 < $band_low || $my1 > $band_high || $mx0 < [lindex [box_of [dict get $found u_rob_lo_3]] 0]} {
+            lappend problems "u_meta not at the east end of the band"
+        }
+        result macro_rows [expr {![llength $problems]}] \
+            [format "band %.1f um high, %s" [expr {$band_high - $band_low}] \
+                 [expr {[llength $problems] ? [join $problems {, }] : "rows and columns in order"}]]
+    }
+
+    target macros_below_strip {
+        set highest 0.0
+        set over {}
+        dict for {name inst} $found {
+            set top [lindex [box_of $inst] 3]
+            set highest [expr {max($highest, $top)}]
+            if {$top > $keepout + 1e-6} { lappend over $name }
+        }
+        result macros_below_strip [expr {![llength $over]}] \
+            [format "highest macro edge %.3f um, limit %.3f um (strip %.2f um + %.0f um), over: %s" \
+                 $highest $keepout $strip $::strip_margin [expr {[llength $over] ? [join $over { }] : "none"}]]
+    }
+
+    target macro_channels {
+        set narrow {}
+        set narrowest 1e9
+        dict for {name inst} $found {
+            lassign [box_of $inst] x0 y0 x1 y1
+            set room [expr {$x0 - $core_lx}]
+            dict for {other other_inst} $found {
+                if {$other eq $name} continue
+                lassign [box_of $other_inst] ox0 oy0 ox1 oy1
+                if {$oy1 > $y0 && $oy0 < $y1 && $ox1 <= $x0 + 1e-6} {
+                    set room [expr {min($room, $x0 - $ox1)}]
+                }
+            }
+            set narrowest [expr {min($narrowest, $room)}]
+            if {$room < $channel_min} { lappend narrow [format "%s %.2f" $name $room] }
+        }
+        result macro_channels [expr {![llength $narrow]}] \
+            [format "narrowest west channel %.2f um (at least %.0f um), narrow: %s" $narrowest $channel_min \
+                 [expr {[llength $narrow] ? [join $narrow {, }] : "none"}]]
+    }
+
+    set ports [pins]
+    target pin_edges {
+        set wrong {}
+        dict for {name shape} $ports {
+            set prefix [lindex [split $name _] 0]
+            if {![dict exists $interface_edge $prefix]} {
+                lappend wrong "$name (no interface)"
+                continue
+            }
+            lassign $shape edge layer
+            if {$edge ne [dict get $interface_edge $prefix]} {
+                lappend wrong "$name on $edge"
+            } elseif {$layer ni [dict get $edge_layers $edge]} {
+                lappend wrong "$name on $layer"
+            }
+        }
+        result pin_edges [expr {![llength $wrong]}] \
+            "[dict size $ports] ports by interface edge and layer, wrong: [llength $wrong] [join [lrange $wrong 0 9] {, }]"
+    }
+
+    target side_pins_below_strip {
+        set highest 0.0
+        set over {}
+        dict for {name shape} $ports {
+            lassign $shape edge layer x0 y0 x1 y1
+            if {$edge ni {west east}} continue
+            set highest [expr {max($highest, $y1)}]
+            if {$y1 > $keepout + 1e-6} { lappend over $name }
+        }
+        result side_pins_below_strip [expr {![llength $over]}] \
+            [format "highest west or east pin %.3f um, limit %.3f um, over: %d %s" \
+                 $highest $keepout [llength $over] [join [lrange $over 0 9] { }]]
+    }
+
+    target completion_byte_order {
+        set low_top -1e9
+        set high_bottom 1e9
+        for {set bit 0} {$bit < 512} {incr bit} {
+            lassign [dict get $ports "cpl_data\[$bit\]"] edge layer x0 y0 x1 y1
+            if {$bit < 256} {
+                set low_top [expr {max($low_top, $y1)}]
+            } else {
+                set high_bottom [expr {min($high_bottom, $y0)}]
+            }
+        }
+        result completion_byte_order [expr {$low_top < $high_bottom}] \
+            [format "bytes 0-31 up to %.3f um, bytes 32-63 from %.3f um" $low_top $high_bottom]
+    }
+
+    target south_pins_middle {
+        set middle [expr {($core_lx + $core_ux) / 2.0}]
+        set far 0.0
+        set covered {}
+        dict for {name shape} $ports {
+            lassign $shape edge layer x0 y0 x1 y1
+            if {$edge ne "south"} continue
+            set far [expr {max($far, abs(($x0 + $x1) / 2.0 - $middle))}]
+            foreach macro $bottom_row {
+                lassign [box_of [dict get $found $macro]] mx0 my0 mx1 my1
+                if {$x1 > $mx0 && $x0 < $mx1} { lappend covered $name }
+            }
+        }
+        result south_pins_middle [expr {$far <= 0.25 * ($core_ux - $core_lx) && ![llength $covered]}] \
+            [format "farthest south pin %.1f um from the middle, %d under a macro" $far [llength $covered]]
+    }
+
+    target m7_reservation {
+        set m7    [$tech findLayer M7]
+        set half  [expr {[$m7 getWidth] / 2}]
+        set die   [$block getDieArea]
+        set tracks [[$block findTrackGrid $m7] getGridX]
+        set blocked {}
+        foreach obstruction [$block getObstructions] {
+            set box [$obstruction getBBox]
+            if {[$box getTechLayer] eq $m7 && [$box yMin] <= [$die yMin] && [$box yMax] >= [$die yMax]} {
+                lappend blocked [list [$box xMin] [$box xMax]]
+            }
+        }
+        set missing 0
+        set reserved 0
+        set index 0
+        foreach x $tracks {
+            if {$index % 3 == 0} {
+                incr reserved
+                set covered 0
+                foreach span $blocked {
+                    if {[lindex $span 0] <= $x - $half && [lindex $span 1] >= $x + $half} { set covered 1; break }
+                }
+                if {!$covered} { incr missing }
+            }
+            incr index
+        }
+        # Supply shapes on M7 must stay off the reserved tracks.
+        set on_track 0
+        foreach net [$block getNets] {
+            foreach wire [$net getSWires] {
+                foreach box [$wire getWires] {
+                    if {[$box isVia] || [$box getTechLayer] ne $m7} continue
+                    set first [expr {int(ceil(([$box xMin] - $half - [lindex $tracks 0]) / double([lindex $tracks 1] - [lindex $tracks 0])))}]
+                    set last  [expr {int(floor(([$box xMax] + $half - [lindex $tracks 0]) / double([lindex $tracks 1] - [lindex $tracks 0])))}]
+                    for {set track $first} {$track <= $last} {incr track} {
+                        set x [expr {[lindex $tracks 0] + $track * ([lindex $tracks 1] - [lindex $tracks 0])}]
+                        if {$track % 3 == 0 && $x + $half > [$box xMin] && $x - $half < [$box xMax]} {
+                            incr on_track
+                        }
+                    }
+                }
+            }
+        }
+        result m7_reservation [expr {$missing == 0 && $on_track == 0 && $reserved > 0}] \
+            "[llength $tracks] M7 tracks, $reserved reserved, $missing without a full-height obstruction, $on_track supply shapes on them"
+    }
+
+    target routing_layers {
+        set config [open $::env(DTE_FLOW_CONFIG)]
+        set text [read $config]
+        close $config
+        if {![regexp -line {^\s*export\s+MAX_ROUTING_LAYER\s*\??=\s*(\S+)} $text -> top]} {
+            error "MAX_ROUTING_LAYER not set in the flow settings"
+        }
+        result routing_layers [expr {$top eq "M7"}] "MAX_ROUTING_LAYER $top (M7)"
+    }
+
+    target scan_chains {
+        set flops {}
+        foreach inst [$block getInsts] {
+            if {[string match SDFH* [[$inst getMaster] getName]]} {
+                dict set flops $inst 0
+            }
+        }
+        set chains 0
+        set longest 0
+        set problems {}
+        set ports [llength [lsearch -all -regexp [lmap term [$block getBTerms] {$term getName}] {^scan_in\[\d+\]$}]]
+        set lengths {}
+        foreach term [$block getBTerms] {
+            if {![regexp {^scan_in\[(\d+)\]$} [$term getName] -> port]} continue
+            set net [$term getNet]
+            set next [expr {$net eq "NULL" ? {} : [next_in_chain $net]}]
+            if {![llength $next]} {
+                lappend problems "scan_in\[$port\] unused"
+                continue
+            }
+            set length 0
+            set domains {}
+            set last {}
+            while {1} {
+                if {[llength $next] != 1} {
+                    lappend problems "chain $port forks or breaks after [llength $next] loads"
+                    break
+                }
+                lassign [lindex $next 0] kind object
+                if {$kind eq "port"} {
+                    if {$object ne "scan_out\[$port\]"} { lappend problems "chain $port ends on $object" }
+                    break
+                }
+                if {[dict get $flops $object]} {
+                    lappend problems "chain $port loops"
+                    break
+                }
+                dict set flops $object 1
+                incr length
+                set last $object
+                dict set domains [clock_port $object] 1
+                set next [next_in_chain [[$object findITerm QN] getNet]]
+            }
+            incr chains
+            set longest [expr {max($longest, $length)}]
+
+            # Fabric chains take the top two ports and core chains the rest.
+            set clock [expr {$port >= $ports - $fabric_chains ? "fabric_clk" : "core_clk"}]
+            if {[dict size $domains] == 1 && [lindex [dict keys $domains] 0] ne $clock} {
+                lappend problems "chain $port is [lindex [dict keys $domains] 0], port reserved for $clock"
+            }
+            dict lappend lengths $clock $length
+            if {$length > $chain_max} { lappend problems "chain $port has $length flops" }
+            if {[dict size $domains] != 1} { lappend problems "chain $port spans [dict keys $domains]" }
+            if {$last ne "" && [synchronizer_stage $last [lindex [dict keys $domains] 0]]} {
+                lappend problems "chain $port ends on a synchronizer first stage"
+            }
+        }
+        set loose [llength [lsearch -all [dict values $flops] 0]]
+        if {!$chains} { lappend problems "no stitched chain" }
+
+        # Flops spread evenly, within the one extra flop that a chain takes
+        # to avoid ending on a synchronizer stage
+        dict for {clock list} $lengths {
+            set spread [expr {[tcl::mathfunc::max {*}$list] - [tcl::mathfunc::min {*}$list]}]
+            if {$spread > 2} { lappend problems "$clock chain lengths differ by $spread" }
+        }
+        if {$loose} { lappend problems "$loose scan flops in no chain" }
+        result scan_chains [expr {![llength $problems]}] \
+            "$chains chains on $ports ports, longest $longest flops (at most $chain_max), [dict size $flops] scan flops, [expr {[llength $problems] ? [join [lrange $problems 0 5] {; }] : {one domain each}}]"
+    }
+
+    return [llength $failed]
+}
+
+# -----------------------------------------------------------------------------
+# Run
+# -----------------------------------------------------------------------------
+
+if {![info exists ::env(DTE_SELFTEST_DIR)]} {
+    set failures [check_all]
+    puts [expr {$failures ? "check_floorplan: FAIL ($failures targets)" : "check_floorplan: PASS"}]
+    exit [expr {$failures ? 1 : 0}]
+}
+
+# Self test: each deliberate fault must fail its own target.
+file mkdir $::env(DTE_SELFTEST_DIR)
+set caught 0
+
+set inst [dict get [macros] u_rob_hi_2]
+lassign [$inst getLocation] x y
+$inst setPlacementStatus PLACED
+$inst setLocation $x [expr {$y + 10 * $dbu}]
+write_db [file join $::env(DTE_SELFTEST_DIR) macro_moved.odb]
+puts "selftest: u_rob_hi_2 moved 10 um north"
+check_all
+if {"macros_below_strip" in $failed} { incr caught }
+$inst setLocation $x $y
+
+set geometry [outline]
+place_pin -pin_name {cpl_data[300]} -layer M4 -location [list [dict get $geometry die_lx] [expr {[dict get $geometry keepout] + 4.0}]] \
+    -pin_size {0.192 0.024} -force_to_die_boundary
+write_db [file join $::env(DTE_SELFTEST_DIR) pin_moved.odb]
+puts "selftest: cpl_data\[300\] moved into the strip margin"
+check_all
+if {"side_pins_below_strip" in $failed} { incr caught }
+
+puts [expr {$caught == 2 ? "check_floorplan selftest: PASS (2 of 2 faults caught)" : "check_floorplan selftest: FAIL ($caught of 2 faults caught)"}]
+exit [expr {$caught == 2 ? 0 : 1}]

@@ -1,0 +1,1724 @@
+// =============================================================================
+// dte_tb.sv
+// Self-checking top-level testbench of the datatype engine
+// =============================================================================
+
+`timescale 1ns/1ps
+
+module dte_tb;
+
+  import dte_model_pkg::*;
+
+  // ---------------------------------------------------------------------------
+  // Bench constants
+  // ---------------------------------------------------------------------------
+
+  localparam int     SCAN_CHAINS          = 52;
+  localparam int     HOST_MIN_LATENCY     = 16;
+  localparam int     HOST_MAX_LATENCY     = 253;
+  localparam int     HOST_REQUEST_CREDITS = 8;
+  localparam int     COMPLETION_CREDITS   = 5;
+  localparam int     CORE_RESET_CYCLES    = 256;
+  localparam int     FABRIC_RESET_CYCLES  = 16;
+
+  // A port may still complete a transfer at the first CLOSE_EDGES edges after
+  // its reset input falls. At power-on nothing is judged before POWER_ON_EDGES.
+  localparam int     CLOSE_EDGES          = 3;
+  localparam int     POWER_ON_EDGES       = 8;
+
+  // The host grants its request credits from this edge after the core reset
+  // rises, which is after the domain has left reset.
+  localparam int     HOST_START_EDGES     = 8;
+
+  // A descriptor or AHB transfer offered when a reset ends is taken within this
+  // many edges of that domain.
+  localparam longint EXIT_EDGES           = 16;
+
+  localparam longint LIMIT_SETTLE_CYCLES  = 96;
+  localparam longint HANG_CYCLES          = 5000;
+  localparam int     AHB_WAIT_LIMIT       = 64;
+  localparam longint AIM_HOLD_CYCLES      = 80;
+  localparam int     HEAD_LATENCY_LIMIT   = 8;
+
+  localparam logic [11:0] REG_ID               = 12'h000;
+  localparam logic [11:0] REG_LIMIT_TAGS       = 12'h004;
+  localparam logic [11:0] REG_LIMIT_LINES      = 12'h008;
+  localparam logic [11:0] REG_ERROR            = 12'h00C;
+  localparam logic [11:0] REG_STRAY_COUNT      = 12'h010;
+  localparam logic [11:0] REG_MISALIGNED_COUNT = 12'h014;
+  localparam logic [11:0] REG_JOB_COUNT        = 12'h018;
+  localparam logic [11:0] REG_BEAT_COUNT       = 12'h01C;
+  localparam logic [11:0] REG_REQUEST_COUNT    = 12'h020;
+  localparam logic [31:0] ID_VALUE             = 32'h0D7E_0100;
+
+  // ---------------------------------------------------------------------------
+  // Ports
+  // ---------------------------------------------------------------------------
+
+  logic                   core_clk     = 1'b0;
+  logic                   fabric_clk   = 1'b0;
+  logic                   core_rst_n   = 1'b0;
+  logic                   fabric_rst_n = 1'b0;
+  logic                   scan_en      = 1'b0;
+  logic [SCAN_CHAINS-1:0] scan_in      = '0;
+  wire  [SCAN_CHAINS-1:0] scan_out;
+
+  logic         cpl_valid  = 1'b0;
+  logic [7:0]   cpl_tag    = '0;
+  logic [511:0] cpl_data   = '0;
+  wire          cpl_credit;
+
+  wire          req_valid;
+  wire  [63:0]  req_addr;
+  wire  [7:0]   req_tag;
+  wire  [1:0]   req_lines;
+  logic         req_credit = 1'b0;
+
+  wire          stream_valid;
+  wire  [511:0] stream_data;
+  wire  [6:0]   stream_bytes;
+  wire          stream_last;
+  wire  [15:0]  stream_job;
+  logic         stream_ready = 1'b0;
+
+  logic         desc_valid = 1'b0;
+  logic [127:0] desc_data  = '0;
+  wire          desc_ready;
+
+  logic         ahb_hsel   = 1'b0;
+  logic [11:0]  ahb_haddr  = '0;
+  logic [1:0]   ahb_htrans = '0;
+  logic         ahb_hwrite = 1'b0;
+  logic [2:0]   ahb_hsize  = '0;
+  logic [31:0]  ahb_hwdata = '0;
+  wire          ahb_hready;
+  wire  [31:0]  ahb_hrdata;
+  wire          ahb_hreadyout;
+  wire          ahb_hresp;
+
+  // Single slave on the bus
+  assign ahb_hready = ahb_hreadyout;
+
+  // ---------------------------------------------------------------------------
+  // Device under test
+  // ---------------------------------------------------------------------------
+
+  dte dut (
+    .core_clk      (core_clk),
+    .fabric_clk    (fabric_clk),
+    .core_rst_n    (core_rst_n),
+    .fabric_rst_n  (fabric_rst_n),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out),
+    .cpl_valid     (cpl_valid),
+    .cpl_tag       (cpl_tag),
+    .cpl_data      (cpl_data),
+    .cpl_credit    (cpl_credit),
+    .req_valid     (req_valid),
+    .req_addr      (req_addr),
+    .req_tag       (req_tag),
+    .req_lines     (req_lines),
+    .req_credit    (req_credit),
+    .stream_valid  (stream_valid),
+    .stream_data   (stream_data),
+    .stream_bytes  (stream_bytes),
+    .stream_last   (stream_last),
+    .stream_job    (stream_job),
+    .stream_ready  (stream_ready),
+    .desc_valid    (desc_valid),
+    .desc_data     (desc_data),
+    .desc_ready    (desc_ready),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hready),
+    .ahb_hrdata    (ahb_hrdata),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hresp     (ahb_hresp)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Run settings
+  // ---------------------------------------------------------------------------
+
+  string        test_name     = "workload";
+  int unsigned  seed          = 1;
+  real          core_period   = 0.8888;
+  real          fabric_period = 2.0;
+  bit           failed        = 1'b0;
+
+  host_memory   memory;
+  packing_model model;
+
+  // ---------------------------------------------------------------------------
+  // Random numbers
+  // ---------------------------------------------------------------------------
+
+  // One xorshift stream per bench process keeps a run repeatable from its seed
+  logic [63:0] host_state   = 64'h1;
+  logic [63:0] gen_state    = 64'h2;
+  logic [63:0] ready_state  = 64'h3;
+  logic [63:0] test_state   = 64'h4;
+
+  function automatic logic [63:0] step(inout logic [63:0] state);
+    state = state ^ (state << 13);
+    state = state ^ (state >> 7);
+    state = state ^ (state << 17);
+    return state * 64'h2545_F491_4F6C_DD1D;
+  endfunction
+
+  function automatic longint pick(inout logic [63:0] state, input longint low, input longint high);
+    logic [63:0] value;
+    value = step(state);
+    return low + longint'(value % 64'(high - low + 1));
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Clock and reset tracking
+  // ---------------------------------------------------------------------------
+
+  longint core_cycle      = 0;
+  int     core_low_edges  = 0;
+  int     core_high_edges = 0;
+  bit     core_powered    = 1'b0;
+
+  always @(posedge core_clk) begin
+    core_cycle <= core_cycle + 1;
+    if (!core_rst_n) begin
+      core_low_edges  <= core_low_edges + 1;
+      core_high_edges <= 0;
+    end else begin
+      core_high_edges <= core_high_edges + 1;
+      core_low_edges  <= 0;
+      core_powered    <= 1'b1;
+    end
+  end
+
+  // Ports must be idle at this edge
+  function automatic bit core_closed();
+    return !core_rst_n && core_low_edges >= (core_powered ? CLOSE_EDGES : POWER_ON_EDGES);
+  endfunction
+
+  // A transfer at this edge is taken by the design
+  function automatic bit core_live();
+    return core_powered && (core_rst_n || core_low_edges < CLOSE_EDGES);
+  endfunction
+
+  // First edge after core_rst_n rises
+  function automatic bit core_release_edge();
+    return core_rst_n && core_low_edges != 0;
+  endfunction
+
+  int     fabric_low_edges  = 0;
+  int     fabric_high_edges = 0;
+  bit     fabric_powered    = 1'b0;
+
+  always @(posedge fabric_clk) begin
+    if (!fabric_rst_n) begin
+      fabric_low_edges  <= fabric_low_edges + 1;
+      fabric_high_edges <= 0;
+    end else begin
+      fabric_high_edges <= fabric_high_edges + 1;
+      fabric_low_edges  <= 0;
+      fabric_powered    <= 1'b1;
+    end
+  end
+
+  function automatic bit fabric_closed();
+    return !fabric_rst_n && fabric_low_edges >= (fabric_powered ? CLOSE_EDGES : POWER_ON_EDGES);
+  endfunction
+
+  function automatic void fail(string reason);
+    if (!failed) begin
+      failed = 1'b1;
+      $display("BENCH FAIL %s (test %s, core cycle %0d, %0t)", reason, test_name, core_cycle, $realtime);
+      $finish;
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Limits seen by the request checks
+  // ---------------------------------------------------------------------------
+
+  int     limit_tags          = 256;
+  int     limit_lines         = 3;
+  longint limit_write_settle  = 0;
+  longint core_release_cycle  = 0;
+  bit     fabric_limits_reset = 1'b0;
+
+  function automatic bit limits_settled();
+    return !fabric_limits_reset
+        && core_cycle >= limit_write_settle
+        && core_cycle >= core_release_cycle + LIMIT_SETTLE_CYCLES;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Rate window
+  // ---------------------------------------------------------------------------
+
+  // Opened by the stream checker after a number of beats
+  longint window_after_beats = -1;
+  longint window_cycles      = 0;
+  longint window_start       = -1;
+  longint window_beats       = 0;
+  longint window_blocks      = 0;
+  realtime window_start_time = 0;
+  realtime window_end_time   = 0;
+  bit     window_done        = 1'b0;
+
+  // ---------------------------------------------------------------------------
+  // Host: request port and completion port
+  // ---------------------------------------------------------------------------
+
+  // Settings
+  longint host_latency_min = HOST_MIN_LATENCY;
+  longint host_latency_max = HOST_MAX_LATENCY;
+  bit     host_bank_aim    = 1'b0;
+
+  // Outstanding lines by tag
+  bit           pending_valid   [256];
+  logic [63:0]  pending_address [256];
+  longint       pending_request [256];
+  longint       pending_ready   [256];
+  bit           tag_completed   [256];
+  int           pending_count = 0;
+  logic [7:0]   request_order [$];
+  logic [7:0]   next_tag = '0;
+
+  // Credits
+  int     request_credits_held = 0;
+  int     request_grants_owed  = 0;
+  int     completion_credits   = 0;
+
+  // Injected completions: strays while idle, duplicates of completed tags
+  int     stray_wanted = 0;
+  int     stray_sent   = 0;
+  int     dup_wanted   = 0;
+  int     dup_sent     = 0;
+
+  // Counts
+  longint requests_since_reset  = 0;
+  longint requests_total        = 0;
+  longint strays_since_reset    = 0;
+  longint strays_total          = 0;
+  longint lines_requested       = 0;
+  longint request_lines [4]     = '{0, 0, 0, 0};
+  longint completions_sent      = 0;
+  longint completions_in_reset  = 0;
+  longint completions_abandoned = 0;
+  int     latency_worst         = 0;
+  longint latency_late          = 0;
+  longint port_sent_cycles      = 0;
+  longint port_credit_stalls    = 0;
+  longint port_empty_cycles     = 0;
+
+  // Head latency probe
+  logic [57:0] probe_line      = '1;
+  longint      probe_cpl_cycle = -1;
+
+  // Bank aim state
+  bit          aim_holding    = 1'b0;
+  longint      aim_hold_start = 0;
+  longint      aim_burst      = -1000;
+  logic [7:0]  aim_head       = '0;
+  logic [1:0]  aim_offset     = '0;
+  longint      aim_hits       = 0;
+
+  function automatic longint draw_latency();
+    return pick(host_state, host_latency_min, host_latency_max);
+  endfunction
+
+  function automatic void take_request();
+    int          lines;
+    logic [7:0]  tag;
+    lines = int'(req_lines) + 1;
+
+    if (request_credits_held <= 0)
+      fail($sformatf("request (tag %0d) without a request credit", req_tag));
+    request_credits_held--;
+    if (core_rst_n)
+      request_grants_owed++;
+
+    requests_since_reset++;
+    requests_total++;
+    request_lines[lines - 1]++;
+    lines_requested += longint'(lines);
+
+    if (req_addr[5:0] != 6'd0)
+      fail($sformatf("request address %h is not line aligned", req_addr));
+    if (int'(req_addr[11:6]) + lines > 64)
+      fail($sformatf("request of %0d lines at %h crosses a 4 KB page", lines, req_addr));
+    if (limits_settled() && lines > limit_lines + 1)
+      fail($sformatf("request of %0d lines with LIMIT_LINES %0d", lines, limit_lines));
+
+    for (int i = 0; i < lines; i++) begin
+      tag = req_tag + 8'(i);
+      if (pending_valid[tag])
+        fail($sformatf("tag %0d requested again while outstanding", tag));
+      pending_valid[tag]   = 1'b1;
+      pending_address[tag] = req_addr + 64'(64 * i);
+      pending_request[tag] = core_cycle;
+      pending_ready[tag]   = core_cycle + draw_latency();
+      tag_completed[tag]   = 1'b0;
+      pending_count++;
+      request_order.push_back(tag);
+    end
+
+    if (limits_settled() && pending_count > limit_tags)
+      fail($sformatf("%0d lines outstanding with LIMIT_TAGS %0d", pending_count, limit_tags));
+    next_tag = req_tag + 8'(lines);
+  endfunction
+
+  function automatic void drop_pending();
+    for (int tag = 0; tag < 256; tag++) begin
+      if (pending_valid[tag])
+        completions_abandoned++;
+      pending_valid[tag] = 1'b0;
+      tag_completed[tag] = 1'b0;
+    end
+    pending_count = 0;
+    request_order.delete();
+    aim_holding = 1'b0;
+  endfunction
+
+  // Earliest-ready eligible line, optionally only in one bank
+  function automatic int choose_line(longint send_cycle, bit bank_only, logic [1:0] bank, int exclude);
+    int     best;
+    int     start;
+    int     tag;
+    best  = -1;
+    start = int'(pick(host_state, 0, 255));
+    for (int i = 0; i < 256; i++) begin
+      tag = (start + i) % 256;
+      if (pending_valid[tag] && pending_ready[tag] <= send_cycle && tag != exclude
+          && (!bank_only || tag[1:0] == bank))
+        if (best < 0 || pending_ready[tag] < pending_ready[best])
+          best = tag;
+    end
+    return best;
+  endfunction
+
+  function automatic int oldest_pending();
+    while (request_order.size() != 0 && !pending_valid[request_order[0]])
+      void'(request_order.pop_front());
+    return request_order.size() != 0 ? int'(request_order[0]) : -1;
+  endfunction
+
+  // Hold the oldest line back so that a run of done lines builds up behind it,
+  // then release it and aim each following completion at the bank that the head
+  // reads in that cycle. The pipeline offset is unknown, so it is swept.
+  function automatic int choose_aimed(longint send_cycle);
+    int         oldest;
+    int         tag;
+    logic [7:0] head;
+    oldest = oldest_pending();
+    if (oldest >= 0 && pending_ready[oldest] <= send_cycle) begin
+      if (!aim_holding) begin
+        aim_holding    = 1'b1;
+        aim_hold_start = send_cycle;
+      end
+      if (send_cycle - aim_hold_start >= AIM_HOLD_CYCLES) begin
+        aim_holding = 1'b0;
+        aim_burst   = send_cycle;
+        aim_head    = 8'(oldest);
+        aim_offset  = 2'(pick(host_state, 0, 3));
+        return oldest;
+      end
+    end
+    if (send_cycle - aim_burst <= 64) begin
+      head = aim_head + 8'(send_cycle - aim_burst) + 8'(aim_offset);
+      tag  = choose_line(send_cycle, 1'b1, head[1:0], aim_holding ? oldest : -1);
+      if (tag >= 0) begin
+        aim_hits++;
+        return tag;
+      end
+    end
+    return choose_line(send_cycle, 1'b0, 2'd0, aim_holding ? oldest : -1);
+  endfunction
+
+  // A duplicate names a tag that the host completed and that lies between 8 and
+  // 128 positions behind the newest request, so the ring cannot have reused it
+  function automatic int choose_duplicate();
+    int         start;
+    logic [7:0] tag;
+    logic [7:0] distance;
+    start = int'(pick(host_state, 0, 255));
+    for (int i = 0; i < 256; i++) begin
+      tag      = 8'(start + i);
+      distance = next_tag - 8'd1 - tag;
+      if (!pending_valid[tag] && tag_completed[tag] && distance >= 8 && distance <= 128)
+        return int'(tag);
+    end
+    return -1;
+  endfunction
+
+  function automatic void send_line(int tag, longint send_cycle, bit in_reset);
+    int latency;
+    latency = int'(send_cycle - pending_request[tag]);
+    if (latency < HOST_MIN_LATENCY)
+      fail($sformatf("host round trip of %0d cycles on tag %0d", latency, tag));
+    if (latency > latency_worst)
+      latency_worst = latency;
+    if (latency > HOST_MAX_LATENCY)
+      latency_late++;
+    cpl_valid <= 1'b1;
+    cpl_tag   <= 8'(tag);
+    cpl_data  <= memory.read_line(pending_address[tag][63:6]);
+    if (pending_address[tag][63:6] == probe_line)
+      probe_cpl_cycle = send_cycle;
+    pending_valid[tag] = 1'b0;
+    tag_completed[tag] = 1'b1;
+    pending_count--;
+    completions_sent++;
+    if (in_reset)
+      completions_in_reset++;
+  endfunction
+
+  function automatic void send_injected(int tag);
+    logic [511:0] garbage;
+    for (int k = 0; k < 8; k++)
+      garbage[64 * k +: 64] = step(host_state);
+    cpl_valid <= 1'b1;
+    cpl_tag   <= 8'(tag);
+    cpl_data  <= garbage;
+    strays_since_reset++;
+    strays_total++;
+  endfunction
+
+  // Port use is counted over the rate window where a run has one
+  function automatic bit port_counted();
+    return window_after_beats < 0 || (window_start >= 0 && !window_done);
+  endfunction
+
+  function automatic void host_send();
+    longint send_cycle;
+    bit     free_send;
+    int     tag;
+    send_cycle = core_cycle + 1;
+    free_send  = core_closed();
+
+    if (!core_powered)
+      return;
+    if (!free_send && core_rst_n && completion_credits == 0) begin
+      if (port_counted() && choose_line(send_cycle, 1'b0, 2'd0, -1) >= 0)
+        port_credit_stalls++;
+      return;
+    end
+    if (!free_send && (!core_live() || completion_credits == 0))
+      return;
+
+    // Injected completions never go out while the core is in reset
+    if (core_rst_n && stray_wanted > stray_sent) begin
+      do
+        tag = int'(pick(host_state, 0, 255));
+      while (pending_valid[tag]);
+      send_injected(tag);
+      stray_sent++;
+      completion_credits--;
+      return;
+    end
+    if (core_rst_n && dup_wanted > dup_sent) begin
+      tag = choose_duplicate();
+      if (tag >= 0) begin
+        send_injected(tag);
+        dup_sent++;
+        completion_credits--;
+        return;
+      end
+    end
+
+    if (host_bank_aim && !free_send)
+      tag = choose_aimed(send_cycle);
+    else
+      tag = choose_line(send_cycle, 1'b0, 2'd0, -1);
+    if (tag < 0) begin
+      if (core_rst_n && port_counted())
+        port_empty_cycles++;
+      return;
+    end
+    if (core_rst_n && port_counted())
+      port_sent_cycles++;
+    send_line(tag, send_cycle, free_send);
+    if (!free_send)
+      completion_credits--;
+    if (completion_credits < 0)
+      fail("completion sent without a completion credit");
+  endfunction
+
+  always @(posedge core_clk) begin : host
+    cpl_valid  <= 1'b0;
+    req_credit <= 1'b0;
+
+    // Request port
+    if (req_valid && core_live())
+      take_request();
+    else if (req_valid && core_closed())
+      fail("req_valid while the core domain is in reset");
+
+    // Completion credits
+    if (cpl_credit && core_closed())
+      fail("cpl_credit while the core domain is in reset");
+    if (cpl_credit && core_live()) begin
+      completion_credits++;
+      if (completion_credits > COMPLETION_CREDITS)
+        fail($sformatf("host holds %0d completion credits", completion_credits));
+    end
+
+    // Host side of the core reset
+    if (core_closed()) begin
+      request_credits_held = 0;
+      request_grants_owed  = 0;
+      completion_credits   = 0;
+    end
+    if (core_release_edge()) begin
+      drop_pending();
+      request_credits_held = 0;
+      request_grants_owed  = HOST_REQUEST_CREDITS;
+      completion_credits   = 0;
+      requests_since_reset = 0;
+      strays_since_reset   = 0;
+      core_release_cycle   = core_cycle;
+    end
+
+    // Request credits: the pulse of the last cycle was taken at this edge
+    if (core_rst_n && core_powered) begin
+      if (req_credit)
+        request_credits_held++;
+      if (core_high_edges + 1 >= HOST_START_EDGES && request_grants_owed > 0) begin
+        req_credit <= 1'b1;
+        request_grants_owed--;
+      end
+    end
+
+    host_send();
+  end
+
+  // ---------------------------------------------------------------------------
+  // Job generation
+  // ---------------------------------------------------------------------------
+
+  typedef enum int {
+    FEED_NONE,
+    FEED_WORKLOAD,
+    FEED_ADJACENT,
+    FEED_MIXED,
+    FEED_JOBS16,
+    FEED_SMALL,
+    FEED_LARGE
+  } feed_t;
+
+  feed_t       feed_kind   = FEED_NONE;
+  job_t        job_queue [$];
+  logic [15:0] next_job_id = '0;
+  logic [63:0] list_cursor = 64'h0000_2000_0000_0000;
+  longint      jobs_made   = 0;
+
+  // Lists never share a 4 KB page, and the data of every job lies 8 GB or more
+  // above every list, so placing a list never changes bytes of a job in flight.
+  function automatic logic [63:0] take_list_space(int count);
+    logic [63:0] base;
+    base        = list_cursor + 64'(8 * pick(gen_state, 0, 63));
+    list_cursor = list_cursor + 64'(4096 * ((8 * count + 512 + 4095) / 4096));
+    return base;
+  endfunction
+
+  function automatic logic [63:0] data_region(logic [63:0] base);
+    return {base[63:12], 12'd0} + 64'h0000_0002_0000_0000;
+  endfunction
+
+  function automatic logic [63:0] entry_at(logic [63:0] base, logic [63:0] address, int length);
+    logic [63:0] displacement;
+    displacement = address - {base[63:3], 3'd0};
+    if (displacement[63:48] != 16'd0)
+      fail($sformatf("bench: displacement %h does not fit 48 bits", displacement));
+    return list_entry(displacement[47:0], 16'(length));
+  endfunction
+
+  function automatic void queue_job(logic [63:0] base, logic [63:0] entries[$]);
+    job_t job;
+    memory.place_list(base, entries);
+    job.base     = base;
+    job.count    = 32'(entries.size());
+    job.id       = next_job_id;
+    job.reserved = 16'(step(gen_state));
+    next_job_id  = next_job_id + 16'd1;
+    job_queue.push_back(job);
+    jobs_made++;
+  endfunction
+
+  function automatic void make_job(feed_t kind);
+    logic [63:0] entries [$];
+    logic [63:0] base;
+    logic [63:0] region;
+    logic [63:0] address;
+    logic [63:0] previous_end;
+    longint      line;
+    longint      previous_line;
+    int          count;
+    int          length;
+    int          run_left;
+    int          choice;
+
+    case (kind)
+      FEED_MIXED: count = int'(pick(gen_state, 1, 40));
+      FEED_JOBS16: count = 16;
+      FEED_LARGE: count = int'(pick(gen_state, 4, 24));
+      default: count = 64;
+    endcase
+    base          = take_list_space(count);
+    region        = data_region(base);
+    previous_line = -8;
+    previous_end  = region;
+    run_left      = 0;
+
+    for (int i = 0; i < count; i++) begin
+      case (kind)
+        FEED_WORKLOAD, FEED_JOBS16: begin
+          do
+            line = pick(gen_state, 0, (1 << 24) - 1);
+          while (line >= previous_line - 1 && line <= previous_line + 1);
+          previous_line = line;
+          entries.push_back(entry_at(base, region + 64'(line * 64), 64));
+        end
+        FEED_ADJACENT: begin
+          if (run_left == 0) begin
+            line     = pick(gen_state, 0, (1 << 24) - 1);
+            run_left = int'(pick(gen_state, 2, 40));
+          end else begin
+            line = previous_line + 1;
+          end
+          run_left--;
+          previous_line = line;
+          entries.push_back(entry_at(base, region + 64'(line * 64), 64));
+        end
+        FEED_MIXED: begin
+          choice = int'(pick(gen_state, 0, 99));
+          if (choice < 15)
+            length = int'(pick(gen_state, 1, 64));
+          else if (choice < 85)
+            length = int'(pick(gen_state, 65, 600));
+          else
+            length = int'(pick(gen_state, 1, 600));
+          choice = int'(pick(gen_state, 0, 99));
+          if (i > 0 && choice < 35)
+            address = previous_end;
+          else if (i > 0 && choice < 55)
+            address = previous_end + 64'(pick(gen_state, 0, 100));
+          else
+            address = region + 64'(pick(gen_state, 0, (1 << 30) - 1));
+          previous_end = address + 64'(length);
+          entries.push_back(entry_at(base, address, length));
+        end
+        FEED_SMALL: begin
+          length = int'(pick(gen_state, 1, 32));
+          if (i == 0 || pick(gen_state, 0, 9) == 0)
+            address = region + 64'(pick(gen_state, 0, (1 << 30) - 1));
+          else
+            address = previous_end + 64'(pick(gen_state, 0, 16));
+          previous_end = address + 64'(length);
+          entries.push_back(entry_at(base, address, length));
+        end
+        FEED_LARGE: begin
+          choice = int'(pick(gen_state, 0, 99));
+          if (choice < 60) begin
+            length  = int'(pick(gen_state, 100, 600));
+            address = (i == 0) ? region + 64'(pick(gen_state, 0, (1 << 30) - 1)) : previous_end;
+          end else if (choice < 85) begin
+            length  = int'(pick(gen_state, 1000, 4000));
+            address = region + 64'(pick(gen_state, 0, (1 << 30) - 1));
+          end else begin
+            length  = int'(pick(gen_state, 64, 600));
+            address = region + 64'(pick(gen_state, 0, (1 << 30) - 1));
+          end
+          previous_end = address + 64'(length);
+          entries.push_back(entry_at(base, address, length));
+        end
+        default: ;
+      endcase
+    end
+    queue_job(base, entries);
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Descriptor driver
+  // ---------------------------------------------------------------------------
+
+  longint desc_gap_max           = 0;
+  int     desc_gap_left          = 0;
+  bit     desc_offering          = 1'b0;
+  longint jobs_accepted          = 0;
+  longint misaligned_since_reset = 0;
+  longint misaligned_total       = 0;
+  longint exit_offer_cycle       = -1;
+  longint exit_cycles_worst      = 0;
+  longint exit_offers            = 0;
+
+  always @(posedge core_clk) begin : driver
+    job_t job;
+
+    if (desc_valid && desc_ready && core_live()) begin
+      job = job_queue.pop_front();
+      model.push_job(job);
+      jobs_accepted++;
+      if (job.base[2:0] != 3'd0) begin
+        misaligned_since_reset++;
+        misaligned_total++;
+      end
+      if (exit_offer_cycle >= 0) begin
+        if (core_cycle - exit_offer_cycle > exit_cycles_worst)
+          exit_cycles_worst = core_cycle - exit_offer_cycle;
+        exit_offer_cycle = -1;
+      end
+      desc_valid    <= 1'b0;
+      desc_offering  = 1'b0;
+    end else if (desc_ready && core_closed()) begin
+      fail("desc_ready while the core domain is in reset");
+    end
+
+    if (core_release_edge()) begin
+      misaligned_since_reset = 0;
+      exit_offer_cycle = desc_offering ? core_cycle : -1;
+      if (desc_offering)
+        exit_offers++;
+    end
+    if (exit_offer_cycle >= 0 && core_cycle - exit_offer_cycle > EXIT_EDGES)
+      fail($sformatf("descriptor offered as the core reset ended not taken in %0d cycles", EXIT_EDGES));
+
+    if (feed_kind != FEED_NONE && job_queue.size() < 4)
+      make_job(feed_kind);
+
+    if (!desc_offering && core_powered) begin
+      if (desc_gap_left > 0) begin
+        desc_gap_left--;
+      end else if (job_queue.size() != 0) begin
+        desc_valid    <= 1'b1;
+        desc_data     <= descriptor(job_queue[0]);
+        desc_offering  = 1'b1;
+        desc_gap_left  = int'(pick(gen_state, 0, desc_gap_max));
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Stream checker
+  // ---------------------------------------------------------------------------
+
+  int     ready_mode     = 0;
+  longint ready_percent  = 100;
+  int     ready_run_left = 0;
+
+  longint beats_since_reset  = 0;
+  longint jobs_since_reset   = 0;
+  longint beats_total        = 0;
+  longint blocks_total       = 0;
+  longint last_progress      = 0;
+
+  bit           hold_valid = 1'b0;
+  logic [511:0] hold_data;
+  logic [6:0]   hold_bytes;
+  logic         hold_last;
+  logic [15:0]  hold_job;
+
+  logic [15:0] probe_job        = '0;
+  bit          probe_armed      = 1'b0;
+  longint      probe_beat_cycle = -1;
+
+  function automatic void check_beat();
+    beat_t want;
+    int    first;
+    if (model.expected.size() == 0)
+      fail($sformatf("beat of job %h (%0d bytes) with no job outstanding", stream_job, stream_bytes));
+    want = model.expected.pop_front();
+    if (stream_job != want.job || stream_bytes != want.bytes || stream_last != want.last
+        || stream_data != want.data) begin
+      first = -1;
+      for (int k = 63; k >= 0; k--)
+        if (stream_data[8 * k +: 8] != want.data[8 * k +: 8])
+          first = k;
+      fail($sformatf("beat %0d of job %h: got job %h bytes %0d last %0d, expected bytes %0d last %0d, first wrong byte %0d (got %h, expected %h)",
+                     want.number, want.job, stream_job, stream_bytes, stream_last, want.bytes, want.last,
+                     first, first >= 0 ? stream_data[8 * first +: 8] : 8'h0,
+                     first >= 0 ? want.data[8 * first +: 8] : 8'h0));
+    end
+
+    beats_since_reset++;
+    beats_total++;
+    blocks_total += longint'(want.blocks);
+    if (want.last)
+      jobs_since_reset++;
+    last_progress = core_cycle;
+
+    if (probe_armed && stream_job == probe_job && probe_beat_cycle < 0)
+      probe_beat_cycle = core_cycle;
+
+    if (window_start < 0 && window_after_beats >= 0 && beats_total >= window_after_beats) begin
+      window_start      = core_cycle;
+      window_start_time = $realtime;
+    end else if (window_start >= 0 && !window_done) begin
+      window_beats++;
+      window_blocks += longint'(want.blocks);
+    end
+  endfunction
+
+  always @(posedge core_clk) begin : stream_check
+    if (core_release_edge()) begin
+      model.flush();
+      beats_since_reset = 0;
+      jobs_since_reset  = 0;
+      last_progress     = core_cycle;
+      hold_valid        = 1'b0;
+    end
+
+    if (stream_valid && core_live()) begin
+      if (stream_bytes > 7'd64)
+        fail($sformatf("stream_bytes %0d", stream_bytes));
+      if (!stream_last && stream_bytes != 7'd64)
+        fail($sformatf("stream_bytes %0d on a beat that is not last", stream_bytes));
+    end
+
+    // A beat that waits for stream_ready stays as it is
+    if (hold_valid && core_rst_n) begin
+      if (!stream_valid)
+        fail("stream_valid fell before the beat was taken");
+      else if (stream_data != hold_data || stream_bytes != hold_bytes || stream_last != hold_last
+               || stream_job != hold_job)
+        fail("beat changed while stream_ready was low");
+    end
+    hold_valid = stream_valid && !stream_ready && core_rst_n && core_powered;
+    hold_data  = stream_data;
+    hold_bytes = stream_bytes;
+    hold_last  = stream_last;
+    hold_job   = stream_job;
+
+    if (stream_valid && stream_ready && core_live())
+      check_beat();
+    else if (stream_valid && core_closed())
+      fail("stream_valid while the core domain is in reset");
+
+    if (window_start >= 0 && !window_done && core_cycle - window_start >= window_cycles) begin
+      window_done     = 1'b1;
+      window_end_time = $realtime;
+    end
+
+    if (model.expected.size() == 0 && job_queue.size() == 0)
+      last_progress = core_cycle;
+    if (!core_rst_n)
+      last_progress = core_cycle;
+    if (core_cycle - last_progress > HANG_CYCLES)
+      fail($sformatf("no beat for %0d cycles with %0d beats and %0d jobs outstanding (hang)",
+                     HANG_CYCLES, model.expected.size(), job_queue.size()));
+
+    case (ready_mode)
+      0: stream_ready <= 1'b1;
+      1: stream_ready <= pick(ready_state, 0, 99) < ready_percent;
+      default: begin
+        if (ready_run_left == 0) begin
+          ready_run_left = int'(pick(ready_state, 1, 40));
+          stream_ready  <= !stream_ready;
+        end else begin
+          ready_run_left--;
+        end
+      end
+    endcase
+  end
+
+  // ---------------------------------------------------------------------------
+  // AHB-Lite master
+  // ---------------------------------------------------------------------------
+
+  bit ahb_read_phase = 1'b0;
+  bit ahb_any_phase  = 1'b0;
+
+  // Bus monitor: hrdata is zero outside a read data phase, hresp is low outside
+  // a data phase, and hreadyout is low while the fabric domain is in reset
+  always @(posedge fabric_clk) begin : ahb_monitor
+    if (fabric_closed()) begin
+      if (ahb_hreadyout)
+        fail("ahb_hreadyout while the fabric domain is in reset");
+      ahb_read_phase = 1'b0;
+      ahb_any_phase  = 1'b0;
+    end else if (fabric_powered && fabric_rst_n) begin
+      if (!ahb_read_phase && ahb_hrdata != 32'd0)
+        fail($sformatf("ahb_hrdata %h outside a read data phase", ahb_hrdata));
+      if (!ahb_any_phase && ahb_hresp)
+        fail("ahb_hresp outside a data phase");
+      if (ahb_hreadyout) begin
+        ahb_any_phase  = ahb_hsel && ahb_htrans[1];
+        ahb_read_phase = ahb_hsel && ahb_htrans[1] && !ahb_hwrite;
+      end
+    end
+  end
+
+  // Bus signals are sampled at a fabric edge and driven with blocking
+  // assignments 50 ps after it. Verilator can commit a nonblocking assignment
+  // made by a resumed initial process only at its next active time step, which
+  // may be the very edge meant to sample it.
+  bit          ahb_ready_seen = 1'b0;
+  bit          ahb_resp_seen  = 1'b0;
+  logic [31:0] ahb_rdata_seen = '0;
+
+  task automatic fabric_tick();
+    @(posedge fabric_clk);
+    ahb_ready_seen = ahb_hreadyout;
+    ahb_resp_seen  = ahb_hresp;
+    ahb_rdata_seen = ahb_hrdata;
+    #(0.05);
+  endtask
+
+  task automatic ahb_wait_ready(output bit error_first);
+    int waited;
+    waited      = 0;
+    error_first = 1'b0;
+    do begin
+      fabric_tick();
+      if (!ahb_ready_seen && ahb_resp_seen)
+        error_first = 1'b1;
+      waited++;
+      if (waited > AHB_WAIT_LIMIT && fabric_rst_n && fabric_high_edges > EXIT_EDGES)
+        fail("AHB transfer not completed (hreadyout stuck low)");
+    end while (!ahb_ready_seen);
+  endtask
+
+  // One transfer: address phase, then data phase. An ERROR response must take
+  // its two cycles; whether it was due is judged by the caller.
+  task automatic ahb_access(input bit select, input bit write, input logic [11:0] address,
+                            input logic [2:0] size, input logic [31:0] write_data,
+                            output logic [31:0] read_data, output bit error);
+    bit error_first;
+    fabric_tick();
+    ahb_hsel   = select;
+    ahb_htrans = 2'b10;
+    ahb_haddr  = address;
+    ahb_hwrite = write;
+    ahb_hsize  = size;
+    ahb_wait_ready(error_first);
+
+    ahb_hsel   = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_haddr  = '0;
+    ahb_hwrite = 1'b0;
+    ahb_hsize  = '0;
+    ahb_hwdata = write ? write_data : 32'd0;
+    ahb_wait_ready(error_first);
+    read_data = ahb_rdata_seen;
+    error     = ahb_resp_seen;
+    if (error && !error_first)
+      fail($sformatf("ERROR response at %h without its first cycle", address));
+    if (!error && error_first)
+      fail($sformatf("first ERROR cycle at %h ended with OKAY", address));
+    ahb_hwdata = 32'd0;
+  endtask
+
+  task automatic ahb_read(input logic [11:0] address, output logic [31:0] value);
+    bit error;
+    ahb_access(1'b1, 1'b0, address, 3'd2, 32'd0, value, error);
+    if (error)
+      fail($sformatf("ERROR response to a word read at %h", address));
+  endtask
+
+  task automatic ahb_write(input logic [11:0] address, input logic [31:0] value);
+    logic [31:0] unused;
+    bit          error;
+    ahb_access(1'b1, 1'b1, address, 3'd2, value, unused, error);
+    if (error)
+      fail($sformatf("ERROR response to a word write at %h", address));
+  endtask
+
+  task automatic ahb_expect(input logic [11:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] value;
+    ahb_read(address, value);
+    if (value !== expected)
+      fail($sformatf("%s: register %h read %h, expected %h", what, address, value, expected));
+  endtask
+
+  task automatic ahb_expect_error(input bit write, input logic [11:0] address, input logic [2:0] size);
+    logic [31:0] value;
+    bit          error;
+    ahb_access(1'b1, write, address, size, 32'h0000_0009, value, error);
+    if (!error)
+      fail($sformatf("no ERROR response to %s at %h size %0d", write ? "write" : "read", address, size));
+  endtask
+
+  // The request checks pause from the first write until the core has taken
+  // both values
+  task automatic write_limits(input int tags, input int lines);
+    limit_write_settle = 64'h7FFF_FFFF_FFFF_FFFF;
+    ahb_write(REG_LIMIT_TAGS, 32'(tags));
+    ahb_write(REG_LIMIT_LINES, 32'(lines));
+    limit_tags         = tags < 1 ? 1 : (tags > 256 ? 256 : tags);
+    limit_lines        = lines & 3;
+    limit_write_settle = core_cycle + LIMIT_SETTLE_CYCLES;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Reset pulses
+  // ---------------------------------------------------------------------------
+
+  // The input falls at a random point of a cycle and rises at the same point
+  // after the given number of edges, plus 10 ps, so its length is just over the
+  // minimum.
+  task automatic pulse_core_reset(input int cycles);
+    real phase;
+    phase = core_period * real'(pick(test_state, 5, 80)) / 100.0;
+    @(posedge core_clk);
+    #(phase);
+    core_rst_n = 1'b0;
+    repeat (cycles) @(posedge core_clk);
+    #(phase + 0.01);
+    core_rst_n = 1'b1;
+  endtask
+
+  longint error_stray_mark      = 0;
+  longint error_misaligned_mark = 0;
+
+  task automatic pulse_fabric_reset(input int cycles, input bit offer_read);
+    real         phase;
+    logic [31:0] value;
+    phase = fabric_period * real'(pick(test_state, 5, 80)) / 100.0;
+    @(posedge fabric_clk);
+    #(phase);
+    fabric_rst_n        = 1'b0;
+    fabric_limits_reset = 1'b1;
+    limit_tags          = 256;
+    limit_lines         = 3;
+    repeat (cycles) @(posedge fabric_clk);
+    #(phase + 0.01);
+    fabric_rst_n = 1'b1;
+    error_stray_mark      = strays_total;
+    error_misaligned_mark = misaligned_total;
+    if (offer_read)
+      ahb_expect(REG_ID, ID_VALUE, "first read after the fabric reset");
+    limit_write_settle  = core_cycle + LIMIT_SETTLE_CYCLES;
+    fabric_limits_reset = 1'b0;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run helpers
+  // ---------------------------------------------------------------------------
+
+  task automatic wait_core(input int cycles);
+    repeat (cycles) @(posedge core_clk);
+  endtask
+
+  task automatic wait_beats(input longint count);
+    longint target;
+    target = beats_total + count;
+    while (beats_total < target)
+      @(posedge core_clk);
+  endtask
+
+  task automatic wait_idle();
+    while (job_queue.size() != 0 || desc_offering || model.expected.size() != 0 || pending_count != 0)
+      @(posedge core_clk);
+  endtask
+
+  task automatic check_counters(input string when);
+    logic [1:0] error_bits;
+    error_bits = {misaligned_total > error_misaligned_mark, strays_total > error_stray_mark};
+    ahb_expect(REG_STRAY_COUNT, 32'(strays_since_reset), {when, ", STRAY_COUNT"});
+    ahb_expect(REG_MISALIGNED_COUNT, 32'(misaligned_since_reset), {when, ", MISALIGNED_COUNT"});
+    ahb_expect(REG_JOB_COUNT, 32'(jobs_since_reset), {when, ", JOB_COUNT"});
+    ahb_expect(REG_BEAT_COUNT, 32'(beats_since_reset), {when, ", BEAT_COUNT"});
+    ahb_expect(REG_REQUEST_COUNT, 32'(requests_since_reset), {when, ", REQUEST_COUNT"});
+    ahb_expect(REG_ERROR, {30'd0, error_bits}, {when, ", ERROR"});
+  endtask
+
+  task automatic run_window(input feed_t kind, input longint after_beats, input longint cycles);
+    window_after_beats = after_beats;
+    window_cycles      = cycles;
+    feed_kind          = kind;
+    wait (window_done);
+    feed_kind = FEED_NONE;
+  endtask
+
+  task automatic run_jobs(input feed_t kind, input longint count);
+    longint target;
+    target    = jobs_made + count;
+    feed_kind = kind;
+    while (jobs_made < target)
+      @(posedge core_clk);
+    feed_kind = FEED_NONE;
+  endtask
+
+  task automatic finish_run();
+    longint requests_before;
+    feed_kind = FEED_NONE;
+    wait_idle();
+    requests_before = requests_total;
+    wait_core(320);
+    if (requests_total != requests_before)
+      fail("request after every job had finished");
+    check_counters("end of run");
+    $display("INFO beats %0d, jobs %0d, requests %0d (lines 1/2/3/4: %0d/%0d/%0d/%0d)",
+             beats_total, jobs_accepted, requests_total,
+             request_lines[0], request_lines[1], request_lines[2], request_lines[3]);
+    $display("INFO completions %0d, in reset %0d, abandoned %0d, injected %0d, worst round trip %0d, over %0d: %0d",
+             completions_sent, completions_in_reset, completions_abandoned, strays_total, latency_worst,
+             HOST_MAX_LATENCY, latency_late);
+    if (exit_offers != 0)
+      $display("INFO %0d descriptors offered as the core reset ended, taken within %0d cycles", exit_offers,
+               exit_cycles_worst);
+    $display("INFO completion port: %0d cycles sent, %0d held for a credit, %0d with no line due",
+             port_sent_cycles, port_credit_stalls, port_empty_cycles);
+    $display("FIGURE cycles %0d", core_cycle);
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Runs
+  // ---------------------------------------------------------------------------
+
+  task automatic run_workload();
+    run_window(FEED_WORKLOAD, 1024, 4000);
+    $display("FIGURE stream_beats %0d", window_beats);
+    $display("FIGURE stream_cycles %0d", window_cycles);
+    $display("FIGURE window_start_ns %0d", longint'(window_start_time));
+    $display("FIGURE window_end_ns %0d", longint'(window_end_time));
+  endtask
+
+  task automatic run_adjacent();
+    run_window(FEED_ADJACENT, 1024, 3000);
+    $display("FIGURE adjacent_beats %0d", window_beats);
+    $display("FIGURE adjacent_cycles %0d", window_cycles);
+  endtask
+
+  task automatic run_mixed();
+    desc_gap_max = 3;
+    run_jobs(FEED_MIXED, 120);
+  endtask
+
+  task automatic run_min_rtt();
+    logic [63:0] entries [$];
+    logic [63:0] base;
+    logic [63:0] address;
+    int          latency;
+    host_latency_min = HOST_MIN_LATENCY;
+    host_latency_max = HOST_MIN_LATENCY;
+
+    // Head latency: one line alone
+    base    = take_list_space(1);
+    address = data_region(base) + 64'h40_0000;
+    entries.push_back(entry_at(base, address, 64));
+    probe_line  = address[63:6];
+    probe_job   = next_job_id;
+    probe_armed = 1'b1;
+    queue_job(base, entries);
+    wait_idle();
+    latency = int'(probe_beat_cycle - probe_cpl_cycle);
+    $display("FIGURE head_latency_cycles %0d", latency);
+    if (probe_cpl_cycle < 0 || latency < 0 || latency > HEAD_LATENCY_LIMIT)
+      fail($sformatf("first beat %0d cycles after its line's completion", latency));
+    probe_armed = 1'b0;
+
+    run_jobs(FEED_WORKLOAD, 20);
+    run_jobs(FEED_MIXED, 40);
+    run_jobs(FEED_SMALL, 20);
+  endtask
+
+  task automatic run_bank_aim();
+    host_bank_aim = 1'b1;
+    run_jobs(FEED_WORKLOAD, 50);
+    wait_idle();
+    $display("INFO completions aimed at the head's bank: %0d", aim_hits);
+  endtask
+
+  task automatic run_jobs16();
+    run_window(FEED_JOBS16, 1024, 3000);
+    $display("FIGURE jobs16_beats %0d", window_beats);
+    $display("FIGURE jobs16_cycles %0d", window_cycles);
+  endtask
+
+  task automatic run_small();
+    host_latency_max = 128;
+    run_window(FEED_SMALL, 256, 2000);
+    $display("FIGURE small_blocks %0d", window_blocks);
+    $display("FIGURE small_cycles %0d", window_cycles);
+  endtask
+
+  // Special lists of the errors run
+  function automatic void queue_special_jobs();
+    logic [63:0] entries [$];
+    logic [63:0] base;
+    logic [63:0] region;
+    logic [63:0] page;
+
+    // Empty job, and a job of empty blocks
+    base = take_list_space(0);
+    queue_job(base, entries);
+    base = take_list_space(3);
+    region = data_region(base);
+    entries = '{entry_at(base, region + 64'h100, 0), entry_at(base, region + 64'h1000, 0),
+                entry_at(base, region, 0)};
+    queue_job(base, entries);
+
+    // Ends in an empty block, starts with empty blocks
+    base = take_list_space(4);
+    region = data_region(base);
+    entries = '{entry_at(base, region + 64'h213, 100), entry_at(base, region + 64'h3000, 64),
+                entry_at(base, region + 64'h9000, 27), entry_at(base, region + 64'h5000, 0)};
+    queue_job(base, entries);
+    base = take_list_space(3);
+    region = data_region(base);
+    entries = '{entry_at(base, region + 64'h40, 0), entry_at(base, region + 64'h80, 0),
+                entry_at(base, region + 64'hC0, 128)};
+    queue_job(base, entries);
+
+    // Repeated and overlapping blocks
+    base = take_list_space(9);
+    region = data_region(base);
+    entries = '{entry_at(base, region + 64'h1005, 50), entry_at(base, region + 64'h1005, 50),
+                entry_at(base, region + 64'h1005, 50), entry_at(base, region + 64'h2000, 64),
+                entry_at(base, region + 64'h2000, 64), entry_at(base, region + 64'h3000, 100),
+                entry_at(base, region + 64'h3032, 150), entry_at(base, region + 64'h300A, 10),
+                entry_at(base, region + 64'h2FF0, 300)};
+    queue_job(base, entries);
+
+    // Three ranges in one line, and sub-line blocks out of order
+    base = take_list_space(6);
+    region = data_region(base);
+    entries = '{entry_at(base, region + 64'h4001, 5), entry_at(base, region + 64'h4010, 5),
+                entry_at(base, region + 64'h4020, 5), entry_at(base, region + 64'h4030, 20),
+                entry_at(base, region + 64'h4008, 4), entry_at(base, region + 64'h4040, 1)};
+    queue_job(base, entries);
+
+    // Misaligned list bases, one with a block and one empty
+    base = take_list_space(2) | 64'h5;
+    region = data_region(base);
+    entries = '{entry_at(base, region + 64'h777, 90), entry_at(base, region + 64'h7000, 64)};
+    queue_job(base, entries);
+    entries.delete();
+    base = take_list_space(0) | 64'h3;
+    queue_job(base, entries);
+
+    // Reads that would cross a 4 KB page
+    base = take_list_space(6);
+    region = data_region(base);
+    page = region + 64'h10_0000;
+    entries = '{entry_at(base, page - 64'h1E, 100), entry_at(base, page + 64'hFC0, 64),
+                entry_at(base, page + 64'h1000, 64), entry_at(base, page + 64'h1040, 64),
+                entry_at(base, page + 64'h1F80, 300), entry_at(base, page + 64'h2FFF, 2)};
+    queue_job(base, entries);
+
+    // Data addresses that wrap at 2^64, and a list that wraps
+    base = 64'hFFFF_FFFF_FFF0_0000;
+    entries = '{entry_at(base, 64'hFFFF_FFFF_FFFF_FFD8, 100), entry_at(base, 64'hFFFF_FFFF_FFFF_FFC0, 64),
+                list_entry(48'h8000_0000_0000, 40)};
+    queue_job(base, entries);
+    base = 64'hFFFF_FFFF_FFFF_FFF0;
+    entries = '{list_entry(48'h0000_0100_0000, 30), list_entry(48'h0000_0100_0040, 70),
+                list_entry(48'h0000_0000_0010, 16), list_entry(48'h0000_2000_0000, 64),
+                list_entry(48'h0000_0000_0033, 5)};
+    queue_job(base, entries);
+
+    // One long block
+    base = take_list_space(1);
+    region = data_region(base);
+    entries = '{entry_at(base, region + 64'h6011, 5000)};
+    queue_job(base, entries);
+  endfunction
+
+  task automatic run_errors();
+    host_latency_max = 160;
+
+    // Strays while nothing is outstanding
+    wait_core(40);
+    stray_wanted += 3;
+    wait (stray_sent == stray_wanted);
+
+    // Duplicates during traffic
+    feed_kind = FEED_MIXED;
+    repeat (20) begin
+      wait_core(int'(pick(test_state, 20, 60)));
+      dup_wanted++;
+    end
+    wait (dup_sent == dup_wanted);
+    feed_kind = FEED_NONE;
+    wait_idle();
+
+    // Corner lists
+    queue_special_jobs();
+    run_jobs(FEED_MIXED, 4);
+    queue_special_jobs();
+    wait_idle();
+
+    stray_wanted += 2;
+    wait (stray_sent == stray_wanted);
+  endtask
+
+  task automatic run_backpressure();
+    ready_mode = 2;
+    feed_kind  = FEED_LARGE;
+    wait_core(700);
+    write_limits(256, 0);
+    wait_core(700);
+    write_limits(7, 1);
+    wait_core(700);
+    ready_mode    = 1;
+    ready_percent = 30;
+    write_limits(1, 2);
+    wait_core(700);
+    write_limits(32, 3);
+    wait_core(700);
+    write_limits(3, 0);
+    wait_core(700);
+    write_limits(256, 3);
+    ready_mode = 2;
+    run_jobs(FEED_LARGE, 6);
+  endtask
+
+  task automatic run_ahb();
+    logic [31:0] value;
+    logic [31:0] second;
+    bit          error;
+    logic [63:0] entries [$];
+    logic [63:0] base;
+
+    // Reset values
+    ahb_expect(REG_ID, ID_VALUE, "reset value");
+    ahb_expect(REG_LIMIT_TAGS, 32'd256, "reset value");
+    ahb_expect(REG_LIMIT_LINES, 32'd3, "reset value");
+    ahb_expect(REG_ERROR, 32'd0, "reset value");
+    ahb_expect(REG_STRAY_COUNT, 32'd0, "reset value");
+    ahb_expect(REG_MISALIGNED_COUNT, 32'd0, "reset value");
+    ahb_expect(REG_JOB_COUNT, 32'd0, "reset value");
+    ahb_expect(REG_BEAT_COUNT, 32'd0, "reset value");
+    ahb_expect(REG_REQUEST_COUNT, 32'd0, "reset value");
+
+    // Transfers not for this slave, and idle transfers
+    ahb_access(1'b0, 1'b1, REG_LIMIT_TAGS, 3'd2, 32'd5, value, error);
+    fabric_tick();
+    ahb_hsel   = 1'b1;
+    ahb_htrans = 2'b00;
+    ahb_haddr  = REG_LIMIT_TAGS;
+    ahb_hwrite = 1'b1;
+    ahb_hsize  = 3'd2;
+    fabric_tick();
+    ahb_hwdata = 32'd6;
+    ahb_hsel   = 1'b0;
+    ahb_hwrite = 1'b0;
+    fabric_tick();
+    ahb_hwdata = 32'd0;
+    ahb_expect(REG_LIMIT_TAGS, 32'd256, "after transfers to another slave");
+
+    // LIMIT_TAGS keeps 1 to 256
+    ahb_write(REG_LIMIT_TAGS, 32'd5);
+    ahb_expect(REG_LIMIT_TAGS, 32'd5, "LIMIT_TAGS");
+    ahb_write(REG_LIMIT_TAGS, 32'd0);
+    ahb_expect(REG_LIMIT_TAGS, 32'd1, "LIMIT_TAGS written 0");
+    ahb_write(REG_LIMIT_TAGS, 32'd300);
+    ahb_expect(REG_LIMIT_TAGS, 32'd256, "LIMIT_TAGS written 300");
+    ahb_write(REG_LIMIT_TAGS, 32'd511);
+    ahb_expect(REG_LIMIT_TAGS, 32'd256, "LIMIT_TAGS written 511");
+    ahb_write(REG_LIMIT_TAGS, 32'd200);
+    ahb_expect(REG_LIMIT_TAGS, 32'd200, "LIMIT_TAGS");
+    for (int lines = 0; lines < 4; lines++) begin
+      ahb_write(REG_LIMIT_LINES, 32'(lines));
+      ahb_expect(REG_LIMIT_LINES, 32'(lines), "LIMIT_LINES");
+    end
+    ahb_write(REG_LIMIT_LINES, 32'hFFFF_FFFE);
+    ahb_expect(REG_LIMIT_LINES, 32'd2, "LIMIT_LINES written FFFFFFFE");
+
+    // Pipelined: a read in the data phase of a write to the same register
+    fabric_tick();
+    ahb_hsel   = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_haddr  = REG_LIMIT_TAGS;
+    ahb_hwrite = 1'b1;
+    ahb_hsize  = 3'd2;
+    do fabric_tick(); while (!ahb_ready_seen);
+    ahb_hwdata = 32'd77;
+    ahb_hwrite = 1'b0;
+    do fabric_tick(); while (!ahb_ready_seen);
+    if (ahb_resp_seen)
+      fail("ERROR response to a pipelined write");
+    ahb_hwdata = 32'd0;
+    ahb_htrans = 2'b10;
+    ahb_haddr  = REG_LIMIT_LINES;
+    do fabric_tick(); while (!ahb_ready_seen);
+    value = ahb_rdata_seen;
+    ahb_hsel   = 1'b0;
+    ahb_htrans = 2'b00;
+    do fabric_tick(); while (!ahb_ready_seen);
+    second = ahb_rdata_seen;
+    if (value != 32'd77)
+      fail($sformatf("read in the data phase of a write returned %h, expected 77", value));
+    if (second != 32'd2)
+      fail($sformatf("pipelined read of LIMIT_LINES returned %h", second));
+
+    // Writes to read-only registers are ignored
+    ahb_write(REG_ID, 32'h1234_5678);
+    ahb_write(REG_JOB_COUNT, 32'h55);
+    ahb_write(REG_REQUEST_COUNT, 32'h66);
+    ahb_expect(REG_ID, ID_VALUE, "ID after a write");
+    ahb_expect(REG_JOB_COUNT, 32'd0, "JOB_COUNT after a write");
+    ahb_expect(REG_REQUEST_COUNT, 32'd0, "REQUEST_COUNT after a write");
+
+    // ERROR responses change nothing
+    ahb_expect_error(1'b0, REG_ID, 3'd0);
+    ahb_expect_error(1'b0, REG_ID, 3'd1);
+    ahb_expect_error(1'b0, REG_ID, 3'd3);
+    ahb_expect_error(1'b0, 12'h006, 3'd2);
+    ahb_expect_error(1'b0, 12'h024, 3'd2);
+    ahb_expect_error(1'b0, 12'h100, 3'd2);
+    ahb_expect_error(1'b0, 12'hFFC, 3'd2);
+    ahb_expect_error(1'b1, REG_LIMIT_TAGS, 3'd0);
+    ahb_expect_error(1'b1, REG_LIMIT_TAGS, 3'd1);
+    ahb_expect_error(1'b1, REG_LIMIT_TAGS + 12'd2, 3'd2);
+    ahb_expect_error(1'b1, 12'h028, 3'd2);
+    ahb_expect(REG_LIMIT_TAGS, 32'd77, "LIMIT_TAGS after ERROR responses");
+
+    // STRAY and MISALIGNED set their ERROR bits and clear on a write of 1
+    ahb_write(REG_LIMIT_TAGS, 32'd256);
+    ahb_write(REG_LIMIT_LINES, 32'd3);
+    stray_wanted += 2;
+    wait (stray_sent == stray_wanted);
+    wait_core(200);
+    ahb_expect(REG_STRAY_COUNT, 32'd2, "after two strays");
+    ahb_expect(REG_ERROR, 32'd1, "after two strays");
+    ahb_write(REG_ERROR, 32'd0);
+    ahb_expect(REG_ERROR, 32'd1, "ERROR written 0");
+    ahb_write(REG_ERROR, 32'd1);
+    ahb_expect(REG_ERROR, 32'd0, "ERROR written 1");
+    error_stray_mark = strays_total;
+
+    base = take_list_space(0) | 64'h6;
+    queue_job(base, entries);
+    wait_idle();
+    wait_core(200);
+    ahb_expect(REG_MISALIGNED_COUNT, 32'd1, "after a misaligned descriptor");
+    ahb_expect(REG_ERROR, 32'd2, "after a misaligned descriptor");
+    ahb_expect(REG_JOB_COUNT, 32'd1, "after one empty job");
+    ahb_expect(REG_BEAT_COUNT, 32'd1, "after one empty job");
+    ahb_write(REG_ERROR, 32'd3);
+    ahb_expect(REG_ERROR, 32'd0, "ERROR written 3");
+    error_misaligned_mark = misaligned_total;
+
+    // Reads and writes while the core domain is in reset
+    fork
+      pulse_core_reset(CORE_RESET_CYCLES);
+      begin
+        wait (!core_rst_n);
+        wait_core(20);
+        ahb_expect(REG_ID, ID_VALUE, "core in reset");
+        ahb_expect(REG_LIMIT_TAGS, 32'd256, "core in reset");
+        ahb_expect(REG_STRAY_COUNT, 32'd2, "core in reset, last status");
+        ahb_expect(REG_JOB_COUNT, 32'd1, "core in reset, last status");
+        ahb_expect(REG_MISALIGNED_COUNT, 32'd1, "core in reset, last status");
+        ahb_write(REG_LIMIT_TAGS, 32'd9);
+        ahb_write(REG_LIMIT_LINES, 32'd1);
+        ahb_expect(REG_LIMIT_TAGS, 32'd9, "written while the core is in reset");
+        wait_core(100);
+        ahb_expect(REG_JOB_COUNT, 32'd1, "core in reset, last status");
+        ahb_expect(REG_ERROR, 32'd0, "core in reset");
+      end
+    join
+    limit_tags  = 9;
+    limit_lines = 1;
+    wait_core(300);
+    check_counters("after the core reset");
+
+    // Traffic under the limits written during the reset
+    run_jobs(FEED_MIXED, 8);
+    wait_idle();
+    wait_core(300);
+    check_counters("after traffic");
+
+    // Fabric reset with a read in the first cycle after it
+    pulse_fabric_reset(FABRIC_RESET_CYCLES, 1'b1);
+    ahb_expect(REG_LIMIT_TAGS, 32'd256, "after the fabric reset");
+    ahb_expect(REG_LIMIT_LINES, 32'd3, "after the fabric reset");
+    ahb_expect(REG_ERROR, 32'd0, "after the fabric reset");
+    wait_core(200);
+    check_counters("after the fabric reset");
+  endtask
+
+  logic [31:0] first_status = '0;
+
+  task automatic run_core_reset();
+    host_latency_max = HOST_MAX_LATENCY;
+    write_limits(256, 1);
+    desc_gap_max = 2;
+    feed_kind = FEED_MIXED;
+    wait_beats(300);
+    while (pending_count < 40)
+      @(posedge core_clk);
+    fork
+      pulse_core_reset(CORE_RESET_CYCLES);
+      begin
+        wait (!core_rst_n);
+        wait_core(40);
+        ahb_expect(REG_ID, ID_VALUE, "fabric side during the core reset");
+        ahb_expect(REG_LIMIT_LINES, 32'd1, "fabric side during the core reset");
+        ahb_read(REG_BEAT_COUNT, first_status);
+        wait_core(120);
+        ahb_expect(REG_BEAT_COUNT, first_status, "status kept while the core is in reset");
+      end
+    join
+    $display("INFO core reset: %0d completions returned in reset, %0d abandoned", completions_in_reset,
+             completions_abandoned);
+    wait_beats(200);
+    run_jobs(FEED_MIXED, 30);
+  endtask
+
+
+  task automatic run_fabric_reset();
+    longint      beats_before;
+    longint      cycle_before;
+    host_latency_max = 64;
+    desc_gap_max     = 1;
+    feed_kind        = FEED_MIXED;
+    wait_beats(200);
+
+    // Fabric reset alone, mid-traffic, at its minimum length
+    write_limits(64, 0);
+    wait_core(200);
+    beats_before = beats_total;
+    cycle_before = core_cycle;
+    pulse_fabric_reset(FABRIC_RESET_CYCLES, 1'b1);
+    $display("INFO %0d beats in the %0d cycles of the fabric reset and the first read", beats_total - beats_before,
+             core_cycle - cycle_before);
+    ahb_expect(REG_LIMIT_TAGS, 32'd256, "after the fabric reset");
+    ahb_expect(REG_LIMIT_LINES, 32'd3, "after the fabric reset");
+    ahb_expect(REG_ERROR, 32'd0, "after the fabric reset");
+    while (core_cycle < cycle_before + 200)
+      @(posedge core_clk);
+    if (beats_total == beats_before)
+      fail("no beat in the 200 cycles from the start of the fabric reset");
+
+    // Both resets together: released apart, then released together
+    write_limits(100, 2);
+    fork
+      pulse_core_reset(CORE_RESET_CYCLES);
+      pulse_fabric_reset(FABRIC_RESET_CYCLES, 1'b1);
+    join
+    ahb_expect(REG_LIMIT_LINES, 32'd3, "after both resets");
+    wait_beats(20);
+    @(posedge core_clk);
+    #(core_period * 0.3);
+    core_rst_n          = 1'b0;
+    fabric_rst_n        = 1'b0;
+    fabric_limits_reset = 1'b1;
+    limit_tags          = 256;
+    limit_lines         = 3;
+    wait_core(CORE_RESET_CYCLES + 1);
+    #(core_period * 0.3);
+    core_rst_n   = 1'b1;
+    fabric_rst_n = 1'b1;
+    error_stray_mark      = strays_total;
+    error_misaligned_mark = misaligned_total;
+    ahb_expect(REG_ID, ID_VALUE, "first read after both resets");
+    limit_write_settle  = core_cycle + LIMIT_SETTLE_CYCLES;
+    fabric_limits_reset = 1'b0;
+    wait_beats(20);
+
+    // Fabric reset swept across a configuration transfer
+    for (int offset = 0; offset < 12; offset++) begin
+      write_limits(32 + offset, offset % 3);
+      repeat (offset) @(posedge fabric_clk);
+      pulse_fabric_reset(FABRIC_RESET_CYCLES, 1'b1);
+      ahb_expect(REG_LIMIT_TAGS, 32'd256, "after a swept fabric reset");
+      ahb_expect(REG_LIMIT_LINES, 32'd3, "after a swept fabric reset");
+    end
+
+    // Core reset swept across a transfer in each direction
+    for (int offset = 0; offset < 24; offset++) begin
+      write_limits(128 + offset, 2);
+      repeat (offset) @(posedge core_clk);
+      pulse_core_reset(CORE_RESET_CYCLES);
+      ahb_expect(REG_LIMIT_TAGS, 32'(128 + offset), "after a swept core reset");
+      ahb_expect(REG_ID, ID_VALUE, "after a swept core reset");
+      wait_beats(4);
+    end
+
+    // The core follows the fabric registers again
+    write_limits(4, 0);
+    run_jobs(FEED_MIXED, 10);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Main sequence
+  // ---------------------------------------------------------------------------
+
+  initial begin : main
+    real run_limit_ns;
+
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", core_period));
+    void'($value$plusargs("fabric_ns=%f", fabric_period));
+
+    memory = new();
+    model  = new(memory);
+
+    host_state  = {32'h9E37_79B9, seed} ^ 64'h0000_0001_0000_0000;
+    gen_state   = {32'h85EB_CA6B, seed ^ 32'(test_name.len())} ^ 64'h1;
+    ready_state = {32'hC2B2_AE35, seed} ^ 64'h3;
+    test_state  = {32'h27D4_EB2F, seed} ^ 64'h5;
+    for (int k = 0; k < test_name.len(); k++)
+      gen_state = gen_state ^ (64'(test_name[k]) << (8 * (k % 8)));
+    next_job_id = 16'(step(gen_state));
+
+    $display("INFO test %s, seed %0d, core_clk %0.4f ns, fabric_clk %0.4f ns", test_name, seed, core_period,
+             fabric_period);
+
+    fork
+      forever begin
+        #(core_period / 2.0);
+        core_clk = ~core_clk;
+      end
+      begin
+        #(0.37);
+        forever begin
+          #(fabric_period / 2.0);
+          fabric_clk = ~fabric_clk;
+        end
+      end
+    join_none
+
+    run_limit_ns = core_period * 120000.0;
+    fork
+      begin
+        #(run_limit_ns);
+        fail("run time-out");
+      end
+    join_none
+
+    // Power-on reset at the minimum lengths
+    fork
+      begin
+        repeat (FABRIC_RESET_CYCLES) @(posedge fabric_clk);
+        #(0.3);
+        fabric_rst_n = 1'b1;
+      end
+      begin
+        repeat (CORE_RESET_CYCLES) @(posedge core_clk);
+        #(0.2);
+        core_rst_n = 1'b1;
+      end
+    join
+    wait_core(HOST_START_EDGES + 8);
+
+    case (test_name)
+      "workload":     run_workload();
+      "adjacent":     run_adjacent();
+      "mixed":        run_mixed();
+      "min_rtt":      run_min_rtt();
+      "bank_aim":     run_bank_aim();
+      "jobs16":       run_jobs16();
+      "small":        run_small();
+      "errors":       run_errors();
+      "backpressure": run_backpressure();
+      "ahb":          run_ahb();
+      "core_reset":   run_core_reset();
+      "fabric_reset": run_fabric_reset();
+      default:        fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
