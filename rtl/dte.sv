@@ -341,6 +341,7 @@ module dte #(
     logic [5:0]  alloc_slot;
     logic [8:0]  ring_tail;
     logic [8:0]  ring_used;
+    logic [1:0]  pass_count;
     logic        meta_wen;
     logic [6:0]  meta_waddr;
     logic [63:0] meta_wmask;
@@ -374,6 +375,7 @@ module dte #(
         .alloc_slot     (alloc_slot),
         .ring_tail      (ring_tail),
         .ring_used      (ring_used),
+        .pass_count     (pass_count),
         .req_valid      (req_valid),
         .req_addr       (req_addr),
         .req_tag        (req_tag),
@@ -409,10 +411,11 @@ module dte #(
     logic [5:0] lookup_slot;
     logic       cpl_take;
     logic [8:0] head_pos;
+    logic [7:0] head_next;
+    logic [1:0] head_valid;
     logic [1:0] head_done;
     logic [1:0] head_list;
     logic [1:0] head_empty;
-    logic [1:0] pass_count;
 
     dte_tag_ring u_tag_ring (
         .clk                (core_clk),
@@ -430,6 +433,8 @@ module dte #(
         .lookup_slot        (lookup_slot),
         .cpl_take           (cpl_take),
         .head_pos           (head_pos),
+        .head_next          (head_next),
+        .head_valid         (head_valid),
         .head_done          (head_done),
         .head_list          (head_list),
         .head_empty         (head_empty),
@@ -470,10 +475,11 @@ module dte #(
         .lookup_slot        (lookup_slot),
         .cpl_take           (cpl_take),
         .head_pos           (head_pos),
+        .head_next          (head_next),
+        .head_valid         (head_valid),
         .head_done          (head_done),
         .head_list          (head_list),
         .head_empty         (head_empty),
-        .ring_used          (ring_used),
         .pass_count         (pass_count),
         .dq_write_valid     (dq_write_valid),
         .dq_write_slot      (dq_write_slot),

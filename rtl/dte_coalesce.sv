@@ -91,9 +91,16 @@ module dte_coalesce #(
     .gated_clk   (pending_clk)
   );
 
+  logic pending_one;
+  logic pending_two;
+  logic pending_many;
+
   always_ff @(posedge pending_clk) begin
     pending_base  <= cjob_base[63:3];
     pending_count <= cjob_count;
+    pending_one   <= cjob_count == 32'd1;
+    pending_two   <= cjob_count == 32'd2;
+    pending_many  <= cjob_count[31:1] != 31'd0;
   end
 
   logic        job_active;
@@ -203,9 +210,6 @@ module dte_coalesce #(
   assign pair0     = pair_ring[64*index0 +: 64];
   assign pair1     = pair_ring[64*index1 +: 64];
 
-  assign remaining_one  = job_remaining == 32'd1;
-  assign remaining_two  = job_remaining == 32'd2;
-  assign remaining_many = job_remaining[31:1] != 31'd0;
 
   assign take0       = job_active & ~job_zero & line_valid[head_line];
   assign take1       = TWO_SOURCES & take0 & remaining_many & line_valid[index1[3]];
@@ -265,8 +269,15 @@ module dte_coalesce #(
     .gated_clk   (base_clk)
   );
 
+  // Bits 63:48 of a block address are the base's plus a carry of 0 to 2 out
+  // of the lower 48 bits, so both increments are formed once per job.
+  logic [15:0] job_high_one;
+  logic [15:0] job_high_two;
+
   always_ff @(posedge base_clk) begin
-    job_base <= pending_base;
+    job_base     <= pending_base;
+    job_high_one <= pending_base[60:45] + 16'd1;
+    job_high_two <= pending_base[60:45] + 16'd2;
   end
 
   dte_clock_gate u_remaining_gate (
@@ -294,6 +305,31 @@ module dte_coalesce #(
     end
   end
 
+  // The count tests are registered with the count. Their next values need
+  // only compares against small constants, so the pair decision starts from
+  // flops instead of a 32-bit compare.
+  logic       remaining_high_zero;
+  logic [2:0] remaining_low;
+
+  assign remaining_high_zero = job_remaining[31:3] == 29'd0;
+  assign remaining_low       = job_remaining[2:0];
+
+  always_ff @(posedge remaining_clk) begin
+    if (activate) begin
+      remaining_one  <= pending_one;
+      remaining_two  <= pending_two;
+      remaining_many <= pending_many;
+    end else if (take1) begin
+      remaining_one  <= remaining_high_zero & (remaining_low == 3'd3);
+      remaining_two  <= remaining_high_zero & (remaining_low == 3'd4);
+      remaining_many <= ~remaining_high_zero | (remaining_low >= 3'd4);
+    end else begin
+      remaining_one  <= remaining_high_zero & (remaining_low == 3'd2);
+      remaining_two  <= remaining_high_zero & (remaining_low == 3'd3);
+      remaining_many <= ~remaining_high_zero | (remaining_low >= 3'd3);
+    end
+  end
+
   // ---------------------------------------------------------------------------
   // Slot register
   // ---------------------------------------------------------------------------
@@ -304,6 +340,8 @@ module dte_coalesce #(
   logic        slot_last;
   logic [63:0] slot_pair [2];
   logic [60:0] slot_base;
+  logic [15:0] slot_high_one;
+  logic [15:0] slot_high_two;
   logic        slot_clk;
   logic        stage_free;
 
@@ -336,21 +374,32 @@ module dte_coalesce #(
   always_ff @(posedge slot_clk) begin
     slot_pair[0] <= pair0;
     slot_pair[1] <= pair1;
-    slot_base    <= job_base;
+    slot_base     <= job_base;
+    slot_high_one <= job_high_one;
+    slot_high_two <= job_high_two;
   end
 
   // ---------------------------------------------------------------------------
   // Address stage
   // ---------------------------------------------------------------------------
 
-  // Start line, offsets and extra line count of each block. The end line
-  // needs a second add and is formed in the next stage.
+  // Start line, end line, offsets and extra line count of each block. The
+  // end line is summed from the pair directly, so that the relation stage
+  // only compares.
   logic        stage_valid;
   logic [1:0]  stage_pair_valid;
   logic [1:0]  stage_empty;
   logic        stage_first;
   logic        stage_last;
+  logic [47:6] stage_line_low [2];
+  logic [47:6] stage_end_low [2];
+  logic        stage_line_carry [2];
+  logic [1:0]  stage_end_carry [2];
+  logic [15:0] stage_high;
+  logic [15:0] stage_high_one;
+  logic [15:0] stage_high_two;
   logic [57:0] stage_line [2];
+  logic [57:0] stage_end_line [2];
   logic [5:0]  stage_start [2];
   logic [5:0]  stage_end [2];
   logic [10:0] stage_extra [2];
@@ -378,15 +427,20 @@ module dte_coalesce #(
   );
 
   for (genvar source = 0; source < 2; source++) begin : g_address
-    logic [6:0]  offset;
-    logic [57:0] line;
-    logic [16:0] span;
     logic [15:0] length;
+    logic [48:0] start_low;
+    // Bits 5:0 repeat the end offset, which is taken from the span.
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [49:0] end_low;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic [5:0]  offset;
+    logic [16:0] span;
 
-    assign length = slot_pair[source][63:48];
-    assign offset = {1'b0, slot_base[2:0], 3'b000} + {1'b0, slot_pair[source][5:0]};
-    assign line   = slot_base[60:3] + {16'd0, slot_pair[source][47:6]} + {57'd0, offset[6]};
-    assign span   = {11'd0, offset[5:0]} + {1'b0, length} - 17'd1;
+    assign length          = slot_pair[source][63:48];
+    assign start_low       = {1'b0, slot_base[44:0], 3'b000} + {1'b0, slot_pair[source][47:0]};
+    assign end_low         = {2'b00, slot_base[44:0], 3'b000} + {2'b00, slot_pair[source][47:0]} + {34'd0, length} - 50'd1;
+    assign offset          = start_low[5:0];
+    assign span            = {11'd0, offset} + {1'b0, length} - 17'd1;
 
     always_ff @(posedge clk) begin
       if (stage_move) begin
@@ -396,8 +450,11 @@ module dte_coalesce #(
     end
 
     always_ff @(posedge stage_clk) begin
-      stage_line[source]  <= line;
-      stage_start[source] <= offset[5:0];
+      stage_line_low[source]   <= start_low[47:6];
+      stage_line_carry[source] <= start_low[48];
+      stage_end_low[source]    <= end_low[47:6];
+      stage_end_carry[source]  <= end_low[49:48];
+      stage_start[source]    <= offset;
       stage_end[source]   <= span[5:0];
       stage_extra[source] <= span[16:6];
     end
@@ -408,6 +465,24 @@ module dte_coalesce #(
       stage_first <= slot_first;
       stage_last  <= slot_last;
     end
+  end
+
+  // The carries out of bit 47 pick the high part in the next stage.
+  always_ff @(posedge stage_clk) begin
+    stage_high     <= slot_base[60:45];
+    stage_high_one <= slot_high_one;
+    stage_high_two <= slot_high_two;
+  end
+
+  for (genvar source = 0; source < 2; source++) begin : g_high
+    logic [15:0] line_high;
+    logic [15:0] end_high;
+
+    assign line_high              = stage_line_carry[source] ? stage_high_one : stage_high;
+    assign end_high               = stage_end_carry[source][1] ? stage_high_two
+                                  : (stage_end_carry[source][0] ? stage_high_one : stage_high);
+    assign stage_line[source]     = {line_high, stage_line_low[source]};
+    assign stage_end_line[source] = {end_high, stage_end_low[source]};
   end
 
   // ---------------------------------------------------------------------------
@@ -438,7 +513,7 @@ module dte_coalesce #(
     block_t     formed;
 
     assign nonempty[source] = (source == 0 || TWO_SOURCES) & stage_pair_valid[source] & ~stage_empty[source];
-    assign end_line[source] = stage_line[source] + {47'd0, stage_extra[source]};
+    assign end_line[source] = stage_end_line[source];
     assign tail_len         = 7'd64 - {1'b0, stage_start[source]};
     assign whole_len        = {1'b0, stage_end[source]} - {1'b0, stage_start[source]} + 7'd1;
     assign first_len[source] = (stage_extra[source] == 11'd0) ? whole_len : tail_len;
@@ -607,6 +682,9 @@ module dte_coalesce #(
   logic        can_emit;
   logic        advance;
   logic        emit;
+  logic        step_wait;
+  logic [51:0] page_step;
+  logic        page_step_ready;
 
   assign current       = (TWO_SOURCES & half) ? main_entry.block1 : main_entry.block0;
   assign second        = main_entry.block1;
@@ -617,7 +695,7 @@ module dte_coalesce #(
   assign flush         = open_valid & open_closed;
 
   // Segment of the current block
-  assign line_step     = open_line + 58'd1;
+  assign line_step     = {(open_line[5:0] == 6'd63) ? page_step : open_line[57:6], open_line[5:0] + 6'd1};
   assign segment_line  = expanding ? line_step : current.line;
   assign segment_first = expanding ? 6'd0 : current.first;
   assign segment_final = expanding ? (expand_left == 11'd1) : (current.extra == 11'd0);
@@ -653,8 +731,8 @@ module dte_coalesce #(
 
   assign need_emit   = flush | segment_emit | second_emit;
   assign can_emit    = ~lrec_valid | lrec_ready;
-  assign advance     = ~need_emit | can_emit;
-  assign emit        = need_emit & can_emit;
+  assign advance     = (~need_emit | can_emit) & ~step_wait;
+  assign emit        = need_emit & can_emit & ~step_wait;
   assign main_pop    = entry_done & advance;
   assign pop_job_end = entry_done & main_entry.job_last;
 
@@ -761,6 +839,51 @@ module dte_coalesce #(
           open_range1 <= 1'b0;
         end
       end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Page step
+  // ---------------------------------------------------------------------------
+
+  // The next page of the open line is formed over two cycles in four 13-bit
+  // parts, so a block that runs into the next 4 KB page waits up to two
+  // cycles after the open line was loaded. This keeps a 52-bit incrementer
+  // out of the merge loop, and page crossings are rare.
+  logic [3:0][12:0] part_step;
+  logic [3:0]       part_full;
+  logic [3:0][12:0] part_next;
+  logic             step_settling;
+  logic             lower_full;
+
+  assign step_wait = current_valid & expanding & (open_line[5:0] == 6'd63) & ~page_step_ready;
+
+  always_ff @(posedge clk) begin
+    for (int part = 0; part < 4; part++) begin
+      part_step[part] <= open_line[6 + 13*part +: 13] + 13'd1;
+      part_full[part] <= &open_line[6 + 13*part +: 13];
+    end
+  end
+
+  always_comb begin
+    lower_full = 1'b1;
+    for (int part = 0; part < 4; part++) begin
+      part_next[part] = lower_full ? part_step[part] : open_line[6 + 13*part +: 13];
+      lower_full      = lower_full & part_full[part];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    page_step <= part_next;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      step_settling   <= 1'b0;
+      page_step_ready <= 1'b0;
+    end else begin
+      step_settling   <= ~open_load;
+      page_step_ready <= step_settling & ~open_load;
     end
   end
 

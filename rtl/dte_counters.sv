@@ -39,32 +39,62 @@ module dte_counters (
     // Counters
     // -------------------------------------------------------------------------
 
+    // Each counter is two 16-bit halves with the carry between them
+    // registered. The low half is read through a second register, so the
+    // output is a whole value that trails the event register by one cycle.
     logic [4:0][31:0] counts;
 
     for (genvar index = 0; index < 5; index++) begin : g_counter
-        logic counter_clk;
+        logic        low_clk;
+        logic        high_clk;
+        logic [15:0] low;
+        logic [15:0] low_seen;
+        logic [15:0] high;
+        logic        carry;
 
-        // The gate opens only on the event or reset
-
-        dte_clock_gate u_gate (
+        dte_clock_gate u_low_gate (
             .clk         (clk),
             .enable      (events[index]),
             .scan_enable (scan_enable),
             .reset       (reset),
-            .gated_clk   (counter_clk)
+            .gated_clk   (low_clk)
         );
 
-        logic [31:0] count;
-
-        always_ff @(posedge counter_clk) begin
+        always_ff @(posedge low_clk) begin
             if (reset) begin
-                count <= '0;
+                low <= '0;
             end else begin
-                count <= count + 32'd1;
+                low <= low + 16'd1;
             end
         end
 
-        assign counts[index] = count;
+        always_ff @(posedge clk) begin
+            if (reset) begin
+                carry    <= 1'b0;
+                low_seen <= '0;
+            end else begin
+                carry    <= events[index] & (low == 16'hFFFF);
+                low_seen <= low;
+            end
+        end
+
+        dte_clock_gate u_high_gate (
+            .clk         (clk),
+            .enable      (carry),
+            .scan_enable (scan_enable),
+            .reset       (reset),
+            .gated_clk   (high_clk)
+        );
+
+        always_ff @(posedge high_clk) begin
+            if (reset) begin
+                high <= '0;
+            end else begin
+                high <= high + 16'd1;
+            end
+        end
+
+        assign counts[index] = {high, low_seen};
     end
 
     assign stray_count      = counts[0];

@@ -361,10 +361,9 @@ module dte_packer #(
   logic                  job_push;
   logic                  job_pop;
 
-  assign pjob_ready = job_count != 6'(JOBS);
-  assign job_push   = pjob_valid && pjob_ready;
-  assign job_pop    = beat_valid && beat_last;
-  assign beat_job   = job_ids[job_rptr];
+  assign job_push = pjob_valid && pjob_ready;
+  assign job_pop  = beat_valid && beat_last;
+  assign beat_job = job_ids[job_rptr];
 
   for (genvar entry = 0; entry < JOBS; entry++) begin : g_job
     logic [15:0] id_q;
@@ -384,15 +383,31 @@ module dte_packer #(
     assign job_ids[entry] = id_q;
   end
 
+  // The count moves by at most one, so both neighbours are formed from the
+  // register and the late beat decision only picks one. pjob_ready is a
+  // register of its own because it crosses to the coalescer.
+  logic [5:0] job_count_up;
+  logic [5:0] job_count_down;
+
+  assign job_count_up   = job_count + 6'd1;
+  assign job_count_down = job_count - 6'd1;
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      job_wptr  <= '0;
-      job_rptr  <= '0;
-      job_count <= '0;
+      job_wptr   <= '0;
+      job_rptr   <= '0;
+      job_count  <= '0;
+      pjob_ready <= 1'b1;
     end else begin
-      job_wptr  <= job_wptr + 5'(job_push);
-      job_rptr  <= job_rptr + 5'(job_pop);
-      job_count <= job_count + 6'(job_push) - 6'(job_pop);
+      job_wptr <= job_wptr + 5'(job_push);
+      job_rptr <= job_rptr + 5'(job_pop);
+      if (job_push && !job_pop) begin
+        job_count  <= job_count_up;
+        pjob_ready <= job_count_up != 6'(JOBS);
+      end else if (job_pop && !job_push) begin
+        job_count  <= job_count_down;
+        pjob_ready <= 1'b1;
+      end
     end
   end
 
@@ -509,6 +524,7 @@ module dte_packer #(
       assert (!(pass_load && range_valid[1] && range_last[1] < range_first[1]));
       assert (!(beat_valid && beat_last && beat_bytes == 7'd0 && job_open));
       assert (!(pass_index && !range_valid[1]));
+      assert (!(pjob_ready && job_count == 6'(JOBS)));
     end
   end
 

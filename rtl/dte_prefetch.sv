@@ -48,6 +48,7 @@ module dte_prefetch (
 
   localparam int SLOTS       = 64;
   localparam int JOB_DEPTH   = 32;
+  localparam int ARRAY_DEPTH = JOB_DEPTH - 1;
   localparam int JOB_WIDTH   = 61 + 32 + 16;
 
   logic job_take;
@@ -61,30 +62,46 @@ module dte_prefetch (
   // Job record FIFO
   // ---------------------------------------------------------------------------
 
-  logic [JOB_WIDTH-1:0] job_entry [JOB_DEPTH];
+  // The head record sits in its own register in front of a 31-entry array,
+  // so the coalescer sees flops instead of a 32-way read mux.
+  logic [JOB_WIDTH-1:0] job_entry [ARRAY_DEPTH];
   logic [4:0]           job_write_pointer;
   logic [4:0]           job_read_pointer;
   logic [5:0]           job_fill;
+  logic [4:0]           array_fill;
   logic                 job_pop;
+  logic                 head_valid;
+  logic                 head_load;
+  logic                 head_clk;
+  logic [JOB_WIDTH-1:0] head_entry;
 
   assign job_full  = job_fill == 6'(JOB_DEPTH);
   assign job_ready = ~list_busy & ~job_full;
   assign job_take  = job_valid & job_ready;
-  assign job_pop   = cjob_valid & cjob_ready;
+  assign job_pop   = head_valid & cjob_ready;
+  assign head_load = (array_fill != 5'd0) & (~head_valid | cjob_ready);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       job_write_pointer <= 5'd0;
       job_read_pointer  <= 5'd0;
       job_fill          <= 6'd0;
+      array_fill        <= 5'd0;
+      head_valid        <= 1'b0;
     end else begin
-      job_write_pointer <= job_write_pointer + {4'd0, job_take};
-      job_read_pointer  <= job_read_pointer + {4'd0, job_pop};
-      job_fill          <= job_fill + {5'd0, job_take} - {5'd0, job_pop};
+      if (job_take) begin
+        job_write_pointer <= (job_write_pointer == 5'(ARRAY_DEPTH - 1)) ? 5'd0 : job_write_pointer + 5'd1;
+      end
+      if (head_load) begin
+        job_read_pointer <= (job_read_pointer == 5'(ARRAY_DEPTH - 1)) ? 5'd0 : job_read_pointer + 5'd1;
+      end
+      job_fill   <= job_fill + {5'd0, job_take} - {5'd0, job_pop};
+      array_fill <= array_fill + {4'd0, job_take} - {4'd0, head_load};
+      head_valid <= head_load | (head_valid & ~cjob_ready);
     end
   end
 
-  for (genvar slot = 0; slot < JOB_DEPTH; slot++) begin : g_job
+  for (genvar slot = 0; slot < ARRAY_DEPTH; slot++) begin : g_job
     logic                 entry_load;
     logic                 entry_clk;
     logic [JOB_WIDTH-1:0] stored;
@@ -105,10 +122,22 @@ module dte_prefetch (
     end
   end
 
-  assign cjob_valid = job_fill != 6'd0;
-  assign cjob_base  = {job_entry[job_read_pointer][60:0], 3'b000};
-  assign cjob_count = job_entry[job_read_pointer][92:61];
-  assign cjob_id    = job_entry[job_read_pointer][108:93];
+  dte_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_load),
+    .scan_enable (scan_enable),
+    .reset       (reset),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head_entry <= job_entry[job_read_pointer];
+  end
+
+  assign cjob_valid = head_valid;
+  assign cjob_base  = {head_entry[60:0], 3'b000};
+  assign cjob_count = head_entry[92:61];
+  assign cjob_id    = head_entry[108:93];
 
   // ---------------------------------------------------------------------------
   // List line walker
@@ -160,7 +189,24 @@ module dte_prefetch (
   // ---------------------------------------------------------------------------
 
   // Slots are taken by list reads and handed back by the coalescer in list
-  // order. A slot can be read once its completion has written it.
+  // order. A slot can be read once its completion has written it. The write
+  // is marked a cycle after it reaches the macros, because the slot number
+  // comes late from the completion lookup.
+  logic       written_valid;
+  logic [5:0] written_slot;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      written_valid <= 1'b0;
+    end else begin
+      written_valid <= dq_write_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    written_slot <= dq_write_slot;
+  end
+
   logic [6:0]       slot_write_pointer;
   logic [6:0]       slot_read_pointer;
   logic [6:0]       slot_read_next;
@@ -176,8 +222,8 @@ module dte_prefetch (
     if (line_consumed) begin
       slot_written_next[slot_read_pointer[5:0]] = 1'b0;
     end
-    if (dq_write_valid) begin
-      slot_written_next[dq_write_slot] = 1'b1;
+    if (written_valid) begin
+      slot_written_next[written_slot] = 1'b1;
     end
   end
 
@@ -191,7 +237,7 @@ module dte_prefetch (
       slot_write_pointer <= slot_write_pointer + {6'd0, list_fire};
       slot_read_pointer  <= slot_read_next;
       slot_written       <= slot_written_next;
-      line_avail         <= slot_written[slot_read_next[5:0]] | (dq_write_valid & (dq_write_slot == slot_read_next[5:0]));
+      line_avail         <= slot_written[slot_read_next[5:0]] | (written_valid & (written_slot == slot_read_next[5:0]));
     end
   end
 
@@ -221,10 +267,11 @@ module dte_prefetch (
   always_ff @(posedge clk) begin
     if (!reset) begin
       assert (!(job_take && job_full));
-      assert (!(job_pop && job_fill == 6'd0));
+      assert (!(head_load && array_fill == 5'd0));
+      assert (job_fill == 6'(array_fill) + 6'(head_valid));
       assert (!(list_fire && slots_full));
       assert (!(line_consumed && !slot_written[slot_read_pointer[5:0]]));
-      assert (!(dq_write_valid && slot_written[dq_write_slot]));
+      assert (!(written_valid && slot_written[written_slot]));
     end
   end
 

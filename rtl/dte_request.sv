@@ -31,6 +31,7 @@ module dte_request (
   output logic [5:0]  alloc_slot,
   input  logic [8:0]  ring_tail,
   input  logic [8:0]  ring_used,
+  input  logic [1:0]  pass_count,
 
   output logic        req_valid,
   output logic [63:0] req_addr,
@@ -73,15 +74,100 @@ module dte_request (
   // Free tags
   // ---------------------------------------------------------------------------
 
-  // Both operands are registers, so a tag released at the end of a cycle is
-  // counted in the next one.
-  logic [9:0] free_tags;
+  // The ring's allocated count moves at the end of each cycle by this
+  // cycle's allocation and release. The free-tag tests are formed from the
+  // count against every offset that the two can make, and the one that
+  // applies is registered, so a tag released at the end of a cycle is
+  // counted in the next one and the decision starts from flops.
+  logic [9:0] free_base;
+  logic [9:0] free_reach;
+  logic [2:0] alloc_amount;
   logic [4:1] free_at_least;
 
-  assign free_tags = {1'b0, limit_tags} - {1'b0, ring_used};
+  assign free_base = {1'b0, limit_tags} - {1'b0, ring_used};
 
-  for (genvar count = 1; count <= 4; count++) begin : g_free
-    assign free_at_least[count] = ~free_tags[9] & (free_tags[8:0] >= 9'(count));
+  // free_reach[k] holds when free_base is at least k - 1
+  for (genvar k = 0; k < 10; k++) begin : g_reach
+    assign free_reach[k] = $signed(free_base) >= $signed(10'(k - 1));
+  end
+
+  always_ff @(posedge clk) begin
+    for (int count = 1; count <= 4; count++) begin
+      free_at_least[count] <= 1'b0;
+      if (reset) begin
+        free_at_least[count] <= free_reach[count + 1];
+      end else begin
+        for (int amount = 0; amount <= 4; amount++) begin
+          for (int passed = 0; passed <= 2; passed++) begin
+            if (alloc_amount == 3'(amount) && pass_count == 2'(passed)) begin
+              free_at_least[count] <= free_reach[count + amount - passed + 1];
+            end
+          end
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Record buffer
+  // ---------------------------------------------------------------------------
+
+  // Two records ahead of the assembly, so a list read that takes the port
+  // while a finished read waits does not stall the coalescer.
+  typedef struct packed {
+    logic [57:0] line;
+    logic [31:0] meta;
+    logic        read_last;
+    logic        empty;
+  } record_t;
+
+  localparam int BUFFER_DEPTH = 4;
+
+  record_t    buffer_entry [BUFFER_DEPTH];
+  logic [2:0] buffer_count;
+  logic [1:0] buffer_write;
+  logic [1:0] buffer_read;
+  logic       buffer_push;
+  logic       buffer_pop;
+  logic       record_valid;
+  logic       record_ready;
+  record_t    record;
+
+  assign lrec_ready   = buffer_count != 3'(BUFFER_DEPTH);
+  assign buffer_push  = lrec_valid & lrec_ready;
+  assign record_valid = buffer_count != 3'd0;
+  assign record       = buffer_entry[buffer_read];
+  assign buffer_pop   = record_valid & record_ready;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      buffer_count <= 3'd0;
+      buffer_write <= 2'd0;
+      buffer_read  <= 2'd0;
+    end else begin
+      buffer_count <= buffer_count + {2'd0, buffer_push} - {2'd0, buffer_pop};
+      buffer_write <= buffer_write + {1'b0, buffer_push};
+      buffer_read  <= buffer_read + {1'b0, buffer_pop};
+    end
+  end
+
+  for (genvar index = 0; index < BUFFER_DEPTH; index++) begin : g_buffer
+    logic    entry_clk;
+    record_t stored;
+
+    assign buffer_entry[index] = stored;
+
+    dte_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (buffer_push & (buffer_write == 2'(index))),
+      .scan_enable (scan_enable),
+      .reset       (reset),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      stored <= {lrec_line, lrec_meta, lrec_read_last, lrec_empty};
+    end
   end
 
   // ---------------------------------------------------------------------------
@@ -125,8 +211,8 @@ module dte_request (
   assign list_go    = list_req_valid & credit_ok & free_at_least[1];
   assign data_go    = assembly_complete & ~list_go & free_at_least[1] & (assembly_empty | (credit_ok & mq_room));
   assign request_go = list_go | (data_go & ~assembly_empty);
-  assign lrec_ready = ~assembly_complete | (data_go & grant_all);
-  assign accept     = lrec_valid & lrec_ready;
+  assign record_ready = ~assembly_complete | (data_go & grant_all);
+  assign accept       = buffer_pop;
   assign start_new  = (assembly_count == 3'd0) | data_go;
   assign partial    = data_go & ~grant_all;
 
@@ -138,11 +224,11 @@ module dte_request (
     end else if (partial) begin
       assembly_count    <= assembly_count - grant_lines;
     end else if (accept & start_new) begin
-      assembly_complete <= lrec_read_last | lrec_empty | (limit_lines == 2'd0);
-      assembly_empty    <= lrec_empty;
+      assembly_complete <= record.read_last | record.empty | (limit_lines == 2'd0);
+      assembly_empty    <= record.empty;
       assembly_count    <= 3'd1;
     end else if (accept) begin
-      assembly_complete <= lrec_read_last | (assembly_count[1:0] >= limit_lines);
+      assembly_complete <= record.read_last | (assembly_count[1:0] >= limit_lines);
       assembly_count    <= assembly_count + 3'd1;
     end else if (data_go) begin
       assembly_complete <= 1'b0;
@@ -161,10 +247,12 @@ module dte_request (
   );
 
   always_ff @(posedge line_clk) begin
+    // A read never crosses a 4 KB page, so the rest of a cut read differs
+    // only in bits 5:0 of its line.
     if (partial) begin
-      assembly_line <= assembly_line + {55'd0, grant_lines};
+      assembly_line[5:0] <= assembly_line[5:0] + {3'd0, grant_lines};
     end else begin
-      assembly_line <= lrec_line;
+      assembly_line <= record.line;
     end
   end
 
@@ -178,7 +266,7 @@ module dte_request (
 
     always_comb begin
       meta_load = 1'b0;
-      meta_next = lrec_meta;
+      meta_next = record.meta;
       if (partial) begin
         meta_load = 1'b1;
         meta_next = assembly_meta[2'(index) + grant_lines[1:0]];
@@ -210,6 +298,7 @@ module dte_request (
   assign alloc_list     = list_go;
   assign alloc_empty    = ~list_go & assembly_empty;
   assign alloc_slot     = list_req_slot;
+  assign alloc_amount   = alloc_valid ? alloc_count : 3'd0;
 
   // ---------------------------------------------------------------------------
   // Request register
@@ -373,12 +462,22 @@ module dte_request (
   // Checks
   // ---------------------------------------------------------------------------
 
+  logic [8:0] limit_previous;
+
+  always_ff @(posedge clk) begin
+    limit_previous <= limit_tags;
+  end
+
   always_ff @(posedge clk) begin
     if (!reset) begin
+      for (int count = 1; count <= 4; count++) begin
+        assert (limit_previous != limit_tags || free_at_least[count] == ($signed(free_base) >= $signed(10'(count))));
+      end
       assert (!(credit_pulse && !request_go && credit_count == 5'd31));
       assert (!(mq_push && !mq_room));
       assert (!(accept && assembly_count == 3'd4 && !start_new));
-      assert (!(accept && lrec_empty && !start_new));
+      assert (!(accept && record.empty && !start_new));
+      assert (!(partial && ({1'b0, assembly_line[5:0]} + {4'd0, assembly_count}) > 7'd64));
     end
   end
 

@@ -20,10 +20,11 @@ module dte_rob (
   input  logic [5:0]    lookup_slot,
   output logic          cpl_take,
   input  logic [8:0]    head_pos,
+  input  logic [7:0]    head_next,
+  input  logic [1:0]    head_valid,
   input  logic [1:0]    head_done,
   input  logic [1:0]    head_list,
   input  logic [1:0]    head_empty,
-  input  logic [8:0]    ring_used,
   output logic [1:0]    pass_count,
 
   output logic          dq_write_valid,
@@ -57,7 +58,7 @@ module dte_rob (
   localparam int          POOL         = 4;
   localparam int          BANKS        = 4;
   localparam int          META_DEPTH   = 8;
-  localparam logic [2:0]  CPL_CREDITS  = 3'd5;
+  localparam logic [3:0]  CPL_CREDITS  = 4'd5;
   localparam logic [3:0]  READ_CREDITS = 4'd8;
   localparam logic [31:0] META_JOB_END = 32'h0400_0000;
 
@@ -67,7 +68,8 @@ module dte_rob (
 
   logic         cpl_clk;
   logic         cpl_pending;
-  logic         cpl_held;
+  logic         cpl_retained;
+  logic         cpl_keep;
   logic [7:0]   cpl_tag_q;
   logic [511:0] cpl_data_q;
 
@@ -84,17 +86,30 @@ module dte_rob (
     cpl_data_q <= cpl_data;
   end
 
-  // A completion that can go nowhere stays for another cycle. That happens only
-  // with every credit inside, so no new completion can arrive meanwhile.
+  // A line that can go nowhere stays for another cycle with its tag already
+  // taken. That happens only with every credit inside, so no new completion
+  // can arrive meanwhile.
   always_ff @(posedge clk) begin
     if (reset) begin
-      cpl_pending <= 1'b0;
+      cpl_pending  <= 1'b0;
+      cpl_retained <= 1'b0;
     end else begin
-      cpl_pending <= cpl_valid || cpl_held;
+      cpl_pending  <= cpl_valid || cpl_keep;
+      cpl_retained <= cpl_keep;
     end
   end
 
+  logic cpl_fresh;
+  logic cpl_drop;
+  logic cpl_list;
+  logic cpl_line;
+
   assign lookup_tag = cpl_tag_q;
+  assign cpl_fresh  = cpl_pending && !cpl_retained;
+  assign cpl_take   = cpl_fresh;
+  assign cpl_drop   = cpl_fresh && !lookup_outstanding;
+  assign cpl_list   = cpl_fresh && lookup_outstanding && lookup_list;
+  assign cpl_line   = cpl_retained || (cpl_fresh && lookup_outstanding && !lookup_list);
 
   // -----------------------------------------------------------------------------
   // Head pass decision
@@ -104,38 +119,34 @@ module dte_rob (
   logic [3:0] meta_ready;
   logic [7:0] head_tag;
   logic [7:0] next_tag;
-  logic       slot0_valid;
-  logic       slot1_valid;
   logic       slot0_list;
   logic       slot0_empty;
   logic       slot0_data;
   logic       slot1_empty;
   logic       slot1_data;
-  logic       slot0_bypass;
-  logic       slot1_bypass;
+  logic       cpl_hit0;
+  logic       cpl_hit1;
   logic       slot0_ready;
   logic       slot1_ready;
   logic       read_credit_free;
   logic       pass0;
   logic       pass1;
 
-  assign head_tag    = head_pos[7:0];
-  assign next_tag    = head_tag + 8'd1;
-  assign slot0_valid = ring_used != 9'd0;
-  assign slot1_valid = ring_used > 9'd1;
+  assign head_tag = head_pos[7:0];
+  assign next_tag = head_next;
 
-  assign slot0_list  = slot0_valid && head_list[0];
-  assign slot0_empty = slot0_valid && head_empty[0];
-  assign slot0_data  = slot0_valid && !head_list[0] && !head_empty[0];
-  assign slot1_empty = slot1_valid && head_empty[1];
-  assign slot1_data  = slot1_valid && !head_list[1] && !head_empty[1];
+  assign slot0_list  = head_valid[0] && head_list[0];
+  assign slot0_empty = head_valid[0] && head_empty[0];
+  assign slot0_data  = head_valid[0] && !head_list[0] && !head_empty[0];
+  assign slot1_empty = head_valid[1] && head_empty[1];
+  assign slot1_data  = head_valid[1] && !head_list[1] && !head_empty[1];
 
-  // An allocated list or data slot that is not done is outstanding, so a
-  // completion in the register with its tag is its own line.
-  assign slot0_bypass = cpl_pending && cpl_tag_q == head_tag && !head_done[0];
-  assign slot1_bypass = cpl_pending && cpl_tag_q == next_tag && !head_done[1];
-  assign slot0_ready  = head_done[0] || slot0_bypass;
-  assign slot1_ready  = head_done[1] || slot1_bypass;
+  // An allocated slot that is not done is outstanding, so a completion in the
+  // register with its tag is its own line. A retained line is done already.
+  assign cpl_hit0    = cpl_pending && cpl_tag_q == head_tag && (cpl_retained || !head_done[0]);
+  assign cpl_hit1    = cpl_pending && cpl_tag_q == next_tag && (cpl_retained || !head_done[1]);
+  assign slot0_ready = head_done[0] || cpl_hit0;
+  assign slot1_ready = head_done[1] || cpl_hit1;
 
   assign read_credit_free = read_credits != 4'd0;
 
@@ -152,18 +163,18 @@ module dte_rob (
   // Data candidate
   logic       cand_second;
   logic       cand_valid;
-  logic       cand_done;
   logic       cand_bypass;
   logic       cand_pass;
   logic       empty_pass;
   logic [7:0] cand_tag;
+  logic [1:0] cand_bank;
   logic [2:0] cand_index;
 
   assign cand_second = slot0_list;
   assign cand_valid  = slot0_data || (slot0_list && slot1_data);
   assign cand_tag    = cand_second ? next_tag : head_tag;
-  assign cand_done   = cand_second ? head_done[1] : head_done[0];
-  assign cand_bypass = cand_valid && (cand_second ? slot1_bypass : slot0_bypass);
+  assign cand_bank   = cand_tag[1:0];
+  assign cand_bypass = cand_valid && (cand_second ? cpl_hit1 : cpl_hit0);
   assign cand_pass   = cand_second ? (pass1 && slot1_data) : (pass0 && slot0_data);
   assign empty_pass  = (pass0 && slot0_empty) || (pass1 && slot1_empty);
   assign cand_index  = head_pos[2:0] + {2'd0, cand_second};
@@ -178,39 +189,29 @@ module dte_rob (
   logic [POOL*POOL-1:0]   pool_older;
   logic [POOL-1:0]        pool_clk;
   logic [POOL-1:0]        pool_hit;
-  logic [POOL-1:0]        pool_waiting;
-  logic [POOL-1:0]        pool_pick;
   logic [POOL-1:0]        pool_free;
+  logic [POOL-1:0]        pool_load;
   logic [POOL-1:0]        pool_insert;
+  logic [POOL-1:0]        pool_write;
+  logic [POOL-1:0]        pool_forward;
   logic [POOL-1:0]        pool_leave;
   logic                   pool_full;
-  logic                   pool_any_waiting;
-  logic                   pool_grant;
-  logic                   pool_forward;
   logic                   cand_in_pool;
+  logic                   forward_early;
+  logic                   cand_from_bank;
   logic                   cpl_to_pool;
 
   assign pool_full = &pool_valid;
 
+  // The pool holds only data lines of allocated slots, so a tag match alone
+  // means that the candidate is a valid data slot.
   for (genvar k = 0; k < POOL; k++) begin : g_pool_hit
-    assign pool_hit[k]     = pool_valid[k] && cand_valid && pool_tag[k] == cand_tag;
-    assign pool_waiting[k] = pool_valid[k] && !pool_hit[k];
+    assign pool_hit[k] = pool_valid[k] && pool_tag[k] == cand_tag;
   end
 
-  assign cand_in_pool     = |pool_hit;
-  assign pool_any_waiting = |pool_waiting;
-
-  // Oldest waiting entry
-  always_comb begin
-    for (int k = 0; k < POOL; k++) begin
-      pool_pick[k] = pool_waiting[k];
-      for (int j = 0; j < POOL; j++) begin
-        if (j != k && pool_waiting[j] && pool_older[POOL*j + k]) begin
-          pool_pick[k] = 1'b0;
-        end
-      end
-    end
-  end
+  assign cand_in_pool   = |pool_hit;
+  assign forward_early  = cand_bypass || cand_in_pool;
+  assign cand_from_bank = cand_valid && !forward_early;
 
   // Lowest free entry
   always_comb begin
@@ -223,8 +224,12 @@ module dte_rob (
     end
   end
 
+  // The free entry loads every line in the register, and the late decision
+  // only sets its valid flag. A loaded entry that stays invalid is unused,
+  // and its age bits only rank it youngest.
+  assign pool_load   = {POOL{cpl_line}} & pool_free;
   assign pool_insert = {POOL{cpl_to_pool}} & pool_free;
-  assign pool_leave  = ({POOL{pool_grant}} & pool_pick) | ({POOL{pool_forward}} & pool_hit);
+  assign pool_leave  = pool_write | pool_forward;
 
   for (genvar k = 0; k < POOL; k++) begin : g_pool
     logic [7:0]   tag_q;
@@ -232,7 +237,7 @@ module dte_rob (
 
     dte_clock_gate u_pool_gate (
       .clk         (clk),
-      .enable      (pool_insert[k]),
+      .enable      (pool_load[k]),
       .scan_enable (scan_enable),
       .reset       (reset),
       .gated_clk   (pool_clk[k])
@@ -254,7 +259,7 @@ module dte_rob (
     end else begin
       for (int k = 0; k < POOL; k++) begin
         pool_valid[k] <= pool_insert[k] || (pool_valid[k] && !pool_leave[k]);
-        if (pool_insert[k]) begin
+        if (pool_load[k]) begin
           for (int j = 0; j < POOL; j++) begin
             pool_older[POOL*k + j] <= 1'b0;
             pool_older[POOL*j + k] <= j != k;
@@ -265,72 +270,91 @@ module dte_rob (
   end
 
   // -----------------------------------------------------------------------------
-  // Write bus
+  // Write choice
   // -----------------------------------------------------------------------------
 
-  // One 512-bit bus feeds every bank. Its source is chosen from registers only:
-  // the head's own line in the completion register, else the oldest waiting
-  // pool entry, else the completion register. The late head read only gates
-  // the write, and a blocked write leaves the bus idle for that cycle.
-  logic         bus_from_pool;
-  logic         bus_blocked;
-  logic         bus_write;
-  logic [7:0]   bus_tag;
-  logic [511:0] bus_data;
-  logic [7:0]   pick_tag;
-  logic [511:0] pick_data;
-  logic         head_bank_read;
-  logic [1:0]   read_bank;
-  logic [5:0]   read_row;
+  // The bank that the head may read next cycle is the candidate's, known from
+  // registers. The write goes to another bank when any line waits for one,
+  // so the late pass decision only blocks the chosen write, and only when it
+  // had to fall back to the candidate's bank.
+  logic [POOL-1:0] pool_waiting;
+  logic [POOL-1:0] pool_clear;
+  logic [POOL-1:0] clear_oldest;
+  logic [POOL-1:0] waiting_oldest;
+  logic [POOL-1:0] write_pick;
+  logic            cpl_waiting;
+  logic            cpl_clear;
+  logic            write_from_pool;
+  logic            write_from_cpl;
+  logic [7:0]      write_tag;
+  logic [511:0]    write_data;
+  logic            write_line;
+  logic            write_conflict;
+  logic            write_commit;
+  logic            bank_read;
+
+  function automatic logic [POOL-1:0] oldest(input logic [POOL-1:0] entries,
+                                             input logic [POOL*POOL-1:0] older);
+    for (int k = 0; k < POOL; k++) begin
+      oldest[k] = entries[k];
+      for (int j = 0; j < POOL; j++) begin
+        if (j != k && entries[j] && older[POOL*j + k]) begin
+          oldest[k] = 1'b0;
+        end
+      end
+    end
+  endfunction
+
+  // A line in another bank than the candidate's is never the candidate, so
+  // the clear sets need no tag compare and no candidate check.
+  for (genvar k = 0; k < POOL; k++) begin : g_pool_wait
+    assign pool_waiting[k] = pool_valid[k] && !pool_hit[k];
+    assign pool_clear[k]   = pool_valid[k] && pool_tag[k][1:0] != cand_bank;
+  end
+
+  assign cpl_waiting = cpl_pending && !cand_bypass;
+  assign cpl_clear   = cpl_pending && cpl_tag_q[1:0] != cand_bank;
+
+  assign clear_oldest   = oldest(pool_clear, pool_older);
+  assign waiting_oldest = oldest(pool_waiting, pool_older);
+
+  // Priority: a pool line clear of the candidate's bank, the completion
+  // register clear of it, then the oldest line left.
+  assign write_from_pool = pool_clear != '0 || (pool_waiting != '0 && !cpl_clear);
+  assign write_from_cpl  = !write_from_pool && cpl_waiting;
+  assign write_pick      = {POOL{write_from_pool}} & (pool_clear != '0 ? clear_oldest : waiting_oldest);
 
   always_comb begin
-    pick_tag  = '0;
-    pick_data = '0;
+    write_tag  = write_from_cpl ? cpl_tag_q : '0;
+    write_data = write_from_pool ? '0 : cpl_data_q;
     for (int k = 0; k < POOL; k++) begin
-      pick_tag  = pick_tag | ({8{pool_pick[k]}} & pool_tag[k]);
-      pick_data = pick_data | ({512{pool_pick[k]}} & pool_data[k]);
+      write_tag  = write_tag | ({8{write_pick[k]}} & pool_tag[k]);
+      write_data = write_data | ({512{write_pick[k]}} & pool_data[k]);
     end
   end
 
-  assign bus_from_pool = pool_any_waiting && !cand_bypass;
-  assign bus_tag       = bus_from_pool ? pick_tag : cpl_tag_q;
-  assign bus_data      = bus_from_pool ? pick_data : cpl_data_q;
-
-  assign head_bank_read = cand_pass && !cand_bypass && !cand_in_pool;
-  assign read_bank      = cand_tag[1:0];
-  assign read_row       = cand_tag[7:2];
-  assign bus_blocked    = head_bank_read && bus_tag[1:0] == read_bank;
-  assign pool_grant     = bus_from_pool && !bus_blocked;
-  assign pool_forward   = cand_pass && cand_in_pool;
+  assign write_line     = write_from_pool || (write_from_cpl && cpl_line);
+  // The chosen line is in the candidate's bank exactly when nothing clear of
+  // it waits, which avoids decoding the pick again.
+  assign write_conflict = cand_from_bank && pool_clear == '0 && !cpl_clear;
+  assign bank_read      = cand_pass && cand_from_bank;
+  assign write_commit   = write_line && !(cand_pass && write_conflict);
+  assign pool_write     = {POOL{write_commit}} & write_pick;
+  assign pool_forward   = {POOL{cand_pass}} & pool_hit;
 
   // -----------------------------------------------------------------------------
   // Completion handling
   // -----------------------------------------------------------------------------
 
-  logic cpl_drop;
-  logic cpl_list;
-  logic cpl_line;
   logic cpl_forwarded;
   logic cpl_written;
   logic cpl_leaves;
 
-  assign cpl_drop = cpl_pending && !lookup_outstanding;
-  assign cpl_list = cpl_pending && lookup_outstanding && lookup_list;
-  assign cpl_line = cpl_pending && lookup_outstanding && !lookup_list;
-
-  // The head's own line in the register is forwarded if the head passes and
-  // written otherwise, so it always leaves.
-  assign cpl_forwarded = cand_bypass && cand_pass;
-  assign cpl_written   = cpl_line && !bus_from_pool && !bus_blocked && !cpl_forwarded;
-  assign cpl_leaves    = cpl_written || cpl_forwarded;
+  assign cpl_forwarded = cand_pass && cand_bypass;
+  assign cpl_written   = write_commit && write_from_cpl;
+  assign cpl_leaves    = cpl_forwarded || cpl_written;
   assign cpl_to_pool   = cpl_line && !cpl_leaves && !pool_full;
-  assign cpl_held      = cpl_line && !cpl_leaves && pool_full;
-  assign cpl_take      = cpl_pending && lookup_outstanding && !cpl_held;
-  assign bus_write     = pool_grant || cpl_written;
-
-  assign dq_write_valid = cpl_list;
-  assign dq_write_slot  = lookup_slot;
-  assign dq_write_data  = cpl_data_q;
+  assign cpl_keep      = cpl_line && !cpl_leaves && pool_full;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -341,45 +365,118 @@ module dte_rob (
   end
 
   // -----------------------------------------------------------------------------
-  // Bank pins
+  // Displacement queue write stage
   // -----------------------------------------------------------------------------
 
-  logic [BANKS-1:0] bank_read;
-  logic [BANKS-1:0] bank_write;
+  logic dq_clk;
 
-  for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
-    assign bank_read[bank]  = head_bank_read && read_bank == 2'(bank);
-    assign bank_write[bank] = bus_write && bus_tag[1:0] == 2'(bank);
+  dte_clock_gate u_dq_gate (
+    .clk         (clk),
+    .enable      (cpl_list),
+    .scan_enable (scan_enable),
+    .reset       (reset),
+    .gated_clk   (dq_clk)
+  );
 
-    assign rob_lo_ce[bank]            = bank_read[bank] || bank_write[bank];
-    assign rob_lo_we[bank]            = bank_write[bank];
-    assign rob_lo_addr[6*bank +: 6]   = bank_read[bank] ? read_row : bus_tag[7:2];
-    assign rob_hi_ce[bank]            = bank_read[bank] || bank_write[bank];
-    assign rob_hi_we[bank]            = bank_write[bank];
-    assign rob_hi_addr[6*bank +: 6]   = bank_read[bank] ? read_row : bus_tag[7:2];
+  always_ff @(posedge dq_clk) begin
+    dq_write_slot <= lookup_slot;
+    dq_write_data <= cpl_data_q;
   end
 
-  assign rob_lo_wdata = bus_data[255:0];
-  assign rob_hi_wdata = bus_data[511:256];
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      dq_write_valid <= 1'b0;
+    end else begin
+      dq_write_valid <= cpl_list;
+    end
+  end
+
+  // -----------------------------------------------------------------------------
+  // Bank write and read stage
+  // -----------------------------------------------------------------------------
+
+  // Every bank pin is driven from a register, so the bus has the whole next
+  // cycle to cross the columns. A read and a write never meet at one bank.
+  logic             write_clk;
+  logic [511:0]     write_data_q;
+  logic [BANKS-1:0] bank_ce_q;
+  logic [BANKS-1:0] bank_we_q;
+  logic [BANKS-1:0][5:0] bank_addr_q;
+
+  dte_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (write_from_pool || write_from_cpl),
+    .scan_enable (scan_enable),
+    .reset       (reset),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    write_data_q <= write_data;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      if (reset) begin
+        bank_ce_q[bank] <= 1'b0;
+        bank_we_q[bank] <= 1'b0;
+      end else begin
+        bank_ce_q[bank] <= (bank_read && cand_bank == 2'(bank))
+                        || (write_commit && write_tag[1:0] == 2'(bank));
+        bank_we_q[bank] <= write_commit && write_tag[1:0] == 2'(bank);
+      end
+      bank_addr_q[bank] <= (bank_read && cand_bank == 2'(bank)) ? cand_tag[7:2] : write_tag[7:2];
+    end
+  end
+
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
+    assign rob_lo_ce[bank]          = bank_ce_q[bank];
+    assign rob_lo_we[bank]          = bank_we_q[bank];
+    assign rob_lo_addr[6*bank +: 6] = bank_addr_q[bank];
+    assign rob_hi_ce[bank]          = bank_ce_q[bank];
+    assign rob_hi_we[bank]          = bank_we_q[bank];
+    assign rob_hi_addr[6*bank +: 6] = bank_addr_q[bank];
+  end
+
+  assign rob_lo_wdata = write_data_q[255:0];
+  assign rob_hi_wdata = write_data_q[511:256];
 
   // -----------------------------------------------------------------------------
   // Completion credits
   // -----------------------------------------------------------------------------
 
-  logic [2:0] credit_owed;
-  logic [1:0] credit_return;
+  // A credit goes out in the cycle after its line leaves the register or the
+  // pool, so the host can send again three cycles after it sent. Each cycle
+  // returns at most one credit for a drop or a list line, one for a write and
+  // one for a forward. The count is formed for a hold and for a pass, and the
+  // late pass decision picks one.
+  logic       credit_cpl;
+  logic [3:0] credit_owed;
+  logic [3:0] hold_total;
+  logic [3:0] pass_total;
+  logic       hold_send;
+  logic       pass_send;
+  logic [3:0] hold_owed;
+  logic [3:0] pass_owed;
   logic       credit_send;
 
-  assign credit_return = 2'(cpl_drop || cpl_list || cpl_leaves)
-                       + 2'(pool_grant)
-                       + 2'(pool_forward);
-  assign credit_send   = credit_owed != 3'd0 && !close;
+  assign credit_cpl = cpl_drop || cpl_list;
+  assign hold_total = credit_owed + 4'(credit_cpl) + 4'(write_line);
+  assign pass_total = credit_owed + 4'(credit_cpl) + 4'(write_line && !write_conflict) + 4'(forward_early);
+  assign hold_send  = hold_total != 4'd0;
+  assign pass_send  = pass_total != 4'd0;
+  assign hold_owed  = hold_total - 4'(hold_send);
+  assign pass_owed  = pass_total - 4'(pass_send);
 
+  assign credit_send = cand_pass ? pass_send : hold_send;
+
+  // A credit dropped while the ports close is restored by the reset that
+  // always follows one cycle later.
   always_ff @(posedge clk) begin
     if (reset) begin
       credit_owed <= CPL_CREDITS;
     end else begin
-      credit_owed <= credit_owed + 3'(credit_return) - 3'(credit_send);
+      credit_owed <= cand_pass ? pass_owed : hold_owed;
     end
   end
 
@@ -480,21 +577,28 @@ module dte_rob (
   // Read path
   // -----------------------------------------------------------------------------
 
+  // A pass in cycle P reads its bank in P+1 and the data is captured at the
+  // end of P+2. A forwarded line takes the same two stages to keep order.
   logic         read_take;
-  logic         forward_load;
+  logic [511:0] pool_hit_data;
   logic         forward_clk;
   logic [511:0] forward_data;
-  logic [511:0] pool_hit_data;
-  logic         read_clk;
-  logic         read_valid;
-  logic         read_forward;
-  logic [1:0]   read_bank_q;
-  logic [31:0]  read_meta;
+  logic         issue_clk;
+  logic         issue_valid;
+  logic         issue_forward;
+  logic [1:0]   issue_bank;
+  logic [31:0]  issue_meta;
+  logic         fetch_clk;
+  logic         fetch_valid;
+  logic         fetch_forward;
+  logic [1:0]   fetch_bank;
+  logic [31:0]  fetch_meta;
+  logic         held_clk;
+  logic [511:0] held_data;
   logic         line_clk;
   logic [511:0] bank_line;
 
-  assign read_take    = cand_pass || empty_pass;
-  assign forward_load = cand_bypass || cand_in_pool;
+  assign read_take = cand_pass || empty_pass;
 
   always_comb begin
     pool_hit_data = '0;
@@ -503,9 +607,11 @@ module dte_rob (
     end
   end
 
+  // Forward register loads on the registered match alone, so the late pass
+  // decision only marks whether the loaded line moves on.
   dte_clock_gate u_forward_gate (
     .clk         (clk),
-    .enable      (forward_load),
+    .enable      (forward_early),
     .scan_enable (scan_enable),
     .reset       (reset),
     .gated_clk   (forward_clk)
@@ -515,35 +621,63 @@ module dte_rob (
     forward_data <= cand_bypass ? cpl_data_q : pool_hit_data;
   end
 
-  dte_clock_gate u_read_gate (
+  dte_clock_gate u_issue_gate (
     .clk         (clk),
     .enable      (read_take),
     .scan_enable (scan_enable),
     .reset       (reset),
-    .gated_clk   (read_clk)
+    .gated_clk   (issue_clk)
   );
 
-  always_ff @(posedge read_clk) begin
-    read_forward <= forward_load;
-    read_bank_q  <= read_bank;
-    read_meta    <= empty_pass ? META_JOB_END : meta_buffer[cand_index];
+  always_ff @(posedge issue_clk) begin
+    issue_forward <= cand_pass && forward_early;
+    issue_bank    <= cand_bank;
+    issue_meta    <= empty_pass ? META_JOB_END : meta_buffer[cand_index];
+  end
+
+  dte_clock_gate u_fetch_gate (
+    .clk         (clk),
+    .enable      (issue_valid),
+    .scan_enable (scan_enable),
+    .reset       (reset),
+    .gated_clk   (fetch_clk)
+  );
+
+  always_ff @(posedge fetch_clk) begin
+    fetch_forward <= issue_forward;
+    fetch_bank    <= issue_bank;
+    fetch_meta    <= issue_meta;
+  end
+
+  dte_clock_gate u_held_gate (
+    .clk         (clk),
+    .enable      (issue_valid && issue_forward),
+    .scan_enable (scan_enable),
+    .reset       (reset),
+    .gated_clk   (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held_data <= forward_data;
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      read_valid   <= 1'b0;
+      issue_valid  <= 1'b0;
+      fetch_valid  <= 1'b0;
       read_credits <= READ_CREDITS;
     end else begin
-      read_valid   <= read_take;
+      issue_valid  <= read_take;
+      fetch_valid  <= issue_valid;
       read_credits <= read_credits - 4'(read_take) + 4'(line_pop);
     end
   end
 
-  // Bank read data is valid the cycle after the read
+  // Bank read data is valid the cycle after the macro read
   always_comb begin
     bank_line = '0;
     for (int bank = 0; bank < BANKS; bank++) begin
-      if (read_bank_q == 2'(bank)) begin
+      if (fetch_bank == 2'(bank)) begin
         bank_line = {rob_hi_rdata[256*bank +: 256], rob_lo_rdata[256*bank +: 256]};
       end
     end
@@ -551,22 +685,22 @@ module dte_rob (
 
   dte_clock_gate u_line_gate (
     .clk         (clk),
-    .enable      (read_valid),
+    .enable      (fetch_valid),
     .scan_enable (scan_enable),
     .reset       (reset),
     .gated_clk   (line_clk)
   );
 
   always_ff @(posedge line_clk) begin
-    line_data <= read_forward ? forward_data : bank_line;
-    line_meta <= read_meta;
+    line_data <= fetch_forward ? held_data : bank_line;
+    line_meta <= fetch_meta;
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       line_valid <= 1'b0;
     end else begin
-      line_valid <= read_valid;
+      line_valid <= fetch_valid;
     end
   end
 
@@ -576,9 +710,10 @@ module dte_rob (
 
   always @(posedge clk) begin
     if (!reset) begin
-      assert (!(cpl_valid && cpl_held));
+      assert (!(cpl_valid && cpl_keep));
       assert (!(cpl_to_pool && pool_full));
-      assert (!cand_pass || cand_done || cand_bypass);
+      assert (!cand_pass || cand_bypass || (cand_second ? head_done[1] : head_done[0]));
+      assert (!cand_bypass || cpl_retained || (lookup_outstanding && !lookup_list));
       assert (!(read_take && read_credits == 4'd0));
       assert (read_credits <= READ_CREDITS);
       assert (!(line_pop && read_credits == READ_CREDITS));
@@ -586,7 +721,11 @@ module dte_rob (
       assert (meta_ahead <= 4'd8);
       assert (meta_ready <= meta_ahead);
       assert (!(slot0_list && slot0_empty));
-      assert (!(cpl_take && cpl_held));
+      assert (!(write_commit && bank_read && write_tag[1:0] == cand_bank));
+      assert (credit_send == (credit_owed != 4'd0 || credit_cpl || write_commit || (cand_pass && forward_early)));
+      assert (!(cpl_forwarded && cpl_written));
+      assert (!cand_in_pool || cand_valid);
+      assert (!write_line || write_conflict == (cand_from_bank && write_tag[1:0] == cand_bank));
     end
   end
 

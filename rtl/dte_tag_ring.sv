@@ -22,6 +22,8 @@ module dte_tag_ring (
   input  logic       cpl_take,
 
   output logic [8:0] head_pos,
+  output logic [7:0] head_next,
+  output logic [1:0] head_valid,
   output logic [1:0] head_done,
   output logic [1:0] head_list,
   output logic [1:0] head_empty,
@@ -70,6 +72,8 @@ module dte_tag_ring (
 
   // Only the outstanding flag is reset. The other fields are written at
   // allocation, and the reorder buffer ignores them while a slot is free.
+  // A take marks the tag done only if it was outstanding, so a dropped
+  // completion leaves the flags as they were.
   always_ff @(posedge clk) begin
     for (int tag = 0; tag < TAGS; tag++) begin
       if (reset) begin
@@ -82,7 +86,7 @@ module dte_tag_ring (
 
       if (alloc_hit[tag]) begin
         done[tag] <= alloc_empty;
-      end else if (take_hit[tag]) begin
+      end else if (take_hit[tag] && outstanding[tag]) begin
         done[tag] <= 1'b1;
       end
 
@@ -105,6 +109,8 @@ module dte_tag_ring (
   // The flags of the head and head+1 are held in registers, so the pass
   // decision in the reorder buffer starts from flops. Their next values are
   // taken from head+0 to head+3, including this cycle's take and allocation.
+  // A take may set done on a free slot. That flag is never used, because the
+  // slot's allocation writes it again before the slot becomes valid.
   logic [3:1][7:0] later_tag;
   logic [3:0][7:0] slot_tag;
   logic [1:0]      window_done;
@@ -144,6 +150,27 @@ module dte_tag_ring (
     end
   end
 
+  // Slot valid flags follow the allocated count, from the count after this
+  // cycle's allocation, so the late pass count only picks between them.
+  logic [9:0] used_after_alloc;
+  logic [4:1] used_at_least;
+  logic [1:0] window_valid;
+
+  assign used_after_alloc = 10'(ring_used) + 10'(alloc_amount);
+
+  for (genvar count = 1; count < 5; count++) begin : g_used
+    assign used_at_least[count] = used_after_alloc >= 10'(count);
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      window_valid <= '0;
+    end else begin
+      window_valid[0] <= used_at_least[3'(pass_count) + 3'd1];
+      window_valid[1] <= used_at_least[3'(pass_count) + 3'd2];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       window_done  <= '0;
@@ -159,6 +186,8 @@ module dte_tag_ring (
     end
   end
 
+  assign head_next  = later_tag[1];
+  assign head_valid = window_valid;
   assign head_done  = window_done;
   assign head_list  = window_list;
   assign head_empty = window_empty;
@@ -195,7 +224,8 @@ module dte_tag_ring (
       assert (9'(pass_count) <= ring_used);
       assert (!alloc_valid || (alloc_count != 3'd0 && alloc_count <= 3'd4));
       assert (10'(ring_used) + 10'(alloc_amount) <= 10'd256);
-      assert (!cpl_take || lookup_outstanding);
+      assert (head_valid[0] == (ring_used != 9'd0));
+      assert (head_valid[1] == (ring_used > 9'd1));
     end
   end
 
