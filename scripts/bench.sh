@@ -6,12 +6,13 @@
 #
 # Usage: scripts/bench.sh [test ...]
 # With no argument every run of design.json is made; a name such as errors
-# selects the runs whose plusargs hold +test=errors.
+# selects the runs whose plusargs hold +test=errors. BENCH_OUT moves the build
+# and logs out of build/bench.
 
 set -u
 cd "$(dirname "$0")/.."
 
-out=build/bench
+out=${BENCH_OUT:-build/bench}
 mkdir -p "$out"
 
 # -----------------------------------------------------------------------------

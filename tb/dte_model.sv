@@ -151,4 +151,147 @@ package dte_model_pkg;
     endfunction
   endclass
 
+  // ---------------------------------------------------------------------------
+  // Read model
+  // ---------------------------------------------------------------------------
+
+  typedef struct {
+    logic [57:0] line;
+    bit          empty;
+    bit          hard_start;
+    bit          soft_start;
+    bit          exact;
+    bit          job_end;
+    longint      job;
+  } record_t;
+
+  // Line records of a job under the merge rules. A hard start begins a read
+  // whatever LIMIT_LINES is; a soft start is a cut made by the limit given.
+  class read_model;
+    host_memory memory;
+
+    function new(host_memory memory);
+      this.memory = memory;
+    endfunction
+
+    function void push_records(job_t job, int limit_lines, longint job_number, bit exact, ref record_t records[$]);
+      logic [63:0] base;
+      logic [63:0] entry;
+      logic [63:0] first;
+      logic [63:0] last;
+      logic [57:0] line;
+      logic [57:0] open_line;
+      logic [51:0] page;
+      logic [57:0] span;
+      longint      lines;
+      int          length;
+      int          here;
+      int          open_ranges;
+      int          open_kept;
+      int          read_lines;
+      bit          have_open;
+      bit          start;
+      bit          hard;
+      int          made;
+      record_t     record;
+
+      base      = {job.base[63:3], 3'd0};
+      have_open = 1'b0;
+      made      = 0;
+      record    = '{line: '0, empty: 1'b0, hard_start: 1'b0, soft_start: 1'b0, exact: exact,
+                    job_end: 1'b0, job: job_number};
+
+      for (longint i = 0; i < longint'(job.count); i++) begin
+        entry  = memory.read_word(base + 64'(8 * i));
+        length = int'(entry[63:48]);
+        if (length == 0)
+          continue;
+        first = base + {16'd0, entry[47:0]};
+        last  = first + 64'(length - 1);
+        span  = last[63:6] - first[63:6];
+        lines = longint'(span) + 1;
+        line  = first[63:6];
+        here  = (lines == 1) ? length : 64 - int'(first[5:0]);
+
+        // First line of the block
+        if (have_open && line == open_line && open_ranges < 2 && open_kept + here <= 64) begin
+          open_ranges++;
+          open_kept += here;
+        end else begin
+          if (have_open && line == open_line + 58'd1 && line[57:6] == page) begin
+            hard = 1'b0;
+            start = read_lines >= limit_lines + 1;
+          end else begin
+            hard  = 1'b1;
+            start = 1'b1;
+          end
+          if (start) begin
+            read_lines = 1;
+            page       = line[57:6];
+          end else begin
+            read_lines++;
+          end
+          record.line       = line;
+          record.hard_start = hard;
+          record.soft_start = start;
+          records.push_back(record);
+          made++;
+          open_line   = line;
+          open_ranges = 1;
+          open_kept   = here;
+          have_open   = 1'b1;
+        end
+
+        // Further lines of the block
+        for (longint k = 1; k < lines; k++) begin
+          line  = line + 58'd1;
+          here  = (k == lines - 1) ? int'(last[5:0]) + 1 : 64;
+          hard  = line[57:6] != page;
+          start = hard || read_lines >= limit_lines + 1;
+          if (start) begin
+            read_lines = 1;
+            page       = line[57:6];
+          end else begin
+            read_lines++;
+          end
+          record.line       = line;
+          record.hard_start = hard;
+          record.soft_start = start;
+          records.push_back(record);
+          made++;
+          open_line   = line;
+          open_ranges = 1;
+          open_kept   = here;
+        end
+      end
+
+      // A job with no byte still takes one tag
+      if (made == 0) begin
+        record.line       = '0;
+        record.empty      = 1'b1;
+        record.hard_start = 1'b1;
+        record.soft_start = 1'b1;
+        records.push_back(record);
+      end
+      records[records.size() - 1].job_end = 1'b1;
+    endfunction
+
+    // List lines of a job in request order
+    function void push_list(job_t job, ref logic [57:0] lines[$]);
+      logic [63:0] base;
+      logic [63:0] last;
+      logic [57:0] line;
+      if (job.count == 0)
+        return;
+      base = {job.base[63:3], 3'd0};
+      last = base + 64'(8) * 64'(job.count) - 64'd1;
+      line = base[63:6];
+      lines.push_back(line);
+      while (line != last[63:6]) begin
+        line = line + 58'd1;
+        lines.push_back(line);
+      end
+    endfunction
+  endclass
+
 endpackage

@@ -26,15 +26,21 @@ module dte_tb;
   localparam int     CLOSE_EDGES          = 3;
   localparam int     POWER_ON_EDGES       = 8;
 
-  // The host grants its request credits from this edge after the core reset
-  // rises, which is after the domain has left reset.
-  localparam int     HOST_START_EDGES     = 8;
+  // The first cpl_credit pulse after a reset is seen at the 7th edge after the
+  // rise (8th inside the synchronizer window). The 5 initial pulses are counted
+  // by the 24th edge, before any completion can be due.
+  localparam int     CREDIT_FIRST_EDGE    = 7;
+  localparam int     CREDIT_COUNT_EDGE    = 24;
+  localparam int     GRANT_CHECK_CYCLES   = 2000;
 
   // A descriptor or AHB transfer offered when a reset ends is taken within this
   // many edges of that domain.
   localparam longint EXIT_EDGES           = 16;
 
+  // A limit write is in force in the core within 16 fabric cycles of its data
+  // phase. After a core reset the core copies follow within one transfer.
   localparam longint LIMIT_SETTLE_CYCLES  = 96;
+  localparam longint LIMIT_WRITE_FABRIC   = 16;
   localparam longint HANG_CYCLES          = 5000;
   localparam int     AHB_WAIT_LIMIT       = 64;
   localparam longint AIM_HOLD_CYCLES      = 80;
@@ -278,27 +284,69 @@ module dte_tb;
   longint host_latency_min = HOST_MIN_LATENCY;
   longint host_latency_max = HOST_MAX_LATENCY;
   bit     host_bank_aim    = 1'b0;
+  bit     host_window_goal = 1'b0;
 
   // Outstanding lines by tag
   bit           pending_valid   [256];
   logic [63:0]  pending_address [256];
   longint       pending_request [256];
   longint       pending_ready   [256];
+  bit           pending_slotted [256];
+  bit           pending_held    [256];
+  bit           pending_garbage [256];
   bit           tag_completed   [256];
   int           pending_count = 0;
   logic [7:0]   request_order [$];
   logic [7:0]   next_tag = '0;
 
+  // Port calendar, one completion a cycle. Each line reserves a free cycle of
+  // its window at random when it is requested, so every line meets its window
+  // unless credits hold it. Entries hold tag + 1, or 0 when free.
+  localparam int CALENDAR_SIZE = 512;
+  int           calendar [CALENDAR_SIZE];
+
   // Credits
-  int     request_credits_held = 0;
-  int     request_grants_owed  = 0;
-  int     completion_credits   = 0;
+  int     request_credits_held    = 0;
+  int     request_grants_owed     = 0;
+  int     request_grants_withheld = 0;
+  bit     host_grant_check        = 1'b0;
+  longint grant_checks            = 0;
+  int     completion_credits      = 0;
+  int     credit_pulses           = 0;
+  int     credit_first_edge       = -1;
+  bit     credit_count_checked    = 1'b0;
+  longint credit_count_checks     = 0;
 
   // Injected completions: strays while idle, duplicates of completed tags
   int     stray_wanted = 0;
   int     stray_sent   = 0;
   int     dup_wanted   = 0;
   int     dup_sent     = 0;
+  int     burst_wanted = 0;
+  int     burst_made   = 0;
+
+  // Scenario M3: request credits are granted one at a time, and a stray for
+  // the next tag is timed against the measured grant-to-request delay
+  bit     host_hold_grants   = 1'b0;
+  int     grant_now          = 0;
+  longint grant_cycle        = -1;
+  longint grant_delay        = -1;
+  int     stray_lead         = 0;
+  int     stray_tag          = -1;
+  longint stray_cycle        = -1;
+  bit     stray_taken        = 1'b0;
+  longint request_cycle      = -1;
+  longint stray_trials       = 0;
+  longint stray_placed       = 0;
+
+  typedef struct {
+    longint       cycle;
+    int           tag;
+    bit           line_data;
+    logic [511:0] data;
+  } planned_t;
+
+  planned_t planned [$];
 
   // Counts
   longint requests_since_reset  = 0;
@@ -308,13 +356,17 @@ module dte_tb;
   longint lines_requested       = 0;
   longint request_lines [4]     = '{0, 0, 0, 0};
   longint completions_sent      = 0;
+  longint completions_since_reset = 0;
   longint completions_in_reset  = 0;
   longint completions_abandoned = 0;
   int     latency_worst         = 0;
-  longint latency_late          = 0;
+  longint late_held             = 0;
+  longint late_missed           = 0;
+  longint window_full           = 0;
   longint port_sent_cycles      = 0;
   longint port_credit_stalls    = 0;
   longint port_empty_cycles     = 0;
+  longint burst_dups            = 0;
 
   // Head latency probe
   logic [57:0] probe_line      = '1;
@@ -328,8 +380,191 @@ module dte_tb;
   logic [1:0]  aim_offset     = '0;
   longint      aim_hits       = 0;
 
+  // ---------------------------------------------------------------------------
+  // Request shape checker
+  // ---------------------------------------------------------------------------
+
+  // Every request is held to the merge rules: list reads in list order, data
+  // reads as the model groups the line records, tags skipped only for empty
+  // records. A read may be cut short only when the tags allocated, bounded
+  // from above by the jobs already out on the stream, leave too few free.
+  localparam logic [1:0] KIND_DATA  = 2'd0;
+  localparam logic [1:0] KIND_LIST  = 2'd1;
+  localparam logic [1:0] KIND_EMPTY = 2'd2;
+
+  read_model    reads;
+  record_t      shape_records [$];
+  logic [57:0]  shape_lists [$];
+  longint       shape_position    = 0;
+  longint       shape_released    = 0;
+  longint       job_end_positions [$];
+  longint       job_sequence_base = 0;
+  longint       job_sequence_next = 0;
+  logic [1:0]   tag_kind [256];
+  longint       shape_exact_reads = 0;
+  longint       shape_loose_reads = 0;
+  longint       shape_list_reads  = 0;
+  longint       shape_splits      = 0;
+  longint       shape_empty_tags  = 0;
+
+  function automatic void shape_accept(job_t job);
+    job_end_positions.push_back(-1);
+    reads.push_records(job, limit_lines, job_sequence_next, limits_settled(), shape_records);
+    reads.push_list(job, shape_lists);
+    job_sequence_next++;
+  endfunction
+
+  // Limits may change under reads already formed
+  function automatic void shape_loosen();
+    foreach (shape_records[i])
+      shape_records[i].exact = 1'b0;
+  endfunction
+
+  function automatic void shape_flush();
+    shape_records.delete();
+    shape_lists.delete();
+    job_end_positions.delete();
+    job_sequence_base = job_sequence_next;
+    shape_position    = 0;
+    shape_released    = 0;
+  endfunction
+
+  // A job's last beat on the stream shows that the head passed its last tag
+  function automatic void shape_job_done();
+    longint position;
+    if (job_end_positions.size() == 0)
+      return;
+    position = job_end_positions.pop_front();
+    job_sequence_base++;
+    if (position >= 0 && position + 1 > shape_released)
+      shape_released = position + 1;
+  endfunction
+
+  function automatic longint shape_allocated_bound();
+    int empties;
+    empties = 0;
+    while (empties < shape_records.size() && shape_records[empties].empty)
+      empties++;
+    return shape_position + longint'(empties) - shape_released;
+  endfunction
+
+  function automatic void shape_consume(logic [1:0] kind);
+    record_t record;
+    longint  index;
+    record = shape_records.pop_front();
+    if (record.job_end) begin
+      index = record.job - job_sequence_base;
+      if (index >= 0 && index < job_end_positions.size())
+        job_end_positions[index] = shape_position;
+    end
+    tag_kind[8'(shape_position)] = kind;
+    shape_position++;
+  endfunction
+
+  function automatic void shape_request(int lines);
+    int          gap;
+    int          remaining;
+    bit          exact;
+    bit          list_match;
+    bit          data_match;
+    longint      bound;
+    logic [57:0] line;
+
+    bound = shape_allocated_bound();
+    gap   = int'(8'(req_tag - next_tag));
+    for (int k = 0; k < gap; k++) begin
+      if (shape_records.size() == 0 || !shape_records[0].empty) begin
+        fail($sformatf("request with tag %0d skips %0d tags after tag %0d, with %0d empty jobs due", req_tag, gap,
+                       next_tag, k));
+        return;
+      end
+      shape_consume(KIND_EMPTY);
+      shape_empty_tags++;
+    end
+
+    line       = req_addr[63:6];
+    list_match = lines == 1 && shape_lists.size() != 0 && shape_lists[0] == line;
+    data_match = shape_records.size() != 0 && !shape_records[0].empty && shape_records[0].line == line;
+    if (list_match) begin
+      void'(shape_lists.pop_front());
+      tag_kind[req_tag] = KIND_LIST;
+      shape_position++;
+      shape_list_reads++;
+      return;
+    end
+    if (!data_match) begin
+      fail($sformatf("request of %0d lines at %h is neither the next list line (%h) nor the next read (%h)",
+                     lines, req_addr, shape_lists.size() != 0 ? {shape_lists[0], 6'd0} : 64'd0,
+                     shape_records.size() != 0 && !shape_records[0].empty ? {shape_records[0].line, 6'd0}
+                                                                          : 64'd0));
+      return;
+    end
+
+    exact     = shape_records[0].exact && limits_settled();
+    remaining = 1;
+    while (remaining < shape_records.size() && !shape_records[remaining].empty
+           && !(exact ? shape_records[remaining].soft_start : shape_records[remaining].hard_start))
+      remaining++;
+    if (lines > remaining) begin
+      fail($sformatf("request of %0d lines at %h where the merge rules end the read after %0d", lines, req_addr,
+                     remaining));
+      return;
+    end
+    for (int j = 1; j < lines; j++)
+      if (shape_records[j].line != line + 58'(j))
+        fail($sformatf("line %0d of the request at %h is not the next record's line %h", j, req_addr,
+                       {shape_records[j].line, 6'd0}));
+    if (lines < remaining) begin
+      shape_splits++;
+      if (exact && bound + longint'(remaining) <= longint'(limit_tags))
+        fail($sformatf("read at %h cut to %0d of %0d lines with at most %0d of %0d tags allocated", req_addr,
+                       lines, remaining, bound, limit_tags));
+    end
+    if (exact)
+      shape_exact_reads++;
+    else
+      shape_loose_reads++;
+    for (int j = 0; j < lines; j++)
+      shape_consume(KIND_DATA);
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Host scheduling
+  // ---------------------------------------------------------------------------
+
   function automatic longint draw_latency();
     return pick(host_state, host_latency_min, host_latency_max);
+  endfunction
+
+  function automatic void reserve_slot(int tag);
+    longint first;
+    longint last;
+    int     free;
+    int     choice;
+    first = pending_request[tag] + host_latency_min;
+    last  = pending_request[tag] + host_latency_max;
+    free  = 0;
+    for (longint cycle = first; cycle <= last; cycle++)
+      if (calendar[cycle % CALENDAR_SIZE] == 0)
+        free++;
+    if (free == 0) begin
+      pending_slotted[tag] = 1'b0;
+      pending_ready[tag]   = first;
+      window_full++;
+      return;
+    end
+    choice = int'(pick(host_state, 0, free - 1));
+    for (longint cycle = first; cycle <= last; cycle++) begin
+      if (calendar[cycle % CALENDAR_SIZE] == 0) begin
+        if (choice == 0) begin
+          calendar[cycle % CALENDAR_SIZE] = tag + 1;
+          pending_slotted[tag] = 1'b1;
+          pending_ready[tag]   = cycle;
+          return;
+        end
+        choice--;
+      end
+    end
   endfunction
 
   function automatic void take_request();
@@ -340,13 +575,22 @@ module dte_tb;
     if (request_credits_held <= 0)
       fail($sformatf("request (tag %0d) without a request credit", req_tag));
     request_credits_held--;
-    if (core_rst_n)
-      request_grants_owed++;
-
     requests_since_reset++;
     requests_total++;
     request_lines[lines - 1]++;
     lines_requested += longint'(lines);
+
+    // Scenario M1: returns wait until the 8th request has used the last grant
+    if (core_rst_n && host_grant_check && requests_since_reset <= HOST_REQUEST_CREDITS) begin
+      request_grants_withheld++;
+      if (requests_since_reset == HOST_REQUEST_CREDITS) begin
+        request_grants_owed += request_grants_withheld;
+        request_grants_withheld = 0;
+        grant_checks++;
+      end
+    end else if (core_rst_n) begin
+      request_grants_owed++;
+    end
 
     if (req_addr[5:0] != 6'd0)
       fail($sformatf("request address %h is not line aligned", req_addr));
@@ -354,16 +598,34 @@ module dte_tb;
       fail($sformatf("request of %0d lines at %h crosses a 4 KB page", lines, req_addr));
     if (limits_settled() && lines > limit_lines + 1)
       fail($sformatf("request of %0d lines with LIMIT_LINES %0d", lines, limit_lines));
+    shape_request(lines);
+
+    request_cycle = core_cycle;
+    if (stray_tag >= 0 && req_tag == 8'(stray_tag)) begin
+      if (grant_delay >= 0 && core_cycle - grant_cycle != grant_delay)
+        fail($sformatf("request %0d cycles after its credit where %0d was measured", core_cycle - grant_cycle,
+                       grant_delay));
+      if (stray_taken)
+        pending_garbage[stray_tag] = 1'b1;
+      stray_tag = -1;
+    end
 
     for (int i = 0; i < lines; i++) begin
       tag = req_tag + 8'(i);
       if (pending_valid[tag])
         fail($sformatf("tag %0d requested again while outstanding", tag));
+      pending_garbage[tag] = pending_garbage[tag] && i == 0;
       pending_valid[tag]   = 1'b1;
       pending_address[tag] = req_addr + 64'(64 * i);
       pending_request[tag] = core_cycle;
-      pending_ready[tag]   = core_cycle + draw_latency();
+      pending_held[tag]    = 1'b0;
       tag_completed[tag]   = 1'b0;
+      if (host_bank_aim) begin
+        pending_ready[tag]   = core_cycle + draw_latency();
+        pending_slotted[tag] = 1'b0;
+      end else begin
+        reserve_slot(int'(tag));
+      end
       pending_count++;
       request_order.push_back(tag);
     end
@@ -377,12 +639,37 @@ module dte_tb;
     for (int tag = 0; tag < 256; tag++) begin
       if (pending_valid[tag])
         completions_abandoned++;
-      pending_valid[tag] = 1'b0;
-      tag_completed[tag] = 1'b0;
+      pending_valid[tag]   = 1'b0;
+      pending_garbage[tag] = 1'b0;
+      tag_completed[tag]   = 1'b0;
     end
+    foreach (calendar[i])
+      calendar[i] = 0;
     pending_count = 0;
     request_order.delete();
+    planned.delete();
     aim_holding = 1'b0;
+  endfunction
+
+  // Line that owns this cycle of the calendar
+  function automatic int calendar_line(longint send_cycle);
+    int tag;
+    tag = calendar[send_cycle % CALENDAR_SIZE] - 1;
+    if (tag >= 0 && pending_valid[tag] && pending_slotted[tag] && pending_ready[tag] == send_cycle)
+      return tag;
+    return -1;
+  endfunction
+
+  // Lines past their cycle, or that found their window full, earliest
+  // deadline first
+  function automatic int backlog_line(longint send_cycle);
+    int best;
+    best = -1;
+    for (int tag = 0; tag < 256; tag++)
+      if (pending_valid[tag] && pending_ready[tag] < send_cycle + longint'(!pending_slotted[tag])
+          && (best < 0 || pending_request[tag] < pending_request[best]))
+        best = tag;
+    return best;
   endfunction
 
   // Earliest-ready eligible line, optionally only in one bank
@@ -456,6 +743,55 @@ module dte_tb;
     return -1;
   endfunction
 
+  // Scenario M4: the head waits at the line just sent, with done lines behind
+  // it. Duplicates of those lines are timed to reach the completion register
+  // in the cycle that the head can pass their tag, or one cycle before. The
+  // head passes at most one data or empty slot a cycle, a list slot only with
+  // the slot after it, so no tag can be released and allocated again before
+  // its duplicate is looked up.
+  function automatic void plan_burst(int head, longint send_cycle);
+    longint     pass;
+    longint     when;
+    longint     last_when;
+    bit         list_alone;
+    logic [7:0] tag;
+    int         made;
+    pass       = send_cycle + 1;
+    list_alone = tag_kind[8'(head)] == KIND_LIST;
+    last_when  = send_cycle;
+    made       = 0;
+    tag        = 8'(head);
+    for (int k = 1; k < 8; k++) begin
+      tag = tag + 8'd1;
+      if (tag == next_tag || pending_valid[tag] || !tag_completed[tag])
+        break;
+      if (list_alone && tag_kind[tag] != KIND_LIST) begin
+        list_alone = 1'b0;
+      end else begin
+        pass++;
+        list_alone = tag_kind[tag] == KIND_LIST;
+      end
+      when = pass - pick(host_state, 0, 1);
+      if (when <= last_when)
+        when = last_when + 1;
+      if (when > pass)
+        continue;
+      planned.push_back('{cycle: when, tag: int'(tag), line_data: 1'b0, data: '0});
+      last_when = when;
+      made++;
+    end
+    if (made == 0)
+      planned.push_back('{cycle: send_cycle + 1, tag: head, line_data: 1'b0, data: '0});
+    burst_made++;
+  endfunction
+
+  function automatic logic [511:0] garbage_line();
+    logic [511:0] garbage;
+    for (int k = 0; k < 8; k++)
+      garbage[64 * k +: 64] = step(host_state);
+    return garbage;
+  endfunction
+
   function automatic void send_line(int tag, longint send_cycle, bit in_reset);
     int latency;
     latency = int'(send_cycle - pending_request[tag]);
@@ -463,30 +799,66 @@ module dte_tb;
       fail($sformatf("host round trip of %0d cycles on tag %0d", latency, tag));
     if (latency > latency_worst)
       latency_worst = latency;
-    if (latency > HOST_MAX_LATENCY)
-      latency_late++;
+    if (latency > host_latency_max && !in_reset) begin
+      if (pending_held[tag])
+        late_held++;
+      else
+        late_missed++;
+    end
     cpl_valid <= 1'b1;
     cpl_tag   <= 8'(tag);
-    cpl_data  <= memory.read_line(pending_address[tag][63:6]);
+    cpl_data  <= pending_garbage[tag] ? garbage_line() : memory.read_line(pending_address[tag][63:6]);
     if (pending_address[tag][63:6] == probe_line)
       probe_cpl_cycle = send_cycle;
-    pending_valid[tag] = 1'b0;
-    tag_completed[tag] = 1'b1;
+    pending_valid[tag]   = 1'b0;
+    pending_garbage[tag] = 1'b0;
+    tag_completed[tag]   = 1'b1;
     pending_count--;
     completions_sent++;
     if (in_reset)
       completions_in_reset++;
+    else
+      completions_since_reset++;
   endfunction
 
-  function automatic void send_injected(int tag);
-    logic [511:0] garbage;
-    for (int k = 0; k < 8; k++)
-      garbage[64 * k +: 64] = step(host_state);
+  function automatic void send_injected(int tag, logic [511:0] data);
     cpl_valid <= 1'b1;
     cpl_tag   <= 8'(tag);
-    cpl_data  <= garbage;
+    cpl_data  <= data;
     strays_since_reset++;
     strays_total++;
+  endfunction
+
+  // Completions planned for an exact cycle go then or never
+  function automatic bit send_planned(longint send_cycle);
+    planned_t entry;
+    while (planned.size() != 0 && planned[0].cycle < send_cycle)
+      void'(planned.pop_front());
+    if (planned.size() == 0 || planned[0].cycle != send_cycle)
+      return 1'b0;
+    entry = planned.pop_front();
+    if (entry.cycle == stray_cycle)
+      stray_placed++;
+    else
+      burst_dups++;
+    send_injected(entry.tag, entry.line_data ? entry.data : garbage_line());
+    return 1'b1;
+  endfunction
+
+  // A stray one cycle before the request is taken as the line, so it carries
+  // the line's data and the real completion carries garbage. Two cycles
+  // before, it is dropped, so it carries garbage.
+  function automatic void plan_stray();
+    if (stray_lead == 0 || grant_delay < 0 || shape_lists.size() != 0 || shape_records.size() == 0
+        || shape_records[0].empty || grant_delay - stray_lead < 1)
+      return;
+    stray_tag   = int'(next_tag);
+    stray_cycle = grant_cycle + grant_delay - longint'(stray_lead);
+    stray_taken = stray_lead == 1;
+    planned.push_back('{cycle: stray_cycle, tag: stray_tag, line_data: stray_taken,
+                        data: memory.read_line(shape_records[0].line)});
+    stray_lead = 0;
+    stray_trials++;
   endfunction
 
   // Port use is counted over the rate window where a run has one
@@ -498,34 +870,47 @@ module dte_tb;
     longint send_cycle;
     bit     free_send;
     int     tag;
+    int     owner;
+    int     head;
+    int     duplicate;
+    bit     injected;
+
     send_cycle = core_cycle + 1;
     free_send  = core_closed();
+    owner      = calendar_line(send_cycle);
+    calendar[send_cycle % CALENDAR_SIZE] = 0;
 
     if (!core_powered)
       return;
-    if (!free_send && core_rst_n && completion_credits == 0) begin
-      if (port_counted() && choose_line(send_cycle, 1'b0, 2'd0, -1) >= 0)
+    if (!free_send && (!core_live() || completion_credits == 0)) begin
+      if (owner >= 0)
+        pending_held[owner] = 1'b1;
+      if (core_rst_n && completion_credits == 0 && port_counted()
+          && (owner >= 0 || backlog_line(send_cycle) >= 0 || choose_line(send_cycle, 1'b0, 2'd0, -1) >= 0))
         port_credit_stalls++;
       return;
     end
-    if (!free_send && (!core_live() || completion_credits == 0))
-      return;
 
-    // Injected completions never go out while the core is in reset
-    if (core_rst_n && stray_wanted > stray_sent) begin
-      do
-        tag = int'(pick(host_state, 0, 255));
-      while (pending_valid[tag]);
-      send_injected(tag);
-      stray_sent++;
-      completion_credits--;
-      return;
-    end
-    if (core_rst_n && dup_wanted > dup_sent) begin
-      tag = choose_duplicate();
-      if (tag >= 0) begin
-        send_injected(tag);
+    // Injected completions never go out while the core is in reset, and the
+    // line that owned the cycle counts as held
+    if (core_rst_n) begin
+      injected  = send_planned(send_cycle);
+      duplicate = dup_wanted > dup_sent ? choose_duplicate() : -1;
+      if (!injected && stray_wanted > stray_sent) begin
+        do
+          tag = int'(pick(host_state, 0, 255));
+        while (pending_valid[tag]);
+        send_injected(tag, garbage_line());
+        stray_sent++;
+        injected = 1'b1;
+      end else if (!injected && duplicate >= 0) begin
+        send_injected(duplicate, garbage_line());
         dup_sent++;
+        injected = 1'b1;
+      end
+      if (injected) begin
+        if (owner >= 0)
+          pending_held[owner] = 1'b1;
         completion_credits--;
         return;
       end
@@ -533,8 +918,12 @@ module dte_tb;
 
     if (host_bank_aim && !free_send)
       tag = choose_aimed(send_cycle);
-    else
+    else if (host_bank_aim)
       tag = choose_line(send_cycle, 1'b0, 2'd0, -1);
+    else if (owner >= 0)
+      tag = owner;
+    else
+      tag = backlog_line(send_cycle);
     if (tag < 0) begin
       if (core_rst_n && port_counted())
         port_empty_cycles++;
@@ -542,7 +931,11 @@ module dte_tb;
     end
     if (core_rst_n && port_counted())
       port_sent_cycles++;
+
+    head = oldest_pending();
     send_line(tag, send_cycle, free_send);
+    if (core_rst_n && !free_send && tag == head && burst_wanted > burst_made)
+      plan_burst(tag, send_cycle);
     if (!free_send)
       completion_credits--;
     if (completion_credits < 0)
@@ -553,45 +946,79 @@ module dte_tb;
     cpl_valid  <= 1'b0;
     req_credit <= 1'b0;
 
+    // Host side of the core reset
+    if (core_closed()) begin
+      request_credits_held    = 0;
+      request_grants_owed     = 0;
+      request_grants_withheld = 0;
+      completion_credits      = 0;
+    end
+    if (core_release_edge()) begin
+      drop_pending();
+      shape_flush();
+      next_tag                = '0;
+      request_credits_held    = 0;
+      request_grants_owed     = HOST_REQUEST_CREDITS;
+      request_grants_withheld = 0;
+      completion_credits      = 0;
+      credit_pulses           = 0;
+      credit_first_edge       = -1;
+      credit_count_checked    = 1'b0;
+      requests_since_reset    = 0;
+      strays_since_reset      = 0;
+      completions_since_reset = 0;
+      core_release_cycle      = core_cycle;
+    end
+
     // Request port
     if (req_valid && core_live())
       take_request();
     else if (req_valid && core_closed())
       fail("req_valid while the core domain is in reset");
 
-    // Completion credits
+    // Completion credits. Scenario M2: exactly 5 pulses after each core reset
+    // before any completion, the first no earlier than the domain's first
+    // cycle out of reset.
     if (cpl_credit && core_closed())
       fail("cpl_credit while the core domain is in reset");
     if (cpl_credit && core_live()) begin
       completion_credits++;
       if (completion_credits > COMPLETION_CREDITS)
         fail($sformatf("host holds %0d completion credits", completion_credits));
+      if (core_rst_n) begin
+        credit_pulses++;
+        if (credit_first_edge < 0) begin
+          credit_first_edge = core_high_edges + 1;
+          if (credit_first_edge < CREDIT_FIRST_EDGE || credit_first_edge > CREDIT_FIRST_EDGE + 1)
+            fail($sformatf("first cpl_credit pulse after the core reset seen at edge %0d", credit_first_edge));
+        end
+      end
+    end
+    if (core_rst_n && core_powered && !credit_count_checked
+        && (core_high_edges + 1 >= CREDIT_COUNT_EDGE || completions_since_reset != 0)) begin
+      if (credit_pulses != COMPLETION_CREDITS)
+        fail($sformatf("%0d cpl_credit pulses after the core reset before any completion", credit_pulses));
+      credit_count_checked = 1'b1;
+      credit_count_checks++;
     end
 
-    // Host side of the core reset
-    if (core_closed()) begin
-      request_credits_held = 0;
-      request_grants_owed  = 0;
-      completion_credits   = 0;
-    end
-    if (core_release_edge()) begin
-      drop_pending();
-      request_credits_held = 0;
-      request_grants_owed  = HOST_REQUEST_CREDITS;
-      completion_credits   = 0;
-      requests_since_reset = 0;
-      strays_since_reset   = 0;
-      core_release_cycle   = core_cycle;
-    end
-
-    // Request credits: the pulse of the last cycle was taken at this edge
+    // Request credits: the pulse of the last cycle was taken at this edge.
+    // Scenario M1: grants start in the cycle after the first cpl_credit pulse.
     if (core_rst_n && core_powered) begin
       if (req_credit)
         request_credits_held++;
-      if (core_high_edges + 1 >= HOST_START_EDGES && request_grants_owed > 0) begin
+      if (credit_pulses != 0 && request_grants_owed > 0 && (!host_hold_grants || grant_now > 0)) begin
         req_credit <= 1'b1;
         request_grants_owed--;
+        grant_cycle = core_cycle + 1;
+        if (grant_now > 0)
+          grant_now--;
+        plan_stray();
       end
+      if (host_grant_check && requests_since_reset < HOST_REQUEST_CREDITS
+          && core_high_edges > GRANT_CHECK_CYCLES && (job_queue.size() != 0 || desc_offering))
+        fail($sformatf("%0d requests after the core reset with %0d request credits granted", requests_since_reset,
+                       HOST_REQUEST_CREDITS));
     end
 
     host_send();
@@ -608,7 +1035,8 @@ module dte_tb;
     FEED_MIXED,
     FEED_JOBS16,
     FEED_SMALL,
-    FEED_LARGE
+    FEED_LARGE,
+    FEED_SINGLE
   } feed_t;
 
   feed_t       feed_kind   = FEED_NONE;
@@ -616,6 +1044,7 @@ module dte_tb;
   logic [15:0] next_job_id = '0;
   logic [63:0] list_cursor = 64'h0000_2000_0000_0000;
   longint      jobs_made   = 0;
+  logic [63:0] chain_end   = '0;
 
   // Lists never share a 4 KB page, and the data of every job lies 8 GB or more
   // above every list, so placing a list never changes bytes of a job in flight.
@@ -663,10 +1092,22 @@ module dte_tb;
     int          run_left;
     int          choice;
 
+    // Empty jobs right behind jobs with bytes, so that empty tags fall on
+    // every ring position
+    if ((kind == FEED_MIXED || kind == FEED_SMALL) && pick(gen_state, 0, 99) < 8) begin
+      count = int'(pick(gen_state, 0, 3));
+      base  = take_list_space(count);
+      for (int i = 0; i < count; i++)
+        entries.push_back(list_entry(48'(pick(gen_state, 0, 1 << 20)), 16'd0));
+      queue_job(base, entries);
+      return;
+    end
+
     case (kind)
       FEED_MIXED: count = int'(pick(gen_state, 1, 40));
       FEED_JOBS16: count = 16;
       FEED_LARGE: count = int'(pick(gen_state, 4, 24));
+      FEED_SINGLE: count = 1;
       default: count = 64;
     endcase
     base          = take_list_space(count);
@@ -737,9 +1178,21 @@ module dte_tb;
           previous_end = address + 64'(length);
           entries.push_back(entry_at(base, address, length));
         end
+        FEED_SINGLE: begin
+          length  = int'(pick(gen_state, 1, 64));
+          address = region + 64'(pick(gen_state, 0, (1 << 30) - 1));
+          entries.push_back(entry_at(base, address, length));
+        end
         default: ;
       endcase
     end
+
+    // A job often starts where the last one ended, in the same line or the
+    // next, which the merge rules never join across jobs
+    if ((kind == FEED_MIXED || kind == FEED_SMALL || kind == FEED_ADJACENT) && pick(gen_state, 0, 99) < 30
+        && chain_end - {base[63:3], 3'd0} < 64'h0000_4000_0000_0000)
+      entries[0] = entry_at(base, chain_end, int'(entries[0][63:48]));
+    chain_end = {base[63:3], 3'd0} + {16'd0, entries[count - 1][47:0]} + 64'(entries[count - 1][63:48]);
     queue_job(base, entries);
   endfunction
 
@@ -763,6 +1216,7 @@ module dte_tb;
     if (desc_valid && desc_ready && core_live()) begin
       job = job_queue.pop_front();
       model.push_job(job);
+      shape_accept(job);
       jobs_accepted++;
       if (job.base[2:0] != 3'd0) begin
         misaligned_since_reset++;
@@ -848,8 +1302,10 @@ module dte_tb;
     beats_since_reset++;
     beats_total++;
     blocks_total += longint'(want.blocks);
-    if (want.last)
+    if (want.last) begin
       jobs_since_reset++;
+      shape_job_done();
+    end
     last_progress = core_cycle;
 
     if (probe_armed && stream_job == probe_job && probe_beat_cycle < 0)
@@ -1047,11 +1503,12 @@ module dte_tb;
   // both values
   task automatic write_limits(input int tags, input int lines);
     limit_write_settle = 64'h7FFF_FFFF_FFFF_FFFF;
+    shape_loosen();
     ahb_write(REG_LIMIT_TAGS, 32'(tags));
     ahb_write(REG_LIMIT_LINES, 32'(lines));
     limit_tags         = tags < 1 ? 1 : (tags > 256 ? 256 : tags);
     limit_lines        = lines & 3;
-    limit_write_settle = core_cycle + LIMIT_SETTLE_CYCLES;
+    limit_write_settle = core_cycle + longint'($ceil(real'(LIMIT_WRITE_FABRIC) * fabric_period / core_period)) + 1;
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1085,6 +1542,7 @@ module dte_tb;
     fabric_limits_reset = 1'b1;
     limit_tags          = 256;
     limit_lines         = 3;
+    shape_loosen();
     repeat (cycles) @(posedge fabric_clk);
     #(phase + 0.01);
     fabric_rst_n = 1'b1;
@@ -1153,12 +1611,27 @@ module dte_tb;
     if (requests_total != requests_before)
       fail("request after every job had finished");
     check_counters("end of run");
+
+    // Every read of the jobs taken was requested
+    if (shape_lists.size() != 0)
+      fail($sformatf("%0d list lines never requested, the first at %h", shape_lists.size(), {shape_lists[0], 6'd0}));
+    foreach (shape_records[i])
+      if (!shape_records[i].empty)
+        fail($sformatf("line %h of the reads never requested", {shape_records[i].line, 6'd0}));
+
     $display("INFO beats %0d, jobs %0d, requests %0d (lines 1/2/3/4: %0d/%0d/%0d/%0d)",
              beats_total, jobs_accepted, requests_total,
              request_lines[0], request_lines[1], request_lines[2], request_lines[3]);
-    $display("INFO completions %0d, in reset %0d, abandoned %0d, injected %0d, worst round trip %0d, over %0d: %0d",
-             completions_sent, completions_in_reset, completions_abandoned, strays_total, latency_worst,
-             HOST_MAX_LATENCY, latency_late);
+    $display("INFO request shapes: %0d list, %0d data held to the merge rules exactly, %0d to their lines only, %0d cut for tags, %0d empty tags",
+             shape_list_reads, shape_exact_reads, shape_loose_reads, shape_splits, shape_empty_tags);
+    $display("INFO completions %0d, in reset %0d, abandoned %0d, injected %0d (%0d timed at the head), worst round trip %0d",
+             completions_sent, completions_in_reset, completions_abandoned, strays_total, burst_dups, latency_worst);
+    $display("INFO host window %0d to %0d cycles: %0d lines missed it, %0d more held by credits or injected completions, %0d found it full",
+             host_latency_min, host_latency_max, late_missed, late_held, window_full);
+    $display("INFO %0d core resets with 5 completion credits counted, %0d with 8 request grants used before any return",
+             credit_count_checks, grant_checks);
+    if (host_window_goal && late_missed != 0)
+      fail($sformatf("%0d lines returned after their window without a credit stall", late_missed));
     if (exit_offers != 0)
       $display("INFO %0d descriptors offered as the core reset ended, taken within %0d cycles", exit_offers,
                exit_cycles_worst);
@@ -1174,6 +1647,7 @@ module dte_tb;
   // ---------------------------------------------------------------------------
 
   task automatic run_workload();
+    host_window_goal = 1'b1;
     run_window(FEED_WORKLOAD, 1024, 4000);
     $display("FIGURE stream_beats %0d", window_beats);
     $display("FIGURE stream_cycles %0d", window_cycles);
@@ -1182,6 +1656,7 @@ module dte_tb;
   endtask
 
   task automatic run_adjacent();
+    host_window_goal = 1'b1;
     run_window(FEED_ADJACENT, 1024, 3000);
     $display("FIGURE adjacent_beats %0d", window_beats);
     $display("FIGURE adjacent_cycles %0d", window_cycles);
@@ -1215,11 +1690,63 @@ module dte_tb;
       fail($sformatf("first beat %0d cycles after its line's completion", latency));
     probe_armed = 1'b0;
 
+    // Scenario M7: tags reused at full rate with the shortest round trip
     run_jobs(FEED_WORKLOAD, 20);
     run_jobs(FEED_MIXED, 40);
     run_jobs(FEED_SMALL, 20);
+
+    // Scenario M6: single-line reads a few cycles apart, so that the head
+    // reaches one tag of a metadata word before the other half is written
+    wait_idle();
+    desc_gap_max = 6;
+    run_jobs(FEED_SINGLE, 60);
+    desc_gap_max = 0;
+    run_jobs(FEED_SINGLE, 30);
+    wait_idle();
+    stray_before_request();
   endtask
 
+  // Scenario M3: the block is left without request credits in the middle of
+  // a job, the grant-to-request delay is measured on one request, and a stray
+  // for the next tag is sent two cycles and then one cycle before its request
+  task automatic stray_before_request();
+    longint requests_before;
+    logic [63:0] entries [$];
+    logic [63:0] base;
+    logic [63:0] region;
+    host_hold_grants = 1'b1;
+    base   = take_list_space(16);
+    region = data_region(base);
+    for (int i = 0; i < 16; i++)
+      entries.push_back(entry_at(base, region + 64'(4096 * i), 64));
+    queue_job(base, entries);
+    while (request_credits_held != 0 || requests_total == 0 || core_cycle - request_cycle < 60)
+      @(posedge core_clk);
+
+    requests_before = requests_total;
+    grant_now = 1;
+    while (requests_total == requests_before)
+      @(posedge core_clk);
+    grant_delay = request_cycle - grant_cycle;
+    $display("INFO request %0d cycles after its credit", grant_delay);
+
+    for (int lead = 2; lead >= 1; lead--) begin
+      wait_core(60);
+      requests_before = requests_total;
+      stray_lead = lead;
+      grant_now  = 1;
+      while (requests_total == requests_before)
+        @(posedge core_clk);
+      wait_core(60);
+    end
+    host_hold_grants = 1'b0;
+    wait_idle();
+    if (stray_trials != 2 || stray_placed != 2)
+      fail($sformatf("%0d of the 2 strays placed before their request", stray_placed));
+  endtask
+
+  // Scenario M5: completions aimed at the bank that the head reads fill the
+  // write pool and hold the completion register
   task automatic run_bank_aim();
     host_bank_aim = 1'b1;
     run_jobs(FEED_WORKLOAD, 50);
@@ -1228,6 +1755,7 @@ module dte_tb;
   endtask
 
   task automatic run_jobs16();
+    host_window_goal = 1'b1;
     run_window(FEED_JOBS16, 1024, 3000);
     $display("FIGURE jobs16_beats %0d", window_beats);
     $display("FIGURE jobs16_cycles %0d", window_cycles);
@@ -1330,13 +1858,32 @@ module dte_tb;
     stray_wanted += 3;
     wait (stray_sent == stray_wanted);
 
-    // Duplicates during traffic
+    // Duplicates during traffic, far behind the head and right at it
+    // (scenario M4)
     feed_kind = FEED_MIXED;
     repeat (20) begin
       wait_core(int'(pick(test_state, 20, 60)));
       dup_wanted++;
+      burst_wanted += 2;
     end
     wait (dup_sent == dup_wanted);
+    burst_wanted = burst_made;
+    feed_kind = FEED_NONE;
+    wait_idle();
+
+    // LIMIT_TAGS written below the lines outstanding, then LIMIT_LINES cut to
+    // one line while reads of four wait for tags
+    feed_kind = FEED_MIXED;
+    while (pending_count < 48)
+      @(posedge core_clk);
+    write_limits(6, 3);
+    wait_core(600);
+    feed_kind = FEED_ADJACENT;
+    write_limits(2, 3);
+    wait_core(500);
+    write_limits(2, 0);
+    wait_core(800);
+    write_limits(256, 3);
     feed_kind = FEED_NONE;
     wait_idle();
 
@@ -1539,7 +2086,11 @@ module dte_tb;
 
   logic [31:0] first_status = '0;
 
+  // Scenarios M1 and M2: after each core reset the host grants its request
+  // credits from the first cpl_credit pulse and returns none until the 8th
+  // request, and exactly 5 completion credits come back
   task automatic run_core_reset();
+    host_grant_check = 1'b1;
     host_latency_max = HOST_MAX_LATENCY;
     write_limits(256, 1);
     desc_gap_max = 2;
@@ -1570,6 +2121,7 @@ module dte_tb;
     longint      beats_before;
     longint      cycle_before;
     host_latency_max = 64;
+    host_grant_check = 1'b1;
     desc_gap_max     = 1;
     feed_kind        = FEED_MIXED;
     wait_beats(200);
@@ -1605,6 +2157,7 @@ module dte_tb;
     fabric_limits_reset = 1'b1;
     limit_tags          = 256;
     limit_lines         = 3;
+    shape_loosen();
     wait_core(CORE_RESET_CYCLES + 1);
     #(core_period * 0.3);
     core_rst_n   = 1'b1;
@@ -1654,6 +2207,7 @@ module dte_tb;
 
     memory = new();
     model  = new(memory);
+    reads  = new(memory);
 
     host_state  = {32'h9E37_79B9, seed} ^ 64'h0000_0001_0000_0000;
     gen_state   = {32'h85EB_CA6B, seed ^ 32'(test_name.len())} ^ 64'h1;
@@ -1701,7 +2255,7 @@ module dte_tb;
         core_rst_n = 1'b1;
       end
     join
-    wait_core(HOST_START_EDGES + 8);
+    wait_core(16);
 
     case (test_name)
       "workload":     run_workload();
