@@ -920,10 +920,17 @@ module dte_tb;
       tag = choose_aimed(send_cycle);
     else if (host_bank_aim)
       tag = choose_line(send_cycle, 1'b0, 2'd0, -1);
-    else if (owner >= 0)
-      tag = owner;
-    else
+    else begin
+      // Earliest deadline first: a line held past its own cycle goes ahead of
+      // the cycle's owner, which falls back to the backlog with its window.
       tag = backlog_line(send_cycle);
+      if (owner >= 0 && (tag < 0 || pending_request[owner] <= pending_request[tag]))
+        tag = owner;
+      else if (owner >= 0) begin
+        pending_slotted[owner] = 1'b0;
+        pending_ready[owner]   = send_cycle;
+      end
+    end
     if (tag < 0) begin
       if (core_rst_n && port_counted())
         port_empty_cycles++;
@@ -1048,9 +1055,14 @@ module dte_tb;
 
   // Lists never share a 4 KB page, and the data of every job lies 8 GB or more
   // above every list, so placing a list never changes bytes of a job in flight.
-  function automatic logic [63:0] take_list_space(int count);
+  // Rate runs place each list on a line boundary, because a list that starts
+  // inside a line costs one more list read a job and full rate assumes none.
+  function automatic logic [63:0] take_list_space(int count, bit line_aligned = 1'b0);
     logic [63:0] base;
-    base        = list_cursor + 64'(8 * pick(gen_state, 0, 63));
+    if (line_aligned)
+      base = list_cursor + 64'(64 * pick(gen_state, 0, 7));
+    else
+      base = list_cursor + 64'(8 * pick(gen_state, 0, 63));
     list_cursor = list_cursor + 64'(4096 * ((8 * count + 512 + 4095) / 4096));
     return base;
   endfunction
@@ -1110,7 +1122,7 @@ module dte_tb;
       FEED_SINGLE: count = 1;
       default: count = 64;
     endcase
-    base          = take_list_space(count);
+    base          = take_list_space(count, kind inside {FEED_WORKLOAD, FEED_JOBS16, FEED_ADJACENT});
     region        = data_region(base);
     previous_line = -8;
     previous_end  = region;
