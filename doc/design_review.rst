@@ -8,8 +8,13 @@ faults that they could show. The micro-architecture that followed, which fixes e
 changes the plan in places, was reviewed again in the same way before the RTL. No requirement was
 eased.
 
-In the tables below, bench runs are named by their ``+test`` argument. The floorplan check is the CI
-check of the placed design against the floorplan and scan targets.
+Changes to the architecture made with the RTL are added to section 3 with the case that called for
+them. Faults found after the RTL was written, by the protocol models, the bench and the first trial
+synthesis, are listed in section 4.
+
+In the tables below, bench runs are named by their ``+test`` argument and the Murphi models by their
+names in the Cosenza-DTE Protocol Models document. The floorplan check is the CI check of the placed
+design against the floorplan and scan targets.
 
 
 1 Faults in the plan
@@ -246,3 +251,84 @@ the case that called for it.
      - low
      - Such an access gets the two-cycle ERROR response and changes nothing.
      - ``ahb``
+   * - C13
+     - With C1 every bank that the head does not read takes a write in each cycle, so up to three
+       pool lines and the completion register's line go to three banks at once. That needs three
+       512-bit write buses across the columns, and the floorplan provides one that every column
+       taps. Bank pins driven straight from the late pass decision would also have to reach the far
+       column in the same cycle.
+     - high
+     - One write register drives one 512-bit write bus, one bank write a cycle. The line is chosen
+       from registered state, away from the bank that the head may read, in the order pool line,
+       completion register, oldest line. A line with nowhere to go is retained in the completion
+       register and forwarded from there. Every bank pin is driven from a register, so the bank
+       write is in C+2, the head read is one cycle after the pass and the head path takes 8 cycles,
+       exactly the limit. The credit count of C1 is unchanged.
+     - ``bank_aim``, ``workload``, ``min_rtt`` (head latency), ``mixed``. The ``pipeline`` model
+       keeps a write for each bank and does not cover this change.
+
+
+4 Findings after the RTL
+------------------------
+
+The faults found by the protocol models, the bench and the first trial synthesis are listed in the
+following table. Each counterexample of the models is a bench scenario, named M1 to M7 in the
+Cosenza-DTE Protocol Models document.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 31 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - A host that grants its request credits as soon as its own reset ends grants them while the
+       block is still in reset, and the pulses are ignored. Once all 8 grants are lost the block
+       never requests again and every job hangs.
+     - high
+     - After a core reset the host grants request credits only after it has counted the first
+       ``cpl_credit`` pulse.
+     - ``ports`` model, ``core_reset`` (M1)
+   * - F2
+     - A host side that leaves reset after the block misses the block's initial ``cpl_credit``
+       pulses. It never holds the credits to return a completion, and the block hangs.
+     - high
+     - The host side leaves reset no later than ``core_rst_n`` rises.
+     - ``ports`` model, ``core_reset`` (M2)
+   * - F3
+     - The ring marks a tag outstanding at the end of its allocation cycle, one cycle before the
+       request is on the port. A stray with that tag on the port in the allocation cycle is looked up
+       afterwards and taken as the line. The requested line is then dropped as a stray, and the
+       packer receives the stray's data.
+     - medium
+     - None in the block, which cannot tell the two apart. The outcome at this boundary is
+       specified, and the host must never send such a completion.
+     - ``pipeline`` model, ``min_rtt`` (M3)
+   * - F4
+     - A forward from the completion register on a tag match alone passes a duplicate of the head's
+       tag to the packer when the line itself is already in its bank.
+     - high
+     - Only a completion that the lookup takes, or a retained line, is forwarded. The ring sets done
+       only for a tag that was outstanding.
+     - ``pipeline`` model, ``errors`` (M4)
+   * - F5
+     - The ``workload`` run measures 0.8705 beats a cycle (3,482 beats in 4,000 cycles, seed 1)
+       against the goal of 0.8888, so 8 beats in 9 cycles is not yet reached. The bench's host model
+       queued completions past 253 cycles after their request, so the run did not hold the round
+       trip that the goal assumes.
+     - high
+     - Open. The host model is being corrected to return every line within 253 cycles, and the run
+       is then repeated. A shortfall that remains is traced in the RTL.
+     - ``workload``, ``adjacent``, ``jobs16``
+   * - F6
+     - The first trial synthesis gives 96,741 cells with ``MERGE_SOURCES`` = 2 and 89,084 with 1,
+       against the plan's estimate of about 50,000, so the outline planned from the estimate is too
+       small.
+     - medium
+     - The planned size is corrected to the measured one and the outline is sized from the measured
+       area. ``MERGE_SOURCES`` stays 2, because neither setting comes near the plan and 2 gives the
+       small-block rate.
+     - Trial synthesis, CI floorplan check, ``small``

@@ -48,13 +48,12 @@ clock pin plus that insertion delay, not against the pin alone.
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``core_rst_n`` resets the block's side of the request and completion ports, including its credit
-state, and abandons all reads in flight. The host side must be reset with it. At the reset the host
-clears its request credit grants and its completion credit count. It then either stops returning the
-completions that it owes for the old epoch, or keeps returning them while the reset is held for its
-minimum length of 256 ``core_clk`` cycles, during which they are ignored. A completion of the old epoch
-that reaches the block after the reset ends is taken as stray, or corrupts a job when its tag has been
-allocated again. After the reset the host grants request credits again and sends completions only
-against the 5 new completion credits.
+state, and abandons all reads in flight. The host side must be reset with it, by the rules of the
+Cosenza-DTE Interface Specification, section 7.2. The simplest arrangement drives the host-side port
+logic from the same reset as ``core_rst_n``, so that it never leaves reset after the block, and starts
+its request credit grants from the first ``cpl_credit`` pulse that it counts. A completion of the old
+epoch that reaches the block after the reset ends is taken as stray, or corrupts a job when its tag
+has been allocated again.
 
 A core reset also abandons all jobs. The send engine must resubmit, or report as failed, each job
 whose last beat the packet builder has not seen, and the packet builder must discard a partial job.
@@ -64,10 +63,10 @@ together.
 3.2 Fabric reset
 ~~~~~~~~~~~~~~~~
 
-``fabric_rst_n`` resets the register slave. It must be held low for at least 16 ``fabric_clk``
-cycles. Core traffic carries on through it, but ``LIMIT_TAGS`` and ``LIMIT_LINES`` return to their
-reset values in the core shortly after it ends, so software must write them again when it uses other
-values.
+``fabric_rst_n`` resets the register slave. Its minimum length is given in the Cosenza-DTE
+Specification, section 8.6. Core traffic carries on through it, but ``LIMIT_TAGS`` and ``LIMIT_LINES``
+return to their reset values in the core shortly after it ends, so software must write them again when
+it uses other values.
 
 3.3 Both resets
 ~~~~~~~~~~~~~~~
@@ -88,26 +87,26 @@ The pins are placed by interface as given in the following table.
 =====  =========================================  ======  ==========  ===================================
 Edge   Interfaces                                 Pins    Layers      Position
 =====  =========================================  ======  ==========  ===================================
-West   completion (522), request (76)             598     M4, M6      Below the ceded strip and its 8 um
-                                                                      margin, ``cpl_data`` bytes 0 to 31
-                                                                      below bytes 32 to 63
-East   stream                                     538     M4, M6      Below the ceded strip and its margin
+West   completion (522), request (76)             598     M4, M6      Beside the logic band, below the
+                                                                      ceded strip and its 8 um margin
+East   stream                                     538     M4, M6      Beside the logic band
 North  descriptor (130), AHB (86)                 216     M5          Moves with the north edge
-South  clocks, resets, ``scan_en``, scan ports    85      M5          Near the middle of the edge
+South  clocks, resets, ``scan_en``, scan ports    109     M5          Macro channel nearest the middle
 =====  =========================================  ======  ==========  ===================================
 
-Each port is registered next to its pin inside the block. The neighbours' registers should be
-placed near the matching edge, because the external delays of the port budgets (Cosenza-DTE
-Specification, section 10.2) include the parent's wires.
+The order and spans of the pins are given in the Cosenza-DTE Specification, section 9.4, and the
+delivered pin file gives every coordinate. Each port is registered next to its pin inside the block.
+The neighbours' registers should be placed near the matching edge, because the external delays of the
+port budgets (Cosenza-DTE Specification, section 10.2) include the parent's wires.
 
 4.2 Reserved M7 tracks
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Every third M7 track across the whole outline is left free for the MAC receive buses that cross the
 block. M7 is vertical with a pitch of 0.064 um and its first track 0.016 um from the die's west edge.
-Tracks 0, 3, 6 and so on are reserved, 0.192 um apart, which gives about 1,430 tracks on a die 275 um
-wide. The abstract view leaves these tracks free of obstruction over the full height of the
-block, in both revisions.
+Tracks 0, 3, 6 and so on are reserved, 0.192 um apart, which gives 1,653 tracks on the first trial's
+die of 317.304 um. The abstract view leaves these tracks free of obstruction over the full height of
+the block, in both revisions.
 
 The instance's x origin must be a multiple of 0.064 um so that the reserved tracks fall on the
 parent's M7 grid. The origin modulo 0.192 um decides which third of the parent's tracks the buses
@@ -126,22 +125,23 @@ signal over the block on them.
 -------
 
 The block has one supply, ``VDD`` and ``VSS``, with no power gating. The supply pins are the M8 and M9
-mesh of the block, and the parent's grid drops onto the M9 straps. The block meets a static IR drop of
-2% per rail from its pins, with 4 mW per 64x256 macro and 1 mW for the 128x64, 41 mW of macro
-power at full rate (an estimate from the typical-only macro models). In the NIC the parent's drop
-adds to the block's, so the parent's grid must hold the rest of the chip's budget. The total power of
-the block comes from the workload run's activity and is given with the sign-off results.
+mesh of the block (Cosenza-DTE Specification, section 9.6), and the parent's grid drops onto the M9
+straps. The block meets a static IR drop of 2% per rail from its pins with the macro power of that
+section. In the NIC the parent's drop adds to the block's, so the parent's grid must hold the rest of
+the chip's budget. The total power of the block comes from the workload run's activity and is given
+with the sign-off results.
 
 
 6 Scan
 ------
 
-The block has 40 scan inputs and 40 scan outputs on the south edge. The number of chains used is fixed
-at first synthesis, and unused outputs are tied low. Each chain holds at most 500 flops of one clock
-domain. The chain list delivered with the netlist gives the domain of each chain. The tester drives
-both clock ports at 200 MHz in ``shift``, with ``scan_en`` high and both resets inactive. ``scan_en``
-also opens all clock gates, so the parent must hold it low in functional operation. Capture uses the
-functional paths with ``scan_en`` low.
+The block has 52 scan inputs and 52 scan outputs on the south edge, and every one carries a chain.
+Chains 0 to 49 are clocked by ``core_clk`` and chains 50 and 51 by ``fabric_clk``, each with at most
+500 flops. The chain list delivered with the netlist gives the flops of each chain. Each scan port and
+``scan_en`` has one ``BUFx2`` inside the block. The tester drives both clock ports at
+200 MHz in ``shift``, with ``scan_en`` high and both resets held high. ``scan_en`` also opens all clock
+gates, so the parent must hold it low in functional operation. Capture uses the functional paths with
+``scan_en`` low.
 
 
 7 Second revision
@@ -149,7 +149,7 @@ functional paths with ``scan_en`` low.
 
 The second revision keeps the netlist, the macro positions and all pins on the south, east and west
 edges. Its outline is shorter by the strip depth S, which is one twelfth of the core height rounded up
-to the 0.27 um row grid (about 16.5 um, fixed with the outline at RTL freeze). The north pins move down
+to the 0.27 um row grid (18.9 um in the first trial, fixed with the outline at RTL freeze). The north pins move down
 by S with their order and spacing kept. The send engine takes the strip. The reserved M7 tracks keep
 their x positions. Cell placement, the clock tree and routing are new, so the second revision has a
 separate timing model and parasitics, and its interface timing is the same against the same limits.

@@ -42,8 +42,8 @@ Port              Dir  Width  Meaning
 ``core_rst_n``    in   1      Core domain reset, active low, asserted asynchronously
 ``fabric_rst_n``  in   1      Fabric domain reset, active low, asserted asynchronously
 ``scan_en``       in   1      Scan shift enable and test enable of every clock gate
-``scan_in``       in   40     Scan chain inputs
-``scan_out``      out  40     Scan chain outputs, low on chains that are not used
+``scan_in``       in   52     Scan chain inputs, one for each chain
+``scan_out``      out  52     Scan chain outputs, one for each chain
 ================  ===  =====  ========================================================
 
 2.2 Descriptor
@@ -129,9 +129,10 @@ Port                Dir  Width  Meaning
 3 Descriptor interface
 ----------------------
 
-Each descriptor taken starts one job. ``desc_ready`` is low while the block can take no more
-descriptors. The send engine may offer a descriptor
-at any time, and it is taken at the first edge at which ``desc_ready`` is high.
+Each descriptor taken starts one job. ``desc_data`` is captured in a pin register, and ``desc_ready``
+is a register that is high when the 4-entry descriptor queue can take the pin register's descriptor
+and one more. The send engine may offer a descriptor at any time, and it is taken at the first edge
+at which ``desc_ready`` is high.
 
 Each job taken produces its beats on the stream port in the order in which the descriptors were taken.
 A descriptor whose list base has any of bits 2:0 set runs with those bits cleared and is counted in
@@ -146,8 +147,9 @@ A descriptor whose list base has any of bits 2:0 set runs with those bits cleare
 
 The block's request credit count is 0 after a core reset. Each cycle with ``req_credit`` high adds one
 credit, and each request uses one credit whatever its line count. The block sends a request only while
-its count is above zero. The host must never have more than 31 credits granted and not yet used.
-``req_credit`` is ignored while the core domain is in reset.
+its count is above zero. The host must never have more than 31 credits granted and not yet used, and
+after a core reset it grants none before the first ``cpl_credit`` pulse (section 7.2). ``req_credit``
+is ignored while the core domain is in reset.
 
 4.2 Requests
 ~~~~~~~~~~~~
@@ -165,7 +167,8 @@ below, which a checker can hold it to:
   follows the last tag of the previous request, modulo 256, except that tags taken by empty records
   (jobs with no byte) are skipped without a request.
 * The number of tags allocated and not yet released, empty ones included, never exceeds ``LIMIT_TAGS``
-  in force. In particular the lines requested and not yet completed never exceed it.
+  as it stood in the core in the cycle before the allocation. In particular the lines requested and
+  not yet completed never exceed it.
 * A list read has one line. A data read covers lines that hold bytes of the job's blocks.
 
 Which lines are merged into one request follows the merge rules in the Cosenza-DTE Specification,
@@ -181,10 +184,13 @@ section 4. Those rules set the request pattern and the rate, but not the stream'
 ~~~~~~~~~~~~~~~~~~~~~~
 
 After a core reset the block returns 5 completion credits, one a cycle, starting in the first cycle in
-which ``cpl_credit`` may assert (section 7). After that it returns one credit for each completion that
-has left the completion register and the write pool, whether written, forwarded, written to the
-displacement queue or dropped. ``cpl_credit`` is high for at most one cycle for each credit. The host
-counts its credits from these pulses and starts from zero at each core reset.
+which ``cpl_credit`` may assert (section 7.1). After that it returns one credit for each completion
+when it leaves the completion register or the write pool, whether dropped, sent to the displacement
+queue, loaded onto the write bus or forwarded. A completion on the port in cycle C that leaves the
+completion register at once has its credit on ``cpl_credit`` in C+2, so the host can send again in
+C+3. ``cpl_credit`` is high for one cycle for each credit and at most once a cycle, and credits that
+leave together are returned in later cycles. The host counts its credits from these pulses and starts
+from zero at each core reset.
 
 5.2 Completions
 ~~~~~~~~~~~~~~~
@@ -200,9 +206,13 @@ For each line of a request the host returns one completion, and only one. Its ``
 * For the stream rate, each completion is at the port no later than 253 cycles after its request.
   Longer round trips lower the rate but do not change the stream.
 
-A completion whose tag is outstanding (allocated, and no completion seen for it yet) is used. Any
-other completion is dropped, counted in ``STRAY_COUNT`` and flagged in ``ERROR``, and its credit is
-returned. ``cpl_valid`` is ignored while the core domain is in reset.
+A completion on the port in cycle C with tag t is taken as the line of t when t is outstanding at
+its lookup in C+1. That holds when a request covering t is on the port in C+1 or earlier and no
+completion for t has been taken since. Any other completion is dropped, counted in ``STRAY_COUNT`` and
+flagged in ``ERROR``, and its credit is returned. Because the lookup cannot tell a stray from the line,
+the host must never send a completion for a tag that it has not been asked for (section 9.1).
+``cpl_valid`` is ignored while the core domain is in reset. The reorder buffer does not rely on the
+minimum round trip above, which is kept as a margin and asserted by the bench.
 
 
 6 Stream interface
@@ -229,16 +239,17 @@ transferred.
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 Each domain closes its ports at the 3rd rising edge of its clock after its reset input falls, and opens
-them again after the reset input rises, as given in the Cosenza-DTE Specification, section 8.2. The
-port outputs in each state are given in the following table. Edges are counted in the domain's
-clock.
+them again after the reset input rises, as given in the Cosenza-DTE Specification, section 8.2. Edges
+are counted in the domain's clock. A port may still complete a transfer at the first 3 edges after the
+fall. From the 4th edge after the fall up to the 5th edge after the rise, no input is taken and no
+transfer completes. The port outputs in each state are given in the following table.
 
 =================  ===============================  ===============================================
 Output             While closed                     After the reset input rises
 =================  ===============================  ===============================================
 ``desc_ready``     0                                May rise at the 6th edge
 ``req_valid``      0                                Rises after request credits arrive
-``cpl_credit``     0                                First of the 5 credits at the 6th edge
+``cpl_credit``     0                                Rises at the 6th edge with the first of 5 credits
 ``stream_valid``   0                                Rises with the first beat of a new job
 ``ahb_hreadyout``  0                                Rises at the 6th edge
 ``ahb_hresp``      0                                0 until an error response
@@ -250,18 +261,26 @@ and ``stream_bytes`` have known values. ``req_addr``, ``req_tag``, ``stream_data
 no meaning while their valid output is low.
 
 A transfer that completes at the 3rd edge after the fall, the edge at which the ports close, is
-complete for the neighbour and is then discarded by the reset. No input transfer is taken while the
-ports are closed. The first transfer after a reset can complete at the 7th edge after the reset input
-rises (8th when the rise falls inside the synchronizer's resolution window).
+complete for the neighbour and is then discarded by the reset. An input sampled at the 6th edge after
+the rise is taken, so a ``req_credit`` pulse there is counted. A valid/ready transfer or an AHB
+transfer can complete at the 7th edge at the earliest. Every edge count after the rise is one higher
+when the rise falls inside the synchronizer's resolution window.
 
 7.2 Core reset and the host
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A core reset abandons all jobs and reads in flight. ``core_rst_n`` must be held low for at least its
-minimum length, given in the Cosenza-DTE Specification, section 8.6. At the reset the host must clear its request credit grants and its completion
-credit count. It may then either drop the completions it still owes or return them during the reset,
-where they are ignored. No completion of the old epoch may reach the port after the reset ends. After
-the reset the host grants request credits again, and sends completions only against the new credits.
+minimum length, given in the Cosenza-DTE Specification, section 8.6. The host side of the request and
+completion ports is reset with the core and follows these rules:
+
+* It leaves reset no later than ``core_rst_n`` rises. A host that leaves reset after the block misses
+  some of the 5 initial ``cpl_credit`` pulses and never has them back.
+* At the reset it clears its request credit grants and its completion credit count.
+* It either drops the completions that it still owes or returns them during the reset, where they are
+  ignored. No completion of the old epoch may reach the port after the reset ends.
+* It grants request credits only after it has counted the first ``cpl_credit`` pulse after the reset.
+  A grant made earlier can meet the block still in reset and is then lost.
+* It sends completions only against the new credits.
 
 A beat that is offered but not taken when the ports close is withdrawn. The packet builder must treat
 a core reset as the end of each job whose last beat it has not seen. A descriptor taken at the closing
@@ -271,8 +290,8 @@ edge is lost with the other jobs.
 ~~~~~~~~~~~~~~~~
 
 ``fabric_rst_n`` must be held low for at least its minimum length (Cosenza-DTE Specification,
-section 8.6). While it is low the core ports carry on. The effects on the limits and the counter registers are given in the Cosenza-DTE
-Specification, sections 8.3 to 8.5.
+section 8.6). While it is low the core ports carry on. The effects on the limits and the counter
+registers are given in the Cosenza-DTE Specification, sections 8.3 to 8.5.
 
 
 8 AHB-Lite registers
@@ -292,8 +311,9 @@ end of the data phase, so a read directly after a write to the same register ret
 value. A write to a read-only register is ignored with OKAY.
 
 Any other access gets the two-cycle ERROR response and changes nothing. In the first cycle of the data
-phase ``ahb_hreadyout`` is low and ``ahb_hresp`` high, and in the second both are high.
-``ahb_hrdata`` is zero outside the data phase of a legal read.
+phase ``ahb_hreadyout`` is low and ``ahb_hresp`` high, and in the second both are high. Unmapped
+addresses include 0x024, 0x028, 0x100 and 0xFFC. ``ahb_hrdata`` is zero outside the data phase of a
+legal read, and ``ahb_hresp`` is low outside data phases.
 
 8.2 Register map
 ~~~~~~~~~~~~~~~~
@@ -324,7 +344,7 @@ A write to ``LIMIT_TAGS`` takes the whole 32-bit word. A value of 0 is stored as
 
 The counters are 32 bits wide and wrap to zero. They count in the core domain and are cleared by the
 core reset only. ``STRAY_COUNT`` counts completions dropped because their tag was not outstanding.
-Completions ignored during a reset are not counted.
+Completions ignored during a reset are not counted. A job with no byte counts one job and one beat.
 
 ``ERROR.STRAY`` is set when the fabric's copy of ``STRAY_COUNT`` changes to a value other than zero,
 and ``ERROR.MISALIGNED`` in the same way from ``MISALIGNED_COUNT``. Writing 1 to a bit clears it, and
@@ -337,10 +357,11 @@ bit reads 1. A count that wraps to zero does not set its bit.
 A limit written over AHB is in force in the core within 16 ``fabric_clk`` cycles (32 ns) after the
 write's data phase. Until then the old value applies. A counter read returns a value that is at most
 16 ``fabric_clk`` cycles old. Both bounds are one handshake period plus one delivery, with each
-two-flop synchronizer taking up to three edges of its clock. The five counters are copied together,
-so they always come from one ``core_clk`` cycle. An ``ERROR`` bit is set within one ``fabric_clk``
-cycle of the count that set it becoming readable, and the order between the two within that cycle is
-free. The bounds are confirmed against the RTL at RTL freeze.
+two-flop synchronizer taking up to three edges of its clock. After either reset ends, the core's
+limits equal the fabric registers within 96 ``core_clk`` cycles. The five counters are copied
+together, so they always come from one ``core_clk`` cycle. An ``ERROR`` bit is set within one
+``fabric_clk`` cycle of the count that set it becoming readable, and the order between the two within
+that cycle is free.
 
 
 9 Collisions and ordering
@@ -359,10 +380,16 @@ C+1 is the cycle after the completion is at the port, when its tag is looked up.
    * - Case
      - Outcome
    * - Two completions with one tag, the tag not yet allocated again
-     - The first is used. The second is dropped, counted in ``STRAY_COUNT``, flagged in
+     - The first is taken. The second is dropped, counted in ``STRAY_COUNT``, flagged in
        ``ERROR.STRAY`` and its credit returned. The stream is unaffected.
    * - A completion with a tag that is free, never requested, or taken by an empty record
      - Dropped, counted and flagged, credit returned.
+   * - A stray with tag t on the port in the cycle before the request for t, or in the request's
+       cycle
+     - The tag was allocated in that cycle, so the stray is taken as the line of t. The requested
+       line is later dropped and counted as a stray, and the stream carries the stray's data. A
+       stray two or more cycles before the request is dropped and counted, and the stream is
+       correct. The host must never send such a completion.
    * - A completion for a tag in the cycle its tag is released
      - Its line was taken earlier, so the tag is not outstanding and the completion is dropped as
        stray. A tag released at the end of cycle X is outstanding again at the earliest for a lookup
@@ -370,22 +397,30 @@ C+1 is the cycle after the completion is at the port, when its tag is looked up.
    * - A duplicate that arrives after its tag was allocated again
      - Taken as the new line, which corrupts the stream. The host must never send it, and the block
        cannot detect it.
-   * - The head reaches a tag whose completion is in the completion register
-     - The line is forwarded to the read path and not written. The credit is returned.
-   * - A completion and a head read on one bank in cycle C+1
-     - The head read goes first. The completion goes to the write pool and is written in a later cycle,
-       and its credit is returned when it is written or forwarded.
-   * - A pool entry and the completion register for one bank, the head not reading it
-     - The oldest pool entry is written. The completion register goes to the pool.
+   * - The head reaches a tag whose completion is in the completion register and is taken there
+     - The line is forwarded to the read path and never written. The credit is returned.
+   * - A duplicate of a done tag in the completion register in the cycle that the head passes the
+       tag
+     - The duplicate is dropped and counted, and never forwarded. The head takes the line from its
+       bank or the write pool.
+   * - Several lines waiting for the one write bus
+     - One line is written a cycle, in the order of the Cosenza-DTE Specification, section 5.4. The
+       others wait in the write pool, and each credit is returned when its line is written or
+       forwarded.
+   * - A completion for the bank that the head reads in the next cycle
+     - The head read goes first. The completion waits in the write pool and is written in a later
+       cycle.
    * - The head passes a tag held in the pool
      - The line is forwarded from the pool, the entry freed and the credit returned.
-   * - The pool is full and the completion register cannot leave
-     - It holds its completion for a cycle. All 5 credits are then inside, so no completion can arrive.
+   * - The pool is full and the completion register's line cannot leave
+     - The line is retained in the completion register and written or forwarded from there later.
+       All 5 credits are then inside, so no completion can arrive.
    * - A list completion and a coalescer read on the displacement queue
-     - The list line is written and the coalescer's read is retried in the next cycle.
+     - The list line is written in the cycle after its lookup, and the coalescer's read is retried in
+       the next cycle.
    * - A metadata write and a read of the same ``u_meta`` word
-     - The read returns the old half, which is not used, because a tag's half is read only after
-       it was written.
+     - The read returns the old half, which is not kept, because a tag's half is kept only after it
+       was written. The word is read again for that half.
    * - A completion without a credit, or earlier than 16 cycles after its request
      - Outside this specification. A line may be lost or overwritten.
    * - A completion while the core ports are closed

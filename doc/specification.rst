@@ -25,8 +25,8 @@ descriptor on the north edge. The list prefetcher reads the job's list a host ro
 the data into the displacement queue. The read coalescer turns the list into line records and merges
 them into reads of one to four lines. Each line takes a tag from a ring of 256, and the tag of a
 data line is its slot in the reorder buffer. Completions arrive in any order and are written into
-their slots. The head of the ring passes the lines in allocation order to the byte packer, which
-appends the kept byte ranges to a merge accumulator and sends full beats.
+their slots over one write bus. The head of the ring passes the lines in allocation order to the
+byte packer, which appends the kept byte ranges to a merge accumulator and sends full beats.
 
 The units are listed in the following table. Each is one module, or a small group of modules, with
 one module per file.
@@ -34,12 +34,14 @@ one module per file.
 ================  ======================================  =================================================
 Unit              Module                                  Function
 ================  ======================================  =================================================
-Job intake        ``dte_intake``                          Descriptor skid buffer and 4-entry descriptor queue
-List prefetcher   ``dte_prefetch``                        List reads, displacement queue slots, job record FIFO of 32
+Job intake        ``dte_intake``                          Descriptor pin register and 4-entry descriptor queue
+List prefetcher   ``dte_prefetch``                        List reads, displacement queue slots, job record FIFO
 Read coalescer    ``dte_coalesce``                        Merge rules of section 4, line records, job IDs to the packer
-Request arbiter   ``dte_request``                         Read assembly, tag allocation, request credits, metadata writes
-Tag ring          ``dte_tag_ring``                        Per-tag state, allocation at the tail, release at the head
-Reorder buffer    ``dte_rob``                             Completion register, write pool, banks, head reader, read path
+Request arbiter   ``dte_request``                         Record buffer, read assembly, tag allocation, request
+                                                          credits, metadata write queue
+Tag ring          ``dte_tag_ring``                        Per-tag state, allocation at the tail, registered head
+Reorder buffer    ``dte_rob``                             Completion register, write pool, write bus, banks, head
+                                                          reader, metadata read-ahead, read path
 Byte packer       ``dte_packer``, ``dte_rotator``         Line FIFO, rotators, merge accumulator, job FIFO, stream register
 Event counters    ``dte_counters``                        Five 32-bit counters in the core domain
 Register slave    ``dte_ahb``                             AHB-Lite registers on ``fabric_clk``
@@ -51,9 +53,20 @@ Wrappers          ``dte_sram_64x256``,                    Macros and the integra
 ================  ======================================  =================================================
 
 The sizing parameter ``MERGE_SOURCES`` is the number of rotators in the packer and the number of list
-pairs that the coalescer takes in a cycle. It is 2. A line record names at most two ranges, so a
-third rotator would never receive a range, and trial synthesis compares 1 and 2 only. Each step
-moves roughly 6,000 cells (an estimate).
+entries that the coalescer takes in a cycle. A line record names at most two ranges, so a third
+rotator would never receive a range, and trial synthesis compared 1 and 2 only. Its results are given
+in the following table.
+
+=================  ======  ==========
+``MERGE_SOURCES``  Cells   Flip-flops
+=================  ======  ==========
+1                  89,084  21,624
+2                  96,741  21,923
+=================  ======  ==========
+
+A step moves 7,657 cells against the estimate of roughly 6,000. The planned size of about 50,000
+placed cells is corrected to the measured one. Neither setting comes near the plan, and 2 gives the
+small-block rate of section 1.2, so ``MERGE_SOURCES`` stays 2.
 
 1.2 Performance
 ~~~~~~~~~~~~~~~
@@ -65,15 +78,24 @@ Figure                                         Target
 =============================================  ==================================================
 Stream rate, blocks of 64 bytes and up         8 beats in 9 cycles (64 GB/s) with a host round trip of up
                                                to 225 ns (253 ``core_clk`` cycles)
-Small blocks                                   up to ``MERGE_SOURCES`` blocks a cycle
+Coalescer rate                                 ``MERGE_SOURCES`` list entries a cycle
+Small blocks through the completion port       8/(1 + r) blocks a cycle, r data records for each list line
 Head line completion to its first beat         at most 8 cycles
 Shortest job at full rate, back to back        16 blocks of 64 bytes, list starting on a line boundary
 =============================================  ==================================================
 
 The completion port carries one line a cycle. With blocks of 64 bytes, 8 data lines and 1 list line
 arrive every 9 cycles, so the port is full at the stream rate and the ring must turn one tag a
-cycle. Small blocks are limited by the same port. When every line record carries two blocks, 8
-blocks take 4 data lines and 1 list line, so the sustained rate is 1.6 blocks a cycle.
+cycle.
+
+Smaller blocks meet the same port. Every data record and every list line is one line on it, and a
+list line carries 8 entries. When 8 blocks give r data records they take 1 + r port cycles, so the
+rate is at most 8/(1 + r) blocks a cycle. A record holds at most two blocks, which makes r at least 4
+when every block has bytes, and the bound is then 1.6 blocks a cycle. Blocks of 16 bytes that follow
+each other reach it with 4 data lines and 1 list line for 8 blocks. The requirement that smaller
+blocks run at up to two a cycle is the coalescer's rate with ``MERGE_SOURCES`` = 2, which is reached
+only where the port is not the limit, such as a run of empty blocks. The ``small`` run, with blocks of
+1 to 32 bytes at random offsets, measures about 1.0 to 1.1 blocks a cycle.
 
 
 2 Data formats
@@ -144,8 +166,9 @@ Bits     Field           Meaning
 31:27    zero
 =======  ==============  =========================================================
 
-range0 holds the earlier block in list order, and the packer appends range0 before range1. An empty
-record (section 4.4) has only the job-end bit set.
+range0 holds the earlier block in list order, and the packer appends range0 before range1. The
+first and last fields of a range that is not valid are zero. An empty record (section 4.4) has only
+the job-end bit set, 0x0400_0000.
 
 
 3 Data address rule
@@ -167,16 +190,17 @@ bits 2:0 cleared.
 A block of one line gives one record. A block that spans several lines gives one record a line. The
 first record keeps bytes from the start offset to 63, middle records keep bytes 0 to 63 and the last
 keeps bytes 0 to the end offset. Blocks of length 0 are skipped and change neither the open line nor
-the open read.
+the open read. The open line and the open read are therefore those of the last block with bytes in
+the same job, and the rules below compare a block with that one.
 
 4.2 Ranges within a line
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 A block that starts in the open line adds a range to that line's record when the record holds fewer
-than two ranges and the bytes kept from the line, counted over both ranges, stay at most 64.
-Otherwise the open line is closed and the block starts a new read with a new record of the same line
-address. That line is then read again under a new tag. This applies to repeated and overlapping
-blocks, which are delivered as often as the list names them.
+than two ranges and the sum of the two range lengths stays at most 64, so overlapping bytes count
+twice. Otherwise the open line is closed and the block starts a new read with a new record of the
+same line address. That line is then read again under a new tag. This applies to repeated and
+overlapping blocks, which are delivered as often as the list names them.
 
 4.3 Reads
 ~~~~~~~~~
@@ -184,20 +208,23 @@ blocks, which are delivered as often as the list names them.
 A read covers 1 to 4 consecutive lines and takes that many consecutive tags. A block, or the next line
 of a block, continues the open read when it starts in the line after the open read's last line, the
 read then has at most ``LIMIT_LINES`` + 1 lines, and the new line lies in the same 4 KB page (equal
-address bits 63:12). Any other block starts a new read. A job's first block always starts a new read,
-so no read or record holds lines of two jobs.
+address bits 63:12). Any other block starts a new read. A job's first block always starts a new read
+and its last record always closes one, so no read or record holds lines of two jobs.
 
-When fewer tags are free than the assembled read has lines, the read is issued for the free tags and
-the remaining lines go into the next read. List reads are one line each and take tags from the same
-ring. A list read is issued before a data read when both are ready.
+The request arbiter grants a read the least of its assembled lines, the free tags and
+``LIMIT_LINES`` + 1, and the lines left over form the next read. ``LIMIT_LINES`` is applied in both the
+coalescer and the request arbiter, so a limit written while a read is assembled still holds. List
+reads are one line each and take tags from the same ring. A list read is issued before a data read
+when both are ready, and a list allocation takes the whole cycle.
 
 4.4 Job boundaries
 ~~~~~~~~~~~~~~~~~~
 
 The job's last record carries the job-end bit. Because a job can end in empty blocks, the open line
 is held until the next block with bytes, or the end of the job, is known. A job with no byte gets one
-empty record. The empty record issues no read. Its tag is allocated as done and is passed by the head
-without a bank read, and the packer then sends the zero-byte last beat.
+empty record. The empty record issues no read and uses no request credit. Its tag is allocated as
+done and is passed by the head without a bank read, and the packer then sends the zero-byte last
+beat.
 
 4.5 Example
 ~~~~~~~~~~~
@@ -235,21 +262,24 @@ and ``u_rob_hi_b`` for bytes 32 to 63. The state held for each tag is given in t
 Field            Bits   Meaning
 ===============  =====  ===================================================================
 outstanding      1      A completion is expected for the tag
-done             1      The line is in its slot, in the write pool or in the displacement queue
+done             1      A completion for the tag has been taken
 list             1      The tag belongs to a list read
 empty            1      The tag belongs to an empty record
 dq_slot          6      Displacement-queue slot of a list read
 ===============  =====  ===================================================================
+
+Only the outstanding flag is reset. The other fields are written at allocation.
 
 5.2 Allocation
 ~~~~~~~~~~~~~~
 
 In allocation cycle A the request arbiter decides from the registered free-tag count and the
 registered request-credit count, takes n tags at the tail and loads the request register, so
-``req_valid`` is high in cycle A+1. An allocation is made only while the allocated tags stay at or
-below ``LIMIT_TAGS``. The free-tag count is a register updated at the end of each cycle, so a tag
-released at the end of cycle X can be allocated in cycle X+1. After a core reset the tail and the head
-are at tag 0.
+``req_valid`` is high in cycle A+1. The tags become outstanding at the end of A. An allocation is
+made only while the allocated tags stay at or below ``LIMIT_TAGS`` as it stood in the core in cycle
+A-1. The free-tag count is a register updated at the end of each cycle, so a tag released at the end
+of cycle X can be allocated in cycle X+1. An empty record takes one tag, allocated done and not
+outstanding, and no request credit. After a core reset the tail and the head are at tag 0.
 
 5.3 Completion handling
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -257,95 +287,139 @@ are at tag 0.
 A completion at the port in cycle C is captured at the end of C in the completion register. In cycle
 C+1 the ring is looked up with its tag, and the outcome is given in the following table.
 
-========================================  ==============================================================
-Lookup result                             Action in cycle C+1
-========================================  ==============================================================
-Tag not outstanding                       Dropped and counted as stray, credit returned
-List tag                                  Written into the displacement queue at ``dq_slot``, tag done,
-                                          credit returned
-Data tag passed by the head this cycle    Forwarded from the completion register and not written, tag
-                                          released, credit returned
-Data tag, its bank not read by the head   Written into its bank, tag done, credit returned
-Data tag, its bank read by the head       Put into the write pool, tag done
-========================================  ==============================================================
+=======================================  ==============================================================
+Lookup result                            Action in cycle C+1
+=======================================  ==============================================================
+Tag not outstanding                      Dropped and counted as stray. The tag's flags are unchanged.
+List tag                                 Loaded into the displacement-queue write register and written
+                                         at ``dq_slot`` in C+2. Tag done.
+Data tag passed by the head              Forwarded from the completion register and never written. Tag
+                                         done and released.
+Data tag chosen for the write bus        Loaded into the write register and written into its bank in
+                                         C+2. Tag done.
+Any other data tag                       Moved into the write pool, or retained in the completion
+                                         register when the pool is full. Tag done.
+=======================================  ==============================================================
 
-A tag is outstanding from its allocation until its first completion is looked up. Empty tags and
-free tags are not outstanding.
+A tag is outstanding from the end of its allocation cycle until a completion for it is taken. Empty
+and free tags are never outstanding. The take depends on the lookup alone, not on the head pass, and
+the ring sets done only for a tag that was outstanding, so a dropped completion changes no flag. A
+list line takes the displacement-queue macros ahead of the coalescer's read in C+2, and its slot
+counts as written from C+3.
 
-5.4 Write pool and completion credits
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+5.4 Write bus and write pool
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The write pool holds 4 entries (tag and data) shared by all banks. In a cycle, each bank that the
-head does not read takes at most one write, pool entries first and oldest first, then the completion
-register. A pool entry whose tag the head passes is forwarded from the pool and freed. When the
-completion register can go nowhere it holds its completion for a cycle. This happens only when all
-five credits are inside the block, so no completion can arrive behind it. The credit count is
-derived in section 12.3.
+Every bank pin is driven from a register. One write register feeds a single 512-bit write bus that
+every column taps, so at most one bank is written in a cycle. The line for the write register is
+chosen in cycle X from registered state and written into its bank in X+1. The candidate of cycle X
+is the data slot that the head may pass in X (the head slot, or the slot after a list head slot),
+and its bank is the one that the head may read in X+1. The line is chosen as given in the following
+table, with the first row that applies taken.
+
+========  =======================================================================
+Priority  Line written
+========  =======================================================================
+1         Oldest pool line whose bank is not the candidate's
+2         Line in the completion register whose bank is not the candidate's
+3         Oldest other pool line, else the line in the completion register
+========  =======================================================================
+
+A line that holds the candidate's tag is never written, because the head forwards it when it
+passes. A line chosen under priority 3 lies in the candidate's bank. If the head then passes the
+candidate from its bank, the write is cancelled for that cycle and the line stays where it is, so a
+read and a write never meet at one bank.
+
+The write pool holds 4 lines (tag and data) shared by all banks. A data line in the completion
+register that is neither forwarded nor written moves into the pool. When the pool is full the line
+is retained in the completion register for another cycle with its tag already taken, and from there
+it is written or forwarded like a pool line. This happens only when all 5 completion credits are
+inside the block, in the 4 pool lines and the register, so no completion can arrive while a line is
+retained. The credit count is derived in section 12.3.
 
 5.5 Head and release
 ~~~~~~~~~~~~~~~~~~~~
 
-In a cycle the head passes one data slot, one empty slot, one list slot, or a list slot together with
-the data or empty slot after it. A list slot passes when it is done or its completion is in the
-completion register. A data slot passes when it is done or its completion is in the completion
-register, a read-path credit is free and its metadata half is in the read-ahead buffer. An empty slot
-passes when a read-path credit is free. A passed data slot is read from its bank, with priority over
-completion writes at that bank, or forwarded from the completion register or the pool. Its tag is
-released at the end of the cycle and is free from the next.
+The ring's head state is registered. It gives the head position and, for the head slot and the slot
+after it, the valid, done, list and empty flags. A take in C+1 reaches the done flag in C+2, so the
+head also passes a slot whose tag matches the completion register in C+1. The match counts only for
+a completion that the lookup takes in that cycle, or for a retained line. A duplicate of a done tag
+is never forwarded, and the head then takes the line from its bank or the pool.
 
-Only the control path (tag, done flag and head compare) lies on the tag loop of section 12.1. No
-pipeline stage may be added to it.
+In a cycle the head passes one data slot, one empty slot, one list slot, or a list slot together with
+the data or empty slot after it. A list slot passes when it is done or matches the completion
+register. A data slot passes when it is done or matches the completion register, a read-path credit
+is free and its metadata half is in the read-ahead buffer. An empty slot passes when a read-path
+credit is free. A passed data slot is read from its bank, with priority over the write bus at that
+bank, or forwarded from the completion register or the pool. Its tag is released at the end of the
+cycle and is free from the next.
+
+Only the control path (tag, done flag, register match and head compare) lies on the tag loop of
+section 12.1. No pipeline stage may be added to it.
 
 5.6 Metadata read-ahead
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The request arbiter writes each record's metadata half into ``u_meta`` through an 8-entry queue that
-writes one or two halves a cycle. It exports ``meta_wptr``, the 9-bit ring position before which every
-data tag has its metadata written. The reorder buffer reads ``u_meta`` ahead of the head, one word
-(two tags) a read, and not for a tag at or past ``meta_wptr``. A word read in the cycle in which its
-other half is written returns the old half, which is not used. The metadata leaves with the line, so a
-released tag's new metadata can overwrite the old one at once.
+The request arbiter writes each record's metadata half through a write queue of two entries, each
+holding the up to four halves of one read. The queue writes one or two halves a cycle, two when they
+share a word, through registered ``u_meta`` write pins. It exports ``meta_wptr``, a register holding
+the ring position before which every data tag's metadata was written at least one edge earlier. List
+and empty positions pass ``meta_wptr`` without a write.
+
+The reorder buffer keeps the metadata halves of the 8 ring positions from the head. Each cycle it
+reads one ``u_meta`` word for the oldest positions in that window that are below ``meta_wptr`` and not
+yet held, and keeps only the halves below ``meta_wptr``. A word with one half written is read again
+for the other half. A pass uses only the buffer. When list and empty slots let the head overtake the
+read pointer, the pointer restarts at the head. The metadata leaves with the line, so a released
+tag's new metadata can overwrite the old one at once.
 
 5.7 Read path
 ~~~~~~~~~~~~~
 
-For a pass in cycle P, the bank read or the forward register is in cycle P+1 and the read bus writes
-the packer's line FIFO at the end of P+2. The FIFO holds 8 lines. The reorder buffer holds 8 read-path
-credits. A pass takes one and the packer returns one for each line that it pops, so a pass always has
-room and nothing is dropped when the stream stops.
+The bank read is a registered stage. For a pass in cycle P the bank pins are loaded at the end of P,
+the bank is read in P+1, the read bus carries the line across the core to the packer's input
+register at the end of P+2, and the packer's line FIFO is written at the end of P+3. A forwarded line
+is loaded into the forward register at the end of P and held for one cycle, so it reaches the FIFO at
+the same stage and the two sources cannot overtake each other. The FIFO holds 8 lines and the reorder
+buffer holds 8 read-path credits. A pass takes one and the packer returns one for each line that it
+pops, so a pass always has room and nothing is dropped when the stream stops.
 
 The head line's path to the stream port is given in the following table, in cycles after the cycle C
-in which its completion is at the port. The stream register is loaded at the end of cycle C+6, so the
-first beat is on the port in cycle C+7, one cycle inside the limit of 8.
+in which its completion is at the port. The first beat is on the port in C+8, exactly at the limit of
+8 cycles, so no stage can be added on this path.
 
 =====  ===============================================================
 Cycle  Stage
 =====  ===============================================================
 C      Completion at the west pins, captured in the completion register
-C+1    Ring lookup, head pass, write bus to the bank or forward select
-C+2    Bank read or forward register
-C+3    Read bus across the core to the packer's line FIFO
-C+4    Rotators
-C+5    Merge accumulator and its fill-level loop
-C+6    Stream output register
+C+1    Ring lookup, head pass on the register match, forward register
+C+2    Forwarded line held (bank read for a line already in its bank)
+C+3    Read bus across the core to the packer's input register
+C+4    Packer line FIFO
+C+5    Pass register with range decode and byte masks
+C+6    Rotators and the fill-level loop
+C+7    Merge accumulator, stream output register loaded at the end
+C+8    First beat on ``stream_valid``
 =====  ===============================================================
 
 
 6 Byte packer
 -------------
 
-Each cycle the packer appends up to ``MERGE_SOURCES`` ranges of the line at the FIFO head, range0
-first. With one source, a line with two ranges takes two cycles. Each range goes through a separate
-``dte_rotator``, a 64-byte byte rotator with a 6-bit amount, so that its first byte lands at the
-current fill level modulo 64. Byte masks split the rotated bytes between the current beat and the
-carry. The fill level is updated as (fill + len0 + len1) modulo 64, a one-cycle loop that the
-architecture fixes.
+Each cycle the packer takes the line at the FIFO head into its pass register with up to
+``MERGE_SOURCES`` ranges, range0 first. With one source, a line with two ranges takes two cycles. Each
+range goes through a separate ``dte_rotator``, a 64-byte byte rotator with a 6-bit amount, so that its
+first byte lands at the current fill level modulo 64. Byte masks split the rotated bytes between the
+current beat and the carry. The fill level is updated as (fill + len0 + len1) modulo 64, a one-cycle
+loop that the architecture fixes.
 
 A beat is sent when 64 bytes are collected, or at a job end with the remaining bytes. When a job-end
 line needs two beats (fill plus its bytes above 64), the packer holds its input for one cycle to send
-the second. The job FIFO of 32 job IDs is pushed by the coalescer when it starts a job (or makes an
-empty record) and popped at each last beat, and its head drives ``stream_job``. The output is a stream
-register with a skid buffer. ``stream_ready`` is registered before use, and no beat is lost.
+the second. The job FIFO holds 32 job IDs and its head drives ``stream_job``. The coalescer pushes a
+job's ID when it takes the job's record, ahead of the job's first line record, and the packer pops it
+at each last beat. Its ready output to the coalescer is a register that is low while the FIFO holds
+32 IDs. The output is a stream register with a skid buffer. Only the stream register's load enable
+sees ``stream_ready``, and a beat that is not taken stays on the port unchanged.
 
 
 7 Registers and crossings
@@ -354,10 +428,29 @@ register with a skid buffer. ``stream_ready`` is registered before use, and no b
 The AHB-Lite slave and its registers run on ``fabric_clk``. The five event counters live in the core
 domain and reach the fabric registers through the status handshake, a four-phase request and
 acknowledge transfer of one 160-bit word. The limits ``LIMIT_TAGS`` and ``LIMIT_LINES`` are fabric
-registers and reach the core through the config handshake. Each handshake runs continuously and starts
-a new transfer as soon as the last one completes. Its source data register has no reset, and its
-request and acknowledge flops are reset by the domain they belong to. The register map and the update delays
-are given in the Cosenza-DTE Interface Specification, section 8.
+registers and reach the core through the config handshake, an 11-bit word. Each handshake runs
+continuously and starts a new transfer as soon as the last one completes. Its source data register
+has no reset and is not loaded while the source domain is in reset. Its request and acknowledge
+flops are reset by the domain they belong to. The two words are given in the following table.
+
+========  ==========  ============================  ==============================
+Word      Bits        Field                         Core-side value in reset
+========  ==========  ============================  ==============================
+Status    31:0        ``STRAY_COUNT``               0
+Status    63:32       ``MISALIGNED_COUNT``          0
+Status    95:64       ``JOB_COUNT``                 0
+Status    127:96      ``BEAT_COUNT``                0
+Status    159:128     ``REQUEST_COUNT``             0
+Config    8:0         ``LIMIT_TAGS``                256
+Config    10:9        ``LIMIT_LINES``               3
+========  ==========  ============================  ==============================
+
+Each counter registers its events first and counts in two 16-bit halves with a registered carry.
+Its value therefore trails an event by the 2 edges of the event register and 2 cycles of its own, and
+it is always whole when copied. A status word read over AHB is at most 24 ``core_clk`` cycles old, and
+a limit write reaches the core within 10 ``fabric_clk`` cycles. These figures are measured on the RTL
+and lie within the bounds of the Cosenza-DTE Interface Specification, section 8.4, which also gives
+the register map.
 
 ``STRAY`` and ``MISALIGNED`` in the ``ERROR`` register are set in the fabric domain when the received
 copy of the matching counter changes to a value other than zero. The received copy is cleared by the
@@ -382,17 +475,17 @@ Clock           ``func``          ``shift``       Domain
 ==============  ================  ==============  =============================================
 
 The two clocks are asynchronous. Only ``dte_sync`` and ``dte_sync_handshake`` carry signals between
-them.
+them. The synchronizer stages of ``dte_sync`` have no reset.
 
 8.2 Reset sequence
 ~~~~~~~~~~~~~~~~~~
 
-Each domain has a reset input, active low and asserted asynchronously. ``dte_reset_sync``
-feeds it through two asynchronous-assert flops, which are the only flops with an asynchronous reset
-and stay out of the scan chains, and then through three plain flops p1, p2 and p3. The port-closing
-signal is p2 or p3. The domain's synchronous reset is p3, which also forces the domain's clock gates
-open. Port output registers are cleared by the closing signal and all other registers by the
-reset. The events are given in the following table, in rising edges of the domain's clock.
+Each domain has a reset input, active low and asserted asynchronously. ``dte_reset_sync`` feeds it
+through two asynchronous-assert flops, which are the only flops with an asynchronous reset and stay
+out of the scan chains, and then through three plain flops p1, p2 and p3. The port-closing signal is
+p2 or p3. The domain's synchronous reset is p3, which also forces the domain's clock gates open. Port
+output registers are cleared by the closing signal and all other registers by the reset. The events
+are given in the following table, in rising edges of the domain's clock.
 
 =======================================  =================================================================
 Edge                                     Event
@@ -401,32 +494,30 @@ Reset input falls                        Synchronizer output asserted at once
 1st edge after the fall                  p1 set
 2nd edge                                 p2 set, closing signal asserted
 3rd edge                                 Port outputs cleared (ports closed), p3 set, reset asserted
-4th edge                                 Other registers with a reset cleared
+4th edge                                 Other registers with a reset cleared, port inputs ignored
 Reset input rises                        Synchronizer starts to release
 2nd edge after the rise                  Synchronizer output released
 3rd, 4th, 5th edges                      p1, p2, p3 cleared, closing signal and reset released at the 5th
-6th edge                                 Ready and credit outputs may assert again
-7th edge                                 First transfer can complete
+6th edge                                 Port inputs sampled again, port outputs may assert
 =======================================  =================================================================
 
-When the rise falls inside the synchronizer's resolution window, the release takes one more edge. A
-transfer that completes at the 3rd edge after the fall is taken by logic that is not yet in reset,
-so the neighbour sees a whole transfer, and the reset discards it one edge later. The edge counts are
-confirmed against the RTL at RTL freeze.
+When the rise falls inside the synchronizer's resolution window, the release takes one more edge.
+What each port does at these edges is given in the Cosenza-DTE Interface Specification, section 7.1.
 
 8.3 Core reset alone
 ~~~~~~~~~~~~~~~~~~~~
 
-A core reset abandons all jobs, outstanding reads and lines held in the block. It clears
-the ring, the request credit count, the completion credit state and the five counters, and returns
-the core copies of the limits to 256 and 3. Completions that arrive while the domain is in reset are
-dropped without a count. After the reset the block grants five completion credits again and waits
-for request credits from the host. The core copies of the limits follow the fabric registers again
-through the config handshake.
+A core reset abandons all jobs, outstanding reads and lines held in the block. It clears the ring,
+the request credit count, the completion credit state and the five counters, and holds the core
+copies of the limits at 256 and 3. Completions that arrive while the domain is in reset are dropped
+without a count. After the reset the block grants five completion credits again and waits for
+request credits from the host, which follows the rules of the Cosenza-DTE Interface Specification,
+section 7.2.
 
 The fabric domain keeps running. AHB accesses complete as usual. The counter registers show the last
-status word received before the reset until a word from the new epoch arrives. Limit writes are held
-in the fabric registers and reach the core after it leaves reset.
+status word received before the reset until a word from the new epoch arrives. The fabric side of
+the config handshake keeps its word on offer through the reset, so the core uses the fabric
+registers' limits from its 2nd cycle out of reset.
 
 8.4 Fabric reset alone
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -436,17 +527,18 @@ status copy to zero. While it lasts, ``ahb_hreadyout`` is low and no AHB transfe
 
 The core domain keeps running with the limits it last received and its counters keep counting. Both
 handshakes stop while the fabric side is in reset and restart when it ends. The fabric then sends the
-reset values of the limits, so the core returns to 256 and 3 within the config delay, and the counter
-registers catch up with the core within the status delay.
+reset values of the limits, and the core returns to 256 and 3 within about 10 ``fabric_clk`` cycles.
+The counter registers catch up with the core within the status delay.
 
 8.5 Both resets
 ~~~~~~~~~~~~~~~
 
 The two resets may be asserted and released in any order and at any time relative to each other,
-including within a handshake transfer. Each domain follows the sequence of section 8.2. With each reset held for
-its minimum length, the other side of a handshake sees the request or acknowledge of the side in reset
-fall before that side leaves reset, so a word is not taken torn. A word may be taken a second time
-after a reset, which is harmless because each word is a complete copy of the limits or the counters.
+including within a handshake transfer. Each domain follows the sequence of section 8.2. With each
+reset held for its minimum length, the other side of a handshake sees the request or acknowledge of
+the side in reset fall before that side leaves reset, so a word is not taken torn. A word may be
+taken a second time after a reset, which is harmless because each word is a complete copy of the
+limits or the counters.
 
 8.6 Minimum reset lengths
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -463,78 +555,91 @@ Reset             Minimum low time      What it must clear
                                         handshakes
 ================  ====================  ===================================================
 
-The last request can be on the port in the cycle before the 3rd edge. The host returns it within 253
-cycles, so with 256 cycles of reset every completion of the old epoch has arrived, and has been
-dropped, before the ports open. The fabric length covers the 4 edges that clear the domain, about 2
-fabric cycles for the core side of a handshake to see the fabric side's request or acknowledge fall
-and answer, and 2 edges for the fabric synchronizer to see the answer. That is about 8 cycles, so 16
-gives twice the need.
+The last request can be on the port at the 3rd edge after the fall. A host that returns it within
+253 cycles does so by the 256th edge, and the domain stays in reset until the 5th edge after the
+rise, so with 256 cycles every completion of the old epoch has arrived, and has been dropped, before
+the ports open. The fabric length covers the 4 edges that clear the domain, about 2 fabric cycles for
+the core side of a handshake to see the fabric side's request or acknowledge fall and answer, and 2
+edges for the fabric synchronizer to see the answer. That is about 8 cycles, so 16 gives twice the
+need.
 
 8.7 Modes
 ~~~~~~~~~
 
 The sign-off modes are given in the following table.
 
-=========  ====================================  ============  =======================
+=========  ====================================  ============  ===================================
 Mode       Clocks                                ``scan_en``   Resets
-=========  ====================================  ============  =======================
+=========  ====================================  ============  ===================================
 ``func``   888.8 ps and 2.0 ns, asynchronous     0             Functional
-``shift``  5.0 ns on both clock ports (200 MHz)  1             Held inactive
-=========  ====================================  ============  =======================
+``shift``  5.0 ns on both clock ports (200 MHz)  1             Both held at 1 (inactive)
+=========  ====================================  ============  ===================================
 
-Scan capture uses the functional paths with ``scan_en`` low and is covered by the ``func`` timing.
+The two shift clocks are unrelated to each other. Scan capture uses the functional paths with
+``scan_en`` low and is covered by the ``func`` timing.
 
 
 9 Floorplan and clocking
 ------------------------
 
+The figures of this section come from the first trial synthesis and floorplan. They are trial
+figures and are fixed at RTL freeze (section 13). Coordinates are given from the die's lower left
+corner.
+
 9.1 Outline
 ~~~~~~~~~~~
 
-The outline is a rectangle of about 1.4:1 with its long side east-west. The first floorplan is sized
-from the macro and cell areas in the following table. Utilization is the area of standard cells
-(taps included, fill and decap excluded) plus macros, over the core area.
+The outline is a rectangle of 1.4:1 with its long side east-west. It is sized from the areas in the
+following table. Utilization is the area of standard cells (taps included, fill and decap excluded)
+plus macros, over the core area.
 
 ===================================  ======  ===================  =============
 Item                                 Count   Size (um)            Area (um2)
 ===================================  ======  ===================  =============
 ``fakeram7_64x256``                  10      33.25 x 46.80        15,561
 ``fakeregfile_128x64``               1       8.36 x 33.60         281
-Standard cells (estimate)            50,000                       8,000
-Total                                                             23,842
+Standard cells after synthesis       96,741                       13,393
+Scan flop swap (added area)          21,923                       1,598
+Well taps (estimate)                 12,510                       365
+Total                                                             31,198
 ===================================  ======  ===================  =============
 
-At 44% the core needs 54,186 um2, which at 1.4:1 gives about 275 by 197 um. The height is rounded to
-730 rows of 0.27 um (197.1 um). These figures are estimates until RTL freeze, when the outline is fixed
-from the measured cell area and joins the sign-off limits.
+At 44% the core needs 70,905 um2. At 1.4:1, with the width rounded up to the 0.108 um grid and the
+height to the 0.27 um row grid, the core is 315.144 by 225.18 um (834 rows) and its utilization is
+43.96%. A margin of 1.08 um on each side keeps the M2 tracks in step with the rows, which gives a die
+of 317.304 by 227.34 um. The plan's estimate of 8,000 um2 of cells is replaced by these measured
+areas.
 
 9.2 Macro placement
 ~~~~~~~~~~~~~~~~~~~
 
 The macros sit in two rows with a logic band between them. All fakeram pins are on the macro's west
-edge, so each macro keeps a channel of at least 15 um on its west side for pin escape and hold
-buffers. The placement rules are given in the following table.
+edge, so each macro keeps a channel of 16.2 um on its west side for pin escape and hold buffers. The
+placement rules are given in the following table.
 
 ===================  ======================================  ==============================================
 Row                  Macros, west to east                    Placement
 ===================  ======================================  ==============================================
 Bottom               ``u_dq_lo``, ``u_rob_lo_0`` to ``_3``   Flush with the south core edge, flipped (FS)
 Top                  ``u_dq_hi``, ``u_rob_hi_0`` to ``_3``   Same x as the bottom row, R0, top edge at or
-                                                             below H - S - 8 um
-Band, east end       ``u_meta``                              Next to the packer and the stream registers
+                                                             below H - S - 8 um, origin on the highest row
+                                                             boundary whose y is a multiple of 48 nm
+Band, east end       ``u_meta``                              12 um in from the east core edge, centred in
+                                                             the band
 ===================  ======================================  ==============================================
 
 H is the core height and S the depth of the ceded strip (section 9.3). The bottom row is flipped so
-that both rows have their read-data pins nearest the band. With H = 197.1 um the top row's top edge is
-at or below 172.6 um and the band is about 79 um high. A column takes 33.25 um of macro and 15 um of
-channel, so the five columns take 241.25 um and leave about 34 um at the east end.
+that both rows have their read-data pins nearest the band. An origin on a multiple of 48 nm puts the
+macro's M4 pins on M4 tracks. In the first trial the bottom row lies from 1.08 to 47.88 um and the top
+row from 151.2 to 198.0 um, which leaves a band 103.3 um high. A column takes 33.25 um of macro and
+16.2 um of channel, so the five columns take 247.25 um and leave about 68 um at the east end.
 
 The low half of the completion bus (bytes 0 to 31) runs along the south side of the band and the high
-half along the north side. Each column taps its write data from the bus and feeds a distributed 4:1
-read mux that runs east, so one 512-bit write bus and one 512-bit read bus cross each column. The
-completion and request registers sit at the west end of the band, with the prefetcher and coalescer
-between the two displacement-queue macros. The packer, ``u_meta`` and the stream registers sit at the
-east end.
+half along the north side. One write bus from the write register crosses the columns, and each column
+feeds a distributed 4:1 read mux that runs east, so one 512-bit write bus and one 512-bit read bus
+cross each column. The completion and request registers sit at the west end of the band, with the
+prefetcher and coalescer between the two displacement-queue macros. The packer, ``u_meta`` and the
+stream registers sit at the east end.
 
 9.3 Ceded strip
 ~~~~~~~~~~~~~~~
@@ -548,17 +653,28 @@ their order and spacing. Their logic is placed freely.
 9.4 Pins
 ~~~~~~~~
 
-Pins are placed by interface as given in the following table.
+Pins are spread evenly in the order given, lowest bit first, over the spans in the following table.
+West and east pins take M4 and M6 in turn, so neighbours never share a layer. The band's middle is
+halfway between the bottom row's top edge and the top row's lower edge.
 
-==========  =====================================  ==========  ============================================
-Edge        Interfaces                             Layers      Rule
-==========  =====================================  ==========  ============================================
-West        ``cpl_``, ``req_``                     M4, M6      Below H - S - 8 um, ``cpl_data`` bytes 0 to
-                                                               31 below bytes 32 to 63
-East        ``stream_``                            M4, M6      Below H - S - 8 um
-North       ``desc_``, ``ahb_``                    M5          Order and spacing kept in both revisions
-South       clocks, resets, ``scan_``              M5          Pin channels nearest the middle of the edge
-==========  =====================================  ==========  ============================================
+==========  ==========  ====================================================  ===================================
+Edge        Layers      Pins in order                                         Span
+==========  ==========  ====================================================  ===================================
+West, low   M4, M6      ``cpl_data`` bits 0 to 255, ``cpl_valid``,            2 um above the band's lower edge to
+                        ``cpl_tag``, ``cpl_credit``                           the band's middle
+West, high  M4, M6      ``cpl_data`` bits 256 to 511, ``req_credit``,         Band's middle to 2 um below
+                        ``req_valid``, ``req_lines``, ``req_tag``,            H - S - 8 um
+                        ``req_addr``
+East, low   M4, M6      ``stream_data`` bits 0 to 255, ``stream_valid``,      2 um above the band's lower edge to
+                        ``stream_ready``, ``stream_last``, ``stream_bytes``   the band's middle
+East, high  M4, M6      ``stream_job``, ``stream_data`` bits 256 to 511       Band's middle to 2 um below the
+                                                                              band's upper edge
+North       M5          ``desc_valid``, ``desc_ready``, ``desc_data``         10% to 45% of the core width
+North       M5          ``ahb_`` control, ``ahb_haddr``, ``ahb_hwdata``,      55% to 75% of the core width
+                        ``ahb_hrdata``
+South       M5          Clocks, resets, ``scan_en``, ``scan_in``,             The macro channel nearest the
+                        ``scan_out``                                          middle of the edge
+==========  ==========  ====================================================  ===================================
 
 9.5 Reserved M7 tracks
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -566,17 +682,32 @@ South       clocks, resets, ``scan_``              M5          Pin channels near
 Every third M7 track across the whole outline stays empty for the MAC receive buses that cross the
 block. These are tracks 0, 3, 6 and so on, counted from the first M7 track at the die's west edge. M7
 is vertical with a pitch of 0.064 um, so the reserved tracks lie 0.192 um apart. The floorplan puts an
-M7 routing obstruction on each, and the abstract view leaves the same tracks free for the parent. No M7
-power strap is used, because a strap would cover a reserved track.
+M7 routing obstruction as wide as a minimum wire on each, over the full height, and the abstract view
+leaves the same tracks free for the parent. No M7 power strap is used, because a strap would cover a
+reserved track.
 
 9.6 Power grid
 ~~~~~~~~~~~~~~
 
 The grid has followpin rails on M1 and M2, straps on M5 and M6, and the block's supply pins as an M8
-and M9 mesh. Vias from M6 to M8 land on M7 pads between reserved tracks. The macros join the grid
-through M5 straps over their M4 pins. Static IR drop is at most 2% per rail with 4 mW per 64x256
-macro and 1 mW for the 128x64 at full rate, 41 mW of macro power in all (an estimate, from the
-typical-only macro models).
+and M9 mesh. The macros join the grid through the M5 straps over their M4 pins. The straps are given
+in the following table.
+
+=====  ===============  ========  =========  =====================================================
+Layer  Use              Width     Pitch      Placement
+=====  ===============  ========  =========  =====================================================
+M1     Followpin rails                       Along every row
+M2     Followpin rails                       Along every row
+M5     Straps           0.12 um   5.4 um     Over the core and the macros
+M6     Straps           0.288 um  5.4 um     Over the core
+M8     Supply pins      1.6 um    10.8 um    Each strap centred on a pair of M6 straps
+M9     Supply pins      1.6 um    10.8 um    Across the M8 straps
+=====  ===============  ========  =========  =====================================================
+
+Each M6 strap joins its M8 strap through via stacks every 1.92 um, each with 3 cuts at a 78 nm pitch
+and its M7 pad on the track just east of a reserved M7 track. The M8 to M9 vias use a cut pitch of
+0.114 um. Static IR drop is at most 2% per rail with 4 mW per 64x256 macro and 1 mW for the 128x64 at
+full rate, 41 mW of macro power in all (an estimate, from the typical-only macro models).
 
 9.7 Clock distribution
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -596,8 +727,8 @@ each fakeram input needs about 50 ps of hold at all corners (an estimate, typica
 
 Setup is closed at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV. Setup uncertainty is 27 ps
 on ``core_clk`` and 60 ps on ``fabric_clk`` in ``func``, and 60 ps on both in ``shift``. Hold
-uncertainty is 8 ps. The macros have a typical view only, so a further 10% derate applies to them.
-Long paths are cut in the RTL until placed slack at SS, with scan flops, clock gates, OCV and
+uncertainty is 8 ps. The macros have a typical view only, so a derate of 10% applies to them in place
+of 5%. Long paths are cut in the RTL until placed slack at SS, with scan flops, clock gates, OCV and
 uncertainty in, is within 5% of the period (44 ps on ``core_clk``). SLVT cells stay at or below 35%
 of all cells, and LVT is the main flavour.
 
@@ -608,26 +739,44 @@ Every port is registered next to its pin. The external delays apply to all signa
 both directions, against the mean clock arrival. The time left inside the block is given in the
 following table for ``func``.
 
-============  ==============  ========  ===============  ============  ================
-Interface     Clock           Period    External delay   Uncertainty   Inside the block
-============  ==============  ========  ===============  ============  ================
-``cpl_``      ``core_clk``    888.8 ps  445 ps           27 ps         416.8 ps
-``req_``      ``core_clk``    888.8 ps  400 ps           27 ps         461.8 ps
-``stream_``   ``core_clk``    888.8 ps  355 ps           27 ps         506.8 ps
-``desc_``     ``core_clk``    888.8 ps  355 ps           27 ps         506.8 ps
-``ahb_``      ``fabric_clk``  2.0 ns    1.0 ns           60 ps         940 ps
-============  ==============  ========  ===============  ============  ================
+===========================  ==============  ========  ===============  ============  ================
+Interface                    Clock           Period    External delay   Uncertainty   Inside the block
+===========================  ==============  ========  ===============  ============  ================
+``cpl_``                     ``core_clk``    888.8 ps  445 ps           27 ps         416.8 ps
+``req_``                     ``core_clk``    888.8 ps  400 ps           27 ps         461.8 ps
+``stream_``                  ``core_clk``    888.8 ps  355 ps           27 ps         506.8 ps
+``desc_``                    ``core_clk``    888.8 ps  355 ps           27 ps         506.8 ps
+``ahb_``                     ``fabric_clk``  2.0 ns    1.0 ns           60 ps         940 ps
+``scan_``, chains 0 to 49    ``core_clk``    888.8 ps  355 ps           27 ps         506.8 ps
+``scan_``, chains 50, 51     ``fabric_clk``  2.0 ns    355 ps           60 ps         1,585 ps
+===========================  ==============  ========  ===============  ============  ================
 
-In ``shift`` each port has 2.0 ns outside the block against the 5.0 ns clock, which leaves 2.94 ns.
+The scan ports carry no traffic in ``func`` but stay timed against the clock of their own chain. In
+``shift`` each port has 2  .0 ns outside the block against the 5.0 ns clock, which leaves 2.94 ns.
 
-10.3 Paths to watch
-~~~~~~~~~~~~~~~~~~~
+10.3 Paths to watch and exceptions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The paths to watch are the SRAM read (218 ps clock to output on the typical view, about 240 ps with the
-10% derate, an estimate), the read bus across the core, the rotator select fanout, the fill-level loop,
-the 48-bit span arithmetic in the coalescer and the ring's head-to-tail path. The crossings are bounded
-by a maximum delay instead of being cut, and their hold checks are waived, because the handshakes
-sample a stable word.
+10% derate, an estimate), the write bus and the read bus across the core, the rotator select fanout,
+the fill-level loop, the 48-bit span arithmetic in the coalescer and the ring's head-to-tail path.
+
+The timing exceptions are given in the following table, each with its reason.
+
+=============================  ====================  ==================================================
+Path                           Exception             Reason
+=============================  ====================  ==================================================
+Crossings in ``func``          Maximum delay of one  Every crossing ends in a two-flop synchronizer or
+                               ``core_clk`` period,  in a handshake register loaded after its request
+                               hold cut              was synchronized, so the word only needs to settle
+Crossings in ``shift``         Maximum delay of      The two shift clocks are unrelated
+                               5.0 ns, hold cut
+Reset inputs in ``func``       Maximum delay of one  The inputs reach only the asynchronous flops of
+                               period of their own   their synchronizer, which resolves the removal
+                               clock, hold cut
+Reset inputs and ``scan_en``   Held at 1 by case     Constant in the mode
+in ``shift``                   analysis
+=============================  ====================  ==================================================
 
 
 11 Test and scan
@@ -636,39 +785,48 @@ sample a stable word.
 11.1 Scan
 ~~~~~~~~~
 
-Full scan covers all flops but the first two stages of the two reset synchronizers. Flops are swapped
-for SDFH scan flops after synthesis and stitched by location into chains of at most 500 flops, each
-chain in one clock domain, so no lockup latch is needed. No chain ends on a synchronizer's first stage.
-The top has 40 scan inputs and 40 scan outputs. The number of chains used is fixed at first synthesis,
-and unused outputs are tied low. A scan shift simulation flushes a pattern through each chain.
+Full scan covers every flop but the four asynchronous-reset flops of the two reset synchronizers,
+which are not swapped. After the floorplan each ``DFFHQNxN`` is replaced by the ``SDFHxN`` of the same
+drive. After global placement the flops are stitched by location into 52 chains of at most 500
+flops, each chain in one clock domain, so no lockup latch is needed. The core domain takes chains 0
+to 49 and the fabric domain chains 50 and 51, on the matching ``scan_in`` and ``scan_out`` bits, with
+the flops of each domain spread evenly over its chains. The stitch follows stripes 5 um wide, and a
+synchronizer's first stage is always followed by its second. Every scan port and ``scan_en`` has one
+``BUFx2`` inside the block. A scan shift simulation flushes a pattern through each chain.
 
 11.2 Testbench
 ~~~~~~~~~~~~~~
 
 The top-level testbench is self-checking against a SystemVerilog reference model of the packing written
-from this specification. It reaches the block through its ports only. Its runs are given in the
-following table.
+from this specification. It reaches the block through its ports only and asserts the host's minimum
+round trip on every completion that it sends. Its runs are given in the following table, with the
+scenarios of the Cosenza-DTE Protocol Models document that each one carries.
 
 ==================  ===================================================================================
 Run                 Content
 ==================  ===================================================================================
 ``workload``        Line-aligned, non-adjacent 64-byte blocks, random host latency up to 253 cycles,
                     stream always ready. Prints ``stream_beats`` and ``stream_cycles`` over a steady
-                    window. The goal is a ratio of at least 0.8888.
+                    window. The goal is a ratio of at least 0.8888, not yet reached (Cosenza-DTE Design
+                    Review, section 4).
 ``adjacent``        Adjacent aligned 64-byte blocks (four-line reads) at the same latency, same goal
 ``mixed``           Block sizes of 1 to 600 bytes at any offset, latency up to 253 cycles
-``min_rtt``         Host at the minimum round trip
-``bank_aim``        Completions aimed at the bank that the head reads next
+``min_rtt``         Head latency of a single line, host at the minimum round trip with tags reused at
+                    full rate (M7), single-line reads that split metadata words (M6), strays one and
+                    two cycles before their request (M3)
+``bank_aim``        Completions aimed at the bank that the head reads, until the pool is full and the
+                    completion register retains a line (M5)
 ``jobs16``          Jobs of 16 blocks of 64 bytes back to back, rate printed
 ``small``           Blocks of 1 to 32 bytes, several a line, rate printed
-``errors``          Stray and duplicate completions, empty jobs and blocks, a job ending in an empty
-                    block, repeated and overlapping blocks, misaligned list base, 4 KB page crossings,
-                    address wrap
+``errors``          Strays, duplicates far behind the head and at it (M4), empty jobs and blocks, a job
+                    ending in an empty block, repeated and overlapping blocks, misaligned list base,
+                    4 KB page crossings, address wrap, limits cut while reads wait
 ``backpressure``    Random ``stream_ready``, large merged blocks, limits written while jobs run
 ``ahb``             Every register, reset values, write-one-to-clear, error responses, reads while the
                     core domain is in reset
 ``core_reset``      Core reset alone in mid-traffic at its minimum length, an access in the first cycle
-                    after it
+                    after it, request credits granted from the first ``cpl_credit`` pulse (M1),
+                    exactly 5 completion credits (M2)
 ``fabric_reset``    Fabric reset alone in mid-traffic at its minimum length, both resets together,
                     resets started in each cycle of a handshake transfer
 ==================  ===================================================================================
@@ -678,7 +836,8 @@ Run                 Content
 
 A short four-state simulation in Icarus checks that no control output is unknown after both resets.
 The request and completion protocol and the tag-ring pipeline are model-checked in Murphi, as described
-in the Cosenza-DTE Protocol Models document, and every counterexample found there is a bench scenario.
+in the Cosenza-DTE Protocol Models document. The pipeline model keeps one write for each bank that the
+head does not read, and it does not cover the single write bus of section 5.4.
 
 
 12 Sizes and margins
@@ -689,106 +848,115 @@ in the Cosenza-DTE Protocol Models document, and every counterexample found ther
 
 A tag is taken in cycle A and its request is on the port in cycle R = A+1. With the host round trip of
 225 ns (253 cycles) the completion is at the port in cycle R+253, is in the completion register in the
-next cycle and is passed by the head at the end of that cycle. The tag is held for 253 cycles plus 3
-(allocation, request and completion register), 256 in all, and can be taken again in cycle A+256.
-A ring of 256 tags therefore turns one tag a cycle with no spare cycle. Any stage added to the loop, or
-any head pass deferred by a bank conflict, costs rate that is never made up, which is why the head
-read has priority at its bank. ``LIMIT_TAGS`` below 256 lowers the rate at this round trip to
-``LIMIT_TAGS``/256 lines a cycle.
+next cycle and is passed by the head on the register match in that cycle. The tag is held for 253
+cycles plus 3 (allocation, request and completion register), 256 in all, and can be taken again in
+cycle A+256. A ring of 256 tags therefore turns one tag a cycle with no spare cycle. The head's done
+flag is registered and shows a take one cycle late, which is why the head passes on the register
+match. For the same reason the head read has priority over the write bus at its bank, because a
+deferred pass costs rate that is never made up. ``LIMIT_TAGS`` below 256 lowers the rate at this round
+trip to ``LIMIT_TAGS``/256 lines a cycle.
 
 12.2 Minimum host round trip
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The host returns no completion earlier than 16 cycles after its request. A tag released at the end of
-cycle X is allocated in X+1 at the earliest, its request is on the port in X+2 and its completion
-cannot be written before X+19. By then the old line left its slot in X+1 and its metadata left with
-it. The metadata of the new record is in ``u_meta`` within about 10 cycles of its allocation (request
-register, up to 8 cycles in the write queue, the write), and in the read-ahead buffer 2 cycles later.
-A line that returns at the minimum round trip therefore finds its metadata ready and does not stall the
-head. The bench asserts the minimum.
+The release rule alone protects a reused tag, so the reorder buffer needs no minimum round trip. A
+line passed in cycle P is read from its bank in P+1, and its metadata half was in the read-ahead
+buffer before P. The tag is released at the end of P and allocated again in P+1 at the earliest. The
+new record's metadata is written at the end of P+2 at the earliest. At a round trip of R cycles the
+new line is at the port in P+2+R and is written into the bank in P+4+R, 3+R cycles after the old
+line's read. The Cosenza-DTE Protocol Models document checks the rule at R = 1. The host's minimum
+of 16 cycles stays in its contract, and the bench asserts it.
 
-12.3 Write pool and completion credits
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+12.3 Completion credits and the write bus
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A completion credit turns in 3 cycles. The completion is at the port in cycle C and leaves the
-completion register in C+1 when it goes straight to its bank. The credit is counted at the end of C+1
-and is on ``cpl_credit`` in C+2, and the host can use it in C+3. One completion a cycle therefore needs
-as many credits as the loop has cycles, plus one for each completion waiting in the pool. The block
-grants 5, one for the completion register and one for each of the 4 pool entries, so the host cannot
-have more completions inside than the block can hold and the pool cannot overflow. Full rate holds
-while the pool holds at most 5 minus the loop length entries, which is 2. Each cycle added to the
-credit return, such as a credit counter registered ahead of the ``cpl_credit`` flop, takes one of
-these spare credits.
+completion register in C+1 when it is dropped, sent to the displacement queue, loaded into the write
+register or forwarded. Its credit is on ``cpl_credit`` in C+2, and the host can use it in C+3. One
+completion a cycle therefore needs 3 credits in the loop, plus one for each line waiting in the pool.
+The block grants 5, one for the completion register and one for each of the 4 pool lines, so the
+host can never have more completions inside than the block can hold and the pool cannot overflow.
+Full rate holds while the pool holds at most 2 lines. Each cycle added to the credit return takes one
+of these spare credits.
 
-The head reads one bank in a cycle at most, so 3 banks can take a write in each cycle. With random
-order a completion meets the head's bank about one time in four and waits one cycle. Completions aimed
-at one bank drain at 3 writes in 4 cycles, and the credits then slow the host without loss.
+The write bus takes one line a cycle, which matches the port, and lines that the head forwards never
+use it. The lines waiting in the pool therefore grow only in a cycle in which a data line arrives and
+the write is cancelled for the head read. The head then moves to the next slot, which lies in another
+bank, so the waiting lines are written in later cycles under priority 1 of section 5.4. Completions
+aimed at the head's bank back to back fill the pool and retain a line in the completion register,
+and the credits then slow the host without loss.
 
 12.4 Read path
 ~~~~~~~~~~~~~~
 
-A read-path credit is taken by a pass in cycle P, the line is in the packer's FIFO at the end of P+2,
-is popped at the earliest in P+3, and the credit can be used again in P+4 (P+5 when the return is
-registered, set at RTL freeze). At one line a cycle at most 5 credits are in the loop, so 8 credits
-sustain the rate and leave 3 for a packer that stops for a cycle (a job-end line that needs two beats,
-or a two-range line with one merge source). With 4 entries held about 5 cycles, the path would carry
-only 0.8 lines a cycle.
+A read-path credit is taken by a pass in cycle P. The line is in the packer's FIFO at the end of P+3
+and is popped at the earliest in P+4. The pop is registered before it returns the credit, which can
+be used again in P+6. At one line a cycle 6 credits are in the loop, so 8 credits sustain the rate and
+leave 2 for a packer that stops for a cycle, such as at a job-end line that needs two beats or a
+two-range line with one merge source. With 4 entries held about 5 cycles the path would carry only
+0.8 lines a cycle.
 
 12.5 Job FIFOs and the shortest full-rate job
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A job's record stays in the packer's job FIFO from its first line record to its last beat, one tag loop
-plus the read path, about 270 cycles. A job of n blocks of 64 bytes whose list starts on a line
-boundary uses the completion port for 9n/8 cycles, so about 240/n jobs are in flight. A job of 16 blocks
-(18 port cycles) leaves about 15 jobs in flight, half the FIFO of 32. At 8 blocks about 30 are in
-flight, which leaves no room for the spread of host latency, so full rate back to back is specified
-from 16 blocks. On the prefetch side the displacement queue runs at most 64 list lines ahead and a
-16-block job has 2 list lines, so the prefetcher's job FIFO of 32 and the queue fill together. A list
-that does not start on a line boundary costs one more list line for the job.
+A job's ID stays in the packer's job FIFO from the coalescer's take of the job to its last beat, one
+tag loop plus the read path, about 270 cycles. A job of n blocks of 64 bytes whose list starts on a
+line boundary uses the completion port for 9n/8 cycles, so about 240/n jobs are in flight. A job of 16
+blocks (18 port cycles) leaves about 15 jobs in flight, half the FIFO of 32. At 8 blocks about 30 are
+in flight, which leaves no room for the spread of host latency, so full rate back to back is specified
+from 16 blocks. The prefetcher's job record FIFO holds 32 records in 31 entries and a head register,
+and the prefetcher takes a new job only after every list request of the previous one has gone. The
+displacement queue runs at most 64 list lines ahead and a 16-block job has 2 list lines, so the
+prefetcher's job FIFO and the queue fill together. A list that does not start on a line boundary
+costs one more list line for the job.
 
 12.6 Displacement queue
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 At full rate the coalescer uses one list line every 9 cycles, and a list line must be requested a tag
 loop before it is used, so about 256/9 = 29 list lines are in flight. The queue holds 64 lines (512
-pairs in two 64x256 macros), more than twice that. A list line is written with priority over the
-coalescer's read, which costs the coalescer one cycle in nine at most. The coalescer reads a whole line
-into a 16-pair buffer, so it reads the queue once for each 8 pairs and has time to retry.
+pairs in two 64x256 macros), more than twice that. The coalescer holds two lines (16 pairs) and issues
+at most one queue read every second cycle. A list line written in C+2 takes the macros ahead of the
+coalescer's read, which then waits a cycle. That costs the coalescer one cycle in nine at most, while
+a line of 8 pairs lasts it 4 cycles at 2 pairs a cycle.
 
 12.7 Strip depth
 ~~~~~~~~~~~~~~~~
 
 Moving utilization from 44% to 48% on the same cells and macros needs a core height of 44/48 = 11/12 of
 the base, so the strip is H/12 deep. It is rounded up to the 0.27 um row grid so that the second
-revision has whole rows, S = 0.27 ceil(H / 3.24). With H = 197.1 um (730 rows), H/12 = 16.43 um and S
-is 61 rows, 16.47 um. The second revision's core is 669 rows (180.63 um) high, which gives 48.01%.
-The top macro row lies at or below H - S - 8 um, which is 0.05 um tighter than 11H/12 - 8 um because of
-the rounding.
+revision has whole rows, S = 0.27 ceil(H / 3.24). With the first trial's H of 225.18 um (834 rows),
+H/12 is 18.77 um and S is 70 rows, 18.9 um. The second revision's core is then 764 rows (206.28 um)
+high, and H - S - 8 um lies at 199.36 um, 1.36 um above the top macro row.
+
+With the first trial's areas, and taps that fall with the rows, 70 rows give the second revision
+47.94%. The base outline is rounded up to 43.96%, so the 11/12 ratio lands 0.06 points short of 48%,
+and a strip of 71 rows would give 48.01%. The depth is set again from the frozen outline at RTL
+freeze.
 
 12.8 Request credits
 ~~~~~~~~~~~~~~~~~~~~
 
-A request credit is used in allocation cycle A, the request is on the port in A+1, and a credit that the
-host returns in A+2 is counted at the end of A+2 and can be used in A+4. At one request a cycle the
-host must therefore keep at least 4 credits in the loop, plus its return delay. The counter holds
-up to 31 credits.
+A request credit is used in allocation cycle A and the request is on the port in A+1. A credit that
+the host returns in A+2 is registered at the pin, counted at the end of A+3 and can be used in A+4.
+At one request a cycle the host must therefore keep at least 4 credits in the loop, plus its return
+delay. The counter holds up to 31 credits.
 
 
-13 Figures set at RTL freeze
-----------------------------
+13 Figures fixed at RTL freeze
+------------------------------
 
-The figures in the following table are planned here and confirmed against the RTL or the first
-placement at RTL freeze.
+The trial figures in the following table are set again from the final synthesis and placement at RTL
+freeze. The outline then joins the sign-off limits.
 
-==========================================  ========================  ========================================
-Figure                                      Planned                   Set from
-==========================================  ========================  ========================================
-Outline (core width and height)             275 x 197.1 um            Measured cell area at 44%
-Strip depth S                               16.47 um (61 rows)        Final core height
-Reset release                               5 edges after the rise    ``dte_reset_sync``
-Completion credit loop                      3 cycles                  ``dte_rob``
-Read-path credit loop                       4 cycles                  ``dte_rob``, ``dte_packer``
-Config and status delays                    16 ``fabric_clk`` cycles  ``dte_sync_handshake``
-Scan chains used                            at most 40                First synthesis
-Cell count                                  about 50,000              First synthesis
-==========================================  ========================  ========================================
+==========================================  =========  ========================================
+Figure                                      Section    Set from
+==========================================  =========  ========================================
+Cell count and flip-flops                   1.1        Final synthesis
+Outline (core width and height)             9.1        Measured cell area at 44%
+Macro rows and band height                  9.2        Final outline
+Pin spans                                   9.4        Final outline and band
+Power grid                                  9.6        Static IR drop on the final layout
+Chain lengths                               11.1       Final netlist
+Strip depth S                               12.7       Final core height
+==========================================  =========  ========================================
