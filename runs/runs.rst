@@ -1,0 +1,74 @@
+========
+Run list
+========
+
+Every run that decided something is listed below with the stage it reached.
+Timing is core_clk at the SS corner (setup) and the FF corner (hold), with the
+parasitics of the stage. Area is the standard-cell area without taps; the
+macros add 15,842 um2. A dash means the figure does not exist at that stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - synth-1
+     - a83c63a
+     - synthesis, MERGE_SOURCES 2 and 1
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 12,767 / 11,988
+     - synth-1
+   * - place-1
+     - a83c63a
+     - detailed placement
+     - -282.5
+     - -437.1
+     - -14.1
+     - -
+     - -
+     - 15,230
+     - place-1
+   * - cts-1
+     - a83c63a (40 scan ports)
+     - clock tree and repair
+     - -150
+     - -51.7
+     - -101
+     - -
+     - -
+     - not recorded
+     - cts-1
+   * - grt-1
+     - a83c63a (40 scan ports)
+     - global route with repair
+     - -156.6
+     - -25.9
+     - -118.5
+     - 0
+     - -
+     - not recorded
+     - cts-1
+   * - place-2
+     - 43ada33
+     - detailed placement
+     - -48.4
+     - -6.68
+     - not run
+     - -
+     - -
+     - 16,513
+     - place-2
+
+The bench's rate runs are recorded in bench-rate.
