@@ -7,7 +7,7 @@ SHELL   := /bin/bash
 CONFIG  := signoff/dte.toml
 SIGNOFF := signoff
 
-.PHONY: ci test bench xcheck lint signoff-function signoff-early check-place check-floorplan
+.PHONY: ci test bench xcheck lint signoff-function signoff-early check-place check-place-selftest
 
 # -----------------------------------------------------------------------------
 # Continuous integration
@@ -40,6 +40,24 @@ signoff-function:
 
 signoff-early: place
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED_ODB) --out build/signoff/early
+
+# -----------------------------------------------------------------------------
+# Placement checks
+# -----------------------------------------------------------------------------
+
+CHECK_PLACE = PLACED_ODB=$(PLACED_ODB) openroad -no_init -no_splash -exit scripts/check_place.tcl
+
+check-place:
+	$(CHECK_PLACE)
+
+# Each planted fault must make the check fail.
+check-place-selftest:
+	for fault in macro supply; do \
+	    if CHECK_PLACE_FAULT=$$fault $(CHECK_PLACE); then \
+	        echo "check_place: selftest FAIL, fault $$fault not caught"; exit 1; \
+	    fi; \
+	done
+	echo "check_place: selftest PASS"
 
 # -----------------------------------------------------------------------------
 # Flow and model fragments

@@ -67,6 +67,7 @@ export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY_LB_ADDON = 0.20
 export POST_GLOBAL_PLACE_TCL  = $(DTE_FLOW)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL  = $(DTE_FLOW)/supply_connect.tcl
 export HOLD_SLACK_MARGIN      = 10
 
 # Every stage estimates wires with the project's layer values.
@@ -78,10 +79,18 @@ export LAYER_PARASITICS_FILE = $(DTE_FLOW)/rc.tcl
 
 # LVT buffers, with a BUFx12 at each root (set in the pre-tree hook). The
 # SRAM clock pins are kept off the tree and hung on it afterwards, each macro
-# through a BUFx4 of its own beside a register leaf.
+# through a BUFx12 of its own beside a register leaf, strong enough for the
+# 25 fF of each macro clock pin.
 export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export DTE_CTS_ROOT_BUF       = BUFx12_ASAP7_75t_L
-export DTE_CTS_SRAM_BUF       = BUFx4_ASAP7_75t_L
+export DTE_CTS_SRAM_BUF       = BUFx12_ASAP7_75t_L
+
+# Leaves are clustered by distance as well as load. Clustered by load
+# alone, the small gated trees had leaf wires of 90 um and clock pin slews
+# near 170 ps.
+export CTS_CLUSTER_SIZE       = 20
+export CTS_CLUSTER_DIAMETER   = 20
+
 export PRE_CTS_TCL            = $(DTE_FLOW)/cts_prepare.tcl
 export POST_CTS_TCL           = $(DTE_FLOW)/cts_repair.tcl
 

@@ -1660,7 +1660,7 @@ module dte_tb;
 
   task automatic run_workload();
     host_window_goal = 1'b1;
-    run_window(FEED_WORKLOAD, 1024, 4000);
+    run_window(FEED_WORKLOAD, 1024, 36000);
     $display("FIGURE stream_beats %0d", window_beats);
     $display("FIGURE stream_cycles %0d", window_cycles);
     $display("FIGURE window_start_ns %0d", longint'(window_start_time));
