@@ -7,7 +7,7 @@ SHELL   := /bin/bash
 CONFIG  := signoff/dte.toml
 SIGNOFF := signoff
 
-.PHONY: ci test bench xcheck lint signoff-function signoff-early check-place check-place-selftest
+.PHONY: ci test bench xcheck lint signoff-function signoff-early check-place-selftest
 
 # -----------------------------------------------------------------------------
 # Continuous integration
@@ -47,10 +47,8 @@ signoff-early: place
 
 CHECK_PLACE = PLACED_ODB=$(PLACED_ODB) openroad -no_init -no_splash -exit scripts/check_place.tcl
 
-check-place:
-	$(CHECK_PLACE)
-
-# Each planted fault must make the check fail.
+# check-place itself is in flow/flow.mk. Each planted fault must make the
+# check fail.
 check-place-selftest:
 	for fault in macro supply; do \
 	    if CHECK_PLACE_FAULT=$$fault $(CHECK_PLACE); then \

@@ -39,7 +39,13 @@ Each row names the commit of the RTL and the bench.
    * - bench-3
      - 27dcffd
      - 3555 / 4000
-     - 0.8888
+     - 0.88875
+     - 0
+     - 254
+   * - bench-4
+     - 81065e0
+     - 31999 / 36000
+     - 0.88886
      - 0
      - 254
 
@@ -58,6 +64,11 @@ the line for one credit stall and then sent it only in a free calendar cycle,
 49 cycles later. The lists also started inside a line, which costs a ninth list
 read in each 64-block job. Commit 27dcffd sends the host's lines earliest
 deadline first and places rate-run lists on line boundaries.
+
+bench-3 came within one beat of the ideal 3555.6 beats in its 4,000 cycles, but
+sign-off's goal check read 0.88875 against the bound of 0.8888, because one beat
+is 0.00025 of that window. Commit 81065e0 measures over 36,000 cycles, a multiple
+of 9, where one beat is 0.00003; the design then gives 31999 of the ideal 32000.
 
 4 Not met
 =========

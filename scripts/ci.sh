@@ -34,6 +34,7 @@ step() {
 step lint        scripts/lint.sh
 step function    signoff run signoff/dte.toml --only lock,design,bench,mutants --out build/signoff/ci-function
 step xcheck      scripts/xcheck.sh
+step xcheck-bad  scripts/xcheck.sh --selftest
 
 # -----------------------------------------------------------------------------
 # Flow through global placement, then its checks
@@ -42,6 +43,8 @@ step xcheck      scripts/xcheck.sh
 step place       make place
 step place-check make check-place
 step floorplan   make check-floorplan
+step place-bad   make check-place-selftest
+step floorplan-bad make check-floorplan-selftest
 step early       make signoff-early
 
 echo

@@ -27,7 +27,7 @@ the design it was made on.
 | fabric_clk 2.0 ns, 60 ps uncertainty | +468.9 ps after detailed placement | place-2, 43ada33 | met at placement |
 | Hold at SS and FF, 8 ps uncertainty | -101 ps at FF after clock-tree repair, 19,520 hold buffers | cts-1, a83c63a | open |
 | Port budgets (cpl 445, req 400, stream 355, desc 355, AHB 1000 ps) | in both SDCs, from the mean clock arrival; held by `signoff run --early` in CI | CI | constrained, not yet timed on a tree |
-| Stream rate, 8 beats in 9 cycles (workload run) | 3555 beats in 4000 cycles (0.8888) | bench-3, 27dcffd | met |
+| Stream rate, 8 beats in 9 cycles (workload run) | 31999 beats in 36000 cycles (0.88886) | bench-4, 81065e0 | met (debug build of the same bench; sign-off's goal check to be repeated) |
 | Jobs of 16 blocks and adjacent blocks at 8 in 9 | 2662 / 3000 (0.8873) and 2660 / 3000 (0.8867) | bench-3, 27dcffd | open |
 | Small blocks, up to two a cycle | coalescer: two a cycle; stream: 1.1 blocks a cycle for 1 to 32-byte blocks, bounded at 1.6 by the completion port | bench small, 43ada33 | open (bound derived in the specification) |
 | Head line to first beat at most 8 cycles | 8 cycles | bench min_rtt, 43ada33 | met, no margin |
