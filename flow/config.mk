@@ -85,12 +85,6 @@ export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7
 export DTE_CTS_ROOT_BUF       = BUFx12_ASAP7_75t_L
 export DTE_CTS_SRAM_BUF       = BUFx12_ASAP7_75t_L
 
-# Leaves are clustered by distance as well as load. Clustered by load
-# alone, the small gated trees had leaf wires of 90 um and clock pin slews
-# near 170 ps.
-export CTS_CLUSTER_SIZE       = 20
-export CTS_CLUSTER_DIAMETER   = 20
-
 export PRE_CTS_TCL            = $(DTE_FLOW)/cts_prepare.tcl
 export POST_CTS_TCL           = $(DTE_FLOW)/cts_repair.tcl
 

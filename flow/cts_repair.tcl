@@ -24,8 +24,8 @@ proc timing_summary {label} {
 # SRAM clock pins
 # -----------------------------------------------------------------------------
 
-# Clock port behind a net, through buffers and inverters; empty where a
-# clock gate lies on the way, since the macros need a free-running clock.
+# Clock port behind a net, through buffers and inverters. It is empty where
+# a clock gate lies on the way, since the macros need a free-running clock.
 proc ungated_root {net} {
     while {1} {
         foreach term [$net getBTerms] {

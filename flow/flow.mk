@@ -71,7 +71,21 @@ $(STAMPS)/route.sum:     $(FLOW_RESULTS)/5_1_grt.odb
 $(STAMPS)/final.sum:     $(FLOW_RESULTS)/5_route.odb
 $(STAMPS)/eco.sum:       $(FLOW_RESULTS)/6_final.odb
 
-.PHONY: synth floorplan place cts grt route final eco views signoff
+.PHONY: synth floorplan place cts grt route final eco views signoff adopt
+
+# Results built before the stamps existed are taken as built from the
+# current inputs: each existing stage gets its stamp, dated like its result.
+adopt_stage = if [ -f $(2) ]; then $(STAMP) $(STAMPS)/$(1).sum $($(3)) && touch -r $(2) $(STAMPS)/$(1).sum; fi
+
+adopt:
+	@$(call adopt_stage,synth,$(FLOW_RESULTS)/1_synth.odb,SYNTH_INPUTS)
+	@$(call adopt_stage,floorplan,$(FLOW_RESULTS)/2_floorplan.odb,FLOORPLAN_INPUTS)
+	@$(call adopt_stage,place,$(PLACED_ODB),PLACE_INPUTS)
+	@$(call adopt_stage,resize,$(FLOW_RESULTS)/3_place.odb,RESIZE_INPUTS)
+	@$(call adopt_stage,cts,$(FLOW_RESULTS)/4_cts.odb,CTS_INPUTS)
+	@$(call adopt_stage,grt,$(FLOW_RESULTS)/5_1_grt.odb,GRT_INPUTS)
+	@$(call adopt_stage,route,$(FLOW_RESULTS)/5_route.odb,ROUTE_INPUTS)
+	@$(call adopt_stage,final,$(FLOW_RESULTS)/6_final.gds,FINAL_INPUTS)
 
 # -----------------------------------------------------------------------------
 # Stages

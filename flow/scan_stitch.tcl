@@ -299,16 +299,74 @@ foreach chain $chains {
     port_buffer "scan_out_buffer_$port" $previous $out_net $scan_out
 }
 
-# Scan enable leaves the port through a buffer, since the port buffering of
-# global placement skips inputs under case analysis.
+# -----------------------------------------------------------------------------
+# Scan enable tree
+# -----------------------------------------------------------------------------
+
+# Repair skips scan_en, which is constant under case analysis in both modes,
+# so its tree is built here. Loads are taken in chain order, which follows
+# the placement, and every 24 of them share a leaf buffer at their centre.
+# Every 24 leaves share a trunk buffer, and the port buffer drives the
+# trunks.
+proc drive_groups {loads size master prefix} {
+    global block
+    set drivers {}
+    for {set first 0} {$first < [llength $loads]} {incr first $size} {
+        set group [lrange $loads $first [expr {$first + $size - 1}]]
+        set index [llength $drivers]
+        set net   [odb::dbNet_create $block "${prefix}_net_$index"]
+        set inst  [odb::dbInst_create $block $master "${prefix}_$index"]
+        [$inst findITerm Y] connect $net
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $group {
+            $iterm disconnect
+            $iterm connect $net
+            lassign [[$iterm getInst] getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        $inst setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+        $inst setPlacementStatus PLACED
+        lappend drivers [$inst findITerm A]
+    }
+    return $drivers
+}
+
 set scan_en     [$block findBTerm scan_en]
 set scan_en_net [$scan_en getNet]
-set loads_net   [odb::dbNet_create $block scan_en_loads]
-foreach iterm [$scan_en_net getITerms] {
-    $iterm disconnect
-    $iterm connect $loads_net
+set ordered {}
+set in_chain {}
+foreach chain $chains {
+    foreach inst [lindex $chain 2] {
+        lappend ordered [$inst findITerm SE]
+        dict set in_chain $inst 1
+    }
 }
-port_buffer scan_en_buffer $scan_en_net $loads_net $scan_en
+set others {}
+foreach iterm [$scan_en_net getITerms] {
+    if {![dict exists $in_chain [$iterm getInst]]} {
+        lappend others [$iterm getInst]
+    }
+}
+foreach inst [placement_order $others] {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] eq $scan_en_net && [$iterm isInputSignal]} {
+            lappend ordered $iterm
+        }
+    }
+}
+
+set db     [ord::get_db]
+set leaves [drive_groups $ordered 24 [$db findMaster BUFx4_ASAP7_75t_L] scan_en_leaf]
+set trunks [drive_groups $leaves 24 [$db findMaster BUFx8_ASAP7_75t_L] scan_en_trunk]
+set trunk_net [odb::dbNet_create $block scan_en_trunk]
+foreach iterm $trunks {
+    $iterm connect $trunk_net
+}
+port_buffer scan_en_buffer $scan_en_net $trunk_net $scan_en
+[$block findInst scan_en_buffer] swapMaster [$db findMaster BUFx12_ASAP7_75t_L]
+puts "scan_stitch: scan_en drives [llength $ordered] pins through [llength $trunks] trunk and [llength $leaves] leaf buffers"
 
 # -----------------------------------------------------------------------------
 # Report
@@ -330,3 +388,11 @@ foreach chain $chains {
 }
 close $report
 puts "scan_stitch: [llength $chains] chains over [llength $flops] scan flops, report in $::env(REPORTS_DIR)/scan_chains.rpt"
+
+# -----------------------------------------------------------------------------
+# Supply pins
+# -----------------------------------------------------------------------------
+
+# Timing-driven placement and the scan_en tree add buffers whose VDD and VSS
+# pins are still open.
+global_connect

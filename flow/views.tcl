@@ -31,8 +31,80 @@ set_propagated_clock [all_clocks]
 write_timing_model -library_name dte_$corner -cell_name dte $views/dte_$corner.lib
 file copy -force $::env(DTE_SPEF) $views/dte_$corner.spef
 
-# The abstract keeps the reserved M7 tracks as obstructions for the parent.
+# -----------------------------------------------------------------------------
+# Abstract
+# -----------------------------------------------------------------------------
+
+# The abstract writer covers the whole of M7, so its M7 obstruction is
+# replaced by one between each pair of reserved tracks. A parent wire on a
+# reserved track then keeps minimum spacing to the block's own M7 wires.
+proc reserved_m7_obstructions {} {
+    set block [ord::get_db_block]
+    set tech  [[ord::get_db] getTech]
+    set dbu   [$block getDbUnitsPerMicron]
+    set m7    [$tech findLayer M7]
+    set die   [$block getDieArea]
+    set grid  [[$block findTrackGrid $m7] getGridX]
+    set pitch [expr {[lindex $grid 1] - [lindex $grid 0]}]
+    set reach [expr {$pitch - [$m7 getWidth] / 2}]
+    set centres {}
+    foreach obstruction [$block getObstructions] {
+        set box [$obstruction getBBox]
+        if {[$box getTechLayer] eq $m7 && [$box yMin] <= [$die yMin] && [$box yMax] >= [$die yMax]} {
+            lappend centres [expr {([$box xMin] + [$box xMax]) / 2}]
+        }
+    }
+    if {[llength $centres] < 2} {
+        error "views: no reserved M7 tracks in the database"
+    }
+    set edges [list [expr {[$die xMin] - $reach}] {*}[lsort -integer $centres] [expr {[$die xMax] + $reach}]]
+    set rects {}
+    foreach left [lrange $edges 0 end-1] right [lrange $edges 1 end] {
+        set x0 [expr {max($left + $reach, [$die xMin])}]
+        set x1 [expr {min($right - $reach, [$die xMax])}]
+        if {$x1 > $x0} {
+            lappend rects [format "      RECT %.3f %.3f %.3f %.3f ;" [expr {double($x0) / $dbu}] \
+                               [expr {double([$die yMin]) / $dbu}] [expr {double($x1) / $dbu}] \
+                               [expr {double([$die yMax]) / $dbu}]]
+        }
+    }
+    return $rects
+}
+
 if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $views/dte.lef
+    set lef $views/dte.lef
+    write_abstract_lef -bloat_occupied_layers $lef
+    set channel [open $lef]
+    set lines [split [read $channel] \n]
+    close $channel
+    set result {}
+    set in_obs 0
+    set layer {}
+    set replaced 0
+    foreach line $lines {
+        if {[regexp {^\s*OBS\s*$} $line]} {
+            set in_obs 1
+        } elseif {$in_obs && [regexp {^\s*END\s*$} $line]} {
+            set in_obs 0
+        }
+        if {$in_obs && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+            lappend result $line
+            if {$layer eq "M7"} {
+                lappend result {*}[reserved_m7_obstructions]
+                incr replaced
+            }
+            continue
+        }
+        if {$in_obs && $layer eq "M7" && [regexp {^\s*RECT\s} $line]} {
+            continue
+        }
+        lappend result $line
+    }
+    if {$replaced != 1} {
+        error "views: $replaced M7 obstruction blocks in $lef"
+    }
+    set channel [open $lef w]
+    puts -nonewline $channel [join $result \n]
+    close $channel
 }
 puts "views: $corner model written to $views"
