@@ -9,8 +9,8 @@ patience = 4
 
 [files]
 synth = "build/flow/results/asap7/dte/base/1_2_yosys.v"
-odb   = "build/flow/results/asap7/dte/base/6_final.odb"
-gds   = "build/flow/results/asap7/dte/base/6_final.gds"
+odb   = "build/flow/results/asap7/dte/eco/6_final.odb"
+gds   = "build/flow/results/asap7/dte/eco/6_final.gds"
 
 # -----------------------------------------------------------------------------
 # Modes
