@@ -49,7 +49,7 @@ module dte_packer #(
   logic [LINES-1:0][26:0]  fifo_meta;
   logic [LINES-1:0]        fifo_clk;
   logic [2:0]              fifo_wptr;
-  logic [2:0]              fifo_rptr;
+  logic [LINES-1:0]        fifo_read;
   logic [3:0]              fifo_count;
   logic                    fifo_pop;
   logic [511:0]            head_data;
@@ -79,19 +79,29 @@ module dte_packer #(
   always_ff @(posedge clk) begin
     if (reset) begin
       fifo_wptr  <= '0;
-      fifo_rptr  <= '0;
+      fifo_read  <= LINES'(1);
       fifo_count <= '0;
       line_pop   <= 1'b0;
     end else begin
       fifo_wptr  <= fifo_wptr + 3'(line_valid);
-      fifo_rptr  <= fifo_rptr + 3'(fifo_pop);
+      if (fifo_pop) begin
+        fifo_read <= {fifo_read[LINES-2:0], fifo_read[LINES-1]};
+      end
       fifo_count <= fifo_count + 4'(line_valid) - 4'(fifo_pop);
       line_pop   <= fifo_pop;
     end
   end
 
-  assign head_data = fifo_data[fifo_rptr];
-  assign head_meta = fifo_meta[fifo_rptr];
+  // A one-hot read pointer selects the head entry without a decoder in front
+  // of the 512-bit mux.
+  always_comb begin
+    head_data = '0;
+    head_meta = '0;
+    for (int entry = 0; entry < LINES; entry++) begin
+      head_data = head_data | ({512{fifo_read[entry]}} & fifo_data[entry]);
+      head_meta = head_meta | ({27{fifo_read[entry]}} & fifo_meta[entry]);
+    end
+  end
 
   // -----------------------------------------------------------------------------
   // Range decode
@@ -517,6 +527,7 @@ module dte_packer #(
   always @(posedge clk) begin
     if (!reset) begin
       assert (!(line_valid && fifo_count == 4'(LINES)));
+      assert ((fifo_read & (fifo_read - 1'b1)) == '0);
       assert (!(beat_valid && job_count == 6'd0));
       assert (!(beat_valid && skid_valid));
       assert (!(pass_load && source_offset[SOURCES] > 7'd64));

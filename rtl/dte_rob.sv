@@ -119,6 +119,8 @@ module dte_rob (
   logic [3:0] meta_ready;
   logic [7:0] head_tag;
   logic [7:0] next_tag;
+  logic [1:0] cpl_match;
+  logic [1:0] cpl_bank_match;
   logic       slot0_list;
   logic       slot0_empty;
   logic       slot0_data;
@@ -143,8 +145,8 @@ module dte_rob (
 
   // An allocated slot that is not done is outstanding, so a completion in the
   // register with its tag is its own line. A retained line is done already.
-  assign cpl_hit0    = cpl_pending && cpl_tag_q == head_tag && (cpl_retained || !head_done[0]);
-  assign cpl_hit1    = cpl_pending && cpl_tag_q == next_tag && (cpl_retained || !head_done[1]);
+  assign cpl_hit0    = cpl_pending && cpl_match[0] && (cpl_retained || !head_done[0]);
+  assign cpl_hit1    = cpl_pending && cpl_match[1] && (cpl_retained || !head_done[1]);
   assign slot0_ready = head_done[0] || cpl_hit0;
   assign slot1_ready = head_done[1] || cpl_hit1;
 
@@ -169,12 +171,15 @@ module dte_rob (
   logic [7:0] cand_tag;
   logic [1:0] cand_bank;
   logic [2:0] cand_index;
+  logic [1:0] bypass_option;
 
-  assign cand_second = slot0_list;
-  assign cand_valid  = slot0_data || (slot0_list && slot1_data);
-  assign cand_tag    = cand_second ? next_tag : head_tag;
-  assign cand_bank   = cand_tag[1:0];
-  assign cand_bypass = cand_valid && (cand_second ? cpl_hit1 : cpl_hit0);
+  assign cand_second      = slot0_list;
+  assign cand_valid       = slot0_data || (slot0_list && slot1_data);
+  assign cand_tag         = cand_second ? next_tag : head_tag;
+  assign cand_bank        = cand_tag[1:0];
+  assign bypass_option[0] = slot0_data && cpl_hit0;
+  assign bypass_option[1] = slot1_data && cpl_hit1;
+  assign cand_bypass      = bypass_option[cand_second];
   assign cand_pass   = cand_second ? (pass1 && slot1_data) : (pass0 && slot0_data);
   assign empty_pass  = (pass0 && slot0_empty) || (pass1 && slot1_empty);
   assign cand_index  = head_pos[2:0] + {2'd0, cand_second};
@@ -186,6 +191,8 @@ module dte_rob (
   logic [POOL-1:0]        pool_valid;
   logic [POOL-1:0][7:0]   pool_tag;
   logic [POOL-1:0][511:0] pool_data;
+  logic [POOL-1:0][1:0]   pool_match;
+  logic [POOL-1:0][1:0]   pool_bank_match;
   logic [POOL*POOL-1:0]   pool_older;
   logic [POOL-1:0]        pool_clk;
   logic [POOL-1:0]        pool_hit;
@@ -206,7 +213,7 @@ module dte_rob (
   // The pool holds only data lines of allocated slots, so a tag match alone
   // means that the candidate is a valid data slot.
   for (genvar k = 0; k < POOL; k++) begin : g_pool_hit
-    assign pool_hit[k] = pool_valid[k] && pool_tag[k] == cand_tag;
+    assign pool_hit[k] = pool_valid[k] && pool_match[k][cand_second];
   end
 
   assign cand_in_pool   = |pool_hit;
@@ -270,6 +277,71 @@ module dte_rob (
   end
 
   // -----------------------------------------------------------------------------
+  // Candidate compares
+  // -----------------------------------------------------------------------------
+
+  // Each line's tag and bank are compared a cycle ahead with head+0 to head+3
+  // and shifted by the pass count, so the selects of the 512-bit muxes start
+  // from flops. Index 0 stands for the head slot and index 1 for the slot
+  // after it. The compares are refreshed every cycle and only used for a
+  // line whose valid flag is set. No flag is set in the first cycle after a
+  // reset, when the compares still follow the old head.
+  logic [3:0][7:0]      window_tag;
+  logic [3:0]           cpl_in_match;
+  logic [3:0]           cpl_in_bank;
+  logic [3:0]           cpl_held_match;
+  logic [3:0]           cpl_held_bank;
+  logic [POOL-1:0][3:0] pool_held_match;
+  logic [POOL-1:0][3:0] pool_held_bank;
+
+  assign window_tag[0] = head_tag;
+  assign window_tag[1] = next_tag;
+  assign window_tag[2] = next_tag + 8'd1;
+  assign window_tag[3] = next_tag + 8'd2;
+
+  for (genvar offset = 0; offset < 4; offset++) begin : g_window
+    assign cpl_in_match[offset]   = cpl_tag == window_tag[offset];
+    assign cpl_in_bank[offset]    = cpl_tag[1:0] == window_tag[offset][1:0];
+    assign cpl_held_match[offset] = cpl_tag_q == window_tag[offset];
+    assign cpl_held_bank[offset]  = cpl_tag_q[1:0] == window_tag[offset][1:0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      cpl_match      <= '0;
+      cpl_bank_match <= '0;
+    end else if (cpl_valid) begin
+      cpl_match      <= 2'(cpl_in_match >> pass_count);
+      cpl_bank_match <= 2'(cpl_in_bank >> pass_count);
+    end else begin
+      cpl_match      <= 2'(cpl_held_match >> pass_count);
+      cpl_bank_match <= 2'(cpl_held_bank >> pass_count);
+    end
+  end
+
+  for (genvar k = 0; k < POOL; k++) begin : g_pool_match
+    for (genvar offset = 0; offset < 4; offset++) begin : g_window
+      assign pool_held_match[k][offset] = pool_tag[k] == window_tag[offset];
+      assign pool_held_bank[k][offset]  = pool_tag[k][1:0] == window_tag[offset][1:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < POOL; k++) begin
+      if (reset) begin
+        pool_match[k]      <= '0;
+        pool_bank_match[k] <= '0;
+      end else if (pool_load[k]) begin
+        pool_match[k]      <= 2'(cpl_held_match >> pass_count);
+        pool_bank_match[k] <= 2'(cpl_held_bank >> pass_count);
+      end else begin
+        pool_match[k]      <= 2'(pool_held_match[k] >> pass_count);
+        pool_bank_match[k] <= 2'(pool_held_bank[k] >> pass_count);
+      end
+    end
+  end
+
+  // -----------------------------------------------------------------------------
   // Write choice
   // -----------------------------------------------------------------------------
 
@@ -277,21 +349,20 @@ module dte_rob (
   // registers. The write goes to another bank when any line waits for one,
   // so the late pass decision only blocks the chosen write, and only when it
   // had to fall back to the candidate's bank.
-  logic [POOL-1:0] pool_waiting;
-  logic [POOL-1:0] pool_clear;
-  logic [POOL-1:0] clear_oldest;
-  logic [POOL-1:0] waiting_oldest;
-  logic [POOL-1:0] write_pick;
-  logic            cpl_waiting;
-  logic            cpl_clear;
-  logic            write_from_pool;
-  logic            write_from_cpl;
-  logic [7:0]      write_tag;
-  logic [511:0]    write_data;
-  logic            write_line;
-  logic            write_conflict;
-  logic            write_commit;
-  logic            bank_read;
+  logic [1:0][POOL-1:0] option_clear;
+  logic [1:0][POOL-1:0] option_pick;
+  logic [1:0]           option_from_pool;
+  logic [1:0]           option_any_clear;
+  logic [POOL-1:0]      write_pick;
+  logic                 cpl_waiting;
+  logic                 write_from_pool;
+  logic                 write_from_cpl;
+  logic [7:0]           write_tag;
+  logic [511:0]         write_data;
+  logic                 write_line;
+  logic                 write_conflict;
+  logic                 write_commit;
+  logic                 bank_read;
 
   function automatic logic [POOL-1:0] oldest(input logic [POOL-1:0] entries,
                                              input logic [POOL*POOL-1:0] older);
@@ -305,24 +376,32 @@ module dte_rob (
     end
   endfunction
 
-  // A line in another bank than the candidate's is never the candidate, so
-  // the clear sets need no tag compare and no candidate check.
-  for (genvar k = 0; k < POOL; k++) begin : g_pool_wait
-    assign pool_waiting[k] = pool_valid[k] && !pool_hit[k];
-    assign pool_clear[k]   = pool_valid[k] && pool_tag[k][1:0] != cand_bank;
-  end
-
-  assign cpl_waiting = cpl_pending && !cand_bypass;
-  assign cpl_clear   = cpl_pending && cpl_tag_q[1:0] != cand_bank;
-
-  assign clear_oldest   = oldest(pool_clear, pool_older);
-  assign waiting_oldest = oldest(pool_waiting, pool_older);
-
+  // Both candidate options are decided from flops, and the candidate only
+  // picks one at the end, because the head flags come from the ring and
+  // arrive late at the 512-bit write mux.
   // Priority: a pool line clear of the candidate's bank, the completion
   // register clear of it, then the oldest line left.
-  assign write_from_pool = pool_clear != '0 || (pool_waiting != '0 && !cpl_clear);
+  for (genvar option = 0; option < 2; option++) begin : g_option
+    logic [POOL-1:0] waiting;
+    logic            cpl_clear;
+
+    for (genvar k = 0; k < POOL; k++) begin : g_entry
+      assign waiting[k]              = pool_valid[k] && !pool_match[k][option];
+      assign option_clear[option][k] = pool_valid[k] && !pool_bank_match[k][option];
+    end
+
+    assign cpl_clear                = cpl_pending && !cpl_bank_match[option];
+    assign option_any_clear[option] = option_clear[option] != '0 || cpl_clear;
+    assign option_from_pool[option] = option_clear[option] != '0 || (waiting != '0 && !cpl_clear);
+    assign option_pick[option]      = !option_from_pool[option] ? '0
+                                    : option_clear[option] != '0 ? oldest(option_clear[option], pool_older)
+                                    : oldest(waiting, pool_older);
+  end
+
+  assign cpl_waiting     = cpl_pending && !cand_bypass;
+  assign write_from_pool = option_from_pool[cand_second];
   assign write_from_cpl  = !write_from_pool && cpl_waiting;
-  assign write_pick      = {POOL{write_from_pool}} & (pool_clear != '0 ? clear_oldest : waiting_oldest);
+  assign write_pick      = option_pick[cand_second];
 
   always_comb begin
     write_tag  = write_from_cpl ? cpl_tag_q : '0;
@@ -336,7 +415,7 @@ module dte_rob (
   assign write_line     = write_from_pool || (write_from_cpl && cpl_line);
   // The chosen line is in the candidate's bank exactly when nothing clear of
   // it waits, which avoids decoding the pick again.
-  assign write_conflict = cand_from_bank && pool_clear == '0 && !cpl_clear;
+  assign write_conflict = cand_from_bank && !option_any_clear[cand_second];
   assign bank_read      = cand_pass && cand_from_bank;
   assign write_commit   = write_line && !(cand_pass && write_conflict);
   assign pool_write     = {POOL{write_commit}} & write_pick;
@@ -448,27 +527,27 @@ module dte_rob (
   // A credit goes out in the cycle after its line leaves the register or the
   // pool, so the host can send again three cycles after it sent. Each cycle
   // returns at most one credit for a drop or a list line, one for a write and
-  // one for a forward. The count is formed for a hold and for a pass, and the
-  // late pass decision picks one.
-  logic       credit_cpl;
-  logic [3:0] credit_owed;
-  logic [3:0] hold_total;
-  logic [3:0] pass_total;
-  logic       hold_send;
-  logic       pass_send;
-  logic [3:0] hold_owed;
-  logic [3:0] pass_owed;
-  logic       credit_send;
+  // one for a forward. The count left after each possible number of returns
+  // is formed from the register alone, and the late returns only select one.
+  logic            credit_cpl;
+  logic [3:0]      credit_owed;
+  logic [3:0][3:0] owed_after;
+  logic [1:0]      hold_returns;
+  logic [1:0]      pass_returns;
+  logic [1:0]      credit_returns;
+  logic            credit_send;
 
-  assign credit_cpl = cpl_drop || cpl_list;
-  assign hold_total = credit_owed + 4'(credit_cpl) + 4'(write_line);
-  assign pass_total = credit_owed + 4'(credit_cpl) + 4'(write_line && !write_conflict) + 4'(forward_early);
-  assign hold_send  = hold_total != 4'd0;
-  assign pass_send  = pass_total != 4'd0;
-  assign hold_owed  = hold_total - 4'(hold_send);
-  assign pass_owed  = pass_total - 4'(pass_send);
+  for (genvar returns = 0; returns < 4; returns++) begin : g_owed
+    assign owed_after[returns] = credit_owed != 4'd0 ? credit_owed + 4'(returns) - 4'd1
+                               : returns != 0 ? 4'(returns) - 4'd1
+                               : 4'd0;
+  end
 
-  assign credit_send = cand_pass ? pass_send : hold_send;
+  assign credit_cpl     = cpl_drop || cpl_list;
+  assign hold_returns   = 2'(credit_cpl) + 2'(write_line);
+  assign pass_returns   = 2'(credit_cpl) + 2'(write_line && !write_conflict) + 2'(forward_early);
+  assign credit_returns = cand_pass ? pass_returns : hold_returns;
+  assign credit_send    = credit_owed != 4'd0 || credit_returns != 2'd0;
 
   // A credit dropped while the ports close is restored by the reset that
   // always follows one cycle later.
@@ -476,7 +555,7 @@ module dte_rob (
     if (reset) begin
       credit_owed <= CPL_CREDITS;
     end else begin
-      credit_owed <= cand_pass ? pass_owed : hold_owed;
+      credit_owed <= owed_after[credit_returns];
     end
   end
 
@@ -726,6 +805,18 @@ module dte_rob (
       assert (!(cpl_forwarded && cpl_written));
       assert (!cand_in_pool || cand_valid);
       assert (!write_line || write_conflict == (cand_from_bank && write_tag[1:0] == cand_bank));
+      assert (!head_valid[0] || next_tag == head_tag + 8'd1);
+      assert (!cpl_pending || cpl_match == cpl_held_match[1:0]);
+      assert (!cpl_pending || cpl_bank_match == cpl_held_bank[1:0]);
+    end
+  end
+
+  for (genvar k = 0; k < POOL; k++) begin : g_pool_check
+    always @(posedge clk) begin
+      if (!reset) begin
+        assert (!pool_valid[k] || pool_match[k] == pool_held_match[k][1:0]);
+        assert (!pool_valid[k] || pool_bank_match[k] == pool_held_bank[k][1:0]);
+      end
     end
   end
 
