@@ -306,18 +306,27 @@ module dte_rob (
     assign cpl_held_bank[offset]  = cpl_tag_q[1:0] == window_tag[offset][1:0];
   end
 
+  // The completion register's compares are stored raw with the pass count
+  // and shifted a cycle later, so that the completion port feeds only an
+  // 8-bit compare before its flops and no late pass decision.
+  logic [3:0] cpl_match_raw;
+  logic [3:0] cpl_bank_raw;
+  logic [1:0] pass_count_q;
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      cpl_match      <= '0;
-      cpl_bank_match <= '0;
-    end else if (cpl_valid) begin
-      cpl_match      <= 2'(cpl_in_match >> pass_count);
-      cpl_bank_match <= 2'(cpl_in_bank >> pass_count);
+      cpl_match_raw <= '0;
+      cpl_bank_raw  <= '0;
+      pass_count_q  <= '0;
     end else begin
-      cpl_match      <= 2'(cpl_held_match >> pass_count);
-      cpl_bank_match <= 2'(cpl_held_bank >> pass_count);
+      cpl_match_raw <= cpl_valid ? cpl_in_match : cpl_held_match;
+      cpl_bank_raw  <= cpl_valid ? cpl_in_bank : cpl_held_bank;
+      pass_count_q  <= pass_count;
     end
   end
+
+  assign cpl_match      = 2'(cpl_match_raw >> pass_count_q);
+  assign cpl_bank_match = 2'(cpl_bank_raw >> pass_count_q);
 
   for (genvar k = 0; k < POOL; k++) begin : g_pool_match
     for (genvar offset = 0; offset < 4; offset++) begin : g_window
