@@ -1,6 +1,6 @@
-=============================================
+================================================
 Runs cts-1 and grt-1: first clock tree and route
-=============================================
+================================================
 
 1 Setup
 =======

@@ -1,6 +1,6 @@
-=================================================
+====================================================
 Run place-2: placed timing after the RTL timing pass
-=================================================
+====================================================
 
 1 Setup
 =======

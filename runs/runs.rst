@@ -70,5 +70,25 @@ macros add 15,842 um2. A dash means the figure does not exist at that stage.
      - -
      - 16,513
      - place-2
+   * - place-3
+     - 906b831
+     - detailed placement
+     - -66.0
+     - -0.134
+     - not run
+     - -
+     - -
+     - 16,242
+     - place-3
+   * - place-4
+     - ede7b5a
+     - detailed placement
+     - +8.25
+     - 0
+     - -16.7 (ideal clocks)
+     - -
+     - -
+     - 16,188
+     - place-3
 
 The bench's rate runs are recorded in bench-rate.

@@ -9,11 +9,12 @@ bytes into a dense 512-bit stream for the packet builder. The block is
 implemented flat in ASAP7 at 1.125 GHz with OpenROAD-flow-scripts, with eleven
 SRAM macros in two rows around a logic band.
 
-![Placed base revision, run place-2: the two macro rows, u_meta at the east end, pins on their edges](runs/place-2.png)
+![Placed base revision, run place-4: the two macro rows, u_meta at the east end, pins on their edges](runs/place-4.png)
 
 **Status: not signed off.** The design has been synthesized and placed at full
-size; the clock tree and global route have run on an earlier netlist; detailed
-routing, GDS, the full sign-off and the second revision have not run yet. Every
+size and meets setup at placement; the clock tree and global route have run on
+an earlier netlist only; detailed routing, GDS, the full sign-off and the second
+revision have not run yet. RTL freeze has not been declared. Every
 open item stands in `signoff/pending` with its figure.
 
 ## Targets and measured results
@@ -23,21 +24,21 @@ the design it was made on.
 
 | Target (the specification's) | Measured | Run, commit | State |
 |---|---|---|---|
-| core_clk 888.8 ps, setup at SS 0.63 V 100 C, 27 ps uncertainty, 5% OCV | WNS -48.4 ps, TNS -6.68 ns after detailed placement (placed target: -44 ps) | place-2, 43ada33 | open |
-| fabric_clk 2.0 ns, 60 ps uncertainty | +468.9 ps after detailed placement | place-2, 43ada33 | met at placement |
+| core_clk 888.8 ps, setup at SS 0.63 V 100 C, 27 ps uncertainty, 5% OCV | WNS +8.25 ps, TNS 0 after detailed placement (placed target: -44 ps) | place-4, ede7b5a | met at placement; not yet timed after the tree and routing |
+| fabric_clk 2.0 ns, 60 ps uncertainty | shortest period 1567 ps after detailed placement (+433 ps) | place-4, ede7b5a | met at placement |
 | Hold at SS and FF, 8 ps uncertainty | -101 ps at FF after clock-tree repair, 19,520 hold buffers | cts-1, a83c63a | open |
 | Port budgets (cpl 445, req 400, stream 355, desc 355, AHB 1000 ps) | in both SDCs, from the mean clock arrival; held by `signoff run --early` in CI | CI | constrained, not yet timed on a tree |
-| Stream rate, 8 beats in 9 cycles (workload run) | 31999 beats in 36000 cycles (0.88886) | bench-4, 81065e0 | met (debug build of the same bench; sign-off's goal check to be repeated) |
+| Stream rate, 8 beats in 9 cycles (workload run) | 31999 beats in 36000 cycles (0.88886); sign-off's goal check passes | bench-4, ede7b5a | met |
 | Jobs of 16 blocks and adjacent blocks at 8 in 9 | 2662 / 3000 (0.8873) and 2660 / 3000 (0.8867) | bench-3, 27dcffd | open |
 | Small blocks, up to two a cycle | coalescer: two a cycle; stream: 1.1 blocks a cycle for 1 to 32-byte blocks, bounded at 1.6 by the completion port | bench small, 43ada33 | open (bound derived in the specification) |
 | Head line to first beat at most 8 cycles | 8 cycles | bench min_rtt, 43ada33 | met, no margin |
-| SLVT at most 35% of cells | 3.1% | place-2, 43ada33 | met at placement |
-| Utilization 44% | 44.30% | place-2, 43ada33 | met at placement |
-| Outline about 1.4:1, long side east-west | die 322.9 x 231.4 um (1.40:1), trial outline | place-2, 43ada33 | set at RTL freeze |
-| About 50,000 placed cells, 11 SRAM macros | 105,415 synthesized, 107,996 placed plus 8,889 taps; 11 macros | synth-1, place-2 | planned size corrected (see synth-1) |
-| Signals on M1 to M7, supplies on M8 and M9, every third M7 track free | MAX_ROUTING_LAYER M7, 1,682 reserved M7 tracks obstructed, none covered by a strap | place-2 floorplan check | met at placement; routed layers not yet checked |
+| SLVT at most 35% of cells | 3.9% | place-4, ede7b5a | met at placement |
+| Utilization 44% | 44.27% | place-4, ede7b5a | met at placement |
+| Outline about 1.4:1, long side east-west | die 321.4 x 230.3 um (1.40:1), trial outline | place-4, ede7b5a | set at RTL freeze |
+| About 50,000 placed cells, 11 SRAM macros | 102,118 placed plus 8,857 taps, before the clock tree and hold buffers; 11 macros | synth-1, place-4 | planned size corrected (see synth-1) |
+| Signals on M1 to M7, supplies on M8 and M9, every third M7 track free | MAX_ROUTING_LAYER M7, every third M7 track obstructed across the outline, none covered by a strap | place-4 floorplan check | met at placement; routed layers not yet checked |
 | Static IR drop at most 2% per rail | 4.39% (flow estimate, stock activity, not the sign-off figure) | cts-1, a83c63a | open |
-| Full scan, chains of at most 500 flops | 52 chains, longest 480 flops, one domain each | place-2 floorplan check | met; scan shift simulation of the final netlist not run |
+| Full scan, chains of at most 500 flops | 52 chains, longest 481 flops, one domain each | place-4 floorplan check | met; scan shift simulation of the final netlist not run |
 | Second revision at 48%, pins frozen | not started | none | open |
 | DRC and LVS | not run (no GDS) | none | open |
 
