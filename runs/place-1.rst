@@ -45,6 +45,13 @@ endpoints worse than -44 ps)::
     u_packer -> u_packer      n=17   worst=-151.8  job_count[0] -> job_count[4]
     u_rob -> u_dq_hi          n=8    worst=-118.1  lookup_tag[0] -> u_dq_hi.u_macro/addr_in[0]
 
+Hold buffers at the macro inputs were counted apart from the placed cells:
+at the fast corner with ideal clocks the worst macro input missed hold by
+14.3 ps, which at about 10 ps a BUFx2 asks for 13 buffers, so about 100,871
+cells with them. The plan's worst case of five buffers on each of the 2,784
+macro inputs would give about 114,800. The clock tree decides the real figure
+(run cts-1 inserted 19,520 hold buffers in all).
+
 3 Diagnosis
 ===========
 
