@@ -90,5 +90,15 @@ macros add 15,842 um2. A dash means the figure does not exist at that stage.
      - -
      - 16,188
      - place-3
+   * - cts-2
+     - ede7b5a
+     - clock tree and repair, stopped in the hold pass
+     - -99.4
+     - -3.13
+     - -175.6
+     - -
+     - -
+     - not recorded
+     - cts-2
 
 The bench's rate runs are recorded in bench-rate.

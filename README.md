@@ -12,9 +12,9 @@ SRAM macros in two rows around a logic band.
 ![Placed base revision, run place-4: the two macro rows, u_meta at the east end, pins on their edges](runs/place-4.png)
 
 **Status: not signed off.** The design has been synthesized and placed at full
-size and meets setup at placement; the clock tree and global route have run on
-an earlier netlist only; detailed routing, GDS, the full sign-off and the second
-revision have not run yet. RTL freeze has not been declared. Every
+size and meets setup at placement; the clock tree misses setup and hold
+(run cts-2) and global route has run on an earlier netlist only; detailed
+routing, GDS, the full sign-off and the second revision have not run yet. RTL freeze has not been declared. Every
 open item stands in `signoff/pending` with its figure.
 
 ## Targets and measured results
@@ -26,7 +26,7 @@ the design it was made on.
 |---|---|---|---|
 | core_clk 888.8 ps, setup at SS 0.63 V 100 C, 27 ps uncertainty, 5% OCV | WNS +8.25 ps, TNS 0 after detailed placement (placed target: -44 ps) | place-4, ede7b5a | met at placement; not yet timed after the tree and routing |
 | fabric_clk 2.0 ns, 60 ps uncertainty | shortest period 1567 ps after detailed placement (+433 ps) | place-4, ede7b5a | met at placement |
-| Hold at SS and FF, 8 ps uncertainty | -101 ps at FF after clock-tree repair, 19,520 hold buffers | cts-1, a83c63a | open |
+| Hold at SS and FF, 8 ps uncertainty | -175.6 ps after clock-tree repair with 23,516 hold buffers; setup -99.4 ps after the tree | cts-2, ede7b5a | open |
 | Port budgets (cpl 445, req 400, stream 355, desc 355, AHB 1000 ps) | in both SDCs, from the mean clock arrival; held by `signoff run --early` in CI | CI | constrained, not yet timed on a tree |
 | Stream rate, 8 beats in 9 cycles (workload run) | 31999 beats in 36000 cycles (0.88886); sign-off's goal check passes | bench-4, ede7b5a | met |
 | Jobs of 16 blocks and adjacent blocks at 8 in 9 | 2662 / 3000 (0.8873) and 2660 / 3000 (0.8867) | bench-3, 27dcffd | open |
@@ -55,7 +55,8 @@ Icarus Verilog 13, and rumur for `make model`.
 lock,design,bench,mutants`, the four-state Icarus check, synthesis and
 placement through the flow, the placement checks (macro legality and supply
 pins), the floorplan and scan check, and `signoff run --early` on the placed
-database. It prints `ci: N passed, N failed`.
+database. It prints `ci: N passed, N failed`; in a fresh clone at commit 906b831 it gave
+10 passed, 0 failed in about 22 minutes.
 
 Other targets:
 
