@@ -55,8 +55,8 @@ Icarus Verilog 13, and rumur for `make model`.
 lock,design,bench,mutants`, the four-state Icarus check, synthesis and
 placement through the flow, the placement checks (macro legality and supply
 pins), the floorplan and scan check, and `signoff run --early` on the placed
-database. It prints `ci: N passed, N failed`; in a fresh clone at commit 906b831 it gave
-10 passed, 0 failed in about 22 minutes.
+database. It prints `ci: N passed, N failed`; in a fresh clone at commit 7235ccc it gave
+10 passed, 0 failed in about 26 minutes.
 
 Other targets:
 
