@@ -5,9 +5,10 @@
 
 # Run as: DTE_ODB=placed.odb DTE_FLOW_CONFIG=flow/config.mk openroad -exit check_floorplan.tcl
 # With DTE_STAGE=final the database is the routed one, whose utilization is
-# reported only.
-# With DTE_SELFTEST_DIR set, one macro and then one pin are moved in a copy
-# of the database written there, and each move must fail its target.
+# reported only and which must hold routed signal wires.
+# With DTE_SELFTEST_DIR set, a macro is moved, a signal wire is added on a
+# reserved M7 track and a pin is moved in a copy of the database written
+# there, and each fault must fail its target.
 
 foreach name {DTE_ODB DTE_FLOW_CONFIG} {
     if {![info exists ::env($name)] || ![file exists $::env($name)]} {
@@ -129,6 +130,139 @@ proc pins {} {
         }
     }
     return $found
+}
+
+# Reserved M7 tracks that an x span crosses, each track taken at its width
+proc reserved_tracks_crossed {tracks half xmin xmax} {
+    set origin [lindex $tracks 0]
+    set pitch  [expr {[lindex $tracks 1] - $origin}]
+    set first  [expr {max(0, int(ceil(($xmin - $half - $origin) / double($pitch))))}]
+    set last   [expr {min([llength $tracks] - 1, int(floor(($xmax + $half - $origin) / double($pitch))))}]
+    set crossed 0
+    for {set track [expr {$first + (3 - $first % 3) % 3}]} {$track <= $last} {incr track 3} {
+        set x [lindex $tracks $track]
+        if {$x + $half > $xmin && $x - $half < $xmax} {
+            incr crossed
+        }
+    }
+    return $crossed
+}
+
+# -----------------------------------------------------------------------------
+# Routed wires
+# -----------------------------------------------------------------------------
+
+# The Tcl interface has no dbWireShapeItr, so wire_shapes replays the decoder
+# stream the way that iterator reads it. A segment end without an extension
+# reaches half the width past its point, a wrong-way segment takes the
+# wrong-way width, and a via is placed at the last point. Patches (RECT) are
+# read from the raw wire data because getRect has no Tcl binding.
+set wire_decoder [odb::dbWireDecoder]
+set wire_opcodes {}
+foreach name {PATH JUNCTION SHORT VWIRE POINT POINT_EXT VIA TECH_VIA RECT ITERM BTERM RULE END_DECODE} {
+    dict set wire_opcodes [set ::odb::dbWireDecoder_$name] $name
+}
+set known_layers {}
+set known_vias   {}
+
+# Number, half width, wrong-way half width and direction of a layer
+proc layer_facts {layer} {
+    global known_layers
+    if {![dict exists $known_layers $layer]} {
+        dict set known_layers $layer [list [$layer getNumber] [expr {[$layer getWidth] / 2}] \
+                                         [expr {[$layer getWrongWayWidth] / 2}] [$layer getDirection]]
+    }
+    return [dict get $known_layers $layer]
+}
+
+proc via_shapes {via x y} {
+    global known_vias
+    if {![dict exists $known_vias $via]} {
+        dict set known_vias $via [lmap box [$via getBoxes] {
+            list [lindex [layer_facts [$box getTechLayer]] 0] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        }]
+    }
+    return [lmap box [dict get $known_vias $via] {
+        lassign $box number x0 y0 x1 y1
+        list $number [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]
+    }]
+}
+
+proc segment {number side x0 y0 ext0 x1 y1 ext1} {
+    if {$x0 > $x1 || $y0 > $y1} {
+        lassign [list $x1 $y1 $ext1 $x0 $y0 $ext0] x0 y0 ext0 x1 y1 ext1
+    }
+    if {$x0 == $x1} {
+        return [list $number [expr {$x0 - $side}] [expr {$y0 - $ext0}] [expr {$x1 + $side}] [expr {$y1 + $ext1}]]
+    }
+    return [list $number [expr {$x0 - $ext0}] [expr {$y0 - $side}] [expr {$x1 + $ext1}] [expr {$y1 + $side}]]
+}
+
+proc wire_shapes {wire} {
+    global wire_decoder wire_opcodes
+    set shapes {}
+    set started 0
+    set rule_width 0
+    $wire_decoder begin $wire
+    while {[set opcode [dict get $wire_opcodes [$wire_decoder next]]] ne "END_DECODE"} {
+        switch -- $opcode {
+            PATH - JUNCTION - SHORT - VWIRE {
+                lassign [layer_facts [$wire_decoder getLayer]] number half wrong_half direction
+                set started 0
+                set rule_width 0
+            }
+            RULE {
+                set half [expr {[[$wire_decoder getRule] getWidth] / 2}]
+                set rule_width 1
+            }
+            VIA - TECH_VIA {
+                set via [expr {$opcode eq "VIA" ? [$wire_decoder getVia] : [$wire_decoder getTechVia]}]
+                lappend shapes {*}[via_shapes $via $x $y]
+                set facts [layer_facts [$wire_decoder getLayer]]
+                if {$rule_width} {
+                    set number [lindex $facts 0]
+                } else {
+                    lassign $facts number half wrong_half direction
+                }
+                set ext ""
+            }
+            POINT - POINT_EXT {
+                if {$opcode eq "POINT"} {
+                    lassign [$wire_decoder getPoint] next_x next_y
+                    set next_ext ""
+                } else {
+                    lassign [$wire_decoder getPoint_ext] next_x next_y next_ext
+                }
+                if {!$started} {
+                    set started 1
+                } elseif {$next_x == $x && $next_y == $y} {
+                    # A repeated point sets or clears the extension, else it is a square patch.
+                    if {$next_ext ne ""} {
+                        set ext $next_ext
+                    } elseif {$ext ne ""} {
+                        set ext ""
+                    } else {
+                        lappend shapes [segment $number $half $x $y $half $x $y $half]
+                    }
+                    continue
+                } else {
+                    set side $half
+                    if {!$rule_width && (($next_y == $y && $direction eq "VERTICAL") || ($next_x == $x && $direction eq "HORIZONTAL"))} {
+                        set side $wrong_half
+                    }
+                    lappend shapes [segment $number $side $x $y [expr {$ext eq "" ? $half : $ext}] \
+                                        $next_x $next_y [expr {$next_ext eq "" ? $half : $next_ext}]]
+                }
+                lassign [list $next_x $next_y $next_ext] x y ext
+            }
+            RECT {
+                set index [$wire_decoder getJunctionId]
+                lassign [lmap offset {0 1 2 3} {$wire getData [expr {$index + $offset}]}] x0 y0 x1 y1
+                lappend shapes [list $number [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]]
+            }
+        }
+    }
+    return $shapes
 }
 
 # -----------------------------------------------------------------------------
@@ -450,19 +584,67 @@ proc check_all {} {
             foreach wire [$net getSWires] {
                 foreach box [$wire getWires] {
                     if {[$box isVia] || [$box getTechLayer] ne $m7} continue
-                    set first [expr {int(ceil(([$box xMin] - $half - [lindex $tracks 0]) / double([lindex $tracks 1] - [lindex $tracks 0])))}]
-                    set last  [expr {int(floor(([$box xMax] + $half - [lindex $tracks 0]) / double([lindex $tracks 1] - [lindex $tracks 0])))}]
-                    for {set track $first} {$track <= $last} {incr track} {
-                        set x [expr {[lindex $tracks 0] + $track * ([lindex $tracks 1] - [lindex $tracks 0])}]
-                        if {$track % 3 == 0 && $x + $half > [$box xMin] && $x - $half < [$box xMax]} {
-                            incr on_track
-                        }
-                    }
+                    incr on_track [reserved_tracks_crossed $tracks $half [$box xMin] [$box xMax]]
                 }
             }
         }
         result m7_reservation [expr {$missing == 0 && $on_track == 0 && $reserved > 0}] \
             "[llength $tracks] M7 tracks, $reserved reserved, $missing without a full-height obstruction, $on_track supply shapes on them"
+    }
+
+    # Every net but the supplies is a signal, whether or not it is special.
+    target routed_wires {
+        set m7     [$tech findLayer M7]
+        set top    [lindex [layer_facts $m7] 0]
+        set half   [expr {[$m7 getWidth] / 2}]
+        set tracks [[$block findTrackGrid $m7] getGridX]
+        set routed 0
+        set on_track 0
+        set above 0
+        set on_track_nets {}
+        set above_nets {}
+        foreach net [$block getNets] {
+            if {[$net getSigType] in {POWER GROUND}} continue
+            set name [$net getName]
+            set wire [$net getWire]
+            set shapes [expr {$wire eq "NULL" ? {} : [wire_shapes $wire]}]
+            if {[llength $shapes]} { incr routed }
+            foreach shape $shapes {
+                lassign $shape number xmin ymin xmax ymax
+                if {$number > $top} {
+                    incr above
+                    dict set above_nets $name 1
+                } elseif {$number == $top && [reserved_tracks_crossed $tracks $half $xmin $xmax]} {
+                    incr on_track
+                    dict set on_track_nets $name 1
+                }
+            }
+            foreach special [$net getSWires] {
+                foreach box [$special getWires] {
+                    if {[$box isVia]} {
+                        set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+                        set layer [$via getTopLayer]
+                    } else {
+                        set layer [$box getTechLayer]
+                    }
+                    if {[lindex [layer_facts $layer] 0] > $top} {
+                        incr above
+                        dict set above_nets $name 1
+                    }
+                }
+            }
+        }
+        set figure "$routed routed signal nets, $on_track M7 shapes on reserved tracks"
+        if {$on_track} { append figure " ([join [lrange [dict keys $on_track_nets] 0 4] {, }])" }
+        append figure ", $above shapes above M7"
+        if {$above} { append figure " ([join [lrange [dict keys $above_nets] 0 4] {, }])" }
+        if {$routed} {
+            result routed_wires [expr {$on_track == 0 && $above == 0}] $figure
+        } elseif {$::stage eq "final"} {
+            result routed_wires 0 "no routed wires, $figure"
+        } else {
+            puts "INFO routed_wires: no routed signal wire in the placed database, judged on the final layout"
+        }
     }
 
     target routing_layers {
@@ -574,6 +756,24 @@ check_all
 if {"macros_below_strip" in $failed} { incr caught }
 $inst setLocation $x $y
 
+set m7     [$tech findLayer M7]
+set tracks [[$block findTrackGrid $m7] getGridX]
+set track  [expr {[llength $tracks] / 6 * 3}]
+set core   [$block getCoreArea]
+set y      [expr {([$core yMin] + [$core yMax]) / 2}]
+set net    [odb::dbNet_create $block selftest_m7_wire]
+set encoder [odb::dbWireEncoder]
+$encoder begin [odb::dbWire_create $net]
+$encoder newPath $m7 ROUTED
+$encoder addPoint [lindex $tracks $track] $y
+$encoder addPoint [lindex $tracks $track] [expr {$y + 2 * $dbu}]
+$encoder end
+write_db [file join $::env(DTE_SELFTEST_DIR) wire_on_track.odb]
+puts "selftest: 2 um signal wire on reserved M7 track $track"
+check_all
+if {"routed_wires" in $failed} { incr caught }
+odb::dbNet_destroy $net
+
 set geometry [outline]
 place_pin -pin_name {cpl_data[300]} -layer M4 -location [list [dict get $geometry die_lx] [expr {[dict get $geometry keepout] + 4.0}]] \
     -pin_size {0.192 0.024} -force_to_die_boundary
@@ -582,5 +782,5 @@ puts "selftest: cpl_data\[300\] moved into the strip margin"
 check_all
 if {"side_pins_below_strip" in $failed} { incr caught }
 
-puts [expr {$caught == 2 ? "check_floorplan selftest: PASS (2 of 2 faults caught)" : "check_floorplan selftest: FAIL ($caught of 2 faults caught)"}]
-exit [expr {$caught == 2 ? 0 : 1}]
+puts [expr {$caught == 3 ? "check_floorplan selftest: PASS (3 of 3 faults caught)" : "check_floorplan selftest: FAIL ($caught of 3 faults caught)"}]
+exit [expr {$caught == 3 ? 0 : 1}]

@@ -32,7 +32,7 @@ step() {
 # -----------------------------------------------------------------------------
 
 step lint        scripts/lint.sh
-step function    signoff run signoff/dte.toml --only lock,design,bench,mutants --out build/signoff/ci-function
+step function    signoff run signoff/dte.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 step xcheck      scripts/xcheck.sh
 step xcheck-bad  scripts/xcheck.sh --selftest
 
