@@ -149,7 +149,9 @@ gates, so the parent must hold it low in functional operation. Capture uses the 
 
 The second revision keeps the netlist, the macro positions and all pins on the south, east and west
 edges. Its outline is shorter by the strip depth S, which is one twelfth of the core height rounded up
-to the 0.27 um row grid (18.9 um in the first trial, fixed with the outline at RTL freeze). The north pins move down
+to the 0.27 um row grid and then to whole rows that reach 48%. With the outline fixed at RTL freeze (core
+319.248 x 228.150 um, 845 rows), S is 72 rows or 19.44 um, and the core of 773 rows takes the first
+revision's 43.96% to 48.01% (section 12.7 of the specification). The north pins move down
 by S with their order and spacing kept. The send engine takes the strip. The reserved M7 tracks keep
 their x positions. Cell placement, the clock tree and routing are new, so the second revision has a
 separate timing model and parasitics, and its interface timing is the same against the same limits.

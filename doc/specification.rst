@@ -64,7 +64,8 @@ in the following table.
 2                  96,741  21,923
 =================  ======  ==========
 
-A step moves 7,657 cells against the estimate of roughly 6,000. The planned size of about 50,000
+At RTL freeze (commit ede7b5a) synthesis gives 99,901 cells and 24,304 flip-flops with 2. A step
+moves 7,657 cells against the estimate of roughly 6,000. The planned size of about 50,000
 placed cells is corrected to the measured one. Neither setting comes near the plan, and 2 gives the
 small-block rate of section 1.2, so ``MERGE_SOURCES`` stays 2.
 
@@ -582,9 +583,8 @@ The two shift clocks are unrelated to each other. Scan capture uses the function
 9 Floorplan and clocking
 ------------------------
 
-The figures of this section come from the first trial synthesis and floorplan. They are trial
-figures and are fixed at RTL freeze (section 13). Coordinates are given from the die's lower left
-corner.
+The figures of this section are those of the synthesis and floorplan at RTL freeze (commit ede7b5a).
+Coordinates are given from the die's lower left corner.
 
 9.1 Outline
 ~~~~~~~~~~~
@@ -598,17 +598,17 @@ Item                                 Count   Size (um)            Area (um2)
 ===================================  ======  ===================  =============
 ``fakeram7_64x256``                  10      33.25 x 46.80        15,561
 ``fakeregfile_128x64``               1       8.36 x 33.60         281
-Standard cells after synthesis       96,741                       13,393
-Scan flop swap (added area)          21,923                       1,598
-Well taps (estimate)                 12,510                       365
-Total                                                             31,198
+Standard cells after synthesis       99,901                       14,034
+Scan flop swap (added area)          24,304                       1,772
+Well taps (estimate)                                              370
+Total                                                             32,018
 ===================================  ======  ===================  =============
 
-At 44% the core needs 70,905 um2. At 1.4:1, with the width rounded up to the 0.108 um grid and the
-height to the 0.27 um row grid, the core is 315.144 by 225.18 um (834 rows) and its utilization is
-43.96%. A margin of 1.08 um on each side keeps the M2 tracks in step with the rows, which gives a die
-of 317.304 by 227.34 um. The plan's estimate of 8,000 um2 of cells is replaced by these measured
-areas.
+At 44% the core needs 72,768 um2. At 1.4:1, with the width rounded up to the 0.108 um grid and the
+height to the 0.27 um row grid, the core is 319.248 by 228.15 um (845 rows, 72,836 um2) and its
+utilization is 43.96%. A margin of 1.08 um on each side keeps the M2 tracks in step with the rows,
+which gives a die of 321.408 by 230.31 um (74,023 um2). These figures are fixed in the flow settings as
+DIE_AREA and CORE_AREA. The plan's estimate of 8,000 um2 of cells is replaced by these measured areas.
 
 9.2 Macro placement
 ~~~~~~~~~~~~~~~~~~~
@@ -630,8 +630,8 @@ Band, east end       ``u_meta``                              12 um in from the e
 
 H is the core height and S the depth of the ceded strip (section 9.3). The bottom row is flipped so
 that both rows have their read-data pins nearest the band. An origin on a multiple of 48 nm puts the
-macro's M4 pins on M4 tracks. In the first trial the bottom row lies from 1.08 to 47.88 um and the top
-row from 151.2 to 198.0 um, which leaves a band 103.3 um high. A column takes 33.25 um of macro and
+macro's M4 pins on M4 tracks. With the frozen outline the bottom row lies from 1.08 to 47.88 um and the
+top row from 153.36 to 200.16 um, which leaves a band 105.5 um high. A column takes 33.25 um of macro and
 16.2 um of channel, so the five columns take 247.25 um and leave about 68 um at the east end.
 
 The low half of the completion bus (bytes 0 to 31) runs along the south side of the band and the high
@@ -717,6 +717,14 @@ Both clock pins are on the south edge near the middle. Each clock has a separate
 the test enable on ``scan_en``. A clock gate serves each register group of 16 bits or more that has a
 load enable. The clock arrival at the macros is planned against the registers that feed them, because
 each fakeram input needs about 50 ps of hold at all corners (an estimate, typical-only model).
+
+Before the tree is built, each clock gate with more than 24 registers is split into copies of at most
+24 registers each, placed at the centre of their registers. The copies share the enable and test
+enable, so the netlist stays equivalent. A gate in front of several hundred registers would head a deep
+subtree and be clocked far ahead of its registers. The tree builder balances gates and macros by their
+insertion delay, and each SRAM clock pin is then moved one buffer up the tree, so that the macro is
+clocked ahead of the registers that write it while its 218 ps access time keeps the read data clear
+of hold at the registers it feeds.
 
 
 10 Timing
@@ -924,15 +932,15 @@ a line of 8 pairs lasts it 4 cycles at 2 pairs a cycle.
 ~~~~~~~~~~~~~~~~
 
 Moving utilization from 44% to 48% on the same cells and macros needs a core height of 44/48 = 11/12 of
-the base, so the strip is H/12 deep. It is rounded up to the 0.27 um row grid so that the second
-revision has whole rows, S = 0.27 ceil(H / 3.24). With the first trial's H of 225.18 um (834 rows),
-H/12 is 18.77 um and S is 70 rows, 18.9 um. The second revision's core is then 764 rows (206.28 um)
-high, and H - S - 8 um lies at 199.36 um, 1.36 um above the top macro row.
+the base, so the strip is at least H/12 deep, rounded up to the 0.27 um row grid, S = 0.27 ceil(H /
+3.24). The first revision's floorplan keeps its top macro row and its west and east pins below
+H - S - 8 um for that S.
 
-With the first trial's areas, and taps that fall with the rows, 70 rows give the second revision
-47.94%. The base outline is rounded up to 43.96%, so the 11/12 ratio lands 0.06 points short of 48%,
-and a strip of 71 rows would give 48.01%. The depth is set again from the frozen outline at RTL
-freeze.
+With the frozen outline (section 9.1), H is 228.15 um (845 rows), H/12 is 19.01 um and the rule gives 71
+rows. The base is 43.96%, and taps fall with the rows, so 71 rows give the second revision 47.94%. The
+strip is therefore 72 rows, 19.44 um, which leaves a core of 773 rows (208.71 um) at 48.01%. The top
+macro row ends at 200.16 um, 1.63 um below H - S - 8 um for 72 rows, and the west and east pins end
+2 um below H - S - 8 um for 71 rows, 9.73 um below the strip.
 
 12.8 Request credits
 ~~~~~~~~~~~~~~~~~~~~
@@ -946,17 +954,19 @@ delay. The counter holds up to 31 credits.
 13 Figures fixed at RTL freeze
 ------------------------------
 
-The trial figures in the following table are set again from the final synthesis and placement at RTL
-freeze. The outline then joins the sign-off limits.
+The figures in the following table were set from the synthesis and floorplan at RTL freeze (commit
+ede7b5a). The outline is fixed in the flow settings from then on.
 
 ==========================================  =========  ========================================
 Figure                                      Section    Set from
 ==========================================  =========  ========================================
-Cell count and flip-flops                   1.1        Final synthesis
+Cell count and flip-flops                   1.1        Synthesis at RTL freeze
 Outline (core width and height)             9.1        Measured cell area at 44%
-Macro rows and band height                  9.2        Final outline
-Pin spans                                   9.4        Final outline and band
-Power grid                                  9.6        Static IR drop on the final layout
-Chain lengths                               11.1       Final netlist
-Strip depth S                               12.7       Final core height
+Macro rows and band height                  9.2        Frozen outline
+Pin spans                                   9.4        Frozen outline and band
+Chain lengths                               11.1       Scan stitch of the frozen netlist
+Strip depth S                               12.7       Frozen core height
 ==========================================  =========  ========================================
+
+The power grid of section 9.6 is judged by the static IR drop on the final layout and is not frozen
+with the outline.

@@ -46,8 +46,11 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # Floorplan
 # -----------------------------------------------------------------------------
 
-# The outline follows the synthesized cell area at 44% utilization until
-# RTL freeze fixes DIE_AREA and CORE_AREA here.
+# Outline fixed at RTL freeze, from the synthesized cell area at 44%
+# utilization and 1.4:1 (outline.tcl derives it when these are unset). The
+# core is inset 1.08 um on every side.
+export DIE_AREA           = 0 0 321.408 230.310
+export CORE_AREA          = 1.080 1.080 320.328 229.230
 export DTE_UTILIZATION    = 44
 export DTE_ASPECT_RATIO   = 1.4
 export PRE_FLOORPLAN_TCL  = $(DTE_FLOW)/outline.tcl
@@ -77,13 +80,13 @@ export LAYER_PARASITICS_FILE = $(DTE_FLOW)/rc.tcl
 # Clock tree
 # -----------------------------------------------------------------------------
 
-# LVT buffers, with a BUFx12 at each root (set in the pre-tree hook). The
-# SRAM clock pins are kept off the tree and hung on it afterwards, each macro
-# through a BUFx12 of its own beside a register leaf, strong enough for the
-# 25 fF of each macro clock pin.
+# LVT buffers, with a BUFx12 at each root (set in the pre-tree hook). Clock
+# gates are split to 24 registers a copy before the tree, and each SRAM
+# clock pin is moved one buffer up the tree after it.
 export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export DTE_CTS_ROOT_BUF       = BUFx12_ASAP7_75t_L
-export DTE_CTS_SRAM_BUF       = BUFx12_ASAP7_75t_L
+export DTE_CTS_SRAM_LEVELS    = 1
+export DTE_CTS_GATE_SINKS     = 24
 
 export PRE_CTS_TCL            = $(DTE_FLOW)/cts_prepare.tcl
 export POST_CTS_TCL           = $(DTE_FLOW)/cts_repair.tcl

@@ -1,48 +1,96 @@
 # =============================================================================
 # cts_prepare.tcl
-# Clock tree root buffer and SRAM clock pins
+# Clock tree root buffer and clock gate split
 # =============================================================================
 
-# ORFS sources hooks inside a procedure, so the list that the post-tree hook
-# reads is global.
-global sram_clock_pins
-
 set_cts_config -root_buf $::env(DTE_CTS_ROOT_BUF)
-
-# -----------------------------------------------------------------------------
-# SRAM clock pins
-# -----------------------------------------------------------------------------
-
-# The tree builder would put the macros on a tree of their own, clocked well
-# ahead of the registers that feed them, and every macro input would then
-# need hold buffers. Their clock pins are taken off the clock nets here and
-# joined to leaves of the register tree after it is built.
 set block [ord::get_db_block]
-set clock_nets {}
-foreach clock [all_clocks] {
-    foreach source [get_property $clock sources] {
-        set term [$block findBTerm [get_full_name $source]]
-        if {$term ne "NULL" && [$term getNet] ne "NULL"} {
-            dict set clock_nets [[$term getNet] getName] [get_name $clock]
-        }
+
+# -----------------------------------------------------------------------------
+# Clock gate split
+# -----------------------------------------------------------------------------
+
+# A gate in front of several hundred registers sits at the root of a deep
+# subtree, so it is clocked well ahead of its registers, and its enable loses
+# that time. Each gate with more than DTE_CTS_GATE_SINKS registers is cloned,
+# and each copy takes a group of nearby registers. Sign-off proves a gate as
+# an enable, so the copies need no entry.
+proc sink_groups {sinks groups} {
+    if {$groups <= 1} {
+        return [list $sinks]
     }
+    set xs {}
+    set ys {}
+    foreach sink $sinks {
+        lassign [[$sink getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set keyed {}
+    foreach sink $sinks {
+        lappend keyed [list [lindex [[$sink getInst] getLocation] $axis] $sink]
+    }
+    set sorted {}
+    foreach pair [lsort -integer -index 0 $keyed] {
+        lappend sorted [lindex $pair 1]
+    }
+    set low_groups [expr {$groups / 2}]
+    set cut [expr {int(round([llength $sorted] * double($low_groups) / $groups))}]
+    return [concat [sink_groups [lrange $sorted 0 [expr {$cut - 1}]] $low_groups] \
+                   [sink_groups [lrange $sorted $cut end] [expr {$groups - $low_groups}]]]
 }
 
-set sram_clock_pins {}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
+proc group_centre {sinks} {
+    set sum_x 0
+    set sum_y 0
+    foreach sink $sinks {
+        lassign [[$sink getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    return [list [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]]
+}
+
+set gate_limit $::env(DTE_CTS_GATE_SINKS)
+set gates_split 0
+set gates_added 0
+foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} {
         continue
     }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || ![$iterm isInputSignal] || ![dict exists $clock_nets [$net getName]]} {
-            continue
+    set gated [[$gate findITerm GCLK] getNet]
+    set sinks {}
+    foreach iterm [$gated getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend sinks $iterm
         }
-        lappend sram_clock_pins [list $iterm [dict get $clock_nets [$net getName]]]
-        $iterm disconnect
     }
+    if {[llength $sinks] <= $gate_limit} {
+        continue
+    }
+    set groups [sink_groups $sinks [expr {int(ceil([llength $sinks] / double($gate_limit)))}]]
+    $gate setLocation {*}[group_centre [lindex $groups 0]]
+
+    set copy 0
+    foreach group [lrange $groups 1 end] {
+        incr copy
+        set clone [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_split$copy"]
+        foreach pin {CLK ENA SE} {
+            [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+        set net [odb::dbNet_create $block "[$gated getName]_split$copy"]
+        $net setSigType CLOCK
+        [$clone findITerm GCLK] connect $net
+        foreach sink $group {
+            $sink disconnect
+            $sink connect $net
+        }
+        $clone setLocation {*}[group_centre $group]
+        $clone setPlacementStatus PLACED
+        incr gates_added
+    }
+    incr gates_split
 }
-puts "cts_prepare: [llength $sram_clock_pins] SRAM clock pins taken off the clock nets"
-if {![llength $sram_clock_pins]} {
-    error "cts_prepare: no SRAM clock pin found on a clock net"
-}
+puts "cts_prepare: $gates_split clock gates over $gate_limit registers split, $gates_added copies added"

@@ -20,6 +20,7 @@ FINAL_ODB  = $(ECO_RESULTS)/6_final.odb
 # command line. DFFHQx4 is added because it has no scan twin.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 FLOW_CORES    = 8
+ROUTE_CORES   = 12
 
 orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
        DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
@@ -48,7 +49,7 @@ FLOORPLAN_INPUTS = $(FLOW_RESULTS)/1_synth.odb flow/config.mk@Floorplan \
 PLACE_INPUTS     = $(FLOW_RESULTS)/2_floorplan.odb flow/config.mk@Placement flow/scan_stitch.tcl
 RESIZE_INPUTS    = $(PLACED_ODB) flow/config.mk@Placement
 CTS_INPUTS       = $(FLOW_RESULTS)/3_place.odb flow/config.mk@Clock\ tree \
-                   flow/cts_prepare.tcl flow/cts_repair.tcl
+                   flow/cts_prepare.tcl flow/cts_repair.tcl flow/sram_clocks.tcl
 GRT_INPUTS       = $(FLOW_RESULTS)/4_cts.odb flow/config.mk@Routing flow/global_route.tcl
 ROUTE_INPUTS     = $(FLOW_RESULTS)/5_1_grt.odb flow/config.mk@Routing
 FINAL_INPUTS     = $(FLOW_RESULTS)/5_route.odb flow/config.mk@Final\ report \
@@ -115,9 +116,11 @@ grt: $(FLOW_RESULTS)/5_1_grt.odb
 $(FLOW_RESULTS)/5_1_grt.odb: $(STAMPS)/grt.sum
 	$(ORFS) do-5_1_grt
 
+# Detailed routing takes most of the run and gets more threads, pinned as
+# well so that a rerun repeats it exactly.
 route: $(FLOW_RESULTS)/5_route.odb
 $(FLOW_RESULTS)/5_route.odb: $(STAMPS)/route.sum
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 final: $(FLOW_RESULTS)/6_final.gds
 $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.spef: $(FLOW_RESULTS)/6_final.gds
@@ -167,7 +170,7 @@ $(VIEWS)/dte.lef: $(FINAL_ODB) flow/views.tcl constraints/func.sdc
 # -----------------------------------------------------------------------------
 
 .PHONY: check-place check-floorplan check-floorplan-selftest check-floorplan-final \
-        check-clocks check-clocks-selftest check-vt check-vt-selftest \
+        check-floorplan-final-selftest check-clocks check-clocks-selftest check-vt check-vt-selftest \
         scan-shift scan-shift-selftest layout-checks
 
 CHECK_FLOORPLAN = DTE_FLOW_CONFIG=$(CURDIR)/flow/config.mk \
@@ -184,6 +187,9 @@ check-floorplan-selftest:
 
 check-floorplan-final:
 	DTE_ODB=$(FINAL_ODB) DTE_STAGE=final $(CHECK_FLOORPLAN)
+
+check-floorplan-final-selftest:
+	DTE_ODB=$(FINAL_ODB) DTE_STAGE=final DTE_SELFTEST_DIR=$(CURDIR)/build/flow/selftest-final $(CHECK_FLOORPLAN)
 
 CHECK_CLOCKS = DTE_ODB=$(FINAL_ODB) DTE_SPEF=$(ECO_RESULTS)/6_final.spef \
                openroad -no_init -no_splash -exit scripts/check_clocks.tcl
