@@ -42,6 +42,9 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 set block   [ord::get_db_block]
 set summary [timing_summary routed]
+
+source [file join [file dirname [info script]] m7_tracks.tcl]
+puts "eco: [reserve_m7_tracks] reserved M7 tracks obstructed again"
 puts [join $summary \n]
 
 # Masters and places of every cell, and the pins of every net, before

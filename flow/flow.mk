@@ -55,7 +55,7 @@ ROUTE_INPUTS     = $(FLOW_RESULTS)/5_1_grt.odb flow/config.mk@Routing
 FINAL_INPUTS     = $(FLOW_RESULTS)/5_route.odb flow/config.mk@Final\ report \
                    flow/rc.tcl flow/final_report.tcl
 ECO_INPUTS       = $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.spef \
-                   flow/config.mk@Final\ report flow/eco.tcl
+                   flow/config.mk@Final\ report flow/eco.tcl flow/m7_tracks.tcl
 
 .PHONY: FORCE
 FORCE:
@@ -153,7 +153,7 @@ $(ECO_RESULTS)/6_final.gds: $(STAMPS)/eco.sum
 # set_driving_cell, so that neither corner's view takes the other's delays
 # and no arc counts the port driver.
 views: $(VIEWS)/dte.lef
-$(VIEWS)/dte.lef: $(FINAL_ODB) flow/views.tcl constraints/func.sdc
+$(VIEWS)/dte.lef: $(FINAL_ODB) flow/views.tcl flow/m7_tracks.tcl constraints/func.sdc
 	mkdir -p $(VIEWS)
 	grep -v '^ *set_driving_cell' constraints/func.sdc > $(VIEWS)/view_constraints.sdc
 	cp $(ECO_RESULTS)/6_final.gds $(VIEWS)/dte.gds
@@ -226,10 +226,15 @@ layout-checks:
 # Sign-off
 # -----------------------------------------------------------------------------
 
-# Rebuilds what changed from synthesis to the ECO's GDS, then runs the
-# sign-off command and the project's own layout checks. Both always run.
-signoff: eco
+# Rebuilds what changed from synthesis to the ECO's GDS and the views, then runs the
+# sign-off command, the project's own layout checks and the four-state
+# check. All of them always run. SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
+signoff: eco views
 	@status=0; \
-	$(SIGNOFF) run $(CONFIG) --out build/signoff/dte || status=1; \
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/dte || status=1; \
 	$(MAKE) --no-print-directory layout-checks || status=1; \
+	scripts/xcheck.sh || status=1; \
 	exit $$status

@@ -38,6 +38,8 @@ file copy -force $::env(DTE_SPEF) $views/dte_$corner.spef
 # The abstract writer covers the whole of M7, so its M7 obstruction is
 # replaced by one between each pair of reserved tracks. A parent wire on a
 # reserved track then keeps minimum spacing to the block's own M7 wires.
+source [file join [file dirname [info script]] m7_tracks.tcl]
+
 proc reserved_m7_obstructions {} {
     set block [ord::get_db_block]
     set tech  [[ord::get_db] getTech]
@@ -47,15 +49,9 @@ proc reserved_m7_obstructions {} {
     set grid  [[$block findTrackGrid $m7] getGridX]
     set pitch [expr {[lindex $grid 1] - [lindex $grid 0]}]
     set reach [expr {$pitch - [$m7 getWidth] / 2}]
-    set centres {}
-    foreach obstruction [$block getObstructions] {
-        set box [$obstruction getBBox]
-        if {[$box getTechLayer] eq $m7 && [$box yMin] <= [$die yMin] && [$box yMax] >= [$die yMax]} {
-            lappend centres [expr {([$box xMin] + [$box xMax]) / 2}]
-        }
-    }
+    set centres [reserved_m7_tracks]
     if {[llength $centres] < 2} {
-        error "views: no reserved M7 tracks in the database"
+        error "views: no reserved M7 tracks in the track grid"
     }
     set edges [list [expr {[$die xMin] - $reach}] {*}[lsort -integer $centres] [expr {[$die xMax] + $reach}]]
     set rects {}

@@ -588,8 +588,16 @@ proc check_all {} {
                 }
             }
         }
-        result m7_reservation [expr {$missing == 0 && $on_track == 0 && $reserved > 0}] \
-            "[llength $tracks] M7 tracks, $reserved reserved, $missing without a full-height obstruction, $on_track supply shapes on them"
+        # The flow's final report deletes the routing obstructions, so on the
+        # final layout the signal wires on the reserved tracks are counted by
+        # routed_wires instead.
+        if {$::stage eq "final"} {
+            result m7_reservation [expr {$on_track == 0 && $reserved > 0}] \
+                "[llength $tracks] M7 tracks, $reserved reserved, $on_track supply shapes on them (obstructions removed at the final report)"
+        } else {
+            result m7_reservation [expr {$missing == 0 && $on_track == 0 && $reserved > 0}] \
+                "[llength $tracks] M7 tracks, $reserved reserved, $missing without a full-height obstruction, $on_track supply shapes on them"
+        }
     }
 
     # Every net but the supplies is a signal, whether or not it is special.

@@ -7,10 +7,15 @@ include  = "signoff/dte.limits.toml"
 design   = "design.json"
 patience = 4
 
+# The ECO's database is signed off. '-D layout=base' judges the routed
+# database ahead of the ECO.
+[vars]
+layout = "eco"
+
 [files]
 synth = "build/flow/results/asap7/dte/base/1_2_yosys.v"
-odb   = "build/flow/results/asap7/dte/eco/6_final.odb"
-gds   = "build/flow/results/asap7/dte/eco/6_final.gds"
+odb   = "build/flow/results/asap7/dte/$layout/6_final.odb"
+gds   = "build/flow/results/asap7/dte/$layout/6_final.gds"
 
 # -----------------------------------------------------------------------------
 # Modes
