@@ -62,3 +62,19 @@ The repair with global-route parasitics::
 Setup misses are left only at the enables of the port-enabled clock gates
 (run cts-3, section 5). The router's first passes at the channel mouths are
 to be watched in detailed routing.
+
+4 Scan shift on the global-route netlist
+========================================
+
+The netlist of grt-3, written without its tap cells, went through the
+project's scan shift simulation (``scripts/scan_shift.sh`` with the chain
+report of the placement), at 200 MHz in Icarus with the kit's cells from
+Liberty. Every chain flushed, in 5 minutes 9 seconds::
+
+    PASS chain 49: 480 flops, 514 bits flushed
+    PASS chain 50: 148 flops, 846 bits flushed
+    PASS chain 51: 148 flops, 846 bits flushed
+    scan_shift: PASS (52 chains)
+
+The final netlist, with the hold buffers of detailed routing and the ECO,
+has not been simulated.

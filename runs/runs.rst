@@ -100,5 +100,60 @@ macros add 15,842 um2. A dash means the figure does not exist at that stage.
      - -
      - not recorded
      - cts-2
+   * - cts-x
+     - ede7b5a
+     - six trees in scratch sessions, no repair
+     - not repaired
+     - -
+     - -74.1 to -156.4
+     - -
+     - -
+     - not recorded
+     - cts-3
+   * - cts-3
+     - ede7b5a
+     - clock tree and repair
+     - -100.5
+     - -4.61
+     - -32.6
+     - -
+     - -
+     - not recorded
+     - cts-3
+   * - grt-2
+     - ede7b5a
+     - global route, stopped in the extra iterations
+     - -
+     - -
+     - -
+     - 67 gcells
+     - -
+     - -
+     - grt-3
+   * - grt-3
+     - ede7b5a
+     - global route with repair
+     - -108.1
+     - -1.79
+     - met (10 ps margin)
+     - 0
+     - -
+     - not recorded
+     - grt-3
+   * - route-1
+     - ede7b5a
+     - detailed route, unfinished
+     - -
+     - -
+     - -
+     - -
+     - 42,181 after the first pass
+     - -
+     - route-1
 
-The bench's rate runs are recorded in bench-rate.
+The bench's rate runs are recorded in bench-rate. Run cov1 is ``signoff run
+--only coverage`` on the RTL of commit ede7b5a with the bench of commit
+6043e7a: lines 99.81% (1076 of 1078), branches 99.77% (441 of 442), with no
+exclusion. The lines not reached are the increment of a counter's high half
+(``rtl/dte_counters.sv`` lines 92 and 93, the else branch at line 90), since
+no run counts an event past 65,535.

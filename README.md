@@ -11,36 +11,65 @@ SRAM macros in two rows around a logic band.
 
 ![Placed base revision, run place-4: the two macro rows, u_meta at the east end, pins on their edges](runs/place-4.png)
 
-**Status: not signed off.** The design has been synthesized and placed at full
-size and meets setup at placement; the clock tree misses setup and hold
-(run cts-2) and global route has run on an earlier netlist only; detailed
-routing, GDS, the full sign-off and the second revision have not run yet. RTL freeze has not been declared. Every
-open item stands in `signoff/pending` with its figure.
+**Status: not signed off.** The full-size design has been synthesized,
+placed, given its clock trees and globally routed without overflow at the
+frozen RTL and outline, with hold met and setup missed by 108 ps at two
+port-enabled clock gates (run grt-3). Detailed routing (run route-1) did not
+finish in the session, so no GDS exists yet and the whole sign-off has not
+run on a layout. Every open item stands in `signoff/pending` with its figure.
+
+## RTL freeze and outline
+
+RTL freeze is declared at commit ede7b5a, the RTL of every layout run from
+place-4 on. From here an RTL change needs a reason from a report, a review
+or a failing test. The first such change is known: the completion register
+and the stream skid register are loaded through clock gates whose enables
+come from the `cpl_valid` and `stream_ready` ports, which the port budget
+cannot meet after the clock tree (run cts-3, section 5).
+
+The outline is fixed in `flow/config.mk` from the synthesized cell area at
+RTL freeze (section 9.1 of the specification).
+
+| Figure | Value |
+|---|---|
+| Die | 321.408 x 230.310 um, 74,023 um2 (1.40:1, long side east-west) |
+| Core | 319.248 x 228.150 um (845 rows), 72,836 um2, inset 1.08 um |
+| Utilization on the synthesized area | 43.96% |
+| Strip ceded by the second revision | 72 rows, 19.44 um, which takes the same cells to 48.01% |
 
 ## Targets and measured results
 
 Each figure names the run that made it (records in `runs/`) and the commit of
-the design it was made on.
+the design it was made on. Every layout run from place-4 on uses the frozen
+RTL of commit ede7b5a.
 
-| Target (the specification's) | Measured | Run, commit | State |
+| Target (the specification's) | Measured | Run | State |
 |---|---|---|---|
-| core_clk 888.8 ps, setup at SS 0.63 V 100 C, 27 ps uncertainty, 5% OCV | WNS +8.25 ps, TNS 0 after detailed placement (placed target: -44 ps) | place-4, ede7b5a | met at placement; not yet timed after the tree and routing |
-| fabric_clk 2.0 ns, 60 ps uncertainty | shortest period 1567 ps after detailed placement (+433 ps) | place-4, ede7b5a | met at placement |
-| Hold at SS and FF, 8 ps uncertainty | -175.6 ps after clock-tree repair with 23,516 hold buffers; setup -99.4 ps after the tree | cts-2, ede7b5a | open |
-| Port budgets (cpl 445, req 400, stream 355, desc 355, AHB 1000 ps) | in both SDCs, from the mean clock arrival; held by `signoff run --early` in CI | CI | constrained, not yet timed on a tree |
-| Stream rate, 8 beats in 9 cycles (workload run) | 31999 beats in 36000 cycles (0.88886); sign-off's goal check passes | bench-4, ede7b5a | met |
-| Jobs of 16 blocks and adjacent blocks at 8 in 9 | 2662 / 3000 (0.8873) and 2660 / 3000 (0.8867) | bench-3, 27dcffd | open |
-| Small blocks, up to two a cycle | coalescer: two a cycle; stream: 1.1 blocks a cycle for 1 to 32-byte blocks, bounded at 1.6 by the completion port | bench small, 43ada33 | open (bound derived in the specification) |
-| Head line to first beat at most 8 cycles | 8 cycles | bench min_rtt, 43ada33 | met, no margin |
-| SLVT at most 35% of cells | 3.9% | place-4, ede7b5a | met at placement |
-| Utilization 44% | 44.27% | place-4, ede7b5a | met at placement |
-| Outline about 1.4:1, long side east-west | die 321.4 x 230.3 um (1.40:1), trial outline | place-4, ede7b5a | set at RTL freeze |
-| About 50,000 placed cells, 11 SRAM macros | 102,118 placed plus 8,857 taps, before the clock tree and hold buffers; 11 macros | synth-1, place-4 | planned size corrected (see synth-1) |
-| Signals on M1 to M7, supplies on M8 and M9, every third M7 track free | MAX_ROUTING_LAYER M7, every third M7 track obstructed across the outline, none covered by a strap | place-4 floorplan check | met at placement; routed layers not yet checked |
-| Static IR drop at most 2% per rail | 4.39% (flow estimate, stock activity, not the sign-off figure) | cts-1, a83c63a | open |
-| Full scan, chains of at most 500 flops | 52 chains, longest 481 flops, one domain each | place-4 floorplan check | met; scan shift simulation of the final netlist not run |
-| Second revision at 48%, pins frozen | not started | none | open |
+| core_clk 888.8 ps, setup at SS 0.63 V 100 C, 27 ps uncertainty, 5% OCV | WNS -108.1 ps, TNS -1.79 ns, 22 endpoints, all at clock-gate enables fed from `cpl_valid` and `stream_ready`; +8.25 ps at placement | grt-3 (place-4) | open, RTL fix known (cts-3) |
+| fabric_clk 2.0 ns, 60 ps uncertainty | shortest period 1695 ps with global-route parasitics | grt-3 | met before detailed route |
+| Hold at SS and FF, 8 ps uncertainty | met with a 10 ps margin after global route, 13,671 plus 1,250 hold buffers | cts-3, grt-3 | met before detailed route |
+| Port budgets (cpl 445, req 400, stream 355, desc 355, AHB 1000 ps) | in both SDCs from the mean clock arrival; the two port-to-gate paths above miss | grt-3 | open |
+| Stream rate, 8 beats in 9 cycles (workload run) | 31999 beats in 36000 cycles (0.88886); sign-off's goal check passes | bench-4 | met |
+| Jobs of 16 blocks and adjacent blocks at 8 in 9 | 2662 / 3000 (0.8873) and 2660 / 3000 (0.8867) | bench-3 | open |
+| Small blocks, up to two a cycle | coalescer: two a cycle; stream: 1.1 blocks a cycle for 1 to 32-byte blocks, bounded at 1.6 by the completion port | bench small | open (bound derived in the specification) |
+| Head line to first beat at most 8 cycles | 8 cycles | bench min_rtt | met, no margin |
+| Coverage of lines and branches at least 90% over all runs | lines 99.81% (1076 of 1078), branches 99.77% (441 of 442), no exclusion | cov1 | met, in CI |
+| SLVT at most 35% of cells | 3.9% | place-4 | met at placement, final layout not measured |
+| Utilization 44% | 43.96% on the synthesized area; 44.27% after placement | outline, place-4 | met |
+| Outline about 1.4:1, long side east-west | die 321.408 x 230.310 um (1.40:1), fixed at RTL freeze | outline | met |
+| About 50,000 placed cells, 11 SRAM macros | 99,901 synthesized cells; 132,323 instances after global route with taps, tree and hold buffers; 11 macros | synth at freeze, grt-3 | planned size corrected (see synth-1) |
+| Signals on M1 to M7, supplies on M8 and M9, every third M7 track free | MAX_ROUTING_LAYER M7, every third M7 track obstructed, none covered by a strap; routed wires not yet checked | place-4 floorplan check | open until a routed layout |
+| Static IR drop at most 2% per rail | 4.39% (flow estimate on an earlier tree, stock activity, not the sign-off figure) | cts-1 | open |
+| Full scan, chains of at most 500 flops | 52 chains, longest 481 flops, one domain each; all 52 flush in the shift simulation of the global-route netlist | place-4, grt-3 | final netlist not simulated |
+| Clock skew, insertion delay, clock-pin slew | not measured by the project's check on a final layout | none | open |
+| Second revision at 48%, pins frozen | strip fixed at 72 rows (19.44 um); not started | none | open |
 | DRC and LVS | not run (no GDS) | none | open |
+
+Closed: the outline, RTL freeze, coverage, the workload rate, the head
+latency, global route without overflow, and hold before detailed routing.
+Open: everything that needs the routed layout, the port-to-gate setup paths,
+the IR drop, the jobs-of-16 and adjacent-block rates, and the second
+revision.
 
 ## Tools
 
@@ -52,22 +81,24 @@ Icarus Verilog 13, and rumur for `make model`.
 ## Test command
 
 `make ci` runs what `.ci/run` runs: Verilator lint, `signoff run --only
-lock,design,bench,mutants`, the four-state Icarus check, synthesis and
-placement through the flow, the placement checks (macro legality and supply
-pins), the floorplan and scan check, and `signoff run --early` on the placed
-database. It prints `ci: N passed, N failed`; in a fresh clone at commit 7235ccc it gave
-10 passed, 0 failed in about 26 minutes.
+lock,design,bench,coverage,mutants`, the four-state Icarus check, synthesis
+and placement through the flow, the placement checks (macro legality and
+supply pins), the floorplan and scan check, and `signoff run --early` on the
+placed database. It prints `ci: N passed, N failed`; in a fresh clone at commit
+7235ccc, before coverage joined it, it gave 10 passed, 0 failed in about 26
+minutes.
 
 Other targets:
 
 | Target | What it does |
 |---|---|
+| `make signoff` | rebuilds every stage from synthesis to the ECO's GDS and the views, then runs `signoff run`, the layout checks and the four-state check |
 | `make bench` | builds the testbench once with Verilator and runs its 12 runs |
 | `make xcheck` | four-state Icarus simulation: no control output unknown after reset |
-| `make synth`, `floorplan`, `place` | the flow stages into `build/flow/` |
-| `make check-floorplan` | floorplan and scan targets on the placed database |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final`, `eco` | the flow stages into `build/flow/` |
+| `make views` | GDS, netlist, SDC, abstract LEF and Liberty at SS and FF into `build/views/` |
+| `make layout-checks` | utilization, pins, reserved M7 tracks and routed layers, scan chains, clock slew, skew and insertion delay, SLVT share, scan shift simulation |
 | `make model` | the protocol models (rumur), outside CI |
-| `make signoff-function`, `signoff-early` | the sign-off groups that CI runs |
 
 Flat timing across a hierarchy does not apply: the block is implemented and
 timed flat, as one level.
@@ -77,9 +108,9 @@ timed flat, as one level.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `rtl/models/` the SRAM simulation models |
-| `tb/` | self-checking testbench, reference model, four-state check, cell model for own simulations |
+| `tb/` | self-checking testbench, reference model, four-state check, scan shift bench, cell model for own simulations |
 | `constraints/` | `func.sdc` and `shift.sdc` |
-| `flow/` | ORFS configuration and the floorplan, macro, pin, power-grid, scan, clock-tree and repair hooks |
+| `flow/` | ORFS configuration and the floorplan, macro, pin, power-grid, scan, clock-tree, routing, ECO and view hooks |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `model/` | Murphi models of the host port and the tag-ring pipeline |
 | `doc/` | specification, interface, integration notes, design review, protocol models |
