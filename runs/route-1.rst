@@ -32,9 +32,26 @@ table, with its memory and time.
      - 59 min
      - 47.2 GB
    * - 2
-     - not finished
-     - -
-     - -
+     - 3,147
+     - 37 min
+     - 47.2 GB
+   * - 3
+     - 107
+     - 17 min
+     - 47.2 GB
+   * - 4
+     - 0
+     - 4 min
+     - 47.2 GB
+
+Detailed routing ended clean after five passes, in 3 h 00 min (3 h 07 min
+for the stage with fill), with 1,213,350 um of wire and 1,326,502 vias and
+nothing on M8 or M9::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    Total wire length on LAYER M7 = 16993 um.
+    Total wire length on LAYER M8 = 0 um.
+    Total wire length on LAYER M9 = 0 um.
 
 After the first pass the violations lay mostly on M2::
 
@@ -47,20 +64,19 @@ After the first pass the violations lay mostly on M2::
 3 Diagnosis
 ===========
 
-The router needed about 45 GB at 12 threads on a 48 GB machine and ran
+The router needed up to 47.2 GB at 12 threads on a 48 GB machine and ran
 partly from swap from the second pass on, which slowed it. Two thirds of the
 first pass's violations were end-of-line and spacing conflicts on M2, where
 the global router still saw a third of the tracks free (34.65% used at a
 0.30 adjustment). The 13,671 hold buffers of the tree stage and the 1,250 of
 global route add to the M2 pin density of the band.
 
-For the next run: fewer router threads (8) to stay in memory, a higher M2
+For the next run, to shorten it: fewer router threads (8) to stay in memory, a higher M2
 adjustment for global routing so that the router's M2 demand is nearer the
 real capacity, and fewer hold buffers from a tree with less local skew.
 
 4 Not checked
 =============
 
-The run did not reach the end of detailed routing in the session, so fill,
-extraction, the final report, the GDS, the ECO, the views and the sign-off
-run were not run on it.
+The router's own count is not the sign-off's routing check, which runs the
+checker afresh on the final database.

@@ -142,14 +142,34 @@ macros add 15,842 um2. A dash means the figure does not exist at that stage.
      - grt-3
    * - route-1
      - ede7b5a
-     - detailed route, unfinished
+     - detailed route, five passes
      - -
      - -
      - -
      - -
-     - 42,181 after the first pass
+     - 0 (router's count)
      - -
      - route-1
+   * - final-1
+     - ede7b5a
+     - extraction, final report, GDS
+     - -54.3
+     - -1.45
+     - -3.4
+     - -
+     - -
+     - 18,975 (sign-off's cell area)
+     - signoff-b1
+   * - signoff-b1
+     - ede7b5a
+     - sign-off groups on the routed base layout
+     - -48.9
+     - -1.34
+     - -3.4
+     - -
+     - pass (159 windows)
+     - -
+     - signoff-b1
 
 The bench's rate runs are recorded in bench-rate. Run cov1 is ``signoff run
 --only coverage`` on the RTL of commit ede7b5a with the bench of commit

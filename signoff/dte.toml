@@ -103,3 +103,22 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and chains stitched by location after synthesis"
+
+
+[[allow]]
+what   = "constant_output"
+names  = ["req_addr[0]", "req_addr[1]", "req_addr[2]", "req_addr[3]", "req_addr[4]", "req_addr[5]"]
+reason = "a read request addresses whole 64-byte lines, so req_addr bits 5:0 are zero by the interface definition"
+
+[[allow]]
+what   = "unread_input"
+names  = ["desc_data[112]", "desc_data[113]", "desc_data[114]", "desc_data[115]",
+          "desc_data[116]", "desc_data[117]", "desc_data[118]", "desc_data[119]",
+          "desc_data[120]", "desc_data[121]", "desc_data[122]", "desc_data[123]",
+          "desc_data[124]", "desc_data[125]", "desc_data[126]", "desc_data[127]"]
+reason = "descriptor bits 127:112 are reserved and ignored"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_htrans[0]"]
+reason = "the slave acts on NONSEQ and SEQ alike and treats BUSY as IDLE, so only HTRANS[1] is read"

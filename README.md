@@ -9,14 +9,18 @@ bytes into a dense 512-bit stream for the packet builder. The block is
 implemented flat in ASAP7 at 1.125 GHz with OpenROAD-flow-scripts, with eleven
 SRAM macros in two rows around a logic band.
 
-![Placed base revision, run place-4: the two macro rows, u_meta at the east end, pins on their edges](runs/place-4.png)
+![Routed base revision, run route-1: the two macro rows, u_meta at the east end, signal routing on M2 to M7](runs/route-1.png)
 
-**Status: not signed off.** The full-size design has been synthesized,
-placed, given its clock trees and globally routed without overflow at the
-frozen RTL and outline, with hold met and setup missed by 108 ps at two
-port-enabled clock gates (run grt-3). Detailed routing (run route-1) did not
-finish in the session, so no GDS exists yet and the whole sign-off has not
-run on a layout. Every open item stands in `signoff/pending` with its figure.
+**Status: not signed off.** The full-size design at the frozen RTL and
+outline has been placed, given its clock trees, routed clean by the router
+(run route-1) and written to GDS (run final-1). On that routed layout the
+sign-off command passed gatesim, equiv, rtl, structure, crossings,
+placement, macros, grid, antenna, LVS, DRC, power, parasitics and corners,
+and left slack (setup -48.9 ps at two port-enabled clock gates, hold
+-3.4 ps) and electrical (test-enable slew) open (run signoff-b1). The routing,
+clock, SDC and IR checks were still running when the session ended, the ECO
+stage has not run, and no whole sign-off run is recorded yet. Every open
+item stands in `signoff/pending` with its figure.
 
 ## RTL freeze and outline
 
@@ -45,31 +49,33 @@ RTL of commit ede7b5a.
 
 | Target (the specification's) | Measured | Run | State |
 |---|---|---|---|
-| core_clk 888.8 ps, setup at SS 0.63 V 100 C, 27 ps uncertainty, 5% OCV | WNS -108.1 ps, TNS -1.79 ns, 22 endpoints, all at clock-gate enables fed from `cpl_valid` and `stream_ready`; +8.25 ps at placement | grt-3 (place-4) | open, RTL fix known (cts-3) |
-| fabric_clk 2.0 ns, 60 ps uncertainty | shortest period 1695 ps with global-route parasitics | grt-3 | met before detailed route |
-| Hold at SS and FF, 8 ps uncertainty | met with a 10 ps margin after global route, 13,671 plus 1,250 hold buffers | cts-3, grt-3 | met before detailed route |
-| Port budgets (cpl 445, req 400, stream 355, desc 355, AHB 1000 ps) | in both SDCs from the mean clock arrival; the two port-to-gate paths above miss | grt-3 | open |
+| core_clk 888.8 ps, setup at SS 0.63 V 100 C, 27 ps uncertainty, 5% OCV | WNS -48.9 ps, 103 endpoints, -1.34 ns in all, every one at a clock-gate enable fed from `cpl_valid` or `stream_ready`; +8.25 ps at placement | signoff-b1 (place-4) | open, RTL fix known (cts-3) |
+| fabric_clk 2.0 ns, 60 ps uncertainty | met at SS and FF | signoff-b1 | met |
+| Hold at SS and FF, 8 ps uncertainty | -3.4 ps at FF, 22 endpoints at one macro's write data, -27 ps in all; met at SS | signoff-b1 | open, for the ECO stage |
+| Port budgets (cpl 445, req 400, stream 355, desc 355, AHB 1000 ps) | in both SDCs from the mean clock arrival; only the two port-to-gate paths above miss | signoff-b1 | open |
 | Stream rate, 8 beats in 9 cycles (workload run) | 31999 beats in 36000 cycles (0.88886); sign-off's goal check passes | bench-4 | met |
 | Jobs of 16 blocks and adjacent blocks at 8 in 9 | 2662 / 3000 (0.8873) and 2660 / 3000 (0.8867) | bench-3 | open |
 | Small blocks, up to two a cycle | coalescer: two a cycle; stream: 1.1 blocks a cycle for 1 to 32-byte blocks, bounded at 1.6 by the completion port | bench small | open (bound derived in the specification) |
 | Head line to first beat at most 8 cycles | 8 cycles | bench min_rtt | met, no margin |
 | Coverage of lines and branches at least 90% over all runs | lines 99.81% (1076 of 1078), branches 99.77% (441 of 442), no exclusion | cov1 | met, in CI |
-| SLVT at most 35% of cells | 3.9% | place-4 | met at placement, final layout not measured |
-| Utilization 44% | 43.96% on the synthesized area; 44.27% after placement | outline, place-4 | met |
+| SLVT at most 35% of cells | 4.0% of 123,455 cells | signoff-b1 layout checks | met |
+| Utilization 44% | 43.96% on the synthesized area, 44.27% after placement, 48.16% in the routed layout | outline, place-4, signoff-b1 | met at the outline |
 | Outline about 1.4:1, long side east-west | die 321.408 x 230.310 um (1.40:1), fixed at RTL freeze | outline | met |
-| About 50,000 placed cells, 11 SRAM macros | 99,901 synthesized cells; 132,323 instances after global route with taps, tree and hold buffers; 11 macros | synth at freeze, grt-3 | planned size corrected (see synth-1) |
-| Signals on M1 to M7, supplies on M8 and M9, every third M7 track free | MAX_ROUTING_LAYER M7, every third M7 track obstructed, none covered by a strap; routed wires not yet checked | place-4 floorplan check | open until a routed layout |
-| Static IR drop at most 2% per rail | 4.39% (flow estimate on an earlier tree, stock activity, not the sign-off figure) | cts-1 | open |
-| Full scan, chains of at most 500 flops | 52 chains, longest 481 flops, one domain each; all 52 flush in the shift simulation of the global-route netlist | place-4, grt-3 | final netlist not simulated |
-| Clock skew, insertion delay, clock-pin slew | not measured by the project's check on a final layout | none | open |
+| About 50,000 placed cells, 11 SRAM macros | 99,901 synthesized cells; 123,455 cells in the routed layout with the tree and 14,921 hold buffers, plus taps; 11 macros | synth at freeze, signoff-b1 | planned size corrected (see synth-1) |
+| Signals on M1 to M7, supplies on M8 and M9, every third M7 track free | 125,521 routed signal nets, no shape on a reserved M7 track, nothing above M7; no strap on a reserved track | signoff-b1 layout checks | met |
+| Static IR drop at most 2% per rail | flow estimate 4.61% (VDD) and 5.14% (VSS) at SS, fed over every M9 shape; sign-off's figure not finished | final-1 | open, grid change found |
+| Full scan, chains of at most 500 flops | 52 chains, longest 481 flops, one domain each; all flush in the shift simulation of the final netlist | signoff-b1 layout checks | met |
+| Clock-pin slew within 60 ps at typical | 83 core pins over, worst 167.2 ps at an SRAM clock pin | signoff-b1 layout checks | open |
+| Clock skew and insertion delay | core 131.1 ps skew, 282.6 to 413.7 ps at typical; fabric 82.7 ps | signoff-b1 layout checks | measured |
 | Second revision at 48%, pins frozen | strip fixed at 72 rows (19.44 um); not started | none | open |
-| DRC and LVS | not run (no GDS) | none | open |
+| DRC and LVS | both pass (DRC on 159 of 792 windows, LVS by connectivity with the macros as black boxes) | signoff-b1 | met |
 
 Closed: the outline, RTL freeze, coverage, the workload rate, the head
-latency, global route without overflow, and hold before detailed routing.
-Open: everything that needs the routed layout, the port-to-gate setup paths,
-the IR drop, the jobs-of-16 and adjacent-block rates, and the second
-revision.
+latency, routing layers and reserved tracks, scan, DRC, LVS and the formal
+checks on the routed layout. Open: setup at the two port-enabled clock
+gates, the last hold misses (ECO), test-enable and SRAM clock-pin slew, the
+IR drop, the jobs-of-16 and adjacent-block rates, a whole recorded sign-off
+run, and the second revision.
 
 ## Tools
 
