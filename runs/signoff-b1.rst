@@ -35,8 +35,8 @@ in one dense logic cluster at x 220 to 300 um, y 86 to 125 um, where each
 M8 strap feeds only every other M6 strap of its net, so the current runs
 5.4 um along the thin M5 straps. An M8 strap of 0.32 um over every M6 strap
 gave 1.45% on the placed database and 3.13% on the clock-tree one; adding
-M5 straps at 2.7 um pitch gave 1.92% there. It changes the floorplan and
-is left for the next full run.
+M5 straps at 2.7 um pitch gave 1.92% there. Sign-off's own analysis at TT
+with the workload's activity passes (section 3), so the grid is kept.
 
 3 Sign-off groups (signoff-b1)
 ==============================
@@ -79,7 +79,10 @@ The table gives each check's result on the routed base layout.
    * - electrical
      - open
      - 1,051 pins over 0.32 ns of slew at SS, worst 5.09 ns at the test-enable pins of the split clock-gate copies
-   * - routing, clocks, sdc, constrained, exceptions, ir
+   * - ir
+     - pass
+     - 1.53% (VDD, 10.7 mV) and 1.51% (VSS, 10.6 mV) at TT on the workload, 145.2 mW, fed at the block's 29 VDD and 30 VSS M9 pin shapes
+   * - routing, clocks, sdc, constrained, exceptions
      - not finished
      - still running when the session ended
 

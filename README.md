@@ -15,10 +15,11 @@ SRAM macros in two rows around a logic band.
 outline has been placed, given its clock trees, routed clean by the router
 (run route-1) and written to GDS (run final-1). On that routed layout the
 sign-off command passed gatesim, equiv, rtl, structure, crossings,
-placement, macros, grid, antenna, LVS, DRC, power, parasitics and corners,
+placement, macros, grid, antenna, LVS, DRC, power, IR drop (1.53%),
+parasitics and corners,
 and left slack (setup -48.9 ps at two port-enabled clock gates, hold
 -3.4 ps) and electrical (test-enable slew) open (run signoff-b1). The routing,
-clock, SDC and IR checks were still running when the session ended, the ECO
+clock and SDC checks were still running when the session ended, the ECO
 stage has not run, and no whole sign-off run is recorded yet. Every open
 item stands in `signoff/pending` with its figure.
 
@@ -63,7 +64,7 @@ RTL of commit ede7b5a.
 | Outline about 1.4:1, long side east-west | die 321.408 x 230.310 um (1.40:1), fixed at RTL freeze | outline | met |
 | About 50,000 placed cells, 11 SRAM macros | 99,901 synthesized cells; 123,455 cells in the routed layout with the tree and 14,921 hold buffers, plus taps; 11 macros | synth at freeze, signoff-b1 | planned size corrected (see synth-1) |
 | Signals on M1 to M7, supplies on M8 and M9, every third M7 track free | 125,521 routed signal nets, no shape on a reserved M7 track, nothing above M7; no strap on a reserved track | signoff-b1 layout checks | met |
-| Static IR drop at most 2% per rail | flow estimate 4.61% (VDD) and 5.14% (VSS) at SS, fed over every M9 shape; sign-off's figure not finished | final-1 | open, grid change found |
+| Static IR drop at most 2% per rail, 4 mW per 64x256 macro and 1 mW for the 128x64 | 1.53% (VDD, 10.7 mV) and 1.51% (VSS, 10.6 mV) at TT on the workload (145.2 mW), fed at the block's M9 supply pins (29 VDD and 30 VSS pin shapes); the flow's SS estimate with stock activity is 4.61% and 5.14% | signoff-b1, final-1 | met |
 | Full scan, chains of at most 500 flops | 52 chains, longest 481 flops, one domain each; all flush in the shift simulation of the final netlist | signoff-b1 layout checks | met |
 | Clock-pin slew within 60 ps at typical | 83 core pins over, worst 167.2 ps at an SRAM clock pin | signoff-b1 layout checks | open |
 | Clock skew and insertion delay | core 131.1 ps skew, 282.6 to 413.7 ps at typical; fabric 82.7 ps | signoff-b1 layout checks | measured |
@@ -71,10 +72,10 @@ RTL of commit ede7b5a.
 | DRC and LVS | both pass (DRC on 159 of 792 windows, LVS by connectivity with the macros as black boxes) | signoff-b1 | met |
 
 Closed: the outline, RTL freeze, coverage, the workload rate, the head
-latency, routing layers and reserved tracks, scan, DRC, LVS and the formal
-checks on the routed layout. Open: setup at the two port-enabled clock
+latency, routing layers and reserved tracks, scan, IR drop, DRC, LVS and
+the formal checks on the routed layout. Open: setup at the two port-enabled clock
 gates, the last hold misses (ECO), test-enable and SRAM clock-pin slew, the
-IR drop, the jobs-of-16 and adjacent-block rates, a whole recorded sign-off
+jobs-of-16 and adjacent-block rates, a whole recorded sign-off
 run, and the second revision.
 
 ## Tools
