@@ -82,7 +82,10 @@ The table gives each check's result on the routed base layout.
    * - ir
      - pass
      - 1.53% (VDD, 10.7 mV) and 1.51% (VSS, 10.6 mV) at TT on the workload, 145.2 mW, fed at the block's 29 VDD and 30 VSS M9 pin shapes
-   * - routing, clocks, sdc, constrained, exceptions
+   * - routing
+     - pass
+     - the router's checker afresh and a trace for opens and shorts; 1,213,400 um of wire
+   * - clocks, sdc, constrained, exceptions
      - not finished
      - still running when the session ended
 

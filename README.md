@@ -15,11 +15,11 @@ SRAM macros in two rows around a logic band.
 outline has been placed, given its clock trees, routed clean by the router
 (run route-1) and written to GDS (run final-1). On that routed layout the
 sign-off command passed gatesim, equiv, rtl, structure, crossings,
-placement, macros, grid, antenna, LVS, DRC, power, IR drop (1.53%),
-parasitics and corners,
+placement, macros, grid, routing, antenna, LVS, DRC, power, IR drop
+(1.53%), parasitics and corners,
 and left slack (setup -48.9 ps at two port-enabled clock gates, hold
--3.4 ps) and electrical (test-enable slew) open (run signoff-b1). The routing,
-clock and SDC checks were still running when the session ended, the ECO
+-3.4 ps) and electrical (test-enable slew) open (run signoff-b1). The clock and
+SDC checks were still running when the session ended, the ECO
 stage has not run, and no whole sign-off run is recorded yet. Every open
 item stands in `signoff/pending` with its figure.
 
