@@ -85,15 +85,19 @@ The table gives each check's result on the routed base layout.
    * - routing
      - pass
      - the router's checker afresh and a trace for opens and shorts; 1,213,400 um of wire
-   * - clocks, sdc, constrained, exceptions
-     - not finished
-     - still running when the session ended
+   * - sdc, constrained, exceptions
+     - pass
+     - 14 exceptions on 708 endpoints, 106,050 endpoints timed
+   * - clocks
+     - open
+     - port skew 63.2 ps at SS against 44.4 ps (58 of 1,353 port registers, worst u_rob.cpl_data_q[223] at 409.8 ps against the mean 473 ps); clock-pin slew 87.3 ps at TT on 41 register clock pins
 
-Sign-off's tool lines for the two open checks::
+Sign-off's tool lines for the open checks::
 
     fail setup/func/SS: -0.048881 ns (at least 0), cpl_valid to u_rob.u_cpl_gate.u_cell_split20/ENA; 103 of 52329 endpoints miss, by 1.336 ns in all
     fail hold/func/FF: -0.003415 ns (at least 0), u_rob.write_data_q[235]$_DFF_P_/QN to u_rob_lo_0.u_macro/wd_in[235]; 22 of 52325 endpoints miss, by 0.02718 ns in all
     fail slew/func/SS: 1051 pins over; worst u_coalesce.g_line[0].u_gate.u_cell_split6/SE 5.092 ns (at most 0.32)
+    fail port_skew/func/SS/core_clk: 0.063231 ns (at most 0.04444), u_rob.cpl_data_q[223]$_DFF_P_/CLK at 0.4098, mean 0.473; 58 of 1353 port registers over
 
 4 Project checks
 ================
@@ -125,5 +129,7 @@ The test-enable slew comes from the clock-gate split of run cts-3. The
 copies take the original gate's scan_en leaf net, which was sized for one
 pin, and scan_en is held constant in both modes, so no repair sees it. The
 split must rebuild or extend the scan_en tree. The SRAM clock-pin slew comes
-from moving each pin one buffer up the tree onto a longer net. The four
-hold misses of 3.4 ps or less are for the ECO stage, which was not run.
+from moving each pin one buffer up the tree onto a longer net. The hold
+misses of 3.4 ps or less are for the ECO stage, which was not run. The worst
+port-skew register sits behind a copy of the completion register's clock
+gate, which the tree clocks early (run cts-3).

@@ -16,11 +16,11 @@ outline has been placed, given its clock trees, routed clean by the router
 (run route-1) and written to GDS (run final-1). On that routed layout the
 sign-off command passed gatesim, equiv, rtl, structure, crossings,
 placement, macros, grid, routing, antenna, LVS, DRC, power, IR drop
-(1.53%), parasitics and corners,
-and left slack (setup -48.9 ps at two port-enabled clock gates, hold
--3.4 ps) and electrical (test-enable slew) open (run signoff-b1). The clock and
-SDC checks were still running when the session ended, the ECO
-stage has not run, and no whole sign-off run is recorded yet. Every open
+(1.53%), parasitics, corners, SDC, constrained and exceptions, and left
+slack (setup -48.9 ps at two port-enabled clock gates, hold -3.4 ps),
+clocks (port skew, clock-pin slew) and electrical (test-enable slew) open
+(run signoff-b1). The ECO stage has not run, and no whole sign-off run is
+recorded yet. Every open
 item stands in `signoff/pending` with its figure.
 
 ## RTL freeze and outline
@@ -68,13 +68,14 @@ RTL of commit ede7b5a.
 | Full scan, chains of at most 500 flops | 52 chains, longest 481 flops, one domain each; all flush in the shift simulation of the final netlist | signoff-b1 layout checks | met |
 | Clock-pin slew within 60 ps at typical | 83 core pins over, worst 167.2 ps at an SRAM clock pin | signoff-b1 layout checks | open |
 | Clock skew and insertion delay | core 131.1 ps skew, 282.6 to 413.7 ps at typical; fabric 82.7 ps | signoff-b1 layout checks | measured |
+| Port registers near the mean clock arrival | 58 of 1353 port registers more than 44.4 ps from the mean at SS, worst 63.2 ps | signoff-b1 | open |
 | Second revision at 48%, pins frozen | strip fixed at 72 rows (19.44 um); not started | none | open |
 | DRC and LVS | both pass (DRC on 159 of 792 windows, LVS by connectivity with the macros as black boxes) | signoff-b1 | met |
 
 Closed: the outline, RTL freeze, coverage, the workload rate, the head
 latency, routing layers and reserved tracks, scan, IR drop, DRC, LVS and
 the formal checks on the routed layout. Open: setup at the two port-enabled clock
-gates, the last hold misses (ECO), test-enable and SRAM clock-pin slew, the
+gates, port skew, the last hold misses (ECO), test-enable and SRAM clock-pin slew, the
 jobs-of-16 and adjacent-block rates, a whole recorded sign-off
 run, and the second revision.
 
@@ -92,8 +93,7 @@ lock,design,bench,coverage,mutants`, the four-state Icarus check, synthesis
 and placement through the flow, the placement checks (macro legality and
 supply pins), the floorplan and scan check, and `signoff run --early` on the
 placed database. It prints `ci: N passed, N failed`; in a fresh clone at commit
-7235ccc, before coverage joined it, it gave 10 passed, 0 failed in about 26
-minutes.
+1d5c29e it gave 10 passed, 0 failed.
 
 Other targets:
 
