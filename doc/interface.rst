@@ -414,7 +414,8 @@ C+1 is the cycle after the completion is at the port, when its tag is looked up.
      - The line is forwarded from the pool, the entry freed and the credit returned.
    * - The pool is full and the completion register's line cannot leave
      - The line is retained in the completion register and written or forwarded from there later.
-       All 5 credits are then inside, so no completion can arrive.
+       All 5 credits are then inside, so no completion can arrive. With the 3-cycle credit loop
+       this case cannot arise (Cosenza-DTE Specification, section 11.2), and the path is a guard.
    * - A list completion and a coalescer read on the displacement queue
      - The list line is written in the cycle after its lookup, and the coalescer's read is retried in
        the next cycle.

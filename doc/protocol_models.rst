@@ -447,8 +447,9 @@ Each counterexample and each rule that a model needed gives a bench scenario.
        the head passes it.
      - The stream carries the bank's line. ``STRAY_COUNT`` rises by one.
    * - M5
-     - Completions aimed at the bank that the head reads, back to back, until
-       the write pool is full and the completion register holds.
+     - Completions aimed at the bank that the head reads, back to back, so
+       that lines wait in the write pool. The RTL's credit loop keeps the
+       pool from filling while a line is in the completion register.
      - No line lost or repeated. ``cpl_credit`` returns each credit only
        after its line has left the pool or the register.
    * - M6

@@ -334,9 +334,10 @@ read and a write never meet at one bank.
 The write pool holds 4 lines (tag and data) shared by all banks. A data line in the completion
 register that is neither forwarded nor written moves into the pool. When the pool is full the line
 is retained in the completion register for another cycle with its tag already taken, and from there
-it is written or forwarded like a pool line. This happens only when all 5 completion credits are
+it is written or forwarded like a pool line. This could happen only with all 5 completion credits
 inside the block, in the 4 pool lines and the register, so no completion can arrive while a line is
-retained. The credit count is derived in section 12.3.
+retained. With the credit loop of section 12.3 it never happens (section 11.2), and the path stands
+as a guard. The credit count is derived in section 12.3.
 
 5.5 Head and release
 ~~~~~~~~~~~~~~~~~~~~
@@ -807,8 +808,9 @@ synchronizer's first stage is always followed by its second. Every scan port and
 
 The top-level testbench is self-checking against a SystemVerilog reference model of the packing written
 from this specification. It reaches the block through its ports only and asserts the host's minimum
-round trip on every completion that it sends. Its runs are given in the following table, with the
-scenarios of the Cosenza-DTE Protocol Models document that each one carries.
+round trip on every completion that it sends. While ``cpl_valid`` is low the host drives random values
+on ``cpl_tag`` and ``cpl_data``. The runs are given in the following table, with the scenarios of the
+Cosenza-DTE Protocol Models document that each one carries.
 
 ==================  ===================================================================================
 Run                 Content
@@ -822,8 +824,8 @@ Run                 Content
 ``min_rtt``         Head latency of a single line, host at the minimum round trip with tags reused at
                     full rate (M7), single-line reads that split metadata words (M6), strays one and
                     two cycles before their request (M3)
-``bank_aim``        Completions aimed at the bank that the head reads, until the pool is full and the
-                    completion register retains a line (M5)
+``bank_aim``        Completions aimed at the bank that the head reads, so that head reads cancel bank
+                    writes and lines wait in the write pool (M5)
 ``jobs16``          Jobs of 16 blocks of 64 bytes back to back, rate printed
 ``small``           Blocks of 1 to 32 bytes, several a line, rate printed
 ``errors``          Strays, duplicates far behind the head and at it (M4), empty jobs and blocks, a job
@@ -838,6 +840,13 @@ Run                 Content
 ``fabric_reset``    Fabric reset alone in mid-traffic at its minimum length, both resets together,
                     resets started in each cycle of a handshake transfer
 ==================  ===================================================================================
+
+No run reaches a line retained in the completion register (section 5.4), and no host within the
+credit rule can. A line is retained only when all 5 credits are inside the block as lines, and then
+no line can have left in either of the two cycles before. With three or more lines inside, each of
+those cycles needs a head read that cancels the write, with every waiting line in the bank that is
+read. Head reads in consecutive cycles are in different banks, so in the second cycle a line left
+from the first is written.
 
 11.3 Other checks
 ~~~~~~~~~~~~~~~~~
@@ -891,8 +900,9 @@ The write bus takes one line a cycle, which matches the port, and lines that the
 use it. The lines waiting in the pool therefore grow only in a cycle in which a data line arrives and
 the write is cancelled for the head read. The head then moves to the next slot, which lies in another
 bank, so the waiting lines are written in later cycles under priority 1 of section 5.4. Completions
-aimed at the head's bank back to back fill the pool and retain a line in the completion register,
-and the credits then slow the host without loss.
+aimed at the head's bank back to back leave lines waiting in the pool, and the credits slow the host
+without loss. The pool never fills while a line still has to leave the completion register, so no
+line is retained (section 11.2).
 
 12.4 Read path
 ~~~~~~~~~~~~~~

@@ -169,6 +169,7 @@ module dte_tb;
   logic [63:0] gen_state    = 64'h2;
   logic [63:0] ready_state  = 64'h3;
   logic [63:0] test_state   = 64'h4;
+  logic [63:0] idle_state   = 64'h5;
 
   function automatic logic [63:0] step(inout logic [63:0] state);
     state = state ^ (state << 13);
@@ -792,6 +793,13 @@ module dte_tb;
     return garbage;
   endfunction
 
+  function automatic logic [511:0] idle_line();
+    logic [511:0] line;
+    for (int k = 0; k < 8; k++)
+      line[64 * k +: 64] = step(idle_state);
+    return line;
+  endfunction
+
   function automatic void send_line(int tag, longint send_cycle, bit in_reset);
     int latency;
     latency = int'(send_cycle - pending_request[tag]);
@@ -949,8 +957,13 @@ module dte_tb;
       fail("completion sent without a completion credit");
   endfunction
 
+  // Random values go on the completion bus in every cycle without a
+  // completion, so a stale copy of the last line never hides a completion
+  // register that loads while cpl_valid is low.
   always @(posedge core_clk) begin : host
     cpl_valid  <= 1'b0;
+    cpl_tag    <= 8'(step(idle_state));
+    cpl_data   <= idle_line();
     req_credit <= 1'b0;
 
     // Host side of the core reset
@@ -1757,8 +1770,8 @@ module dte_tb;
       fail($sformatf("%0d of the 2 strays placed before their request", stray_placed));
   endtask
 
-  // Scenario M5: completions aimed at the bank that the head reads fill the
-  // write pool and hold the completion register
+  // Scenario M5: completions aimed at the bank that the head reads, so that
+  // head reads cancel bank writes and lines wait in the write pool
   task automatic run_bank_aim();
     host_bank_aim = 1'b1;
     run_jobs(FEED_WORKLOAD, 50);
@@ -2225,6 +2238,7 @@ module dte_tb;
     gen_state   = {32'h85EB_CA6B, seed ^ 32'(test_name.len())} ^ 64'h1;
     ready_state = {32'hC2B2_AE35, seed} ^ 64'h3;
     test_state  = {32'h27D4_EB2F, seed} ^ 64'h5;
+    idle_state  = {32'h1656_67B1, seed} ^ 64'h7;
     for (int k = 0; k < test_name.len(); k++)
       gen_state = gen_state ^ (64'(test_name[k]) << (8 * (k % 8)));
     next_job_id = 16'(step(gen_state));
