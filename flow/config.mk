@@ -124,3 +124,17 @@ export PRE_FINAL_REPORT_TCL  = $(DTE_FLOW)/rc.tcl
 export POST_FINAL_REPORT_TCL = $(DTE_FLOW)/final_report.tcl
 export DTE_RAM_POWER_MW      = 4.0
 export DTE_REGFILE_POWER_MW  = 1.0
+
+# -----------------------------------------------------------------------------
+# ECO
+# -----------------------------------------------------------------------------
+
+# Clock gates take buffers in front of their clock pin until the enable has
+# 15 ps of slack at the slow corner, and clock pins slower than 55 ps there
+# (about 50 ps at typical) get their net split.
+export DTE_ECO_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
+export DTE_ECO_GATE_MARGIN  = 15
+export DTE_ECO_GATE_STEP    = 25
+export DTE_ECO_CLOCK_SLEW   = 55
+export DTE_ECO_SETUP_MARGIN = 25
+export DTE_ECO_ROUTE_ATTEMPTS = 4

@@ -72,8 +72,22 @@ remove_fillers
 log_cmd read_guides $source_dir/route.guide
 global_route -start_incremental
 
+source [file join [file dirname [info script]] eco_clocks.tcl]
+
+# scan_en is held constant in both modes, so repair sees no slew on its
+# nets. It is freed for the slew repair alone, to reach the test enables of
+# the split clock gates.
+unset_case_analysis [get_ports scan_en]
 repair_design_helper
-repair_timing_helper
+set_case_analysis 0 [get_ports scan_en]
+
+# Sign-off's extraction reads some register paths up to 25 ps slower than
+# the flow's, so setup is repaired with that margin.
+set ::env(SETUP_SLACK_MARGIN) $::env(DTE_ECO_SETUP_MARGIN)
+repair_timing_helper -setup
+unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
+repair_timing_helper -hold
+set_dont_use $::env(DONT_USE_CELLS)
 
 # Only new and resized cells move when the placement is legalised.
 set locked {}
@@ -131,16 +145,50 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1]
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 
 # The router can stop on a pin without an access point (DRT-1231), even on
-# a net that was not touched. Every signal wire is then removed and the nets
-# are routed again along the kept guides.
-if {[catch {detailed_route {*}$route_args} message]} {
-    puts "eco: detailed route stopped ($message), routing every signal net again"
-    foreach net [$block getNets] {
-        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
+# a net that was not touched. The wires of every net on that cell and on its
+# neighbours within 2 um are then removed, and the router runs again.
+proc destroy_wires_near {inst} {
+    global block
+    set dbu   [$block getDbUnitsPerMicron]
+    set reach [expr {2 * $dbu}]
+    set box   [$inst getBBox]
+    set count 0
+    foreach other [$block getInsts] {
+        set other_box [$other getBBox]
+        if {[$other_box xMax] < [$box xMin] - $reach || [$other_box xMin] > [$box xMax] + $reach
+            || [$other_box yMax] <= [$box yMin] || [$other_box yMin] >= [$box yMax]} {
+            continue
+        }
+        foreach iterm [$other getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr count
+            }
         }
     }
-    detailed_route {*}$route_args
+    return $count
+}
+
+for {set attempt 1} {1} {incr attempt} {
+    if {![catch {tee -variable route_log [list detailed_route {*}$route_args]} message]} {
+        break
+    }
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log]
+    if {![llength $pins] || $attempt >= $::env(DTE_ECO_ROUTE_ATTEMPTS)} {
+        error "eco: detailed route stopped ($message) on attempt $attempt"
+    }
+    foreach {line pin} $pins {
+        set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {\\ {}} $inst_name]]
+        }
+        if {$inst eq "NULL"} {
+            error "eco: no cell $inst_name for the pin without access point"
+        }
+        puts "eco: attempt $attempt stopped at $pin, [destroy_wires_near $inst] wires removed around it"
+    }
 }
 if {![design_is_routed]} {
     error "eco: nets left unrouted"
@@ -159,6 +207,8 @@ lappend summary {*}[timing_summary "eco (global route estimate)"]
 set report [open $::env(REPORTS_DIR)/6_0_eco.rpt w]
 puts $report [join $summary \n]
 puts $report "[dict size $changed] nets routed again, [llength [$block getInsts]] instances"
+puts $report "$clock_inserted clock buffers inserted"
+puts $report [join $clock_edits \n]
 close $report
 puts [join $summary \n]
 

@@ -55,7 +55,8 @@ ROUTE_INPUTS     = $(FLOW_RESULTS)/5_1_grt.odb flow/config.mk@Routing
 FINAL_INPUTS     = $(FLOW_RESULTS)/5_route.odb flow/config.mk@Final\ report \
                    flow/rc.tcl flow/final_report.tcl
 ECO_INPUTS       = $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.spef \
-                   flow/config.mk@Final\ report flow/eco.tcl flow/m7_tracks.tcl
+                   flow/config.mk@Final\ report flow/config.mk@ECO \
+                   flow/eco.tcl flow/eco_clocks.tcl flow/m7_tracks.tcl
 
 .PHONY: FORCE
 FORCE:

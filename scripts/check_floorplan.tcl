@@ -30,6 +30,7 @@ set dbu   [$block getDbUnitsPerMicron]
 set utilization_target 44.0
 set utilization_band   1.0
 set strip_margin       8.0
+set strip_rows         72
 set channel_min        15.0
 set chain_max          500
 set fabric_chains      2
@@ -82,8 +83,7 @@ proc outline {} {
     set core [$block getCoreArea]
     set die  [$block getDieArea]
     set row_height [um [[[lindex [$block getRows] 0] getSite] getHeight]]
-    set core_h [um [expr {[$core yMax] - [$core yMin]}]]
-    set strip  [expr {ceil($core_h / 12.0 / $row_height - 1e-6) * $row_height}]
+    set strip  [expr {$::strip_rows * $row_height}]
     return [dict create \
         core_lx [um [$core xMin]] core_ly [um [$core yMin]] core_ux [um [$core xMax]] core_uy [um [$core yMax]] \
         die_lx [um [$die xMin]] die_ly [um [$die yMin]] die_ux [um [$die xMax]] die_uy [um [$die yMax]] \
