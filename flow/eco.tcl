@@ -81,8 +81,8 @@ unset_case_analysis [get_ports scan_en]
 repair_design_helper
 set_case_analysis 0 [get_ports scan_en]
 
-# Sign-off's extraction reads some register paths up to 25 ps slower than
-# the flow's, so setup is repaired with that margin.
+# Setup is repaired with a margin of 25 ps, so that register paths that
+# sign-off reads a little slower than the flow are cleared as well.
 set ::env(SETUP_SLACK_MARGIN) $::env(DTE_ECO_SETUP_MARGIN)
 repair_timing_helper -setup
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]

@@ -13,8 +13,14 @@ ECO_REPORTS   = $(WORK_HOME)/reports/asap7/dte/$(ECO_VARIANT)
 STAMPS        = $(WORK_HOME)/stamps/$(FLOW_VARIANT)
 VIEWS         = $(CURDIR)/build/views
 
+# The views and layout checks read the ECO's layout. LAYOUT_VARIANT=base
+# points them at the routed base layout without running the ECO.
+LAYOUT_VARIANT ?= $(ECO_VARIANT)
+LAYOUT_RESULTS  = $(WORK_HOME)/results/asap7/dte/$(LAYOUT_VARIANT)
+LAYOUT_REPORTS  = $(WORK_HOME)/reports/asap7/dte/$(LAYOUT_VARIANT)
+
 PLACED_ODB = $(FLOW_RESULTS)/3_3_place_gp.odb
-FINAL_ODB  = $(ECO_RESULTS)/6_final.odb
+FINAL_ODB  = $(LAYOUT_RESULTS)/6_final.odb
 
 # The platform sets DONT_USE_CELLS with '=', so the list is given on the
 # command line. DFFHQx4 is added because it has no scan twin.
@@ -157,11 +163,11 @@ views: $(VIEWS)/dte.lef
 $(VIEWS)/dte.lef: $(FINAL_ODB) flow/views.tcl flow/m7_tracks.tcl constraints/func.sdc
 	mkdir -p $(VIEWS)
 	grep -v '^ *set_driving_cell' constraints/func.sdc > $(VIEWS)/view_constraints.sdc
-	cp $(ECO_RESULTS)/6_final.gds $(VIEWS)/dte.gds
-	cp $(ECO_RESULTS)/6_final.v $(VIEWS)/dte.v
-	cp $(ECO_RESULTS)/6_final.sdc $(VIEWS)/dte.sdc
+	cp $(LAYOUT_RESULTS)/6_final.gds $(VIEWS)/dte.gds
+	cp $(LAYOUT_RESULTS)/6_final.v $(VIEWS)/dte.v
+	cp $(LAYOUT_RESULTS)/6_final.sdc $(VIEWS)/dte.sdc
 	for corner in slow fast; do \
-	    DTE_ODB=$(FINAL_ODB) DTE_SPEF=$(ECO_RESULTS)/6_final.spef DTE_CORNER=$$corner \
+	    DTE_ODB=$(FINAL_ODB) DTE_SPEF=$(LAYOUT_RESULTS)/6_final.spef DTE_CORNER=$$corner \
 	    DTE_SDC=$(VIEWS)/view_constraints.sdc DTE_VIEWS=$(VIEWS) \
 	    openroad -no_init -no_splash -threads 4 -exit flow/views.tcl || exit 1; \
 	done
@@ -192,7 +198,7 @@ check-floorplan-final:
 check-floorplan-final-selftest:
 	DTE_ODB=$(FINAL_ODB) DTE_STAGE=final DTE_SELFTEST_DIR=$(CURDIR)/build/flow/selftest-final $(CHECK_FLOORPLAN)
 
-CHECK_CLOCKS = DTE_ODB=$(FINAL_ODB) DTE_SPEF=$(ECO_RESULTS)/6_final.spef \
+CHECK_CLOCKS = DTE_ODB=$(FINAL_ODB) DTE_SPEF=$(LAYOUT_RESULTS)/6_final.spef \
                openroad -no_init -no_splash -exit scripts/check_clocks.tcl
 
 check-clocks:
@@ -207,7 +213,7 @@ check-vt:
 check-vt-selftest:
 	DTE_ODB=$(FINAL_ODB) DTE_SELFTEST=1 openroad -no_init -no_splash -exit scripts/check_vt.tcl
 
-SCAN_SHIFT = scripts/scan_shift.sh $(ECO_RESULTS)/6_final.v $(ECO_REPORTS)/scan_chains.rpt
+SCAN_SHIFT = scripts/scan_shift.sh $(LAYOUT_RESULTS)/6_final.v $(LAYOUT_REPORTS)/scan_chains.rpt
 
 scan-shift:
 	$(SCAN_SHIFT)

@@ -170,6 +170,26 @@ macros add 15,842 um2. A dash means the figure does not exist at that stage.
      - pass (159 windows)
      - -
      - signoff-b1
+   * - eco-1
+     - ede7b5a (scripts d4dc8b1)
+     - ECO repair, stopped in detailed routing
+     - -49.9 (repair estimate)
+     - -
+     - met (10 ps margin, estimate)
+     - -
+     - not finished
+     - -
+     - eco-1
+   * - signoff-w1
+     - ede7b5a (d4dc8b1)
+     - whole sign-off of the routed base layout, recorded
+     - -48.9
+     - -1.34
+     - -3.4
+     - -
+     - pass (159 windows)
+     - 18,975
+     - signoff-w1
 
 The bench's rate runs are recorded in bench-rate. Run cov1 is ``signoff run
 --only coverage`` on the RTL of commit ede7b5a with the bench of commit
