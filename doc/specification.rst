@@ -308,6 +308,14 @@ the ring sets done only for a tag that was outstanding, so a dropped completion 
 list line takes the displacement-queue macros ahead of the coalescer's read in C+2, and its slot
 counts as written from C+3.
 
+The tag and data of the completion register are loaded at the end of every cycle in which the host
+holds a completion credit, whether a completion arrives or not. The register's valid flag follows
+``cpl_valid`` alone, and a load without a completion is never used. The block counts the host's
+credits in a register that is 0 after a core reset. A ``cpl_credit`` pulse adds one at the end of its
+cycle and each completion takes one at the end of its cycle. The host can use a credit only from the
+cycle after its pulse, when the count already holds it, so the pulse itself is not part of the load
+condition. The count never exceeds 5.
+
 5.4 Write bus and write pool
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -336,7 +344,8 @@ register that is neither forwarded nor written moves into the pool. When the poo
 is retained in the completion register for another cycle with its tag already taken, and from there
 it is written or forwarded like a pool line. This happens only when all 5 completion credits are
 inside the block, in the 4 pool lines and the register, so no completion can arrive while a line is
-retained. The credit count is derived in section 12.3.
+retained. The host then holds no credit, and the register is not loaded until the retained line
+has left. The credit count is derived in section 12.3.
 
 5.5 Head and release
 ~~~~~~~~~~~~~~~~~~~~
@@ -419,8 +428,11 @@ line needs two beats (fill plus its bytes above 64), the packer holds its input 
 the second. The job FIFO holds 32 job IDs and its head drives ``stream_job``. The coalescer pushes a
 job's ID when it takes the job's record, ahead of the job's first line record, and the packer pops it
 at each last beat. Its ready output to the coalescer is a register that is low while the FIFO holds
-32 IDs. The output is a stream register with a skid buffer. Only the stream register's load enable
-sees ``stream_ready``, and a beat that is not taken stays on the port unchanged.
+32 IDs. The output is a stream register with a skid buffer of one beat. Of the packer's clock-gate
+enables only the stream register's sees ``stream_ready``, and a beat that is not taken stays on the
+port unchanged. The skid register is loaded with every beat that is formed while ``stream_valid`` is
+high, and it is marked valid only when ``stream_ready`` is low in that cycle. No beat is formed while
+the skid register holds a valid beat, so that beat is never overwritten.
 
 
 7 Registers and crossings
@@ -717,6 +729,12 @@ Both clock pins are on the south edge near the middle. Each clock has a separate
 the test enable on ``scan_en``. A clock gate serves each register group of 16 bits or more that has a
 load enable. The clock arrival at the macros is planned against the registers that feed them, because
 each fakeram input needs about 50 ps of hold at all corners (an estimate, typical-only model).
+
+A clock gate is clocked well ahead of its registers, while the port budgets of section 10.2 count
+from the mean clock arrival, so an input port that reaches a gate's enable leaves the gate short of
+setup time. The completion register's gate is therefore enabled from the host's credit count and the
+skid register's gate from ``stream_valid``, both registered (sections 5.3 and 6). Only the stream
+register's gate keeps an input port (``stream_ready``) in its enable.
 
 Before the tree is built, each clock gate with more than 24 registers is split into copies of at most
 24 registers each, placed at the centre of their registers. The copies share the enable and test

@@ -37,10 +37,14 @@ set summary [timing_summary tree]
 # Setup and hold repair at both corners
 # -----------------------------------------------------------------------------
 
-# The split clock gates leave long enable nets, which repair_design buffers
-# before the timing passes.
+# The split clock gates leave long enable and test-enable nets, which
+# repair_design buffers before the timing passes. scan_en is held constant
+# in both modes, so repair sees no slew on its nets, and it is freed for
+# this repair alone.
 set before [llength [$block getInsts]]
+unset_case_analysis [get_ports scan_en]
 repair_design_helper
+set_case_analysis 0 [get_ports scan_en]
 repair_timing_helper -setup
 
 # Hold is repaired with the kit's delay cells too. The platform bars every

@@ -25,9 +25,10 @@ set site_width [expr {[[[lindex [$block getRows] 0] getSite] getWidth] / double(
 # North strip
 # -----------------------------------------------------------------------------
 
-# The second revision cedes the top twelfth of the core, rounded up to whole
-# rows. No macro and no west or east pin comes within 8 um of it.
-set strip_depth [expr {ceil($core_h / 12.0 / $row_height - 1e-6) * $row_height}]
+# The second revision cedes 72 rows at the top of the core, the twelfth of
+# its height rounded up to the rows that take it to 48%. No macro and no
+# west or east pin comes within 8 um of it.
+set strip_depth [expr {72 * $row_height}]
 set keepout_top [expr {$core_uy - $strip_depth - 8.0}]
 
 # -----------------------------------------------------------------------------

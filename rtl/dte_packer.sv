@@ -425,8 +425,11 @@ module dte_packer #(
   // Stream output register and skid buffer
   // -----------------------------------------------------------------------------
 
-  // Only the output register's load enable sees stream_ready. The accumulator
-  // works from the registered skid state and never waits on the port.
+  // Of the two clock gates only the output register's sees stream_ready. The
+  // skid register loads every beat that meets a full output register, because
+  // its gate is clocked too early for a port, and skid_valid alone says whether
+  // the beat was kept. The accumulator works from the registered skid state
+  // and never waits on the port.
   logic         out_load;
   logic         out_clk;
   logic         skid_load;
@@ -437,7 +440,7 @@ module dte_packer #(
   logic [15:0]  skid_job;
 
   assign out_load  = !stream_valid || stream_ready;
-  assign skid_load = beat_valid && !out_load;
+  assign skid_load = beat_valid && stream_valid;
 
   dte_clock_gate u_out_gate (
     .clk         (clk),
@@ -530,6 +533,8 @@ module dte_packer #(
       assert ((fifo_read & (fifo_read - 1'b1)) == '0);
       assert (!(beat_valid && job_count == 6'd0));
       assert (!(beat_valid && skid_valid));
+      assert (!(beat_valid && !out_load) || skid_load);
+      assert (!(skid_load && skid_valid));
       assert (!(pass_load && source_offset[SOURCES] > 7'd64));
       assert (!(pass_load && range_valid[0] && range_last[0] < range_first[0]));
       assert (!(pass_load && range_valid[1] && range_last[1] < range_first[1]));

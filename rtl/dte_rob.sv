@@ -67,15 +67,35 @@ module dte_rob (
   // -----------------------------------------------------------------------------
 
   logic         cpl_clk;
+  logic         cpl_load;
+  logic [2:0]   host_credits;
+  logic [2:0]   host_granted;
   logic         cpl_pending;
   logic         cpl_retained;
   logic         cpl_keep;
   logic [7:0]   cpl_tag_q;
   logic [511:0] cpl_data_q;
 
+  // Credits held by the host
+  assign host_granted = host_credits + 3'(cpl_credit);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      host_credits <= '0;
+    end else begin
+      host_credits <= cpl_valid ? host_granted - 3'd1 : host_granted;
+    end
+  end
+
+  // The register loads whenever the host could send, not on cpl_valid,
+  // because the gate is clocked well ahead of the mean arrival that the port
+  // budget counts from. A credit pulse can only be used in the next cycle, by
+  // which time the count holds it.
+  assign cpl_load = host_credits != 3'd0;
+
   dte_clock_gate u_cpl_gate (
     .clk         (clk),
-    .enable      (cpl_valid),
+    .enable      (cpl_load),
     .scan_enable (scan_enable),
     .reset       (reset),
     .gated_clk   (cpl_clk)
@@ -87,8 +107,8 @@ module dte_rob (
   end
 
   // A line that can go nowhere stays for another cycle with its tag already
-  // taken. That happens only with every credit inside, so no new completion
-  // can arrive meanwhile.
+  // taken. That happens only with every credit inside, so the host holds none,
+  // no new completion can arrive and the register is not loaded meanwhile.
   always_ff @(posedge clk) begin
     if (reset) begin
       cpl_pending  <= 1'b0;
@@ -799,6 +819,9 @@ module dte_rob (
   always @(posedge clk) begin
     if (!reset) begin
       assert (!(cpl_valid && cpl_keep));
+      assert (!(cpl_load && cpl_keep));
+      assert (!cpl_valid || cpl_load);
+      assert (host_credits <= 3'(CPL_CREDITS));
       assert (!(cpl_to_pool && pool_full));
       assert (!cand_pass || cand_bypass || (cand_second ? head_done[1] : head_done[0]));
       assert (!cand_bypass || cpl_retained || (lookup_outstanding && !lookup_list));
