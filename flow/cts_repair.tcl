@@ -47,6 +47,17 @@ repair_design_helper
 set_case_analysis 0 [get_ports scan_en]
 repair_timing_helper -setup
 
+# Clock gates whose enables still miss get a buffer chain ahead of their
+# clock pin, leaf nets with a slow clock pin get a second driver, and setup
+# is repaired again with the new wires.
+set ::clock_prefix cts_clock
+source [file join [file dirname [info script]] clock_edits.tcl]
+delay_late_gates $::env(DTE_CTS_GATE_MARGIN) $::env(DTE_CTS_GATE_STEP)
+split_slow_nets $::env(DTE_CTS_CLOCK_SLEW)
+estimate_parasitics -placement
+lappend summary {*}[timing_summary "gate delay"]
+repair_timing_helper -setup
+
 # Hold is repaired with the kit's delay cells too. The platform bars every
 # *xp* cell, and plain buffers alone took over 20,000 cells and stopped at
 # the resizer's buffer cap on an earlier tree.
@@ -75,6 +86,8 @@ lappend summary {*}[timing_summary repaired]
 set report [open $::env(REPORTS_DIR)/4_cts_repair.rpt w]
 puts $report [join $summary \n]
 puts $report "instances $before before repair, [llength [$block getInsts]] after, $hold_buffers hold buffers"
+puts $report "$::clock_inserted clock buffers and driver clones"
+puts $report [join $::clock_edits \n]
 close $report
 puts [join $summary \n]
 puts "cts_repair: $hold_buffers hold buffers, [llength [$block getInsts]] instances"

@@ -72,7 +72,12 @@ remove_fillers
 log_cmd read_guides $source_dir/route.guide
 global_route -start_incremental
 
-source [file join [file dirname [info script]] eco_clocks.tcl]
+set ::clock_prefix eco_clock
+source [file join [file dirname [info script]] clock_edits.tcl]
+delay_late_gates $::env(DTE_ECO_GATE_MARGIN) $::env(DTE_ECO_GATE_STEP)
+split_slow_nets $::env(DTE_ECO_CLOCK_SLEW)
+puts "eco: $::clock_inserted clock buffers inserted"
+puts [join $::clock_edits \n]
 
 # scan_en is held constant in both modes, so repair sees no slew on its
 # nets. It is freed for the slew repair alone, to reach the test enables of
@@ -207,8 +212,8 @@ lappend summary {*}[timing_summary "eco (global route estimate)"]
 set report [open $::env(REPORTS_DIR)/6_0_eco.rpt w]
 puts $report [join $summary \n]
 puts $report "[dict size $changed] nets routed again, [llength [$block getInsts]] instances"
-puts $report "$clock_inserted clock buffers inserted"
-puts $report [join $clock_edits \n]
+puts $report "$::clock_inserted clock buffers inserted"
+puts $report [join $::clock_edits \n]
 close $report
 puts [join $summary \n]
 

@@ -197,3 +197,10 @@ The bench's rate runs are recorded in bench-rate. Run cov1 is ``signoff run
 exclusion. The lines not reached are the increment of a counter's high half
 (``rtl/dte_counters.sv`` lines 92 and 93, the else branch at line 90), since
 no run counts an event past 65,535.
+
+Run views-b1 is ``make views LAYOUT_VARIANT=base`` at commit e65360b on the
+routed base layout: GDS, netlist, SDC, abstract LEF, and Liberty and SPEF
+for SS and FF, each Liberty written in an OpenROAD session with only its own
+corner loaded and from the SDC without ``set_driving_cell``. The models'
+clock-to-output at ``stream_valid`` at the smallest load is 572.4 ps (SS)
+and 346.3 ps (FF).

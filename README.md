@@ -11,26 +11,38 @@ SRAM macros in two rows around a logic band.
 
 ![Routed base revision, run route-1: the two macro rows, u_meta at the east end, signal routing on M2 to M7](runs/route-1.png)
 
-**Status: not signed off.** The full-size design at the frozen RTL and
-outline has been placed, given its clock trees, routed clean by the router
-(run route-1) and written to GDS (run final-1). On that routed layout the
-sign-off command passed gatesim, equiv, rtl, structure, crossings,
-placement, macros, grid, routing, antenna, LVS, DRC, power, IR drop
-(1.53%), parasitics, corners, SDC, constrained and exceptions, and left
-slack (setup -48.9 ps at two port-enabled clock gates, hold -3.4 ps),
-clocks (port skew, clock-pin slew) and electrical (test-enable slew) open
-(run signoff-b1). The ECO stage has not run, and no whole sign-off run is
-recorded yet. Every open
-item stands in `signoff/pending` with its figure.
+**Status: not signed off.** The full-size design at the frozen RTL of commit
+ede7b5a and the fixed outline is routed clean by the router (run route-1)
+and written to GDS (run final-1). The first whole sign-off run of that
+layout, both modes and every group, is recorded in `runs/signoff.csv` (run
+signoff-w1). It passed 25 groups, among them gatesim, equiv, rtl,
+structure, crossings, placement, macros, grid, routing, LVS, DRC, power
+(145.3 mW), IR drop (1.53%), parasitics, corners and the SDC checks, and
+left three open: slack (setup -48.9 ps, hold -3.4 ps), clocks (port skew,
+clock-pin slew) and electrical (test-enable slew). The ECO stage that
+addresses the last two and most of the first exists, but its first run
+stopped in detailed routing (run eco-1). Every open item stands in
+`signoff/pending` with its figure.
+
+The RTL has since been changed once after freeze, for the completion-gate
+misses, and that RTL is laid out through global route (runs place-5,
+cts-4, grt-4). It is not yet routed.
 
 ## RTL freeze and outline
 
 RTL freeze is declared at commit ede7b5a, the RTL of every layout run from
-place-4 on. From here an RTL change needs a reason from a report, a review
-or a failing test. The first such change is known: the completion register
-and the stream skid register are loaded through clock gates whose enables
-come from the `cpl_valid` and `stream_ready` ports, which the port budget
-cannot meet after the clock tree (run cts-3, section 5).
+place-4 to signoff-w1. From there an RTL change needs a reason from a
+report, a review or a failing test. One change has been made, at commit
+c4e6586. The completion register and the stream skid register were loaded
+through clock gates whose enables came from the `cpl_valid` and
+`stream_ready` ports, which the port budget cannot meet once the gates are
+clocked ahead of their registers (run cts-3, section 5, and 19 setup
+misses to -48.9 ps in run signoff-w1). Both registers now load from
+registered state: the completion register whenever the host holds a
+completion credit, and the skid register on every beat that meets a full
+output register (sections 5.3 and 6 of the specification). The lint, the 12
+bench runs, the four-state check and the function groups of sign-off pass
+on it (CI run ci-4).
 
 The outline is fixed in `flow/config.mk` from the synthesized cell area at
 RTL freeze (section 9.1 of the specification).
@@ -50,10 +62,10 @@ RTL of commit ede7b5a.
 
 | Target (the specification's) | Measured | Run | State |
 |---|---|---|---|
-| core_clk 888.8 ps, setup at SS 0.63 V 100 C, 27 ps uncertainty, 5% OCV | WNS -48.9 ps, 103 endpoints, -1.34 ns in all, every one at a clock-gate enable fed from `cpl_valid` or `stream_ready`; +8.25 ps at placement | signoff-b1 (place-4) | open, RTL fix known (cts-3) |
+| core_clk 888.8 ps, setup at SS 0.63 V 100 C, 27 ps uncertainty, 5% OCV | WNS -48.9 ps, 103 endpoints, -1.34 ns in all: 19 at the completion-gate enables fed from `cpl_valid`, 83 at register inputs down to -40.8 ps, one pool-gate enable; +8.25 ps at placement | signoff-w1 (place-4) | open; the gate misses removed in the RTL of c4e6586, the rest for the ECO |
 | fabric_clk 2.0 ns, 60 ps uncertainty | met at SS and FF | signoff-b1 | met |
-| Hold at SS and FF, 8 ps uncertainty | -3.4 ps at FF, 22 endpoints at one macro's write data, -27 ps in all; met at SS | signoff-b1 | open, for the ECO stage |
-| Port budgets (cpl 445, req 400, stream 355, desc 355, AHB 1000 ps) | in both SDCs from the mean clock arrival; only the two port-to-gate paths above miss | signoff-b1 | open |
+| Hold at SS and FF, 8 ps uncertainty | -3.4 ps at FF in both modes, 22 endpoints at one macro's write data, -27 ps in all; met at SS | signoff-w1 | open, for the ECO stage |
+| Port budgets (cpl 445, req 400, stream 355, desc 355, AHB 1000 ps) | in both SDCs from the mean clock arrival; only the `cpl_valid` paths to the completion gate miss | signoff-w1 | open, removed in the RTL of c4e6586 |
 | Stream rate, 8 beats in 9 cycles (workload run) | 31999 beats in 36000 cycles (0.88886); sign-off's goal check passes | bench-4 | met |
 | Jobs of 16 blocks and adjacent blocks at 8 in 9 | 2662 / 3000 (0.8873) and 2660 / 3000 (0.8867) | bench-3 | open |
 | Small blocks, up to two a cycle | coalescer: two a cycle; stream: 1.1 blocks a cycle for 1 to 32-byte blocks, bounded at 1.6 by the completion port | bench small | open (bound derived in the specification) |
@@ -64,20 +76,28 @@ RTL of commit ede7b5a.
 | Outline about 1.4:1, long side east-west | die 321.408 x 230.310 um (1.40:1), fixed at RTL freeze | outline | met |
 | About 50,000 placed cells, 11 SRAM macros | 99,901 synthesized cells; 123,455 cells in the routed layout with the tree and 14,921 hold buffers, plus taps; 11 macros | synth at freeze, signoff-b1 | planned size corrected (see synth-1) |
 | Signals on M1 to M7, supplies on M8 and M9, every third M7 track free | 125,521 routed signal nets, no shape on a reserved M7 track, nothing above M7; no strap on a reserved track | signoff-b1 layout checks | met |
-| Static IR drop at most 2% per rail, 4 mW per 64x256 macro and 1 mW for the 128x64 | 1.53% (VDD, 10.7 mV) and 1.51% (VSS, 10.6 mV) at TT on the workload (145.2 mW), fed at the block's M9 supply pins (29 VDD and 30 VSS pin shapes); the flow's SS estimate with stock activity is 4.61% and 5.14% | signoff-b1, final-1 | met |
+| Static IR drop at most 2% per rail, 4 mW per 64x256 macro and 1 mW for the 128x64 | 1.53% (10.72 mV) at TT on the workload (145.3 mW), fed at the block's M9 supply pins (29 VDD and 30 VSS pin shapes), map in `runs/signoff-w1-ir-vdd.png`; the flow's SS estimate with stock activity is 4.61% and 5.14% | signoff-w1, final-1 | met |
 | Full scan, chains of at most 500 flops | 52 chains, longest 481 flops, one domain each; all flush in the shift simulation of the final netlist | signoff-b1 layout checks | met |
+| Slew within the kit's 0.32 ns on every signal pin | 1,051 pins over at SS, worst 5.09 ns at the test-enable pins of the split clock-gate copies | signoff-w1 | open; scan_en is now freed for the slew repair after the tree and in the ECO, on no routed layout yet |
 | Clock-pin slew within 60 ps at typical | 83 core pins over, worst 167.2 ps at an SRAM clock pin | signoff-b1 layout checks | open |
-| Clock skew and insertion delay | core 131.1 ps skew, 282.6 to 413.7 ps at typical; fabric 82.7 ps | signoff-b1 layout checks | measured |
-| Port registers near the mean clock arrival | 58 of 1353 port registers more than 44.4 ps from the mean at SS, worst 63.2 ps | signoff-b1 | open |
+| Clock skew and insertion delay | core 131.1 ps skew, 282.6 to 413.7 ps at typical; fabric 82.7 ps (project's check); 121.6 ps (sign-off) | signoff-b1 layout checks, signoff-w1 | measured |
+| Port registers near the mean clock arrival | 58 of 1353 port registers more than 44.4 ps from the mean at SS, worst 63.2 ps; clock-pin slew 87.3 ps at TT on 41 register pins (sign-off's clocks group) | signoff-w1 | open |
 | Second revision at 48%, pins frozen | strip fixed at 72 rows (19.44 um); not started | none | open |
-| DRC and LVS | both pass (DRC on 159 of 792 windows, LVS by connectivity with the macros as black boxes) | signoff-b1 | met |
+| DRC and LVS | both pass (DRC on 159 of 792 windows, LVS by connectivity with the macros as black boxes) | signoff-w1 | met |
+| Whole sign-off run, recorded | 25 groups pass; slack, clocks and electrical open; `runs/signoff.csv` written | signoff-w1 | open |
 
 Closed: the outline, RTL freeze, coverage, the workload rate, the head
-latency, routing layers and reserved tracks, scan, IR drop, DRC, LVS and
-the formal checks on the routed layout. Open: setup at the two port-enabled clock
-gates, port skew, the last hold misses (ECO), test-enable and SRAM clock-pin slew, the
-jobs-of-16 and adjacent-block rates, a whole recorded sign-off
-run, and the second revision.
+latency, routing layers and reserved tracks, scan, IR drop, DRC, LVS, power
+and the formal checks on the routed layout, and a whole recorded sign-off
+run. Open: setup (the completion-gate misses are removed in the RTL but not
+yet on a routed layout), the last hold misses, port skew, test-enable and
+clock-pin slew, the ECO stage, the jobs-of-16 and adjacent-block rates, and
+the second revision.
+
+The hand-off views (GDS, netlist, SDC, abstract LEF, Liberty and SPEF at SS
+and FF) were built from the routed base layout by `make views
+LAYOUT_VARIANT=base` (run views-b1). They are not committed, and they are of
+the RTL before commit c4e6586.
 
 ## Tools
 
