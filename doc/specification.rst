@@ -830,10 +830,12 @@ Run                 Content
 ``small``           Blocks of 1 to 32 bytes, several a line, rate printed
 ``errors``          Strays, duplicates far behind the head and at it (M4), empty jobs and blocks, a job
                     ending in an empty block, repeated and overlapping blocks, misaligned list base,
-                    4 KB page crossings, address wrap, limits cut while reads wait
+                    4 KB page crossings, address wrap, limits cut while reads wait, and a stray for
+                    each of the 256 tags once every tag has last held a completed line
 ``backpressure``    Random ``stream_ready``, large merged blocks, limits written while jobs run
 ``ahb``             Every register, reset values, write-one-to-clear, error responses, reads while the
-                    core domain is in reset
+                    core domain is in reset, ``JOB_COUNT`` read at 65,535 and 65,537 jobs, one short of
+                    its carry and just past it (empty jobs, which also carry ``BEAT_COUNT``)
 ``core_reset``      Core reset alone in mid-traffic at its minimum length, an access in the first cycle
                     after it, request credits granted from the first ``cpl_credit`` pulse (M1),
                     exactly 5 completion credits (M2)
@@ -847,6 +849,11 @@ no line can have left in either of the two cycles before. With three or more lin
 those cycles needs a head read that cancels the write, with every waiting line in the bank that is
 read. Head reads in consecutive cycles are in different banks, so in the second cycle a line left
 from the first is written.
+
+The read enable of the metadata register file (``meta_ren``) cannot be checked at the ports. A
+read-ahead buffer entry loads ``meta_rdata`` only in the cycle after a read that the reorder buffer
+requested, and from that read's address, so an enable held high adds reads whose data is never
+loaded. It changes the macro's power and no output.
 
 11.3 Other checks
 ~~~~~~~~~~~~~~~~~

@@ -45,6 +45,7 @@ module dte_tb;
   localparam int     AHB_WAIT_LIMIT       = 64;
   localparam longint AIM_HOLD_CYCLES      = 80;
   localparam int     HEAD_LATENCY_LIMIT   = 8;
+  localparam longint COUNTER_CARRY_JOBS   = 65536;
 
   localparam logic [11:0] REG_ID               = 12'h000;
   localparam logic [11:0] REG_LIMIT_TAGS       = 12'h004;
@@ -325,6 +326,7 @@ module dte_tb;
   int     dup_sent     = 0;
   int     burst_wanted = 0;
   int     burst_made   = 0;
+  int     sweep_tag    = 256;
 
   // Scenario M3: request credits are granted one at a time, and a stray for
   // the next tag is timed against the measured grant-to-request delay
@@ -914,6 +916,10 @@ module dte_tb;
       end else if (!injected && duplicate >= 0) begin
         send_injected(duplicate, garbage_line());
         dup_sent++;
+        injected = 1'b1;
+      end else if (!injected && sweep_tag < 256) begin
+        send_injected(sweep_tag, garbage_line());
+        sweep_tag++;
         injected = 1'b1;
       end
       if (injected) begin
@@ -1920,6 +1926,14 @@ module dte_tb;
 
     stray_wanted += 2;
     wait (stray_sent == stray_wanted);
+
+    // Stray on every tag while idle. The jobs before it leave a taken line as
+    // each tag's last allocation, so a take that failed to clear the tag's
+    // outstanding flag shows as a stray that is not dropped.
+    run_jobs(FEED_WORKLOAD, 5);
+    wait_idle();
+    sweep_tag = 0;
+    wait (sweep_tag == 256);
   endtask
 
   task automatic run_backpressure();
@@ -2107,6 +2121,19 @@ module dte_tb;
     ahb_expect(REG_ERROR, 32'd0, "after the fabric reset");
     wait_core(200);
     check_counters("after the fabric reset");
+
+    // Job counter carry. Empty jobs bring JOB_COUNT to 65,535, where a carry
+    // taken early already shows, and then two jobs past the carry.
+    repeat (COUNTER_CARRY_JOBS - 1 - jobs_since_reset)
+      queue_job(take_list_space(0), entries);
+    wait_idle();
+    wait_core(200);
+    check_counters("one job short of the job counter's carry");
+    repeat (2)
+      queue_job(take_list_space(0), entries);
+    wait_idle();
+    wait_core(200);
+    check_counters("past the job counter's carry");
   endtask
 
   logic [31:0] first_status = '0;
@@ -2260,7 +2287,8 @@ module dte_tb;
       end
     join_none
 
-    run_limit_ns = core_period * 120000.0;
+    // The ahb run drives a counter through its carry, so it gets more time
+    run_limit_ns = core_period * (test_name == "ahb" ? 400000.0 : 120000.0);
     fork
       begin
         #(run_limit_ns);
