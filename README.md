@@ -70,7 +70,7 @@ RTL of commit ede7b5a.
 | Jobs of 16 blocks and adjacent blocks at 8 in 9 | 2662 / 3000 (0.8873) and 2660 / 3000 (0.8867) | bench-3 | open |
 | Small blocks, up to two a cycle | coalescer: two a cycle; stream: 1.1 blocks a cycle for 1 to 32-byte blocks, bounded at 1.6 by the completion port | bench small | open (bound derived in the specification) |
 | Head line to first beat at most 8 cycles | 8 cycles | bench min_rtt | met, no margin |
-| Coverage of lines and branches at least 90% over all runs | lines 99.81% (1076 of 1078), branches 99.77% (441 of 442), no exclusion | cov1 | met, in CI |
+| Coverage of lines and branches at least 90% over all runs | lines 100% (1088 of 1088), branches 100% (446 of 446), no exclusion; mutants 29 of 30 (20 of 20 in control logic), the one left equivalent at the ports (specification, section 11.2) | fn3 (commit 0967b28) | met, in CI |
 | SLVT at most 35% of cells | 4.0% of 123,455 cells | signoff-b1 layout checks | met |
 | Utilization 44% | 43.96% on the synthesized area, 44.27% after placement, 48.16% in the routed layout | outline, place-4, signoff-b1 | met at the outline |
 | Outline about 1.4:1, long side east-west | die 321.408 x 230.310 um (1.40:1), fixed at RTL freeze | outline | met |
