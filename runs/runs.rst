@@ -205,9 +205,11 @@ corner loaded and from the SDC without ``set_driving_cell``. The models'
 clock-to-output at ``stream_valid`` at the smallest load is 572.4 ps (SS)
 and 346.3 ps (FF).
 
-Run fn3 is ``signoff run --only lock,design,bench,coverage,mutants`` at
-commit 0967b28, the changed RTL with the testbench's new stray sweep and
-counter-carry checks: the 12 runs pass, lines 100% (1088 of 1088) and
-branches 100% (446 of 446) with no exclusion, and 29 of 30 mutants caught
-(20 of 20 in control logic). The survivor, ``meta_ren`` stuck at 1, is
-equivalent at the ports (specification, section 11.2).
+Run ci-4 is ``.ci/run`` in a fresh clone of commit 838c27e with an empty
+HOME: 10 passed, 0 failed, in 26 minutes. Its function step is ``signoff
+run --only lock,design,bench,coverage,mutants`` on the changed RTL with the
+testbench's stray sweep and counter-carry checks: the 12 runs pass, lines
+100% (1088 of 1088) and branches 100% (446 of 446) with no exclusion, and 29
+of 30 mutants caught (20 of 20 in control logic). The survivor,
+``meta_ren`` stuck at 1, is equivalent at the ports (specification, section
+11.2).

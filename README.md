@@ -42,7 +42,8 @@ registered state: the completion register whenever the host holds a
 completion credit, and the skid register on every beat that meets a full
 output register (sections 5.3 and 6 of the specification). The lint, the 12
 bench runs, the four-state check and the function groups of sign-off pass
-on it (CI run ci-4).
+on it (CI run ci-4: `.ci/run` in a fresh clone of commit 838c27e with an
+empty HOME, 10 passed, 0 failed, 26 minutes).
 
 The outline is fixed in `flow/config.mk` from the synthesized cell area at
 RTL freeze (section 9.1 of the specification).
@@ -70,7 +71,7 @@ RTL of commit ede7b5a.
 | Jobs of 16 blocks and adjacent blocks at 8 in 9 | 2662 / 3000 (0.8873) and 2660 / 3000 (0.8867) | bench-3 | open |
 | Small blocks, up to two a cycle | coalescer: two a cycle; stream: 1.1 blocks a cycle for 1 to 32-byte blocks, bounded at 1.6 by the completion port | bench small | open (bound derived in the specification) |
 | Head line to first beat at most 8 cycles | 8 cycles | bench min_rtt | met, no margin |
-| Coverage of lines and branches at least 90% over all runs | lines 100% (1088 of 1088), branches 100% (446 of 446), no exclusion; mutants 29 of 30 (20 of 20 in control logic), the one left equivalent at the ports (specification, section 11.2) | fn3 (commit 0967b28) | met, in CI |
+| Coverage of lines and branches at least 90% over all runs | lines 100% (1088 of 1088), branches 100% (446 of 446), no exclusion; mutants 29 of 30 (20 of 20 in control logic), the one left equivalent at the ports (specification, section 11.2) | ci-4 (commit 838c27e) | met, in CI |
 | SLVT at most 35% of cells | 4.0% of 123,455 cells | signoff-b1 layout checks | met |
 | Utilization 44% | 43.96% on the synthesized area, 44.27% after placement, 48.16% in the routed layout | outline, place-4, signoff-b1 | met at the outline |
 | Outline about 1.4:1, long side east-west | die 321.408 x 230.310 um (1.40:1), fixed at RTL freeze | outline | met |
