@@ -133,6 +133,54 @@ foreach net [$block getNets] {
         dict set changed $name $net
     }
 }
+# The router recomputes pin access on the cells next to a new or moved
+# cell, and an old wire there can leave a pin with no access point
+# (DRT-1231, run eco-1). The wires of every net on the cells within 1 um of
+# each new, moved or resized cell in its row are removed as well.
+proc row_index {} {
+    global block
+    set index {}
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        dict lappend index [$box yMin] [list [$box xMin] [$box xMax] $inst]
+    }
+    return $index
+}
+proc nets_near {index inst} {
+    global block
+    set reach [$block getDbUnitsPerMicron]
+    set box   [$inst getBBox]
+    set nets  {}
+    dict for {y row} $index {
+        if {$y >= [$box yMax] || $y < [$box yMin]} {
+            continue
+        }
+        foreach entry $row {
+            lassign $entry x0 x1 other
+            if {$x1 < [$box xMin] - $reach || $x0 > [$box xMax] + $reach} {
+                continue
+            }
+            foreach iterm [$other getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ![$net isSpecial]} {
+                    dict set nets [$net getName] $net
+                }
+            }
+        }
+    }
+    return $nets
+}
+set index [row_index]
+set moved 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now  [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $now} {
+        set changed [dict merge $changed [nets_near $index $inst]]
+        incr moved
+    }
+}
+puts "eco: $moved new, moved or resized cells"
 dict for {name net} $changed {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -149,27 +197,14 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1]
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 
-# The router can stop on a pin without an access point (DRT-1231), even on
-# a net that was not touched. The wires of every net on that cell and on its
-# neighbours within 2 um are then removed, and the router runs again.
-proc destroy_wires_near {inst} {
-    global block
-    set dbu   [$block getDbUnitsPerMicron]
-    set reach [expr {2 * $dbu}]
-    set box   [$inst getBBox]
+# The router can still stop on a pin without an access point. The wires of
+# every net near that cell are then removed, and the router runs again.
+proc destroy_wires_near {index inst} {
     set count 0
-    foreach other [$block getInsts] {
-        set other_box [$other getBBox]
-        if {[$other_box xMax] < [$box xMin] - $reach || [$other_box xMin] > [$box xMax] + $reach
-            || [$other_box yMax] <= [$box yMin] || [$other_box yMin] >= [$box yMax]} {
-            continue
-        }
-        foreach iterm [$other getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-                incr count
-            }
+    dict for {name net} [nets_near $index $inst] {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr count
         }
     }
     return $count
@@ -192,7 +227,7 @@ for {set attempt 1} {1} {incr attempt} {
         if {$inst eq "NULL"} {
             error "eco: no cell $inst_name for the pin without access point"
         }
-        puts "eco: attempt $attempt stopped at $pin, [destroy_wires_near $inst] wires removed around it"
+        puts "eco: attempt $attempt stopped at $pin, [destroy_wires_near $index $inst] wires removed around it"
     }
 }
 if {![design_is_routed]} {
