@@ -190,6 +190,36 @@ macros add 15,842 um2. A dash means the figure does not exist at that stage.
      - pass (159 windows)
      - 18,975
      - signoff-w1
+   * - place-6
+     - 838c27e (RTL c4e6586)
+     - detailed placement
+     - -6.5
+     - -0.007
+     - -16.8 (ideal clocks)
+     - -
+     - -
+     - 16,372
+     - grt-6
+   * - cts-6
+     - 838c27e (RTL c4e6586)
+     - clock tree, gate delay chains and repair
+     - -23.0
+     - -0.044
+     - -29.9
+     - -
+     - -
+     - not recorded
+     - grt-6
+   * - grt-6
+     - 838c27e (RTL c4e6586)
+     - global route with repair
+     - -21.9 (estimate)
+     - -0.072
+     - met (10 ps margin, estimate)
+     - 0
+     - -
+     - 19,261
+     - grt-6
 
 The bench's rate runs are recorded in bench-rate. Run cov1 is ``signoff run
 --only coverage`` on the RTL of commit ede7b5a with the bench of commit
