@@ -114,7 +114,8 @@ lock,design,bench,coverage,mutants`, the four-state Icarus check, synthesis
 and placement through the flow, the placement checks (macro legality and
 supply pins), the floorplan and scan check, and `signoff run --early` on the
 placed database. It prints `ci: N passed, N failed`; in a fresh clone at commit
-1d5c29e it gave 10 passed, 0 failed.
+838c27e with an empty HOME it gave 10 passed, 0 failed in 26 minutes (run
+ci-4).
 
 Other targets:
 
@@ -126,6 +127,7 @@ Other targets:
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final`, `eco` | the flow stages into `build/flow/` |
 | `make views` | GDS, netlist, SDC, abstract LEF and Liberty at SS and FF into `build/views/` |
 | `make layout-checks` | utilization, pins, reserved M7 tracks and routed layers, scan chains, clock slew, skew and insertion delay, SLVT share, scan shift simulation |
+| `make layout-png` | picture of the layout's GDS into `build/layout.png`, for the run records (needs a Python with the klayout module as `PYTHON_EXE`) |
 | `make model` | the protocol models (rumur), outside CI |
 
 Flat timing across a hierarchy does not apply: the block is implemented and
