@@ -220,6 +220,16 @@ macros add 15,842 um2. A dash means the figure does not exist at that stage.
      - -
      - 19,261
      - grt-6
+   * - route-2
+     - 838c27e (RTL c4e6586)
+     - detailed route, eight passes
+     - -
+     - -
+     - -
+     - -
+     - 0 (router's count)
+     - -
+     - route-2
 
 The bench's rate runs are recorded in bench-rate. Run cov1 is ``signoff run
 --only coverage`` on the RTL of commit ede7b5a with the bench of commit
