@@ -28,8 +28,6 @@ FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 FLOW_CORES    = 8
 ROUTE_CORES   = 12
 
-# A Python with the klayout module, for the layout picture
-PYTHON_EXE   ?= python3
 
 orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
        DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
@@ -182,7 +180,7 @@ $(VIEWS)/dte.lef: $(FINAL_ODB) flow/views.tcl flow/m7_tracks.tcl constraints/fun
 
 .PHONY: check-place check-floorplan check-floorplan-selftest check-floorplan-final \
         check-floorplan-final-selftest check-clocks check-clocks-selftest check-vt check-vt-selftest \
-        scan-shift scan-shift-selftest layout-checks layout-png
+        scan-shift scan-shift-selftest layout-checks
 
 CHECK_FLOORPLAN = DTE_FLOW_CONFIG=$(CURDIR)/flow/config.mk \
                   openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
@@ -224,12 +222,6 @@ scan-shift:
 
 scan-shift-selftest:
 	$(SCAN_SHIFT) --selftest
-
-# Picture of the layout for the run records, drawn from its GDS with the
-# platform's layer colours
-layout-png:
-	$(PYTHON_EXE) scripts/layout_png.py $(LAYOUT_RESULTS)/6_final.gds \
-	    $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp build/layout.png
 
 # Every check runs, and the target fails at the end if any of them failed.
 layout-checks:

@@ -230,6 +230,16 @@ macros add 15,842 um2. A dash means the figure does not exist at that stage.
      - 0 (router's count)
      - -
      - route-2
+   * - final-2
+     - 838c27e (RTL c4e6586)
+     - extraction, final report, GDS
+     - -25.0
+     - -0.19
+     - -3.8
+     - -
+     - -
+     - 19,261
+     - final-2
 
 The bench's rate runs are recorded in bench-rate. Run cov1 is ``signoff run
 --only coverage`` on the RTL of commit ede7b5a with the bench of commit

@@ -9,7 +9,7 @@ bytes into a dense 512-bit stream for the packet builder. The block is
 implemented flat in ASAP7 at 1.125 GHz with OpenROAD-flow-scripts, with eleven
 SRAM macros in two rows around a logic band.
 
-![Routed base revision, run route-1: the two macro rows, u_meta at the east end, signal routing on M2 to M7](runs/route-1.png)
+![Routed base revision of the changed RTL, run route-2 (the flow's final routing view): the two macro rows, u_meta at the east end, signal routing on M2 to M7](runs/route-2.png)
 
 **Status: not signed off.** The full-size design at the frozen RTL of commit
 ede7b5a and the fixed outline is routed clean by the router (run route-1)
@@ -25,8 +25,13 @@ stopped in detailed routing (run eco-1). Every open item stands in
 `signoff/pending` with its figure.
 
 The RTL has since been changed once after freeze, for the completion-gate
-misses, and that RTL is laid out through global route (runs place-5,
-cts-4, grt-4). It is not yet routed.
+misses (commit c4e6586). That RTL is laid out again from an empty build
+folder and routed clean by the router (runs place-6, cts-6, grt-6, route-2)
+and written to GDS (run final-2): setup -25.0 ps at SS and hold -3.8 ps at
+FF with the flow's extraction, against -54.3 and -3.4 ps for the layout
+before the change (final-1). The whole sign-off of this layout was started
+as run signoff-w2 and had not finished when these records were written;
+`runs/signoff.csv` is still that of signoff-w1.
 
 ## RTL freeze and outline
 
@@ -127,7 +132,6 @@ Other targets:
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final`, `eco` | the flow stages into `build/flow/` |
 | `make views` | GDS, netlist, SDC, abstract LEF and Liberty at SS and FF into `build/views/` |
 | `make layout-checks` | utilization, pins, reserved M7 tracks and routed layers, scan chains, clock slew, skew and insertion delay, SLVT share, scan shift simulation |
-| `make layout-png` | picture of the layout's GDS into `build/layout.png`, for the run records (needs a Python with the klayout module as `PYTHON_EXE`) |
 | `make model` | the protocol models (rumur), outside CI |
 
 Flat timing across a hierarchy does not apply: the block is implemented and
