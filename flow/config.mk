@@ -84,8 +84,10 @@ export LAYER_PARASITICS_FILE = $(DTE_FLOW)/rc.tcl
 # gates are split to 24 registers a copy before the tree, and each SRAM
 # clock pin is moved one buffer up the tree after it. A gate whose enable
 # still misses after the setup repair gets BUFx4 ahead of its clock pin,
-# 25 ps a buffer, up to 15 ps of slack, and a leaf net with a clock pin
-# over 55 ps at SS gets a second driver.
+# 25 ps a buffer, up to 15 ps of slack, as long as its registers on port
+# paths stay 15 ps inside the port skew limit. A register on a port path
+# clocked earlier than 10 ps inside that limit gets BUFx4 too, and a leaf
+# net with a clock pin over 55 ps at SS gets a second driver.
 export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export DTE_CTS_ROOT_BUF       = BUFx12_ASAP7_75t_L
 export DTE_CTS_SRAM_LEVELS    = 1
@@ -94,6 +96,7 @@ export DTE_CLOCK_BUFFER       = BUFx4_ASAP7_75t_L
 export DTE_CTS_GATE_MARGIN    = 15
 export DTE_CTS_GATE_STEP      = 25
 export DTE_CTS_CLOCK_SLEW     = 55
+export DTE_CTS_PORT_MARGIN    = 10
 
 export PRE_CTS_TCL            = $(DTE_FLOW)/cts_prepare.tcl
 export POST_CTS_TCL           = $(DTE_FLOW)/cts_repair.tcl
@@ -142,5 +145,6 @@ export DTE_REGFILE_POWER_MW  = 1.0
 export DTE_ECO_GATE_MARGIN    = 15
 export DTE_ECO_GATE_STEP      = 25
 export DTE_ECO_CLOCK_SLEW     = 55
+export DTE_ECO_PORT_MARGIN    = 10
 export DTE_ECO_SETUP_MARGIN   = 25
 export DTE_ECO_ROUTE_ATTEMPTS = 4

@@ -11,20 +11,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 set source_dir $::env(DTE_ECO_SOURCE)
 
-proc timing_summary {label} {
-    set lines {}
-    foreach scene [sta::scenes] {
-        foreach side {max min} {
-            lappend lines [format "%-8s %-5s %-5s wns %9.1f ps  tns %12.1f ps" $label $scene \
-                               [expr {$side eq "max" ? "setup" : "hold"}] \
-                               [expr {min(0.0, [sta::worst_slack_scene $scene $side]) * 1e12}] \
-                               [expr {[sta::total_negative_slack_scene_cmd $scene $side] * 1e12}]]
-        }
-    }
-    lappend lines [format "%-8s slew violations %d, capacitance violations %d" $label \
-                       [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
-    return $lines
-}
+source [file join [file dirname [info script]] timing_summary.tcl]
 
 # -----------------------------------------------------------------------------
 # Routed database with extracted parasitics
@@ -75,6 +62,9 @@ global_route -start_incremental
 set ::clock_prefix eco_clock
 source [file join [file dirname [info script]] clock_edits.tcl]
 delay_late_gates $::env(DTE_ECO_GATE_MARGIN) $::env(DTE_ECO_GATE_STEP)
+foreach clock [all_clocks] {
+    align_port_registers [get_full_name $clock] $::env(DTE_ECO_PORT_MARGIN) $::env(DTE_ECO_GATE_STEP)
+}
 split_slow_nets $::env(DTE_ECO_CLOCK_SLEW)
 puts "eco: $::clock_inserted clock buffers inserted"
 puts [join $::clock_edits \n]
