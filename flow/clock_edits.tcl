@@ -290,11 +290,14 @@ proc align_port_registers {clock margin step} {
     # well: an early clock there is the miss.
     set candidates [port_registers]
     set clock_pins [register_clock_pins]
+    set missing {}
     foreach path_end [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -slack_max 0 \
                           -group_path_count 1000 -endpoint_path_count 1] {
         set cell [get_full_name [get_cells -quiet -of_objects [get_property $path_end endpoint]]]
         if {[dict exists $clock_pins $cell]} {
-            lappend candidates [dict get $clock_pins $cell]
+            set pin [dict get $clock_pins $cell]
+            lappend candidates $pin
+            dict set missing [get_full_name $pin] [get_property $path_end slack]
         }
     }
     puts "align_port_registers: [llength $candidates] registers on port paths or missing setup from a port"
@@ -311,7 +314,19 @@ proc align_port_registers {clock margin step} {
             lappend ::clock_edits [format "port late    %-48s %+7.1f ps from the mean" [get_full_name $pin] $offset]
             continue
         }
-        if {$offset >= -($limit - $margin)} {
+        # Early registers move to the limit less the margin; a register
+        # that misses setup from a port moves until it has the margin of
+        # slack, as long as it stays inside the limit.
+        set need 0
+        if {$offset < -($limit - $margin)} {
+            set need [expr {int(ceil((-$offset - ($limit - $margin)) / $step))}]
+        }
+        if {[dict exists $missing [get_full_name $pin]]} {
+            set slack [dict get $missing [get_full_name $pin]]
+            set room  [expr {int(floor(($limit - $margin - $offset) / $step))}]
+            set need  [expr {max($need, min(int(ceil(($margin - $slack) / $step)), $room))}]
+        }
+        if {$need == 0} {
             continue
         }
         set launch INF
@@ -321,12 +336,11 @@ proc align_port_registers {clock margin step} {
                 set launch $output_slack
             }
         }
-        set need [expr {int(ceil((-$offset - ($limit - $margin)) / $step))}]
         if {$launch ne "INF"} {
             set need [expr {min($need, int(floor(($launch - $margin) / $step)))}]
         }
         lappend plan $pin [expr {max($need, 0)}]
-        lappend ::clock_edits [format "port early   %-48s %+7.1f ps from the mean, %d buffers, launch slack %7.1f ps" \
+        lappend ::clock_edits [format "port clock   %-48s %+7.1f ps from the mean, %d buffers, launch slack %7.1f ps" \
                                  [get_full_name $pin] $offset [expr {max($need, 0)}] $launch]
     }
     foreach {pin need} $plan {
