@@ -240,6 +240,16 @@ macros add 15,842 um2. A dash means the figure does not exist at that stage.
      - -
      - 19,261
      - final-2
+   * - signoff-w2
+     - 290c81c (RTL c4e6586, layout 838c27e)
+     - whole sign-off of the routed layout, recorded
+     - -25.0
+     - -0.19
+     - -3.8
+     - -
+     - pass (159 windows)
+     - 19,003
+     - signoff-w2
 
 The bench's rate runs are recorded in bench-rate. Run cov1 is ``signoff run
 --only coverage`` on the RTL of commit ede7b5a with the bench of commit

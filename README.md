@@ -14,24 +14,25 @@ SRAM macros in two rows around a logic band.
 **Status: not signed off.** The full-size design at the frozen RTL of commit
 ede7b5a and the fixed outline is routed clean by the router (run route-1)
 and written to GDS (run final-1). The first whole sign-off run of that
-layout, both modes and every group, is recorded in `runs/signoff.csv` (run
-signoff-w1). It passed 25 groups, among them gatesim, equiv, rtl,
+layout, both modes and every group (run signoff-w1), passed 25 groups, among them gatesim, equiv, rtl,
 structure, crossings, placement, macros, grid, routing, LVS, DRC, power
 (145.3 mW), IR drop (1.53%), parasitics, corners and the SDC checks, and
 left three open: slack (setup -48.9 ps, hold -3.4 ps), clocks (port skew,
 clock-pin slew) and electrical (test-enable slew). The ECO stage that
 addresses the last two and most of the first exists, but its first run
 stopped in detailed routing (run eco-1). Every open item stands in
-`signoff/pending` with its figure.
+`signoff/pending` with its figure, from the newest layout below.
 
 The RTL has since been changed once after freeze, for the completion-gate
 misses (commit c4e6586). That RTL is laid out again from an empty build
 folder and routed clean by the router (runs place-6, cts-6, grt-6, route-2)
-and written to GDS (run final-2): setup -25.0 ps at SS and hold -3.8 ps at
-FF with the flow's extraction, against -54.3 and -3.4 ps for the layout
-before the change (final-1). The whole sign-off of this layout was started
-as run signoff-w2 and had not finished when these records were written;
-`runs/signoff.csv` is still that of signoff-w1.
+and written to GDS (run final-2). The whole sign-off of this layout, both modes
+and every group, is recorded in `runs/signoff.csv` (run signoff-w2): 25
+groups pass, and slack (setup -25.0 ps on 30 endpoints, hold -3.8 ps on
+27), clocks (port skew 76.7 ps against 44.4 ps, clock-pin slew 63.5 ps on 7
+pins) and electrical (65 pins over 0.32 ns, worst 0.483 ns) are open. The
+ECO has not run on it. Figures below from signoff-w2 are of this layout;
+older ones name their run.
 
 ## RTL freeze and outline
 
@@ -68,10 +69,10 @@ RTL of commit ede7b5a.
 
 | Target (the specification's) | Measured | Run | State |
 |---|---|---|---|
-| core_clk 888.8 ps, setup at SS 0.63 V 100 C, 27 ps uncertainty, 5% OCV | WNS -48.9 ps, 103 endpoints, -1.34 ns in all: 19 at the completion-gate enables fed from `cpl_valid`, 83 at register inputs down to -40.8 ps, one pool-gate enable; +8.25 ps at placement | signoff-w1 (place-4) | open; the gate misses removed in the RTL of c4e6586, the rest for the ECO |
+| core_clk 888.8 ps, setup at SS 0.63 V 100 C, 27 ps uncertainty, 5% OCV | WNS -25.0 ps, 30 of 52,336 endpoints, -0.19 ns in all, worst `u_tag_ring.head_valid[0]` to `u_rob.forward_data[363]`; -48.9 ps on the layout before the RTL change (signoff-w1) | signoff-w2 (RTL c4e6586) | open, for the ECO |
 | fabric_clk 2.0 ns, 60 ps uncertainty | met at SS and FF | signoff-b1 | met |
-| Hold at SS and FF, 8 ps uncertainty | -3.4 ps at FF in both modes, 22 endpoints at one macro's write data, -27 ps in all; met at SS | signoff-w1 | open, for the ECO stage |
-| Port budgets (cpl 445, req 400, stream 355, desc 355, AHB 1000 ps) | in both SDCs from the mean clock arrival; only the `cpl_valid` paths to the completion gate miss | signoff-w1 | open, removed in the RTL of c4e6586 |
+| Hold at SS and FF, 8 ps uncertainty | -3.8 ps at FF in both modes, 27 endpoints, -33 ps in all; met at SS | signoff-w2 | open, for the ECO |
+| Port budgets (cpl 445, req 400, stream 355, desc 355, AHB 1000 ps) | in both SDCs from the mean clock arrival; no port reaches a clock-gate enable since the RTL change | signoff-w2 | met in the SDC; the setup misses above are register paths |
 | Stream rate, 8 beats in 9 cycles (workload run) | 31999 beats in 36000 cycles (0.88886); sign-off's goal check passes | bench-4 | met |
 | Jobs of 16 blocks and adjacent blocks at 8 in 9 | 2662 / 3000 (0.8873) and 2660 / 3000 (0.8867) | bench-3 | open |
 | Small blocks, up to two a cycle | coalescer: two a cycle; stream: 1.1 blocks a cycle for 1 to 32-byte blocks, bounded at 1.6 by the completion port | bench small | open (bound derived in the specification) |
@@ -82,15 +83,15 @@ RTL of commit ede7b5a.
 | Outline about 1.4:1, long side east-west | die 321.408 x 230.310 um (1.40:1), fixed at RTL freeze | outline | met |
 | About 50,000 placed cells, 11 SRAM macros | 99,901 synthesized cells; 123,455 cells in the routed layout with the tree and 14,921 hold buffers, plus taps; 11 macros | synth at freeze, signoff-b1 | planned size corrected (see synth-1) |
 | Signals on M1 to M7, supplies on M8 and M9, every third M7 track free | 125,521 routed signal nets, no shape on a reserved M7 track, nothing above M7; no strap on a reserved track | signoff-b1 layout checks | met |
-| Static IR drop at most 2% per rail, 4 mW per 64x256 macro and 1 mW for the 128x64 | 1.53% (10.72 mV) at TT on the workload (145.3 mW), fed at the block's M9 supply pins (29 VDD and 30 VSS pin shapes), map in `runs/signoff-w1-ir-vdd.png`; the flow's SS estimate with stock activity is 4.61% and 5.14% | signoff-w1, final-1 | met |
+| Static IR drop at most 2% per rail, 4 mW per 64x256 macro and 1 mW for the 128x64 | 1.522% VDD and 1.523% VSS (10.7 mV) at TT on the workload (147.6 mW), fed at the block's M9 supply pins; the map `runs/signoff-w1-ir-vdd.png` is of the layout before the RTL change (1.53%) | signoff-w2, signoff-w1 | met |
 | Full scan, chains of at most 500 flops | 52 chains, longest 481 flops, one domain each; all flush in the shift simulation of the final netlist | signoff-b1 layout checks | met |
-| Slew within the kit's 0.32 ns on every signal pin | 1,051 pins over at SS, worst 5.09 ns at the test-enable pins of the split clock-gate copies | signoff-w1 | open; scan_en is now freed for the slew repair after the tree and in the ECO, on no routed layout yet |
+| Slew within the kit's 0.32 ns on every signal pin | 65 pins over at SS, worst 0.483 ns at test-enable pins of `u_rob.line_data` registers (1,051 pins and 5.09 ns in signoff-w1) | signoff-w2 | open |
 | Clock-pin slew within 60 ps at typical | 83 core pins over, worst 167.2 ps at an SRAM clock pin | signoff-b1 layout checks | open |
 | Clock skew and insertion delay | core 131.1 ps skew, 282.6 to 413.7 ps at typical; fabric 82.7 ps (project's check); 121.6 ps (sign-off) | signoff-b1 layout checks, signoff-w1 | measured |
-| Port registers near the mean clock arrival | 58 of 1353 port registers more than 44.4 ps from the mean at SS, worst 63.2 ps; clock-pin slew 87.3 ps at TT on 41 register pins (sign-off's clocks group) | signoff-w1 | open |
+| Port registers near the mean clock arrival | 50 of 1351 core port registers more than 44.4 ps from the mean at SS, worst 76.7 ps late behind a pool-gate delay chain; clock-pin slew 63.5 ps at TT on 7 register pins (sign-off's clocks group) | signoff-w2 | open |
 | Second revision at 48%, pins frozen | strip fixed at 72 rows (19.44 um); not started | none | open |
 | DRC and LVS | both pass (DRC on 159 of 792 windows, LVS by connectivity with the macros as black boxes) | signoff-w1 | met |
-| Whole sign-off run, recorded | 25 groups pass; slack, clocks and electrical open; `runs/signoff.csv` written | signoff-w1 | open |
+| Whole sign-off run, recorded | 25 groups pass; slack, clocks and electrical open; `runs/signoff.csv` written | signoff-w2 | open |
 
 Closed: the outline, RTL freeze, coverage, the workload rate, the head
 latency, routing layers and reserved tracks, scan, IR drop, DRC, LVS, power
