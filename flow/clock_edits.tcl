@@ -24,35 +24,6 @@ proc clock_insert {loads location} {
         -buffer_name ${::clock_prefix}_buffer_$::clock_inserted -net_name ${::clock_prefix}_net_$::clock_inserted
 }
 
-# The mean late arrival at a clock's register clock pins, and the distance
-# from it that sign-off allows a register on a port path: 5% of the period,
-# at least 30 ps.
-proc clock_mean {clock} {
-    set sum   0.0
-    set count 0
-    foreach pin [all_registers -clock_pins -clock $clock] {
-        set arrival [get_property $pin arrival_max_rise]
-        if {$arrival ne "INF" && $arrival ne ""} {
-            set sum [expr {$sum + $arrival}]
-            incr count
-        }
-    }
-    return [expr {$sum / $count}]
-}
-
-# Clock pin of each register, by cell name
-proc register_clock_pins {} {
-    set pins {}
-    foreach pin [all_registers -clock_pins] {
-        dict set pins [get_full_name [get_cells -of_objects $pin]] $pin
-    }
-    return $pins
-}
-
-proc port_skew_limit {clock} {
-    return [expr {max(0.05 * [get_property [get_clocks $clock] period], 30.0)}]
-}
-
 # -----------------------------------------------------------------------------
 # Clock gate delay
 # -----------------------------------------------------------------------------
@@ -87,22 +58,6 @@ proc gated_outputs {pin} {
 
 proc delay_late_gates {gate_margin gate_step} {
     set gate_chains {}
-    set clock_pins [register_clock_pins]
-    set ports {}
-    set means {}
-    foreach clock [all_clocks] {
-        set name [get_full_name $clock]
-        dict set means $name [clock_mean $name]
-        set of_clock {}
-        foreach pin [all_registers -clock_pins -clock $clock] {
-            dict set of_clock [get_full_name $pin] 1
-        }
-        foreach pin [port_registers] {
-            if {[dict exists $of_clock [get_full_name $pin]]} {
-                dict set ports [get_full_name $pin] $name
-            }
-        }
-    }
     foreach enable [get_pins -hierarchical */ENA] {
         set gate [get_cells -of_objects $enable]
         if {![string match ICG* [get_property $gate ref_name]]} {
@@ -122,27 +77,6 @@ proc delay_late_gates {gate_margin gate_step} {
         set count [expr {int(ceil(($gate_margin - $slack) / $gate_step))}]
         if {$launch ne "INF"} {
             set count [expr {min($count, int(floor(($launch - $gate_margin) / $gate_step)))}]
-        }
-        # Registers behind the gate that sit on a port path must stay within
-        # the port skew limit, less the margin.
-        set latest ""
-        foreach output [gated_outputs [get_pins -of_objects $gate -filter "direction==output"]] {
-            set cell [get_full_name [get_cells -of_objects $output]]
-            if {[dict exists $clock_pins $cell]} {
-                set clock_pin [dict get $clock_pins $cell]
-                if {![dict exists $ports [get_full_name $clock_pin]]} {
-                    continue
-                }
-                set arrival [get_property $clock_pin arrival_max_rise]
-                if {$latest eq "" || $arrival > $latest} {
-                    set latest $arrival
-                    set latest_clock [dict get $ports [get_full_name $clock_pin]]
-                }
-            }
-        }
-        if {$latest ne ""} {
-            set room [expr {[dict get $means $latest_clock] + [port_skew_limit $latest_clock] - $gate_margin - $latest}]
-            set count [expr {min($count, int(floor($room / $gate_step)))}]
         }
         dict set gate_chains [get_full_name $gate] [list [expr {max($count, 0)}] $slack $launch]
     }
@@ -236,117 +170,4 @@ proc split_slow_nets {slew_limit} {
     foreach split $split_plan {
         clone_driver {*}$split
     }
-}
-
-# -----------------------------------------------------------------------------
-# Port registers
-# -----------------------------------------------------------------------------
-
-# The port budgets count from the mean clock arrival, and sign-off holds the
-# registers on port paths within 5% of the period of it. A register found
-# too early gets buffers ahead of its clock pin, up to the limit less a
-# margin, unless the paths it launches would keep less than that margin.
-# A register found too late is only listed. The register on each port's
-# worst path is taken, at the slow corner.
-proc port_registers {} {
-    if {[info exists ::port_register_pins]} {
-        return $::port_register_pins
-    }
-    set clock_pins {}
-    foreach pin [all_registers -clock_pins] {
-        dict set clock_pins [get_full_name [get_cells -of_objects $pin]] $pin
-    }
-    set found {}
-    foreach port [all_inputs -no_clocks] {
-        foreach path_end [find_timing_paths -from $port -path_delay max -group_path_count 1 -endpoint_path_count 1] {
-            set cell [get_full_name [get_cells -quiet -of_objects [get_property $path_end endpoint]]]
-            if {[dict exists $clock_pins $cell]} {
-                dict set found $cell [dict get $clock_pins $cell]
-            }
-        }
-    }
-    foreach port [all_outputs] {
-        foreach path_end [find_timing_paths -to $port -path_delay max -group_path_count 1 -endpoint_path_count 1] {
-            set cell [get_full_name [get_cells -quiet -of_objects [get_property $path_end startpoint]]]
-            if {[dict exists $clock_pins $cell]} {
-                dict set found $cell [dict get $clock_pins $cell]
-            }
-        }
-    }
-    set ::port_register_pins [dict values $found]
-    return $::port_register_pins
-}
-
-proc align_port_registers {clock margin step} {
-    set mean  [clock_mean $clock]
-    set limit [port_skew_limit $clock]
-    set late 0
-    set plan {}
-    set of_clock {}
-    foreach pin [all_registers -clock_pins -clock $clock] {
-        dict set of_clock [get_full_name $pin] 1
-    }
-    # Registers that miss setup on a path from an input port are taken as
-    # well: an early clock there is the miss.
-    set candidates [port_registers]
-    set clock_pins [register_clock_pins]
-    set missing {}
-    foreach path_end [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -slack_max 0 \
-                          -group_path_count 1000 -endpoint_path_count 1] {
-        set cell [get_full_name [get_cells -quiet -of_objects [get_property $path_end endpoint]]]
-        if {[dict exists $clock_pins $cell]} {
-            set pin [dict get $clock_pins $cell]
-            lappend candidates $pin
-            dict set missing [get_full_name $pin] [get_property $path_end slack]
-        }
-    }
-    puts "align_port_registers: [llength $candidates] registers on port paths or missing setup from a port"
-    set done {}
-    foreach pin $candidates {
-        if {![dict exists $of_clock [get_full_name $pin]] || [dict exists $done [get_full_name $pin]]} {
-            continue
-        }
-        dict set done [get_full_name $pin] 1
-        set arrival [get_property $pin arrival_max_rise]
-        set offset  [expr {$arrival - $mean}]
-        if {$offset > $limit - $margin} {
-            incr late
-            lappend ::clock_edits [format "port late    %-48s %+7.1f ps from the mean" [get_full_name $pin] $offset]
-            continue
-        }
-        # Early registers move to the limit less the margin; a register
-        # that misses setup from a port moves until it has the margin of
-        # slack, as long as it stays inside the limit.
-        set need 0
-        if {$offset < -($limit - $margin)} {
-            set need [expr {int(ceil((-$offset - ($limit - $margin)) / $step))}]
-        }
-        if {[dict exists $missing [get_full_name $pin]]} {
-            set slack [dict get $missing [get_full_name $pin]]
-            set room  [expr {int(floor(($limit - $margin - $offset) / $step))}]
-            set need  [expr {max($need, min(int(ceil(($margin - $slack) / $step)), $room))}]
-        }
-        if {$need == 0} {
-            continue
-        }
-        set launch INF
-        foreach output [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction==output"] {
-            set output_slack [get_property $output slack_max]
-            if {$output_slack ne "INF" && ($launch eq "INF" || $output_slack < $launch)} {
-                set launch $output_slack
-            }
-        }
-        if {$launch ne "INF"} {
-            set need [expr {min($need, int(floor(($launch - $margin) / $step)))}]
-        }
-        lappend plan $pin [expr {max($need, 0)}]
-        lappend ::clock_edits [format "port clock   %-48s %+7.1f ps from the mean, %d buffers, launch slack %7.1f ps" \
-                                 [get_full_name $pin] $offset [expr {max($need, 0)}] $launch]
-    }
-    foreach {pin need} $plan {
-        for {set index 0} {$index < $need} {incr index} {
-            clock_insert $pin [pin_location $pin]
-        }
-    }
-    return [list $mean $late [expr {[llength $plan] / 2}]]
 }

@@ -5,7 +5,18 @@
 
 set block [ord::get_db_block]
 
-source [file join [file dirname [info script]] timing_summary.tcl]
+proc timing_summary {label} {
+    set lines {}
+    foreach scene [sta::scenes] {
+        foreach side {max min} {
+            lappend lines [format "%-10s %-5s %-5s wns %9.1f ps  tns %12.1f ps" $label $scene \
+                               [expr {$side eq "max" ? "setup" : "hold"}] \
+                               [expr {min(0.0, [sta::worst_slack_scene $scene $side]) * 1e12}] \
+                               [expr {[sta::total_negative_slack_scene_cmd $scene $side] * 1e12}]]
+        }
+    }
+    return $lines
+}
 
 source [file join [file dirname [info script]] sram_clocks.tcl]
 
@@ -37,15 +48,11 @@ set_case_analysis 0 [get_ports scan_en]
 repair_timing_helper -setup
 
 # Clock gates whose enables still miss get a buffer chain ahead of their
-# clock pin, registers on port paths clocked too early get one too, leaf
-# nets with a slow clock pin get a second driver, and setup is repaired
-# again with the new wires.
+# clock pin, leaf nets with a slow clock pin get a second driver, and setup
+# is repaired again with the new wires.
 set ::clock_prefix cts_clock
 source [file join [file dirname [info script]] clock_edits.tcl]
 delay_late_gates $::env(DTE_CTS_GATE_MARGIN) $::env(DTE_CTS_GATE_STEP)
-foreach clock [all_clocks] {
-    align_port_registers [get_full_name $clock] $::env(DTE_CTS_PORT_MARGIN) $::env(DTE_CTS_GATE_STEP)
-}
 split_slow_nets $::env(DTE_CTS_CLOCK_SLEW)
 estimate_parasitics -placement
 lappend summary {*}[timing_summary "gate delay"]

@@ -61,12 +61,20 @@ global_route -start_incremental
 
 set ::clock_prefix eco_clock
 source [file join [file dirname [info script]] clock_edits.tcl]
+source [file join [file dirname [info script]] eco_clock_edits.tcl]
 delay_late_gates $::env(DTE_ECO_GATE_MARGIN) $::env(DTE_ECO_GATE_STEP)
+# Chains are shortened after they are lengthened, so that a gate with late
+# port registers keeps no more than the limit allows.
+set trimmed 0
+foreach clock [all_clocks] {
+    incr trimmed [trim_port_chains [get_full_name $clock] $::env(DTE_ECO_PORT_MARGIN)]
+}
 foreach clock [all_clocks] {
     align_port_registers [get_full_name $clock] $::env(DTE_ECO_PORT_MARGIN) $::env(DTE_ECO_GATE_STEP)
 }
 split_slow_nets $::env(DTE_ECO_CLOCK_SLEW)
-puts "eco: $::clock_inserted clock buffers inserted"
+split_slow_gate_nets $::env(DTE_ECO_CLOCK_SLEW)
+puts "eco: $::clock_inserted clock buffers inserted, $trimmed chain buffers removed"
 puts [join $::clock_edits \n]
 
 # scan_en is held constant in both modes, so repair sees no slew on its
@@ -180,6 +188,10 @@ dict for {name net} $changed {
 puts "eco: [dict size $changed] nets to route again"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
+# The repaired and globally routed database is kept, to look at or to
+# restart the routing from.
+orfs_write_db $::env(RESULTS_DIR)/6_0_eco_grt.odb
+
 # -----------------------------------------------------------------------------
 # Detailed routing
 # -----------------------------------------------------------------------------
@@ -237,7 +249,7 @@ lappend summary {*}[timing_summary "eco (global route estimate)"]
 set report [open $::env(REPORTS_DIR)/6_0_eco.rpt w]
 puts $report [join $summary \n]
 puts $report "[dict size $changed] nets routed again, [llength [$block getInsts]] instances"
-puts $report "$::clock_inserted clock buffers inserted"
+puts $report "$::clock_inserted clock buffers inserted, $trimmed chain buffers removed"
 puts $report [join $::clock_edits \n]
 close $report
 puts [join $summary \n]
