@@ -273,3 +273,8 @@ testbench's stray sweep and counter-carry checks: the 12 runs pass, lines
 of 30 mutants caught (20 of 20 in control logic). The survivor,
 ``meta_ren`` stuck at 1, is equivalent at the ports (specification, section
 11.2).
+
+Run ci-5 is ``.ci/run`` in a fresh clone of commit c0d98b9 with an empty
+HOME, run beside the ECO's repair: 10 passed, 0 failed, in 29 minutes, with
+the same coverage (lines 1088 of 1088, branches 446 of 446) and mutant
+figures (29 of 30, 20 of 20 in control logic) as ci-4.

@@ -77,7 +77,7 @@ RTL of commit ede7b5a.
 | Jobs of 16 blocks and adjacent blocks at 8 in 9 | 2662 / 3000 (0.8873) and 2660 / 3000 (0.8867) | bench-3 | open |
 | Small blocks, up to two a cycle | coalescer: two a cycle; stream: 1.1 blocks a cycle for 1 to 32-byte blocks, bounded at 1.6 by the completion port | bench small | open (bound derived in the specification) |
 | Head line to first beat at most 8 cycles | 8 cycles | bench min_rtt | met, no margin |
-| Coverage of lines and branches at least 90% over all runs | lines 100% (1088 of 1088), branches 100% (446 of 446), no exclusion; mutants 29 of 30 (20 of 20 in control logic), the one left equivalent at the ports (specification, section 11.2) | ci-4 (commit 838c27e) | met, in CI |
+| Coverage of lines and branches at least 90% over all runs | lines 100% (1088 of 1088), branches 100% (446 of 446), no exclusion; mutants 29 of 30 (20 of 20 in control logic), the one left equivalent at the ports (specification, section 11.2) | ci-5 (commit c0d98b9) | met, in CI |
 | SLVT at most 35% of cells | 4.0% of 123,455 cells | signoff-b1 layout checks | met |
 | Utilization 44% | 43.96% on the synthesized area, 44.27% after placement, 48.16% in the routed layout | outline, place-4, signoff-b1 | met at the outline |
 | Outline about 1.4:1, long side east-west | die 321.408 x 230.310 um (1.40:1), fixed at RTL freeze | outline | met |
@@ -120,8 +120,8 @@ lock,design,bench,coverage,mutants`, the four-state Icarus check, synthesis
 and placement through the flow, the placement checks (macro legality and
 supply pins), the floorplan and scan check, and `signoff run --early` on the
 placed database. It prints `ci: N passed, N failed`; in a fresh clone at commit
-838c27e with an empty HOME it gave 10 passed, 0 failed in 26 minutes (run
-ci-4).
+c0d98b9 with an empty HOME it gave 10 passed, 0 failed in 29 minutes (run
+ci-5).
 
 Other targets:
 
