@@ -149,4 +149,3 @@ export DTE_ECO_CLOCK_SLEW     = 55
 export DTE_ECO_PORT_MARGIN    = 10
 export DTE_ECO_UNBUDGETED_PORTS = core_rst_n fabric_rst_n
 export DTE_ECO_SETUP_MARGIN   = 25
-export DTE_ECO_ROUTE_ATTEMPTS = 4

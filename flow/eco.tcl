@@ -4,9 +4,10 @@
 # =============================================================================
 
 # Run by 'make eco' through ORFS in the ECO variant, with DTE_ECO_SOURCE
-# naming the results of the routed base variant. The result is saved as
-# this variant's filled database, 6_1_fill.odb and .sdc, for the stock
-# final report and GDS.
+# naming the results of the routed base variant. The repaired database,
+# globally routed and with its signal wires removed, is saved as this
+# variant's 5_1_grt.odb and .sdc, from which the stock detailed route, fill,
+# final report and GDS run in processes of their own.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 set source_dir $::env(DTE_ECO_SOURCE)
@@ -109,8 +110,13 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Wires of every net whose pins changed, moved or were resized are removed,
-# so that the router connects them afresh.
+# The nets whose pins changed, moved or were resized are counted for the
+# report. The router sweeps the whole die in its first pass however few
+# nets changed (runs eco-1 and eco-2), and kept wires left pins without an
+# access point there (DRT-1231: twice in eco-1, twice in eco-2, each time
+# an hour of routing lost). Every signal wire is therefore removed, the
+# global route's guides are kept, and the stock detailed route of the base
+# layout runs again on them, in a process of its own.
 set changed {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -131,128 +137,33 @@ foreach net [$block getNets] {
         dict set changed $name $net
     }
 }
-# The router recomputes pin access on the cells next to a new or moved
-# cell, and an old wire there can leave a pin with no access point
-# (DRT-1231, run eco-1). The wires of every net on the cells within 1 um of
-# each new, moved or resized cell in its row are removed as well.
-proc row_index {} {
-    global block
-    set index {}
-    foreach inst [$block getInsts] {
-        set box [$inst getBBox]
-        dict lappend index [$box yMin] [list [$box xMin] [$box xMax] $inst]
-    }
-    return $index
-}
-proc nets_near {index inst} {
-    global block
-    set reach [$block getDbUnitsPerMicron]
-    set box   [$inst getBBox]
-    set nets  {}
-    dict for {y row} $index {
-        if {$y >= [$box yMax] || $y < [$box yMin]} {
-            continue
-        }
-        foreach entry $row {
-            lassign $entry x0 x1 other
-            if {$x1 < [$box xMin] - $reach || $x0 > [$box xMax] + $reach} {
-                continue
-            }
-            foreach iterm [$other getITerms] {
-                set net [$iterm getNet]
-                if {$net ne "NULL" && ![$net isSpecial]} {
-                    dict set nets [$net getName] $net
-                }
-            }
-        }
-    }
-    return $nets
-}
-set index [row_index]
-set moved 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set now  [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-    if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $now} {
-        set changed [dict merge $changed [nets_near $index $inst]]
-        incr moved
-    }
-}
-puts "eco: $moved new, moved or resized cells"
-dict for {name net} $changed {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
-puts "eco: [dict size $changed] nets to route again"
+puts "eco: [dict size $changed] nets with new, moved or resized pins"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-# The repaired and globally routed database is kept, to look at or to
-# restart the routing from.
-orfs_write_db $::env(RESULTS_DIR)/6_0_eco_grt.odb
-
-# -----------------------------------------------------------------------------
-# Detailed routing
-# -----------------------------------------------------------------------------
-
-set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1]
-append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-
-# The router can still stop on a pin without an access point. The wires of
-# every net near that cell are then removed, and the router runs again.
-proc destroy_wires_near {index inst} {
-    set count 0
-    dict for {name net} [nets_near $index $inst] {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr count
-        }
-    }
-    return $count
-}
-
-for {set attempt 1} {1} {incr attempt} {
-    if {![catch {tee -variable route_log [list detailed_route {*}$route_args]} message]} {
-        break
-    }
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log]
-    if {![llength $pins] || $attempt >= $::env(DTE_ECO_ROUTE_ATTEMPTS)} {
-        error "eco: detailed route stopped ($message) on attempt $attempt"
-    }
-    foreach {line pin} $pins {
-        set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
-        set inst [$block findInst $inst_name]
-        if {$inst eq "NULL"} {
-            set inst [$block findInst [string map {\\ {}} $inst_name]]
-        }
-        if {$inst eq "NULL"} {
-            error "eco: no cell $inst_name for the pin without access point"
-        }
-        puts "eco: attempt $attempt stopped at $pin, [destroy_wires_near $index $inst] wires removed around it"
+set removed 0
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr removed
     }
 }
-if {![design_is_routed]} {
-    error "eco: nets left unrouted"
-}
-
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
+puts "eco: wires of $removed signal nets removed, guides kept"
 
 # -----------------------------------------------------------------------------
 # Result
 # -----------------------------------------------------------------------------
 
+# Saved as this variant's global route result, from which the stock
+# detailed route, fill, final report and GDS run as in the base layout.
 estimate_parasitics -global_routing
 lappend summary {*}[timing_summary "eco (global route estimate)"]
 set report [open $::env(REPORTS_DIR)/6_0_eco.rpt w]
 puts $report [join $summary \n]
-puts $report "[dict size $changed] nets routed again, [llength [$block getInsts]] instances"
+puts $report "[dict size $changed] nets with new, moved or resized pins, [llength [$block getInsts]] instances"
 puts $report "$::clock_inserted clock buffers inserted, $trimmed chain buffers removed"
 puts $report [join $::clock_edits \n]
 close $report
 puts [join $summary \n]
 
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc

@@ -66,6 +66,9 @@ ECO_INPUTS       = $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.spef \
                    flow/config.mk@Final\ report flow/config.mk@ECO \
                    flow/eco.tcl flow/clock_edits.tcl flow/eco_clock_edits.tcl flow/m7_tracks.tcl \
                    flow/timing_summary.tcl
+ECO_ROUTE_INPUTS = $(ECO_RESULTS)/5_1_grt.odb flow/config.mk@Routing
+ECO_FINAL_INPUTS = $(ECO_RESULTS)/5_route.odb flow/config.mk@Final\ report \
+                   flow/rc.tcl flow/final_report.tcl
 
 .PHONY: FORCE
 FORCE:
@@ -81,6 +84,8 @@ $(STAMPS)/grt.sum:       $(FLOW_RESULTS)/4_cts.odb
 $(STAMPS)/route.sum:     $(FLOW_RESULTS)/5_1_grt.odb
 $(STAMPS)/final.sum:     $(FLOW_RESULTS)/5_route.odb
 $(STAMPS)/eco.sum:       $(FLOW_RESULTS)/6_final.odb
+$(STAMPS)/eco_route.sum: $(ECO_RESULTS)/5_1_grt.odb
+$(STAMPS)/eco_final.sum: $(ECO_RESULTS)/5_route.odb
 
 .PHONY: synth floorplan place cts grt route final eco views signoff adopt
 
@@ -141,19 +146,25 @@ $(FLOW_RESULTS)/6_final.gds: $(STAMPS)/final.sum
 # ECO
 # -----------------------------------------------------------------------------
 
-# The ECO script repairs the routed base database and saves it as the
-# filled database of its own variant, which then gets the stock final
-# report and GDS.
+# The ECO script repairs the routed base database and saves it, globally
+# routed and with its signal wires removed, as the global route result of
+# its own variant. The stock detailed route, fill, final report and GDS
+# then run on it as on the base layout, each stage kept, so that a stopped
+# run restarts from the last one.
 eco: $(ECO_RESULTS)/6_final.gds
-$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_final.gds
-$(ECO_RESULTS)/6_final.gds: $(STAMPS)/eco.sum
+$(ECO_RESULTS)/5_1_grt.odb: $(STAMPS)/eco.sum
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
 	cp $(FLOW_REPORTS)/scan_chains.rpt $(ECO_REPORTS)/scan_chains.rpt
 	DTE_ECO_SOURCE=$(FLOW_RESULTS) $(call orfs,$(ECO_VARIANT)) run \
 	    RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
-	test -f $(ECO_RESULTS)/6_1_fill.odb
-	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
-	$(call orfs,$(ECO_VARIANT)) do-6_report do-gds
+	test -f $@
+
+$(ECO_RESULTS)/5_route.odb: $(STAMPS)/eco_route.sum
+	$(call orfs,$(ECO_VARIANT)) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_final.gds
+$(ECO_RESULTS)/6_final.gds: $(STAMPS)/eco_final.sum
+	$(call orfs,$(ECO_VARIANT)) do-finish do-gds
 
 # -----------------------------------------------------------------------------
 # Hand-off views
