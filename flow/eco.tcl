@@ -93,6 +93,13 @@ unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_A
 repair_timing_helper -hold
 set_dont_use $::env(DONT_USE_CELLS)
 
+# The repaired timing as the repair read it: extracted wires on every net
+# the ECO left alone, none on the nets it edited (EST-0027), so it is
+# optimistic there. The global route cannot serve as an estimate instead,
+# since its routes of the untouched nets come from the guides file, which
+# gives no parasitics (GRT-0008): the final report's extraction decides.
+lappend summary {*}[timing_summary repaired]
+
 # Only new and resized cells move when the placement is legalised.
 set locked {}
 foreach inst [$block getInsts] {
@@ -155,8 +162,6 @@ puts "eco: wires of $removed signal nets removed, guides kept"
 
 # Saved as this variant's global route result, from which the stock
 # detailed route, fill, final report and GDS run as in the base layout.
-estimate_parasitics -global_routing
-lappend summary {*}[timing_summary "eco (global route estimate)"]
 set report [open $::env(REPORTS_DIR)/6_0_eco.rpt w]
 puts $report [join $summary \n]
 puts $report "[dict size $changed] nets with new, moved or resized pins, [llength [$block getInsts]] instances"
