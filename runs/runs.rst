@@ -250,6 +250,16 @@ macros add 15,842 um2. A dash means the figure does not exist at that stage.
      - pass (159 windows)
      - 19,003
      - signoff-w2
+   * - eco-2
+     - c0d98b9 (RTL c4e6586, layout 838c27e)
+     - ECO repair, stopped in detailed routing
+     - -2.5 (repair estimate)
+     - -
+     - met (10 ps margin, estimate)
+     - -
+     - not finished
+     - -
+     - eco-2
 
 The bench's rate runs are recorded in bench-rate. Run cov1 is ``signoff run
 --only coverage`` on the RTL of commit ede7b5a with the bench of commit
