@@ -260,6 +260,16 @@ macros add 15,842 um2. A dash means the figure does not exist at that stage.
      - not finished
      - -
      - eco-2
+   * - eco-3
+     - 9a7b6ac (RTL c4e6586, layout 838c27e)
+     - ECO repair, detailed route from the guides, final report, GDS
+     - -36.6
+     - -0.22
+     - -8.9
+     - -
+     - 0 (router's count)
+     - 19,108
+     - eco-3
 
 The bench's rate runs are recorded in bench-rate. Run cov1 is ``signoff run
 --only coverage`` on the RTL of commit ede7b5a with the bench of commit
@@ -288,3 +298,12 @@ Run ci-5 is ``.ci/run`` in a fresh clone of commit c0d98b9 with an empty
 HOME, run beside the ECO's repair: 10 passed, 0 failed, in 29 minutes, with
 the same coverage (lines 1088 of 1088, branches 446 of 446) and mutant
 figures (29 of 30, 20 of 20 in control logic) as ci-4.
+
+Run ci-6 is ``.ci/run`` in a fresh clone of commit 9bbc69b with an empty
+HOME, run beside the ECO's fill and final report: 10 passed, 0 failed, in
+about 22 minutes.
+
+Run signoff-w3 is ``signoff run signoff/dte.toml --record`` at commit
+9bbc69b on the routed ECO layout of run eco-3, stopped by hand after 36
+minutes before its clocks, constrained, sdc, exceptions and goals groups
+ended; it wrote no record. Its figures are in eco-3, section 6.

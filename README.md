@@ -11,28 +11,31 @@ SRAM macros in two rows around a logic band.
 
 ![Routed base revision of the changed RTL, run route-2 (the flow's final routing view): the two macro rows, u_meta at the east end, signal routing on M2 to M7](runs/route-2.png)
 
-**Status: not signed off.** The full-size design at the frozen RTL of commit
-ede7b5a and the fixed outline is routed clean by the router (run route-1)
-and written to GDS (run final-1). The first whole sign-off run of that
-layout, both modes and every group (run signoff-w1), passed 25 groups, among them gatesim, equiv, rtl,
-structure, crossings, placement, macros, grid, routing, LVS, DRC, power
-(145.3 mW), IR drop (1.53%), parasitics, corners and the SDC checks, and
-left three open: slack (setup -48.9 ps, hold -3.4 ps), clocks (port skew,
-clock-pin slew) and electrical (test-enable slew). The ECO stage that
-addresses the last two and most of the first exists, but its first run
-stopped in detailed routing (run eco-1). Every open item stands in
-`signoff/pending` with its figure, from the newest layout below.
+**Status: not signed off.** The full-size design is laid out from the RTL
+of commit c4e6586 (the one change after RTL freeze, below) and the fixed
+outline: placed, clock-treed, routed clean by the router and written to GDS
+from an empty build folder (runs place-6, cts-6, grt-6, route-2, final-2).
+The whole sign-off of that layout, both modes and every group, is recorded
+in `runs/signoff.csv` (run signoff-w2): 25 groups pass, among them gatesim,
+equiv, rtl, structure, crossings, placement, macros, grid, routing, LVS,
+DRC, power (147.6 mW), IR drop (1.52%), parasitics, corners and the SDC
+checks, and three are open: slack (setup -25.0 ps on 30 endpoints, hold
+-3.8 ps on 27), clocks (port skew 76.7 ps against 44.4 ps, clock-pin slew
+63.5 ps on 7 pins) and electrical (65 pins over 0.32 ns, worst 0.483 ns).
+Every open item stands in `signoff/pending` with its figure.
 
-The RTL has since been changed once after freeze, for the completion-gate
-misses (commit c4e6586). That RTL is laid out again from an empty build
-folder and routed clean by the router (runs place-6, cts-6, grt-6, route-2)
-and written to GDS (run final-2). The whole sign-off of this layout, both modes
-and every group, is recorded in `runs/signoff.csv` (run signoff-w2): 25
-groups pass, and slack (setup -25.0 ps on 30 endpoints, hold -3.8 ps on
-27), clocks (port skew 76.7 ps against 44.4 ps, clock-pin slew 63.5 ps on 7
-pins) and electrical (65 pins over 0.32 ns, worst 0.483 ns) are open. The
-ECO has not run on it. Figures below from signoff-w2 are of this layout;
-older ones name their run.
+The ECO stage that addresses the three open groups now runs in kept
+stages: its repair saves a globally routed database with every signal wire
+removed, and the stock detailed route, fill, final report and GDS run on
+it, since the router reroutes the whole die in any case and stopped on
+pins without an access point beside kept wires (runs eco-1, eco-2). Its
+first routed layout (run eco-3) routed clean in 2 h 58 min, but reads
+setup -36.6 ps (worse than before: two pool-gate delay chains were
+shortened for their late port registers beyond their enables' slack) and
+hold -8.9 ps at FF in the flow's final report. A sign-off run of that layout was
+stopped before its clocks group ended (signoff-w3, not recorded): setup
+-36.6 ps on 36 endpoints, hold -8.9 ps on 2, and slew over 0.32 ns on 4
+pins (from 65), with the other groups that ended passing.
 
 ## RTL freeze and outline
 
@@ -86,7 +89,7 @@ RTL of commit ede7b5a.
 | Static IR drop at most 2% per rail, 4 mW per 64x256 macro and 1 mW for the 128x64 | 1.522% VDD and 1.523% VSS (10.7 mV) at TT on the workload (147.6 mW), fed at the block's M9 supply pins; the map `runs/signoff-w1-ir-vdd.png` is of the layout before the RTL change (1.53%) | signoff-w2, signoff-w1 | met |
 | Full scan, chains of at most 500 flops | 52 chains, longest 481 flops, one domain each; all flush in the shift simulation of the final netlist | signoff-b1 layout checks | met |
 | Slew within the kit's 0.32 ns on every signal pin | 65 pins over at SS, worst 0.483 ns at test-enable pins of `u_rob.line_data` registers (1,051 pins and 5.09 ns in signoff-w1) | signoff-w2 | open |
-| Clock-pin slew within 60 ps at typical | 83 core pins over, worst 167.2 ps at an SRAM clock pin | signoff-b1 layout checks | open |
+| Clock-pin slew within 60 ps at typical | 7 of 24,311 register clock pins over, worst 63.5 ps at `u_rob.g_pool[2].data_q[1]` (sign-off); the project's check read 83 pins and 167.2 ps on the layout before the RTL change | signoff-w2, signoff-b1 layout checks | open |
 | Clock skew and insertion delay | core 131.1 ps skew, 282.6 to 413.7 ps at typical; fabric 82.7 ps (project's check); 121.6 ps (sign-off) | signoff-b1 layout checks, signoff-w1 | measured |
 | Port registers near the mean clock arrival | 50 of 1351 core port registers more than 44.4 ps from the mean at SS, worst 76.7 ps late behind a pool-gate delay chain; clock-pin slew 63.5 ps at TT on 7 register pins (sign-off's clocks group) | signoff-w2 | open |
 | Second revision at 48%, pins frozen | strip fixed at 72 rows (19.44 um); not started | none | open |
@@ -96,10 +99,10 @@ RTL of commit ede7b5a.
 Closed: the outline, RTL freeze, coverage, the workload rate, the head
 latency, routing layers and reserved tracks, scan, IR drop, DRC, LVS, power
 and the formal checks on the routed layout, and a whole recorded sign-off
-run. Open: setup (the completion-gate misses are removed in the RTL but not
-yet on a routed layout), the last hold misses, port skew, test-enable and
-clock-pin slew, the ECO stage, the jobs-of-16 and adjacent-block rates, and
-the second revision.
+run. Open: the last setup and hold misses, port skew, test-enable and
+clock-pin slew (all for the ECO, which has not yet produced a routed
+layout), the jobs-of-16 and adjacent-block rates, the second revision, and
+a `make signoff` from a clean checkout in one command.
 
 The hand-off views (GDS, netlist, SDC, abstract LEF, Liberty and SPEF at SS
 and FF) were built from the routed base layout by `make views
@@ -120,8 +123,8 @@ lock,design,bench,coverage,mutants`, the four-state Icarus check, synthesis
 and placement through the flow, the placement checks (macro legality and
 supply pins), the floorplan and scan check, and `signoff run --early` on the
 placed database. It prints `ci: N passed, N failed`; in a fresh clone at commit
-c0d98b9 with an empty HOME it gave 10 passed, 0 failed in 29 minutes (run
-ci-5).
+9bbc69b with an empty HOME it gave 10 passed, 0 failed in about 22 minutes
+(run ci-6).
 
 Other targets:
 
