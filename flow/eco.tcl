@@ -45,10 +45,10 @@ proc net_pins {net} {
         list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
     }]]
 }
-set nets_before {}
+set ::nets_before {}
 foreach net [$block getNets] {
     if {![$net isSpecial]} {
-        dict set nets_before [$net getName] [net_pins $net]
+        dict set ::nets_before [$net getName] [net_pins $net]
     }
 }
 
@@ -68,7 +68,7 @@ delay_late_gates $::env(DTE_ECO_GATE_MARGIN) $::env(DTE_ECO_GATE_STEP)
 # port registers keeps no more than the limit allows.
 set trimmed 0
 foreach clock [all_clocks] {
-    incr trimmed [trim_port_chains [get_full_name $clock] $::env(DTE_ECO_PORT_MARGIN)]
+    incr trimmed [trim_port_chains [get_full_name $clock] $::env(DTE_ECO_PORT_MARGIN) $::env(DTE_ECO_SETUP_MARGIN)]
 }
 foreach clock [all_clocks] {
     align_port_registers [get_full_name $clock] $::env(DTE_ECO_PORT_MARGIN) $::env(DTE_ECO_GATE_STEP)
@@ -78,24 +78,92 @@ split_slow_gate_nets $::env(DTE_ECO_CLOCK_SLEW)
 puts "eco: $::clock_inserted clock buffers inserted, $trimmed chain buffers removed"
 puts [join $::clock_edits \n]
 
+# A net that the ECO made or whose pins it changed has no extracted wire,
+# and with no estimate it is timed as pins alone (EST-0027): run eco-3's
+# repair read its trimmed pool-gate enable at -2.5 ps and the pool-register
+# hold met, and the routed layout gave -36.6 ps and -8.9 ps. Each such net
+# gets a wire load of its pins' half perimeter at the signal or clock wire
+# capacitance of the flow's RC settings, and the repairs run again on it.
+# Resized cells keep their extracted nets.
+proc edited_nets {} {
+    set edited {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} continue
+        set name [$net getName]
+        if {![dict exists $::nets_before $name] || [dict get $::nets_before $name] ne [net_pins $net]} {
+            dict set edited $name $net
+        }
+    }
+    return $edited
+}
+
+proc annotate_edited_nets {} {
+    set dbu    [[ord::get_db_block] getDbUnitsPerMicron]
+    set scene  [lindex [sta::scenes] 0]
+    # Farads per metre are femtofarads per micrometre times 1e9.
+    set signal [expr {[est::wire_signal_capacitance $scene] * 1e9}]
+    set clock  [expr {[est::wire_clk_capacitance $scene] * 1e9}]
+    set count 0
+    set total 0.0
+    dict for {name net} [edited_nets] {
+        set xs {}
+        set ys {}
+        foreach iterm [$net getITerms] {
+            set box [$iterm getBBox]
+            lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+            lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+        foreach bterm [$net getBTerms] {
+            foreach pin [$bterm getBPins] {
+                set box [$pin getBBox]
+                lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+                lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+            }
+        }
+        if {[llength $xs] < 2} continue
+        set length [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                                + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
+        set per_um [expr {[$net getSigType] eq "CLOCK" ? $clock : $signal}]
+        set load   [expr {$length * $per_um}]
+        set_load $load [get_nets $name]
+        incr count
+        set total [expr {$total + $load}]
+    }
+    puts [format "eco: wire load on %d edited nets, %.1f fF in all" $count $total]
+    return $count
+}
+
 # scan_en is held constant in both modes, so repair sees no slew on its
 # nets. It is freed for the slew repair alone, to reach the test enables of
 # the split clock gates.
-unset_case_analysis [get_ports scan_en]
-repair_design_helper
-set_case_analysis 0 [get_ports scan_en]
+proc repair_slew {} {
+    unset_case_analysis [get_ports scan_en]
+    repair_design_helper
+    set_case_analysis 0 [get_ports scan_en]
+}
 
 # Setup is repaired with a margin of 25 ps, so that register paths that
-# sign-off reads a little slower than the flow are cleared as well.
+# sign-off reads a little slower than the flow are cleared as well. The
+# second round, on the annotated nets, also clears the slow edges that the
+# first round's clones leave (run eco-3: 4 pins over the limit after
+# routing, the worst at a clone's input).
 set ::env(SETUP_SLACK_MARGIN) $::env(DTE_ECO_SETUP_MARGIN)
+repair_slew
 repair_timing_helper -setup
+lappend summary {*}[timing_summary "setup-1"]
+annotate_edited_nets
+lappend summary {*}[timing_summary annotated]
+repair_slew
+repair_timing_helper -setup
+annotate_edited_nets
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
 repair_timing_helper -hold
 set_dont_use $::env(DONT_USE_CELLS)
 
 # The repaired timing as the repair read it: extracted wires on every net
-# the ECO left alone, none on the nets it edited (EST-0027), so it is
-# optimistic there. The global route cannot serve as an estimate instead,
+# the ECO left alone, a wire load without resistance on the nets it edited,
+# so it is still optimistic there. The global route cannot serve as an
+# estimate instead,
 # since its routes of the untouched nets come from the guides file, which
 # gives no parasitics (GRT-0008): the final report's extraction decides.
 lappend summary {*}[timing_summary repaired]

@@ -168,9 +168,12 @@ proc align_port_registers {clock margin step} {
 # later than the port skew limit allows (run signoff-w2: 77 ps against
 # 44.4 ps behind a pool gate). The buffers of the chain nearest the gate
 # are removed until its latest port register is the margin inside the
-# limit, as long as its earliest one stays inside the limit too. The
-# enable then has less slack, which the setup repair that follows works
-# on.
+# limit, as long as its earliest one stays inside the limit too and the
+# gate's enable keeps the setup margin of slack. Run eco-3 took 54.5 ps
+# from chains whose enables had 24.5 ps and left the repair to win the
+# rest back, which it did not (setup -36.6 ps after routing): a gate whose
+# enable cannot pay keeps its chain, and its late port registers are
+# listed.
 
 # The chain buffers ahead of a gate's clock pin, nearest the gate first:
 # cells that clock_edits.tcl named, each driving only the next.
@@ -230,7 +233,7 @@ proc gate_of {pin} {
     return ""
 }
 
-proc trim_port_chains {clock margin} {
+proc trim_port_chains {clock margin enable_margin} {
     set mean  [clock_mean $clock]
     set limit [port_skew_limit $clock]
     set of_clock {}
@@ -264,12 +267,13 @@ proc trim_port_chains {clock margin} {
         set need [expr {$latest - ($limit - $margin)}]
         set room [expr {$earliest + $limit}]
         set clock_arrival [get_property [get_pins $gate/CLK] arrival_max_rise]
+        set enable_slack  [get_property [get_pins $gate/ENA] slack_max]
         set take {}
         set gain 0.0
         foreach cell [chain_buffers $gate] {
             set input_arrival [get_property [get_pins -of_objects $cell -filter "direction==input"] arrival_max_rise]
             set step [expr {$clock_arrival - $input_arrival}]
-            if {$step > $room} {
+            if {$step > $room || $step > $enable_slack - $enable_margin} {
                 break
             }
             lappend take $cell
@@ -278,7 +282,6 @@ proc trim_port_chains {clock margin} {
                 break
             }
         }
-        set enable_slack [get_property [get_pins $gate/ENA] slack_max]
         lappend ::clock_edits [format "port chain   %-48s latest %+7.1f ps, %d buffers out, %6.1f ps earlier, enable slack %7.1f ps before" \
                                  $gate $latest [llength $take] $gain $enable_slack]
         foreach cell $take {
