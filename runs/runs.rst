@@ -270,6 +270,16 @@ macros add 15,842 um2. A dash means the figure does not exist at that stage.
      - 0 (router's count)
      - 19,108
      - eco-3
+   * - signoff-w4
+     - cade016 (RTL c4e6586, layout of eco-3)
+     - whole sign-off of the ECO layout, recorded, with the layout checks
+     - -36.6
+     - -0.22
+     - -8.9
+     - -
+     - pass (159 windows)
+     - 19,108
+     - signoff-w4
 
 The bench's rate runs are recorded in bench-rate. Run cov1 is ``signoff run
 --only coverage`` on the RTL of commit ede7b5a with the bench of commit
@@ -306,4 +316,5 @@ about 22 minutes.
 Run signoff-w3 is ``signoff run signoff/dte.toml --record`` at commit
 9bbc69b on the routed ECO layout of run eco-3, stopped by hand after 36
 minutes before its clocks, constrained, sdc, exceptions and goals groups
-ended; it wrote no record. Its figures are in eco-3, section 6.
+ended; it wrote no record. Its figures are in eco-3, section 6. Run
+signoff-w4 judged the same layout whole.

@@ -24,18 +24,23 @@ checks, and three are open: slack (setup -25.0 ps on 30 endpoints, hold
 63.5 ps on 7 pins) and electrical (65 pins over 0.32 ns, worst 0.483 ns).
 Every open item stands in `signoff/pending` with its figure.
 
-The ECO stage that addresses the three open groups now runs in kept
-stages: its repair saves a globally routed database with every signal wire
+The ECO stage that addresses the three open groups runs in kept stages:
+its repair saves a globally routed database with every signal wire
 removed, and the stock detailed route, fill, final report and GDS run on
 it, since the router reroutes the whole die in any case and stopped on
 pins without an access point beside kept wires (runs eco-1, eco-2). Its
-first routed layout (run eco-3) routed clean in 2 h 58 min, but reads
-setup -36.6 ps (worse than before: two pool-gate delay chains were
-shortened for their late port registers beyond their enables' slack) and
-hold -8.9 ps at FF in the flow's final report. A sign-off run of that layout was
-stopped before its clocks group ended (signoff-w3, not recorded): setup
--36.6 ps on 36 endpoints, hold -8.9 ps on 2, and slew over 0.32 ns on 4
-pins (from 65), with the other groups that ended passing.
+first routed layout (run eco-3, routed clean in 2 h 58 min) was judged
+whole and recorded (run signoff-w4, the figures now in
+`runs/signoff.csv`): 25 groups pass, clock-pin slew is met (55.6 ps at
+typical) and port skew is nearly met (3 of 1,351 core port registers over,
+47.9 ps against 44.4 ps), but setup reads -36.6 ps on 36 endpoints and
+hold -8.9 ps on 2, slew is over 0.32 ns on 4 pins, and the project's clock
+check finds 42 tree pins over 60 ps at typical. The setup miss is the
+price of the port skew: the ECO shortened the delay chains ahead of two
+pool gates so that their port registers came within the limit, and the
+pool-gate enable, fed from `lookup_tag` through the tag lookup, needs
+that delay. Run eco-4 keeps the chains and repairs with a wire load on
+every net it edits; it has not finished routing.
 
 ## RTL freeze and outline
 
@@ -72,29 +77,29 @@ RTL of commit ede7b5a.
 
 | Target (the specification's) | Measured | Run | State |
 |---|---|---|---|
-| core_clk 888.8 ps, setup at SS 0.63 V 100 C, 27 ps uncertainty, 5% OCV | WNS -25.0 ps, 30 of 52,336 endpoints, -0.19 ns in all, worst `u_tag_ring.head_valid[0]` to `u_rob.forward_data[363]`; -48.9 ps on the layout before the RTL change (signoff-w1) | signoff-w2 (RTL c4e6586) | open, for the ECO |
+| core_clk 888.8 ps, setup at SS 0.63 V 100 C, 27 ps uncertainty, 5% OCV | ECO layout: WNS -36.6 ps, 36 of 52,336 endpoints, -0.215 ns in all, worst `u_rob.lookup_tag[1]` to a pool-gate enable; before the ECO -25.0 ps on 30 endpoints (signoff-w2), before the RTL change -48.9 ps (signoff-w1) | signoff-w4 (RTL c4e6586, layout eco-3) | open |
 | fabric_clk 2.0 ns, 60 ps uncertainty | met at SS and FF | signoff-b1 | met |
-| Hold at SS and FF, 8 ps uncertainty | -3.8 ps at FF in both modes, 27 endpoints, -33 ps in all; met at SS | signoff-w2 | open, for the ECO |
+| Hold at SS and FF, 8 ps uncertainty | ECO layout: -8.9 ps at FF in both modes, 2 endpoints, `u_rob.cpl_data_q[130]` to `u_rob.g_pool[2].data_q[130]`; met at SS; before the ECO -3.8 ps on 27 endpoints (signoff-w2) | signoff-w4 | open |
 | Port budgets (cpl 445, req 400, stream 355, desc 355, AHB 1000 ps) | in both SDCs from the mean clock arrival; no port reaches a clock-gate enable since the RTL change | signoff-w2 | met in the SDC; the setup misses above are register paths |
 | Stream rate, 8 beats in 9 cycles (workload run) | 31999 beats in 36000 cycles (0.88886); sign-off's goal check passes | bench-4 | met |
 | Jobs of 16 blocks and adjacent blocks at 8 in 9 | 2662 / 3000 (0.8873) and 2660 / 3000 (0.8867) | bench-3 | open |
 | Small blocks, up to two a cycle | coalescer: two a cycle; stream: 1.1 blocks a cycle for 1 to 32-byte blocks, bounded at 1.6 by the completion port | bench small | open (bound derived in the specification) |
 | Head line to first beat at most 8 cycles | 8 cycles | bench min_rtt | met, no margin |
 | Coverage of lines and branches at least 90% over all runs | lines 100% (1088 of 1088), branches 100% (446 of 446), no exclusion; mutants 29 of 30 (20 of 20 in control logic), the one left equivalent at the ports (specification, section 11.2) | ci-5 (commit c0d98b9) | met, in CI |
-| SLVT at most 35% of cells | 4.0% of 123,455 cells | signoff-b1 layout checks | met |
-| Utilization 44% | 43.96% on the synthesized area, 44.27% after placement, 48.16% in the routed layout | outline, place-4, signoff-b1 | met at the outline |
+| SLVT at most 35% of cells | 4.1% of 124,487 cells | signoff-w4 layout checks | met |
+| Utilization 44% | 43.96% on the synthesized area, 44.27% after placement, 48.34% in the routed ECO layout | outline, place-4, signoff-w4 | met at the outline |
 | Outline about 1.4:1, long side east-west | die 321.408 x 230.310 um (1.40:1), fixed at RTL freeze | outline | met |
 | About 50,000 placed cells, 11 SRAM macros | 99,901 synthesized cells; 123,455 cells in the routed layout with the tree and 14,921 hold buffers, plus taps; 11 macros | synth at freeze, signoff-b1 | planned size corrected (see synth-1) |
 | Signals on M1 to M7, supplies on M8 and M9, every third M7 track free | 125,521 routed signal nets, no shape on a reserved M7 track, nothing above M7; no strap on a reserved track | signoff-b1 layout checks | met |
 | Static IR drop at most 2% per rail, 4 mW per 64x256 macro and 1 mW for the 128x64 | 1.522% VDD and 1.523% VSS (10.7 mV) at TT on the workload (147.6 mW), fed at the block's M9 supply pins; the map `runs/signoff-w1-ir-vdd.png` is of the layout before the RTL change (1.53%) | signoff-w2, signoff-w1 | met |
 | Full scan, chains of at most 500 flops | 52 chains, longest 481 flops, one domain each; all flush in the shift simulation of the final netlist | signoff-b1 layout checks | met |
-| Slew within the kit's 0.32 ns on every signal pin | 65 pins over at SS, worst 0.483 ns at test-enable pins of `u_rob.line_data` registers (1,051 pins and 5.09 ns in signoff-w1) | signoff-w2 | open |
-| Clock-pin slew within 60 ps at typical | 7 of 24,311 register clock pins over, worst 63.5 ps at `u_rob.g_pool[2].data_q[1]` (sign-off); the project's check read 83 pins and 167.2 ps on the layout before the RTL change | signoff-w2, signoff-b1 layout checks | open |
-| Clock skew and insertion delay | core 131.1 ps skew, 282.6 to 413.7 ps at typical; fabric 82.7 ps (project's check); 121.6 ps (sign-off) | signoff-b1 layout checks, signoff-w1 | measured |
-| Port registers near the mean clock arrival | 50 of 1351 core port registers more than 44.4 ps from the mean at SS, worst 76.7 ps late behind a pool-gate delay chain; clock-pin slew 63.5 ps at TT on 7 register pins (sign-off's clocks group) | signoff-w2 | open |
+| Slew within the kit's 0.32 ns on every signal pin | ECO layout: 4 pins over at SS, 5 at FF, worst 0.3325 ns at FF at a cell cloned by the setup repair; 65 pins and 0.483 ns before the ECO (signoff-w2) | signoff-w4 | open |
+| Clock-pin slew within 60 ps at typical | register clock pins: 0 of 24,311 over, worst 55.6 ps (sign-off); every tree pin: 40 core and 2 fabric pins over, worst 119.0 and 168.0 ps (the project's check) | signoff-w4 and its layout checks | met at the register pins; open in the project's check |
+| Clock skew and insertion delay | core 167.1 ps skew, 299.9 to 467.0 ps at typical in func; fabric 124.2 ps, 173.0 to 297.2 ps (project's check); core 155.0 ps (sign-off) | signoff-w4 and its layout checks | measured |
+| Port registers near the mean clock arrival | ECO layout: 3 of 1,351 core port registers more than 44.4 ps from the mean at SS, worst `u_rob.lookup_tag[4]` 47.9 ps early; met at TT and FF; fabric 93.2 ps against 100 ps; 50 registers and 76.7 ps before the ECO (signoff-w2) | signoff-w4 | open (bought with the setup miss above) |
 | Second revision at 48%, pins frozen | strip fixed at 72 rows (19.44 um); not started | none | open |
 | DRC and LVS | both pass (DRC on 159 of 792 windows, LVS by connectivity with the macros as black boxes) | signoff-w1 | met |
-| Whole sign-off run, recorded | 25 groups pass; slack, clocks and electrical open; `runs/signoff.csv` written | signoff-w2 | open |
+| Whole sign-off run, recorded | 25 groups pass; slack, clocks and electrical open; `runs/signoff.csv` written | signoff-w4 (ECO layout), signoff-w2 | open |
 
 Closed: the outline, RTL freeze, coverage, the workload rate, the head
 latency, routing layers and reserved tracks, scan, IR drop, DRC, LVS, power
