@@ -340,7 +340,10 @@ candidate from its bank, the write is cancelled for that cycle and the line stay
 read and a write never meet at one bank.
 
 The write pool holds 4 lines (tag and data) shared by all banks. A data line in the completion
-register that is neither forwarded nor written moves into the pool. When the pool is full the line
+register that is neither forwarded nor written moves into the pool. The lowest free pool entry loads
+the completion register's tag and data in every cycle in which the register holds a completion,
+before the lookup has told a data line from a list or a stray; only the entry's valid flag waits
+for that decision, so the entry's load enable comes from registers alone. When the pool is full the line
 is retained in the completion register for another cycle with its tag already taken, and from there
 it is written or forwarded like a pool line. This could happen only with all 5 completion credits
 inside the block, in the 4 pool lines and the register, so no completion can arrive while a line is

@@ -251,10 +251,14 @@ module dte_rob (
     end
   end
 
-  // The free entry loads every line in the register, and the late decision
-  // only sets its valid flag. A loaded entry that stays invalid is unused,
-  // and its age bits only rank it youngest.
-  assign pool_load   = {POOL{cpl_line}} & pool_free;
+  // The free entry loads whatever the completion register holds, line,
+  // list or dropped completion, and the late decision only sets its valid
+  // flag. The load enable thus comes from registers alone and not through
+  // the tag lookup, which the pool gates' enables could not meet without
+  // clocking the pool registers late (specification, section 5.4). A loaded
+  // entry that stays invalid is unused, and its age bits only rank it
+  // youngest.
+  assign pool_load   = {POOL{cpl_pending}} & pool_free;
   assign pool_insert = {POOL{cpl_to_pool}} & pool_free;
   assign pool_leave  = pool_write | pool_forward;
 
