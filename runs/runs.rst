@@ -280,6 +280,16 @@ macros add 15,842 um2. A dash means the figure does not exist at that stage.
      - pass (159 windows)
      - 19,108
      - signoff-w4
+   * - eco-4
+     - 99772e6 (RTL c4e6586, layout 838c27e)
+     - ECO repair with wire load on the edited nets; routing stopped when the machine was shut down
+     - met (repair estimate)
+     - -
+     - met (repair estimate)
+     - -
+     - not finished
+     - -
+     - eco-4
 
 The bench's rate runs are recorded in bench-rate. Run cov1 is ``signoff run
 --only coverage`` on the RTL of commit ede7b5a with the bench of commit

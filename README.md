@@ -46,8 +46,8 @@ every net it edits; it has not finished routing.
 
 RTL freeze is declared at commit ede7b5a, the RTL of every layout run from
 place-4 to signoff-w1. From there an RTL change needs a reason from a
-report, a review or a failing test. One change has been made, at commit
-c4e6586. The completion register and the stream skid register were loaded
+report, a review or a failing test. Two changes have been made. The
+first is at commit c4e6586. The completion register and the stream skid register were loaded
 through clock gates whose enables came from the `cpl_valid` and
 `stream_ready` ports, which the port budget cannot meet once the gates are
 clocked ahead of their registers (run cts-3, section 5, and 19 setup
@@ -58,6 +58,22 @@ output register (sections 5.3 and 6 of the specification). The lint, the 12
 bench runs, the four-state check and the function groups of sign-off pass
 on it (CI run ci-4: `.ci/run` in a fresh clone of commit 838c27e with an
 empty HOME, 10 passed, 0 failed, 26 minutes).
+
+The second is at commit eb83071. A free write-pool entry loaded
+the completion register's line only when the tag lookup matched it, so
+the enable of each pool entry's clock gate came from `lookup_tag` through
+the tag lookup. The gates are clocked ahead of their registers, and that
+path either missed setup (-36.6 ps on 36 endpoints in run signoff-w4) or
+needed a delay chain ahead of the gate that put the pool registers, which
+are port registers, outside the port skew limit (76.7 ps against 44.4 ps
+in run signoff-w2). A free entry now loads whatever the completion register
+holds, and only its valid flag waits for the lookup (section 5.4 of the
+specification), so the gate's enable comes from registers alone. The
+lint, the bench runs (16 of 16, the same rate figures), the four-state
+check, line and branch coverage (1,088 of 1,088 and 446 of 446) and the
+mutants (29 of 30, the same survivor) pass on it. The layouts and
+sign-off runs recorded below up to signoff-w4 are of the RTL of commit
+c4e6586; the flow runs from place-7 on are of the RTL of commit eb83071.
 
 The outline is fixed in `flow/config.mk` from the synthesized cell area at
 RTL freeze (section 9.1 of the specification).
