@@ -748,6 +748,13 @@ insertion delay, and each SRAM clock pin is then moved one buffer up the tree, s
 clocked ahead of the registers that write it while its 218 ps access time keeps the read data clear
 of hold at the registers it feeds.
 
+After the tree is built and setup is repaired, three edits follow in the tree stage. A gate whose
+enable still misses gets buffers ahead of its clock pin. A port register more than the port skew
+limit less 10 ps ahead of the mean arrival, or one that misses setup from a port, gets buffers ahead
+of its clock pin, as long as the paths it launches keep 10 ps of slack. A clock net with a load pin,
+register or tree cell, slower than 55 ps at SS gets a copy of its driver at the centre of its farther
+loads, in two rounds. The ECO repeats these edits on the routed database with extracted wires.
+
 
 10 Timing
 ---------

@@ -95,21 +95,34 @@ proc delay_late_gates {gate_margin gate_step} {
 # Clock net splits
 # -----------------------------------------------------------------------------
 
-# A leaf net whose registers lie far from its driver gives them a slow clock
-# edge. The driving buffer is cloned onto the same input net, and the clone,
-# placed at their centre, takes the farther half of the loads, so both
-# halves keep their arrival. An SRAM clock pin, moved up the tree onto a
-# longer net, gets a clone of its own beside the pin.
+# A clock net whose loads lie far from its driver gives them a slow edge:
+# register clock pins, and the inputs of the tree's own buffers and gates
+# (run signoff-w4: 40 tree pins over 60 ps at typical, the worst 119 ps at
+# a leaf buffer's input, and 168 ps at the input of a clone that an
+# earlier split had hung on a long net). The driver, a buffer or a clock
+# gate copy, is cloned onto the same input nets, and the clone, placed at
+# the centre of the farther half of the loads, takes them, so both halves
+# keep their arrival. An SRAM clock pin, moved up the tree onto a longer
+# net, gets a clone of its own beside the pin.
 proc clone_driver {driver loads location} {
     set block    [ord::get_db_block]
     set dbu      [$block getDbUnitsPerMicron]
     set original [sta::sta_to_db_inst [get_cells -of_objects $driver]]
     incr ::clock_inserted
     set clone [odb::dbInst_create $block [$original getMaster] ${::clock_prefix}_clone_$::clock_inserted]
-    [$clone findITerm A] connect [[$original findITerm A] getNet]
     set net [odb::dbNet_create $block ${::clock_prefix}_clone_net_$::clock_inserted]
     $net setSigType CLOCK
-    [$clone findITerm Y] connect $net
+    foreach iterm [$original getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {[$mterm getIoType] eq "OUTPUT"} {
+            [$clone findITerm [$mterm getName]] connect $net
+        } elseif {[$iterm getNet] ne "NULL"} {
+            [$clone findITerm [$mterm getName]] connect [$iterm getNet]
+        }
+    }
     foreach load $loads {
         set iterm [sta::sta_to_db_pin $load]
         $iterm disconnect
@@ -120,20 +133,52 @@ proc clone_driver {driver loads location} {
     $clone setPlacementStatus PLACED
 }
 
-proc split_slow_nets {slew_limit} {
+# Clock nets with a load pin slower than the limit: every net of the
+# clock trees, its loads the register clock pins, tree buffer inputs and
+# gate clock pins alike. A net is keyed by its timing name, so that a
+# net found both ways is split once: keyed by the database name as well,
+# bus-indexed nets were split twice and 18 clones were left without a
+# load (the first start of run cts-7).
+proc slow_clock_nets {slew_limit} {
     set slow_nets {}
-    foreach pin [all_registers -clock_pins] {
-        set slew [get_property $pin slew_max]
-        if {$slew ne "INF" && $slew > $slew_limit} {
-            dict set slow_nets [get_full_name [get_nets -of_objects $pin]] 1
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
+            continue
+        }
+        # By exact name: a pattern would read the brackets of bus names.
+        set sta_net [sta::find_net [$net getName]]
+        if {$sta_net eq "" || $sta_net eq "NULL"} {
+            lappend ::clock_edits [format "not found    %-48s" [$net getName]]
+            continue
+        }
+        foreach load [get_pins -quiet -of_objects $sta_net -filter "direction==input"] {
+            set slew [get_property $load slew_max]
+            if {$slew ne "INF" && $slew ne "" && $slew > $slew_limit} {
+                dict set slow_nets [get_full_name $sta_net] $sta_net
+                break
+            }
         }
     }
+    # Nets at register clock pins count whatever their signal type.
+    foreach pin [all_registers -clock_pins] {
+        set slew [get_property $pin slew_max]
+        if {$slew ne "INF" && $slew ne "" && $slew > $slew_limit} {
+            set sta_net [get_nets -of_objects $pin]
+            dict set slow_nets [get_full_name $sta_net] $sta_net
+        }
+    }
+    return [dict values $slow_nets]
+}
+
+proc split_slow_nets {slew_limit} {
     set split_plan {}
-    foreach net_name [dict keys $slow_nets] {
-        set net    [get_nets $net_name]
+    foreach net [slow_clock_nets $slew_limit] {
+        set net_name [get_full_name $net]
         set driver [get_pins -of_objects $net -filter "direction==output"]
-        if {[llength $driver] != 1 || ![string match BUF* [get_property [get_cells -of_objects $driver] ref_name]]} {
-            lappend ::clock_edits [format "not split    %-48s driver is no buffer" $net_name]
+        if {[llength $driver] != 1
+            || ![string match {BUF*} [get_property [get_cells -of_objects $driver] ref_name]]
+            && ![string match {ICG*} [get_property [get_cells -of_objects $driver] ref_name]]} {
+            lappend ::clock_edits [format "not split    %-48s driver is no buffer or gate" $net_name]
             continue
         }
         lassign [pin_location $driver] driver_x driver_y
@@ -141,7 +186,9 @@ proc split_slow_nets {slew_limit} {
         foreach load [get_pins -of_objects $net -filter "direction==input"] {
             set slew [get_property $load slew_max]
             if {[[[[sta::sta_to_db_pin $load] getMTerm] getMaster] isBlock]} {
-                if {$slew > $slew_limit} {
+                # A macro pin that is already its driver's only load keeps
+                # that driver: a clone beside it would be the same.
+                if {$slew > $slew_limit && [llength [get_pins -of_objects $net -filter "direction==input"]] > 1} {
                     lappend split_plan [list $driver [list $load] [pin_location $load]]
                     lappend ::clock_edits [format "macro clock  %-48s %6.1f ps, driver cloned beside the pin" \
                                              [get_full_name $load] $slew]
@@ -170,4 +217,5 @@ proc split_slow_nets {slew_limit} {
     foreach split $split_plan {
         clone_driver {*}$split
     }
+    return [llength $split_plan]
 }

@@ -84,8 +84,11 @@ export LAYER_PARASITICS_FILE = $(DTE_FLOW)/rc.tcl
 # gates are split to 24 registers a copy before the tree, and each SRAM
 # clock pin is moved one buffer up the tree after it. A gate whose enable
 # still misses after the setup repair gets BUFx4 ahead of its clock pin,
-# 25 ps a buffer, up to 15 ps of slack, and a leaf net with a clock pin
-# over 55 ps at SS gets a second driver.
+# 25 ps a buffer, up to 15 ps of slack. Early port registers get BUFx4
+# ahead of their clock pin until they are 10 ps inside the port skew
+# limit, and a clock net with a load pin over 55 ps at SS gets a second
+# driver. The resets are timed by a maximum delay alone and have no port
+# budget.
 export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export DTE_CTS_ROOT_BUF       = BUFx12_ASAP7_75t_L
 export DTE_CTS_SRAM_LEVELS    = 1
@@ -94,6 +97,8 @@ export DTE_CLOCK_BUFFER       = BUFx4_ASAP7_75t_L
 export DTE_CTS_GATE_MARGIN    = 15
 export DTE_CTS_GATE_STEP      = 25
 export DTE_CTS_CLOCK_SLEW     = 55
+export DTE_CTS_PORT_MARGIN    = 10
+export DTE_UNBUDGETED_PORTS   = core_rst_n fabric_rst_n
 
 export PRE_CTS_TCL            = $(DTE_FLOW)/cts_prepare.tcl
 export POST_CTS_TCL           = $(DTE_FLOW)/cts_repair.tcl
@@ -137,15 +142,14 @@ export DTE_REGFILE_POWER_MW  = 1.0
 # -----------------------------------------------------------------------------
 
 # Clock gates take buffers in front of their clock pin until the enable has
-# 15 ps of slack at the slow corner, and clock pins slower than 55 ps there
-# (about 50 ps at typical) get their net split, behind a buffer or a gate.
+# 15 ps of slack at the slow corner, and clock nets with a load pin slower
+# than 55 ps there (about 50 ps at typical) get a second driver, a buffer
+# or a gate copy.
 # Registers on port paths are brought 10 ps inside the port skew limit:
 # early ones by buffers ahead of their clock pin, late ones behind a gate
-# delay chain by taking chain buffers out. The resets are timed by a
-# maximum delay alone and have no port budget.
+# delay chain by taking chain buffers out.
 export DTE_ECO_GATE_MARGIN    = 15
 export DTE_ECO_GATE_STEP      = 25
 export DTE_ECO_CLOCK_SLEW     = 55
 export DTE_ECO_PORT_MARGIN    = 10
-export DTE_ECO_UNBUDGETED_PORTS = core_rst_n fabric_rst_n
 export DTE_ECO_SETUP_MARGIN   = 25

@@ -5,19 +5,7 @@
 
 set block [ord::get_db_block]
 
-proc timing_summary {label} {
-    set lines {}
-    foreach scene [sta::scenes] {
-        foreach side {max min} {
-            lappend lines [format "%-10s %-5s %-5s wns %9.1f ps  tns %12.1f ps" $label $scene \
-                               [expr {$side eq "max" ? "setup" : "hold"}] \
-                               [expr {min(0.0, [sta::worst_slack_scene $scene $side]) * 1e12}] \
-                               [expr {[sta::total_negative_slack_scene_cmd $scene $side] * 1e12}]]
-        }
-    }
-    return $lines
-}
-
+source [file join [file dirname [info script]] timing_summary.tcl]
 source [file join [file dirname [info script]] sram_clocks.tcl]
 
 # -----------------------------------------------------------------------------
@@ -48,12 +36,29 @@ set_case_analysis 0 [get_ports scan_en]
 repair_timing_helper -setup
 
 # Clock gates whose enables still miss get a buffer chain ahead of their
-# clock pin, leaf nets with a slow clock pin get a second driver, and setup
-# is repaired again with the new wires.
+# clock pin. Early port registers, and registers that miss setup from a
+# port, get buffers ahead of their clock pin, so that the first routed
+# layout meets the port skew limit without an ECO (run signoff-w2: 50
+# port registers over it, which the ECO's alignment brought to 3 in run
+# signoff-w4 at the cost of a second detailed route). Clock nets with a
+# slow load pin then get a second driver, in two rounds, since a clone
+# adds a load to the net above it. Setup is repaired again with the new
+# wires.
 set ::clock_prefix cts_clock
 source [file join [file dirname [info script]] clock_edits.tcl]
+source [file join [file dirname [info script]] port_edits.tcl]
 delay_late_gates $::env(DTE_CTS_GATE_MARGIN) $::env(DTE_CTS_GATE_STEP)
-split_slow_nets $::env(DTE_CTS_CLOCK_SLEW)
+estimate_parasitics -placement
+foreach clock [all_clocks] {
+    lassign [align_port_registers [get_full_name $clock] $::env(DTE_CTS_PORT_MARGIN) $::env(DTE_CTS_GATE_STEP)] \
+        mean late moved
+    lappend ::clock_edits [format "port summary %-48s mean %7.1f ps, %d late, %d moved" \
+                             [get_full_name $clock] $mean $late $moved]
+}
+for {set round 1} {$round <= 2} {incr round} {
+    estimate_parasitics -placement
+    lappend ::clock_edits "split round $round: [split_slow_nets $::env(DTE_CTS_CLOCK_SLEW)] nets"
+}
 estimate_parasitics -placement
 lappend summary {*}[timing_summary "gate delay"]
 repair_timing_helper -setup

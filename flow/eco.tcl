@@ -62,7 +62,7 @@ global_route -start_incremental
 
 set ::clock_prefix eco_clock
 source [file join [file dirname [info script]] clock_edits.tcl]
-source [file join [file dirname [info script]] eco_clock_edits.tcl]
+source [file join [file dirname [info script]] port_edits.tcl]
 delay_late_gates $::env(DTE_ECO_GATE_MARGIN) $::env(DTE_ECO_GATE_STEP)
 # Chains are shortened after they are lengthened, so that a gate with late
 # port registers keeps no more than the limit allows.
@@ -74,7 +74,6 @@ foreach clock [all_clocks] {
     align_port_registers [get_full_name $clock] $::env(DTE_ECO_PORT_MARGIN) $::env(DTE_ECO_GATE_STEP)
 }
 split_slow_nets $::env(DTE_ECO_CLOCK_SLEW)
-split_slow_gate_nets $::env(DTE_ECO_CLOCK_SLEW)
 puts "eco: $::clock_inserted clock buffers inserted, $trimmed chain buffers removed"
 puts [join $::clock_edits \n]
 

@@ -57,14 +57,14 @@ PLACE_INPUTS     = $(FLOW_RESULTS)/2_floorplan.odb flow/config.mk@Placement flow
 RESIZE_INPUTS    = $(PLACED_ODB) flow/config.mk@Placement
 CTS_INPUTS       = $(FLOW_RESULTS)/3_place.odb flow/config.mk@Clock\ tree \
                    flow/cts_prepare.tcl flow/cts_repair.tcl flow/sram_clocks.tcl \
-                   flow/clock_edits.tcl
+                   flow/clock_edits.tcl flow/port_edits.tcl flow/timing_summary.tcl
 GRT_INPUTS       = $(FLOW_RESULTS)/4_cts.odb flow/config.mk@Routing flow/global_route.tcl
 ROUTE_INPUTS     = $(FLOW_RESULTS)/5_1_grt.odb flow/config.mk@Routing
 FINAL_INPUTS     = $(FLOW_RESULTS)/5_route.odb flow/config.mk@Final\ report \
                    flow/rc.tcl flow/final_report.tcl
 ECO_INPUTS       = $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.spef \
-                   flow/config.mk@Final\ report flow/config.mk@ECO \
-                   flow/eco.tcl flow/clock_edits.tcl flow/eco_clock_edits.tcl flow/m7_tracks.tcl \
+                   flow/config.mk@Final\ report flow/config.mk@Clock\ tree flow/config.mk@ECO \
+                   flow/eco.tcl flow/clock_edits.tcl flow/port_edits.tcl flow/m7_tracks.tcl \
                    flow/timing_summary.tcl
 ECO_ROUTE_INPUTS = $(ECO_RESULTS)/5_1_grt.odb flow/config.mk@Routing
 ECO_FINAL_INPUTS = $(ECO_RESULTS)/5_route.odb flow/config.mk@Final\ report \

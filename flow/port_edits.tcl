@@ -1,12 +1,13 @@
 # =============================================================================
-# eco_clock_edits.tcl
-# Port-register alignment and gate-driven net splits for the ECO
+# port_edits.tcl
+# Port-register alignment and gate delay chain trims
 # =============================================================================
 
-# Sourced by the ECO (eco.tcl) after clock_edits.tcl, whose buffer, names
-# and edit list it shares. Times are in the libraries' unit (ps). The tree
-# stage does not use these procedures: they act on the routed database,
-# where the arrivals are extracted.
+# Sourced after clock_edits.tcl, whose buffer, names and edit list it
+# shares: by the post-tree hook (cts_repair.tcl), on the placement
+# estimate, so that the first routed layout has its port registers near
+# the mean arrival, and by the ECO (eco.tcl) on the extracted routed
+# database. Times are in the libraries' unit (ps).
 
 # The mean late arrival at a clock's register clock pins, and the distance
 # from it that sign-off allows a register on a port path: 5% of the period,
@@ -46,7 +47,7 @@ proc port_skew_limit {clock} {
 # registers on port paths within 5% of the period of it. The registers are
 # found through the timing graph: every register that an input port
 # reaches and every register that reaches an output port. Ports timed by
-# a maximum delay alone (DTE_ECO_UNBUDGETED_PORTS, the resets) have no
+# a maximum delay alone (DTE_UNBUDGETED_PORTS, the resets) have no
 # budget and are left out.
 proc port_registers {} {
     if {[info exists ::port_register_pins]} {
@@ -54,7 +55,7 @@ proc port_registers {} {
     }
     set clock_pins [register_clock_pins]
     set skip {}
-    foreach port [get_ports $::env(DTE_ECO_UNBUDGETED_PORTS)] {
+    foreach port [get_ports $::env(DTE_UNBUDGETED_PORTS)] {
         dict set skip [get_full_name $port] 1
     }
     set found {}
@@ -290,74 +291,4 @@ proc trim_port_chains {clock margin enable_margin} {
         }
     }
     return $removed
-}
-
-# -----------------------------------------------------------------------------
-# Gate-driven clock net splits
-# -----------------------------------------------------------------------------
-
-# split_slow_nets (clock_edits.tcl) clones only buffers. A leaf net driven
-# by a clock gate copy, whose far registers see a slow edge (run
-# signoff-w2: 63.5 ps at typical behind a pool gate), gets a clone of the
-# gate, with the same clock, enable and test enable, placed at the centre
-# of the farther half of the registers, which it then drives.
-proc clone_gate {gate loads location} {
-    set block    [ord::get_db_block]
-    set dbu      [$block getDbUnitsPerMicron]
-    set original [sta::sta_to_db_inst $gate]
-    incr ::clock_inserted
-    set clone [odb::dbInst_create $block [$original getMaster] ${::clock_prefix}_gate_clone_$::clock_inserted]
-    foreach name {CLK ENA SE} {
-        [$clone findITerm $name] connect [[$original findITerm $name] getNet]
-    }
-    set net [odb::dbNet_create $block ${::clock_prefix}_gate_clone_net_$::clock_inserted]
-    $net setSigType CLOCK
-    [$clone findITerm GCLK] connect $net
-    foreach load $loads {
-        set iterm [sta::sta_to_db_pin $load]
-        $iterm disconnect
-        $iterm connect $net
-    }
-    lassign $location x y
-    $clone setLocation [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]
-    $clone setPlacementStatus PLACED
-}
-
-proc split_slow_gate_nets {slew_limit} {
-    set slow_nets {}
-    foreach pin [all_registers -clock_pins] {
-        set slew [get_property $pin slew_max]
-        if {$slew ne "INF" && $slew > $slew_limit} {
-            dict set slow_nets [get_full_name [get_nets -of_objects $pin]] 1
-        }
-    }
-    set plan {}
-    foreach net_name [dict keys $slow_nets] {
-        set net    [get_nets $net_name]
-        set driver [get_pins -of_objects $net -filter "direction==output"]
-        if {[llength $driver] != 1 || ![string match ICG* [get_property [get_cells -of_objects $driver] ref_name]]} {
-            continue
-        }
-        lassign [pin_location $driver] driver_x driver_y
-        set keyed {}
-        foreach load [get_pins -of_objects $net -filter "direction==input"] {
-            lassign [pin_location $load] x y
-            lappend keyed [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $load \
-                               [get_property $load slew_max] $x $y]
-        }
-        set far [lrange [lsort -real -index 0 $keyed] [expr {[llength $keyed] / 2}] end]
-        if {[llength $far] < 2} {
-            continue
-        }
-        set worst [tcl::mathfunc::max {*}[lmap item $keyed {lindex $item 2}]]
-        set x [expr {[tcl::mathop::+ 0.0 {*}[lmap item $far {lindex $item 3}]] / [llength $far]}]
-        set y [expr {[tcl::mathop::+ 0.0 {*}[lmap item $far {lindex $item 4}]] / [llength $far]}]
-        lappend plan [list [get_cells -of_objects $driver] [lmap item $far {lindex $item 1}] [list $x $y]]
-        lappend ::clock_edits [format "gate split   %-48s %d of %d loads  worst slew %6.1f ps" \
-                                 $net_name [llength $far] [llength $keyed] $worst]
-    }
-    foreach split $plan {
-        clone_gate {*}$split
-    }
-    return [llength $plan]
 }
