@@ -290,6 +290,36 @@ macros add 15,842 um2. A dash means the figure does not exist at that stage.
      - not finished
      - -
      - eco-4
+   * - place-7
+     - 2379462 (RTL eb83071)
+     - detailed placement, from an empty build folder
+     - -3.65
+     - -0.005
+     - not run
+     - -
+     - -
+     - 32,426 with the macros
+     - grt-7
+   * - cts-7
+     - 2379462 (RTL eb83071)
+     - clock tree, port-register alignment, clock-net splits, repair
+     - -5.4
+     - -0.008
+     - -39.3
+     - -
+     - -
+     - 33,656 with the macros
+     - grt-7
+   * - grt-7
+     - 2379462 (RTL eb83071)
+     - global route with repair
+     - -4.68
+     - -0.008
+     - met (estimate)
+     - 0
+     - -
+     - 35,249 with the macros
+     - grt-7
 
 The bench's rate runs are recorded in bench-rate. Run cov1 is ``signoff run
 --only coverage`` on the RTL of commit ede7b5a with the bench of commit
@@ -328,3 +358,12 @@ Run signoff-w3 is ``signoff run signoff/dte.toml --record`` at commit
 minutes before its clocks, constrained, sdc, exceptions and goals groups
 ended; it wrote no record. Its figures are in eco-3, section 6. Run
 signoff-w4 judged the same layout whole.
+
+Run ci-7 is ``.ci/run`` in a fresh clone of commit eb83071 (the second
+RTL change) with an empty HOME, run beside synthesis and placement: 10
+passed, 0 failed, in 27 minutes. Its function step gives the same bench
+figures as before the change (stream 31999 beats in 36000 cycles, jobs of
+16 blocks 2662 and adjacent blocks 2660 in 3000 cycles, head latency 8
+cycles), lines and branches 100%, and mutants 96.7% (29 of 30), 100% in
+control logic. Its lock group is not applicable there, since a clone has
+no locked limits beside it to compare.
