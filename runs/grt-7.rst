@@ -116,6 +116,18 @@ so the stage's own repair does not see those nets. This is the slew miss
 that run signoff-w2 found on the layout of route-2 (65 pins) and that the
 ECO's slew repair, with ``scan_en`` freed, took away.
 
+A probe on a copy of this result, in a session of its own (2 threads),
+routed it globally again from scratch (which read setup -20.0 ps and hold
+-3.0 ps, not the stage's -4.68 ps, since its routes differ from the
+stage's incremental ones), then freed ``scan_en``, ran the stock slew and
+capacitance repair on the global route's estimate, legalized and routed
+the moved cells' nets again: slew violations went from 127 to 0 with
+setup and hold unchanged. That repair was not put into the flow's global
+route stage, since it would change the stage's inputs and so rebuild
+the routed layout of run route-3, from which the next ECO starts; the
+ECO's own slew repair, with ``scan_en`` freed, does the same on the
+routed database.
+
 At the placement estimate in a session on ``5_1_grt.odb``, the core port
 registers all lie within 38.6 ps of the mean arrival (limit 44.4 ps), and
 5 register clock pins are over 55 ps at SS, the worst 67.5 ps at
