@@ -79,7 +79,7 @@ clock-net split found 25 and then 31 nets, tree buffer inputs among them,
 and gave three SRAM clock pins a driver beside the pin.
 
 The hold repair stopped at -39.3 ps at FF on the scan input of the fabric
-reset synchronizer's second stage, whose clock pin arrives 122 ps after
+reset synchronizer's next stage (``p1``), whose clock pin arrives 122 ps after
 the fabric mean at the placement estimate; the global route's repair
 then met hold with the estimate.
 

@@ -320,6 +320,36 @@ macros add 15,842 um2. A dash means the figure does not exist at that stage.
      - -
      - 35,249 with the macros
      - grt-7
+   * - route-3
+     - 46a5308 (RTL eb83071, flow 2379462)
+     - detailed route, 7 passes, 2 h 39 min at 12 threads
+     - -
+     - -
+     - -
+     - -
+     - 0 (router's count)
+     - -
+     - route-3
+   * - final-3
+     - 46a5308 (RTL eb83071, flow 2379462)
+     - fill, final report, GDS
+     - -50.6
+     - -0.35
+     - -1.4
+     - -
+     - 0 (router's count)
+     - 19,149
+     - route-3
+   * - signoff-w5
+     - 46a5308 (RTL eb83071, layout of route-3)
+     - whole sign-off of the routed base layout, recorded, with the layout checks
+     - -50.6
+     - -0.35
+     - -5.1 (SS)
+     - -
+     - pass (159 windows)
+     - 19,149
+     - signoff-w5
 
 The bench's rate runs are recorded in bench-rate. Run cov1 is ``signoff run
 --only coverage`` on the RTL of commit ede7b5a with the bench of commit

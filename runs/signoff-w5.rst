@@ -125,6 +125,6 @@ the setup misses on the line select's fan-out (global route read them as
 -4.68 ps), the scan enable's slew (which the flow's own repair cannot see
 while ``scan_en`` is held at 0), the register clock pins that the split
 on the placement estimate left slow, a few picoseconds of hold, and the
-fabric reset synchronizer's second stage, whose clock net carries a
-long-wire buffer from the repair, 113 ps after the fabric mean. The ECO
+first stage after the fabric reset synchronizer (``p1``), whose clock
+net carries a long-wire buffer from the repair, 113 ps after the fabric mean. The ECO
 has not run on this layout.
