@@ -350,6 +350,16 @@ macros add 15,842 um2. A dash means the figure does not exist at that stage.
      - pass (159 windows)
      - 19,149
      - signoff-w5
+   * - eco-5
+     - b71a702 (RTL eb83071, layout of route-3)
+     - ECO repair only; its detailed route not started
+     - met (repair estimate)
+     - -
+     - met (repair estimate)
+     - -
+     - not routed
+     - -
+     - eco-5
 
 The bench's rate runs are recorded in bench-rate. Run cov1 is ``signoff run
 --only coverage`` on the RTL of commit ede7b5a with the bench of commit

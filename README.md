@@ -39,9 +39,10 @@ Every open item stands in `signoff/pending` with its figure. These are
 the ECO's work: its repair runs on the extracted routed database, frees
 `scan_en` for the slew repair, moves and splits clock pins on extracted
 wires, and then the whole die is routed again (about 3 h at 12 threads;
-runs eco-3 and eco-4 on the layout before the RTL change). The ECO has
-not run on this layout, and `make signoff` has not run end to end in one
-command.
+runs eco-3 and eco-4 on the layout before the RTL change). The ECO's
+repair of this layout reads setup and hold met on its own estimate (run
+eco-5), but its detailed route has not run, and `make signoff` has not
+run end to end in one command.
 
 ## RTL freeze and outline
 
