@@ -407,3 +407,9 @@ figures as before the change (stream 31999 beats in 36000 cycles, jobs of
 cycles), lines and branches 100%, and mutants 96.7% (29 of 30), 100% in
 control logic. Its lock group is not applicable there, since a clone has
 no locked limits beside it to compare.
+
+Run ci-8 is ``.ci/run`` in a fresh clone of commit b71a702 (the tree
+stage's port-register alignment and the records of runs route-3 and
+signoff-w5) with an empty HOME, run beside the ECO repair of run eco-5:
+10 passed, 0 failed, in 28 minutes. Later commits touch only runs/, the
+README and signoff/pending.
