@@ -147,9 +147,14 @@ export DTE_REGFILE_POWER_MW  = 1.0
 # or a gate copy.
 # Registers on port paths are brought 10 ps inside the port skew limit:
 # early ones by buffers ahead of their clock pin, late ones behind a gate
-# delay chain by taking chain buffers out.
+# delay chain by taking chain buffers out, late ones behind no gate by
+# moving them beside a register clock net whose loads are within the limit.
 export DTE_ECO_GATE_MARGIN    = 15
 export DTE_ECO_GATE_STEP      = 25
 export DTE_ECO_CLOCK_SLEW     = 55
 export DTE_ECO_PORT_MARGIN    = 10
 export DTE_ECO_SETUP_MARGIN   = 25
+# Scan enable nets with a pin slower than 280 ps at the slow corner, 40 ps
+# inside the SDC's 320 ps, are split after the slew repair: the wire load
+# that edited nets are timed with has no resistance.
+export DTE_ECO_SIGNAL_SLEW    = 280

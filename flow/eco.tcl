@@ -63,6 +63,7 @@ global_route -start_incremental
 set ::clock_prefix eco_clock
 source [file join [file dirname [info script]] clock_edits.tcl]
 source [file join [file dirname [info script]] port_edits.tcl]
+source [file join [file dirname [info script]] eco_edits.tcl]
 delay_late_gates $::env(DTE_ECO_GATE_MARGIN) $::env(DTE_ECO_GATE_STEP)
 # Chains are shortened after they are lengthened, so that a gate with late
 # port registers keeps no more than the limit allows.
@@ -72,6 +73,9 @@ foreach clock [all_clocks] {
 }
 foreach clock [all_clocks] {
     align_port_registers [get_full_name $clock] $::env(DTE_ECO_PORT_MARGIN) $::env(DTE_ECO_GATE_STEP)
+}
+foreach clock [all_clocks] {
+    move_late_port_registers [get_full_name $clock] $::env(DTE_ECO_PORT_MARGIN)
 }
 split_slow_nets $::env(DTE_ECO_CLOCK_SLEW)
 puts "eco: $::clock_inserted clock buffers inserted, $trimmed chain buffers removed"
@@ -83,9 +87,18 @@ puts [join $::clock_edits \n]
 # hold met, and the routed layout gave -36.6 ps and -8.9 ps. Each such net
 # gets a wire load of its pins' half perimeter at the signal or clock wire
 # capacitance of the flow's RC settings, and the repairs run again on it.
-# Resized cells keep their extracted nets.
+# Resized cells keep their extracted nets. The nets of a moved cell keep
+# the extracted wire of its old place and get the wire load as well.
 proc edited_nets {} {
     set edited {}
+    dict for {name inst} $::moved_cells {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set edited [$net getName] $net
+            }
+        }
+    }
     foreach net [[ord::get_db_block] getNets] {
         if {[$net isSpecial]} continue
         set name [$net getName]
@@ -152,6 +165,13 @@ repair_timing_helper -setup
 lappend summary {*}[timing_summary "setup-1"]
 annotate_edited_nets
 lappend summary {*}[timing_summary annotated]
+# The scan enable nets that the slew repair leaves are split, twice, each
+# round on the wire loads of the one before.
+foreach round {1 2} {
+    lappend ::clock_edits "scan round $round: [split_slow_signal_nets $::env(DTE_ECO_SIGNAL_SLEW)] nets"
+    annotate_edited_nets
+}
+lappend summary {*}[timing_summary split]
 repair_slew
 repair_timing_helper -setup
 annotate_edited_nets
@@ -173,6 +193,7 @@ foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $cells_before $name]
         && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]
+        && ![dict exists $::moved_cells $name]
         && [$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
@@ -232,7 +253,7 @@ puts "eco: wires of $removed signal nets removed, guides kept"
 set report [open $::env(REPORTS_DIR)/6_0_eco.rpt w]
 puts $report [join $summary \n]
 puts $report "[dict size $changed] nets with new, moved or resized pins, [llength [$block getInsts]] instances"
-puts $report "$::clock_inserted clock buffers inserted, $trimmed chain buffers removed"
+puts $report "[expr {$::clock_inserted - $::scan_clones}] clock buffers inserted, $trimmed chain buffers removed, $::scan_clones scan enable buffers cloned, [dict size $::moved_cells] port registers moved"
 puts $report [join $::clock_edits \n]
 close $report
 puts [join $summary \n]

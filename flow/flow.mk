@@ -64,8 +64,8 @@ FINAL_INPUTS     = $(FLOW_RESULTS)/5_route.odb flow/config.mk@Final\ report \
                    flow/rc.tcl flow/final_report.tcl
 ECO_INPUTS       = $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.spef \
                    flow/config.mk@Final\ report flow/config.mk@Clock\ tree flow/config.mk@ECO \
-                   flow/eco.tcl flow/clock_edits.tcl flow/port_edits.tcl flow/m7_tracks.tcl \
-                   flow/timing_summary.tcl
+                   flow/eco.tcl flow/clock_edits.tcl flow/port_edits.tcl flow/eco_edits.tcl \
+                   flow/m7_tracks.tcl flow/timing_summary.tcl
 ECO_ROUTE_INPUTS = $(ECO_RESULTS)/5_1_grt.odb flow/config.mk@Routing
 ECO_FINAL_INPUTS = $(ECO_RESULTS)/5_route.odb flow/config.mk@Final\ report \
                    flow/rc.tcl flow/final_report.tcl

@@ -1,0 +1,216 @@
+# =============================================================================
+# eco_edits.tcl
+# Late port registers behind no gate, and slow signal nets of the ECO
+# =============================================================================
+
+# Sourced by the ECO (eco.tcl) after clock_edits.tcl and port_edits.tcl,
+# whose edit list, counters and procedures it shares. Only the ECO reads
+# it, so that a change here reruns the ECO alone. Times are in the
+# libraries' unit (ps) and distances in microns.
+
+# Cells that an edit here moved: their nets keep the extracted wires of
+# the old place, so the ECO gives them a wire load from their pins as
+# well (annotate_edited_nets).
+set ::moved_cells {}
+set ::scan_clones 0
+
+# -----------------------------------------------------------------------------
+# Late port registers behind no gate
+# -----------------------------------------------------------------------------
+
+# A port register can sit far from the rest of its clock's registers,
+# pulled there by a port or a scan input, and be clocked through a long
+# branch of the tree: run signoff-w5 read u_fabric_reset_sync.p1, at the
+# south edge by the scan input of its chain, 113.3 ps behind the fabric
+# clock's mean against a limit of 100 ps, through a clone and a long-wire
+# buffer 200 um from the other fabric registers at the north edge. With no
+# gate delay chain to shorten, such a register moves beside the driver of
+# the nearest register clock net whose loads all lie within the limit less
+# the margin of the mean, behind no gate, and its clock pin joins that net.
+# The driver that clocked it alone before is removed. Its data nets are
+# routed again from the new place, and the repairs after this see them
+# with a wire load from their pins.
+proc move_late_port_registers {clock margin} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set mean  [clock_mean $clock]
+    set limit [port_skew_limit $clock]
+    set band  [expr {$limit - $margin}]
+
+    # Register clock nets of this clock: loads' arrivals and the driver
+    set nets {}
+    foreach pin [all_registers -clock_pins -clock $clock] {
+        set net [get_nets -of_objects $pin]
+        dict lappend nets [get_full_name $net] [get_property $pin arrival_max_rise]
+    }
+    set targets {}
+    dict for {name arrivals} $nets {
+        if {"INF" in $arrivals || "" in $arrivals} {
+            continue
+        }
+        if {[tcl::mathfunc::max {*}$arrivals] > $mean + $band
+            || [tcl::mathfunc::min {*}$arrivals] < $mean - $band} {
+            continue
+        }
+        set net    [sta::find_net $name]
+        set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+        if {[llength $driver] != 1
+            || ![string match {BUF*} [get_property [get_cells -of_objects $driver] ref_name]]} {
+            continue
+        }
+        set load [lindex [get_pins -of_objects $net -filter "direction==input"] 0]
+        if {[gate_of $load] ne ""} {
+            continue
+        }
+        lappend targets [list $net $driver {*}[pin_location $driver]]
+    }
+
+    set of_clock {}
+    foreach pin [all_registers -clock_pins -clock $clock] {
+        dict set of_clock [get_full_name $pin] 1
+    }
+    set moved 0
+    foreach pin [port_registers] {
+        if {![dict exists $of_clock [get_full_name $pin]]} {
+            continue
+        }
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival eq "INF" || $arrival eq "" || $arrival - $mean <= $band || [gate_of $pin] ne ""} {
+            continue
+        }
+        lassign [pin_location $pin] x y
+        set best ""
+        foreach target $targets {
+            set distance [expr {abs([lindex $target 2] - $x) + abs([lindex $target 3] - $y)}]
+            if {$best eq "" || $distance < [lindex $best 0]} {
+                set best [list $distance {*}$target]
+            }
+        }
+        if {$best eq ""} {
+            lappend ::clock_edits [format "port late    %-48s %+7.1f ps from the mean, no register clock net within the limit" \
+                                     [get_full_name $pin] [expr {$arrival - $mean}]]
+            continue
+        }
+        lassign $best distance net driver driver_x driver_y
+        set iterm     [sta::sta_to_db_pin $pin]
+        set old_net   [$iterm getNet]
+        set old_name  [$old_net getName]
+        $iterm disconnect
+        $iterm connect [sta::sta_to_db_net $net]
+        set inst [$iterm getInst]
+        $inst setLocation [expr {int($driver_x * $dbu)}] [expr {int($driver_y * $dbu)}]
+        $inst setPlacementStatus PLACED
+        dict set ::moved_cells [$inst getName] $inst
+        incr moved
+        # A buffer left without a load is taken out, and so is its net.
+        set removed ""
+        if {[llength [$old_net getITerms]] == 1} {
+            set old_driver [[lindex [$old_net getITerms] 0] getInst]
+            if {[string match {BUF*} [[$old_driver getMaster] getName]]} {
+                set removed [$old_driver getName]
+                odb::dbInst_destroy $old_driver
+                odb::dbNet_destroy $old_net
+            }
+        }
+        lappend ::clock_edits [format "port moved   %-48s %+7.1f ps from the mean, %.0f um to %s (loads within the limit)%s" \
+                                 [get_full_name $pin] [expr {$arrival - $mean}] $distance [get_full_name $net] \
+                                 [expr {$removed eq "" ? "" : ", $removed removed"}]]
+    }
+    return $moved
+}
+
+# -----------------------------------------------------------------------------
+# Slow signal nets
+# -----------------------------------------------------------------------------
+
+# Pins over a slew limit, by net: read from the checker's own report with
+# scan_en free, since the flow's SDC holds it constant and the scan enable
+# tree is where sign-off reads the misses (run signoff-w5: 121 pins at SS,
+# all on that tree). A line of the report that names no pin stops the ECO.
+proc slow_signal_nets {slew_limit} {
+    set file [file join $::env(REPORTS_DIR) eco_slew.rpt]
+    report_check_types -max_slew -violators > $file
+    set nets {}
+    set channel [open $file]
+    while {[gets $channel line] >= 0} {
+        if {[llength $line] != 5 || [lindex $line 4] ne "(VIOLATED)"} {
+            continue
+        }
+        set pin [get_pins -quiet [lindex $line 0]]
+        if {[llength $pin] != 1} {
+            close $channel
+            error "eco_edits: no pin [lindex $line 0] in the slew report"
+        }
+        set net [get_nets -of_objects $pin]
+        if {[lindex $line 2] > $slew_limit} {
+            dict set nets [get_full_name $net] $net
+        }
+    }
+    close $channel
+    return [dict values $nets]
+}
+
+# A net of the scan enable tree whose loads lie far from its buffer (run
+# eco-5: repair_design left 45 pins over the limit there, and could not
+# buffer one such net, RSZ-0075): the buffer is cloned onto the same
+# input, and the clone, at the centre of the farther half of the loads,
+# takes them, as split_slow_nets does for clock nets. Signal nets of
+# other kinds are left to the repair.
+proc split_slow_signal_nets {slew_limit} {
+    unset_case_analysis [get_ports scan_en]
+    set scan_tree {}
+    foreach pin [sta::get_fanout -from [get_ports scan_en] -flat] {
+        # The fanout names the port itself too, which is on no net.
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net ne "" && $net ne "NULL"} {
+            dict set scan_tree [get_full_name $net] 1
+        }
+    }
+    set plan {}
+    foreach net [slow_signal_nets $slew_limit] {
+        set net_name [get_full_name $net]
+        set driver   [get_pins -quiet -of_objects $net -filter "direction==output"]
+        if {![dict exists $scan_tree $net_name]} {
+            lappend ::clock_edits [format "slow net     %-48s left to the repair: not on the scan enable tree" $net_name]
+            continue
+        }
+        if {[llength $driver] != 1
+            || ![string match {BUF*} [get_property [get_cells -of_objects $driver] ref_name]]} {
+            lappend ::clock_edits [format "slow net     %-48s left to the repair: driver is no buffer" $net_name]
+            continue
+        }
+        lassign [pin_location $driver] driver_x driver_y
+        set keyed {}
+        foreach load [get_pins -of_objects $net -filter "direction==input"] {
+            lassign [pin_location $load] x y
+            lappend keyed [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $load $x $y]
+        }
+        if {[llength $keyed] < 2} {
+            lappend ::clock_edits [format "slow net     %-48s left to the repair: one load" $net_name]
+            continue
+        }
+        set far [lrange [lsort -real -index 0 $keyed] [expr {[llength $keyed] / 2}] end]
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach item $far {
+            set sum_x [expr {$sum_x + [lindex $item 2]}]
+            set sum_y [expr {$sum_y + [lindex $item 3]}]
+        }
+        lappend plan [list $driver [lmap item $far {lindex $item 1}] \
+                          [list [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]]]
+        lappend ::clock_edits [format "scan split   %-48s %d of %d loads" $net_name [llength $far] [llength $keyed]]
+    }
+    set_case_analysis 0 [get_ports scan_en]
+    # clone_driver names its cells by the clock edit counter and marks the
+    # new net a clock net; these clones are named apart and counted apart,
+    # and their nets are signal nets.
+    set prefix $::clock_prefix
+    set ::clock_prefix eco_scan
+    foreach split $plan {
+        clone_driver {*}$split
+        incr ::scan_clones
+        [[ord::get_db_block] findNet eco_scan_clone_net_$::clock_inserted] setSigType SIGNAL
+    }
+    set ::clock_prefix $prefix
+    return [llength $plan]
+}
