@@ -360,6 +360,16 @@ macros add 15,842 um2. A dash means the figure does not exist at that stage.
      - not routed
      - -
      - eco-5
+   * - eco-6
+     - e2b3ad4 (RTL eb83071, layout of route-3)
+     - ECO repair with the late register moved and scan-enable nets split; routed in signoff-w6
+     - met (repair estimate)
+     - -
+     - met (repair estimate)
+     - -
+     - -
+     - -
+     - eco-6
 
 The bench's rate runs are recorded in bench-rate. Run cov1 is ``signoff run
 --only coverage`` on the RTL of commit ede7b5a with the bench of commit
