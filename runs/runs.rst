@@ -370,6 +370,26 @@ macros add 15,842 um2. A dash means the figure does not exist at that stage.
      - -
      - -
      - eco-6
+   * - route-4 / final-4
+     - e2b3ad4 (RTL eb83071, repair of eco-6)
+     - ECO detailed route (6 passes, 3 h 04 min), fill, final report, GDS
+     - met (flow's extraction, 20.0 ps)
+     - 0
+     - met (flow's extraction)
+     - -
+     - 0 (router's count)
+     - 19,273
+     - route-4
+   * - signoff-w6
+     - e2b3ad4 (RTL eb83071, layout of route-4)
+     - whole sign-off of the ECO layout from one ``make signoff``, recorded, with the views and layout checks
+     - -6.1
+     - -0.02
+     - -15.9 (FF)
+     - -
+     - pass (159 windows)
+     - 19,273
+     - signoff-w6
 
 The bench's rate runs are recorded in bench-rate. Run cov1 is ``signoff run
 --only coverage`` on the RTL of commit ede7b5a with the bench of commit
