@@ -754,6 +754,10 @@ limit less 10 ps ahead of the mean arrival, or one that misses setup from a port
 of its clock pin, as long as the paths it launches keep 10 ps of slack. A clock net with a load pin,
 register or tree cell, slower than 55 ps at SS gets a copy of its driver at the centre of its farther
 loads, in two rounds. The ECO repeats these edits on the routed database with extracted wires.
+Two more are the ECO's alone: a port register later than the limit less 10 ps and behind no gate
+moves beside the driver of the nearest register clock net whose loads all lie within that band of
+the mean, and joins that net; and a scan enable net with a pin slower than 280 ps at SS after the
+slew repair gets a copy of its buffer at the centre of its farther loads, in two rounds.
 
 
 10 Timing

@@ -84,6 +84,12 @@ most 481 flops). The clock check fails at typical::
 At the slow corner the root buffer's input from the ``core_clk`` port is
 still the worst core pin (151.9 ps at ``clkbuf_0_core_clk/A``).
 
+SLVT 3.9% of 126,026 cells (PASS); scan shift PASS (52 chains flushed in
+the final netlist); four-state check PASS (no control output unknown at
+911 clock samples after reset). ``make signoff`` ended with exit status 2
+after 4 h 22 min, since the clock check failed; the sign-off command
+itself ends SIGNOFF OPEN with status 0.
+
 3 Against signoff-w5
 ====================
 

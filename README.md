@@ -9,40 +9,36 @@ bytes into a dense 512-bit stream for the packet builder. The block is
 implemented flat in ASAP7 at 1.125 GHz with OpenROAD-flow-scripts, with eleven
 SRAM macros in two rows around a logic band.
 
-![Routed base layout of the RTL of commit eb83071, run route-3 (the flow's final routing view): the two macro rows, u_meta at the east end, signal routing on M2 to M7](runs/route-3.png)
+![Routed ECO layout of the RTL of commit eb83071, run route-4 (the flow's final routing view): the two macro rows, u_meta at the east end, signal routing on M2 to M7](runs/route-4.png)
 
 **Status: not signed off.** The full-size design is laid out from the RTL
 of commit eb83071 (the second change after RTL freeze, below) and the
-fixed outline: synthesized, placed, clock-treed, routed clean by the
-router and written to GDS from an empty build folder (runs synth-7 to
-final-3, flow of commit 2379462). The whole sign-off of that routed base
-layout, both modes and every group, is recorded in `runs/signoff.csv`
-(run signoff-w5): 25 groups pass, among them gatesim, equiv, rtl,
-structure, crossings, placement, macros, grid, routing, LVS, DRC, power
-(148.0 mW), IR drop (1.52%), parasitics, corners and the SDC checks, and
-three are open:
+fixed outline: synthesized, placed, clock-treed, routed and written to
+GDS from an empty build folder (runs synth-7 to final-3), then repaired
+by the ECO on the extracted routed database and routed again (runs eco-6
+and route-4, flow of commit e2b3ad4). One `make signoff
+SIGNOFF_FLAGS=--record` ran the ECO's route, final report, GDS, hand-off
+views, the whole sign-off (both modes, every group) and the project's
+layout checks on that layout; `runs/signoff.csv` is its record (run
+signoff-w6). 25 groups pass, among them gatesim, equiv, rtl, structure,
+crossings, placement, macros, grid, routing, LVS, DRC, power (148.4 mW),
+IR drop (1.52%), parasitics, corners and the SDC checks, and three are
+open, each far smaller than before the ECO (run signoff-w5):
 
-- slack: setup -50.6 ps on 53 endpoints, on the fan-out of the fetch
-  line select, which the global route's estimate read as -4.68 ps; hold
-  -5.1 ps at SS and -1.6 ps at FF on a few scan inputs;
-- electrical: 121 pins over 0.32 ns, all on the scan enable tree, which
-  the flow's repair does not see while its SDC holds `scan_en` at 0;
-- clocks: register clock-pin slew 80.2 ps against 60 ps on 28 pins, and
-  the first stage after the fabric reset synchronizer
-  (`u_fabric_reset_sync.p1`) 113.3 ps from the fabric mean against
-  100 ps. The core port skew, open since the first routed layout, is met
-  without an ECO, since the tree stage now aligns the port
-  registers and the pool-gate enables no longer come through the tag
-  lookup.
+- slack: setup -6.1 ps on 9 endpoints (was -50.6 ps on 53); hold
+  -15.9 ps at FF on 4 endpoints, at a register whose clock pin ends a
+  long leaf net (was -5.1 ps);
+- electrical: 28 pins over 0.32 ns at SS, 24 of them on the scan enable
+  tree's trunk and leaves (was 121);
+- clocks: register clock-pin slew 109.2 ps against 60 ps on 9 pins (was
+  80.2 ps on 28). Port skew is met for both clocks at every corner; the
+  late fabric port register is moved by the ECO.
 
-Every open item stands in `signoff/pending` with its figure. These are
-the ECO's work: its repair runs on the extracted routed database, frees
-`scan_en` for the slew repair, moves and splits clock pins on extracted
-wires, and then the whole die is routed again (about 3 h at 12 threads;
-runs eco-3 and eco-4 on the layout before the RTL change). The ECO's
-repair of this layout reads setup and hold met on its own estimate (run
-eco-5), but its detailed route has not run, and `make signoff` has not
-run end to end in one command.
+The flow's own final report read setup and hold met on this layout
+(run final-4); sign-off's extraction reads the misses above. Every open
+item stands in `signoff/pending` with its figure. Closing them takes a
+second ECO round on this layout (about 3.5 h, mostly its detailed route),
+which has not run.
 
 ## RTL freeze and outline
 
@@ -99,43 +95,45 @@ of commit c4e6586, and those from place-7 on the RTL of commit eb83071.
 
 | Target (the specification's) | Measured | Run | State |
 |---|---|---|---|
-| core_clk 888.8 ps, setup at SS 0.63 V 100 C, 27 ps uncertainty, 5% OCV | routed base layout: WNS -50.6 ps, 53 of 52,334 endpoints, -0.347 ns in all, worst `u_rob.fetch_bank[1]` to `u_rob.line_data[427]` through the line select's fan-out; -36.6 ps in the ECO layout of the RTL before (signoff-w4) | signoff-w5 (RTL eb83071, layout route-3) | open |
-| fabric_clk 2.0 ns, 60 ps uncertainty | met at SS and FF | signoff-w5 | met |
-| Hold at SS and FF, 8 ps uncertainty | routed base layout: -5.1 ps at SS (1 endpoint) and -1.6 ps at FF (5 endpoints) in both modes, `scan_in[35]` to `u_packer.g_fifo[7].data_q[488]` SI | signoff-w5 | open |
+| core_clk 888.8 ps, setup at SS 0.63 V 100 C, 27 ps uncertainty, 5% OCV | ECO layout: WNS -6.1 ps, 9 of 52,334 endpoints, -21.8 ps in all, worst `u_packer.fill[0]` to `u_packer.rotate_data[464]` through a BUFx10 with 95 loads; -50.6 ps before the ECO (signoff-w5); the flow's final report read met (final-4) | signoff-w6 (RTL eb83071, ECO layout of eco-6) | open |
+| fabric_clk 2.0 ns, 60 ps uncertainty | met at SS and FF | signoff-w6 | met |
+| Hold at SS and FF, 8 ps uncertainty | ECO layout: -15.9 ps at FF (4 endpoints) and -3.9 ps at TT (1) in both modes, `u_rob.forward_data[6]` to `u_rob.held_data[6]`, whose clock pin has a 108.3 ps edge; -5.1 ps before the ECO (signoff-w5) | signoff-w6 | open |
 | Port budgets (cpl 445, req 400, stream 355, desc 355, AHB 1000 ps) | in both SDCs from the mean clock arrival; no port reaches a clock-gate enable since the RTL change | signoff-w2 | met in the SDC; the setup misses above are register paths |
 | Stream rate, 8 beats in 9 cycles (workload run) | 31999 beats in 36000 cycles (0.88886); sign-off's goal check passes | bench-4 | met |
 | Jobs of 16 blocks and adjacent blocks at 8 in 9 | 2662 / 3000 (0.8873) and 2660 / 3000 (0.8867) | bench-3 | open |
 | Small blocks, up to two a cycle | coalescer: two a cycle; stream: 1.1 blocks a cycle for 1 to 32-byte blocks, bounded at 1.6 by the completion port | bench small | open (bound derived in the specification) |
 | Head line to first beat at most 8 cycles | 8 cycles | bench min_rtt | met, no margin |
-| Coverage of lines and branches at least 90% over all runs | lines 100% (1088 of 1088), branches 100% (446 of 446), no exclusion; mutants 29 of 30 (20 of 20 in control logic), the one left equivalent at the ports (specification, section 11.2) | ci-7 (commit eb83071), signoff-w5 | met, in CI |
-| SLVT at most 35% of cells | 3.7% of 124,883 cells | signoff-w5 layout checks | met |
-| Utilization 44% | 43.96% on the synthesized area at the outline, 45% after placement (place-7), 48.39% in the routed base layout | outline, place-7, signoff-w5 | met at the outline |
+| Coverage of lines and branches at least 90% over all runs | lines 100% (1088 of 1088), branches 100% (446 of 446), no exclusion; mutants 29 of 30 (20 of 20 in control logic), the one left equivalent at the ports (specification, section 11.2) | ci-7 (commit eb83071), signoff-w6 | met, in CI |
+| SLVT at most 35% of cells | 3.9% of 126,026 cells | signoff-w6 layout checks | met |
+| Utilization 44% | 43.96% on the synthesized area at the outline, 45% after placement (place-7), 48.56% in the routed ECO layout | outline, place-7, signoff-w6 | met at the outline |
 | Outline about 1.4:1, long side east-west | die 321.408 x 230.310 um (1.40:1), fixed at RTL freeze | outline | met |
-| About 50,000 placed cells, 11 SRAM macros | 100,107 synthesized cells; 124,894 cells in the routed layout with the tree and the hold buffers, plus 8,857 taps; 11 macros | signoff-w5, final-3 | planned size corrected (see synth-1) |
-| Signals on M1 to M7, supplies on M8 and M9, every third M7 track free | 126,989 routed signal nets, no shape on a reserved M7 track, nothing above M7; no strap on a reserved track | signoff-w5 layout checks | met |
-| Static IR drop at most 2% per rail, 4 mW per 64x256 macro and 1 mW for the 128x64 | 1.525% (10.7 mV) at TT on the workload (148.0 mW), fed at the block's M9 supply pins; the map `runs/signoff-w1-ir-vdd.png` is of the layout before the first RTL change (1.53%) | signoff-w5, signoff-w1 | met |
-| Full scan, chains of at most 500 flops | 52 chains, longest 481 flops, one domain each; all flush in the shift simulation of the final netlist | signoff-w5 layout checks | met |
-| Slew within the kit's 0.32 ns on every signal pin | routed base layout: 121 pins over at SS, 75 at TT, 103 at FF, all on the scan enable tree, worst 0.5257 ns; 4 pins in the ECO layout of the RTL before (signoff-w4) | signoff-w5 | open |
-| Clock-pin slew within 60 ps at typical | register clock pins: 28 of 24,311 over, worst 80.2 ps at `u_rob.write_data_q[120]` (sign-off); every tree pin: 36 core and 3 fabric pins over, worst 109.6 ps at the root buffer's input from the clock port and 158.7 ps (the project's check) | signoff-w5 and its layout checks | open |
-| Clock skew and insertion delay | core 121.3 ps skew, 295.9 to 417.3 ps at typical in func; fabric 139.8 ps, 172.6 to 312.4 ps (project's check); 127.7 ps (sign-off) | signoff-w5 and its layout checks | measured |
-| Port registers near the mean clock arrival | core: met at every corner in both modes (1,351 registers); fabric: `u_fabric_reset_sync.p1` 113.3 ps after the mean at SS against 100 ps, 1 of 56 | signoff-w5 | open (fabric, one register) |
+| About 50,000 placed cells, 11 SRAM macros | 100,107 synthesized cells; 126,026 cells in the routed ECO layout with the tree and the hold buffers, plus 8,857 taps; 11 macros | signoff-w6, final-4 | planned size corrected (see synth-1) |
+| Signals on M1 to M7, supplies on M8 and M9, every third M7 track free | 128,132 routed signal nets, no shape on a reserved M7 track, nothing above M7; no strap on a reserved track | signoff-w6 layout checks | met |
+| Static IR drop at most 2% per rail, 4 mW per 64x256 macro and 1 mW for the 128x64 | 1.52% (10.7 mV) on VDD and VSS at TT on the workload (148.4 mW), fed at the block's 29 VDD and 30 VSS pin shapes on M9; map `runs/signoff-w6-ir-vdd.png` | signoff-w6 | met |
+| Full scan, chains of at most 500 flops | 52 chains, longest 481 flops, one domain each; all flush in the shift simulation of the final netlist | signoff-w6 layout checks | met |
+| Slew within the kit's 0.32 ns on every signal pin | ECO layout: 28 pins over at SS, 22 at TT, 18 at FF: 24 on the scan enable tree's trunk and leaves (worst 0.3693 ns), 4 signal pins off it (worst 0.5017 ns at `place18291/A`); 121 before the ECO (signoff-w5) | signoff-w6 | open |
+| Clock-pin slew within 60 ps at typical | register clock pins: 9 of 24,311 over, worst 109.2 ps at `u_rob.held_data[0]` (sign-off); every tree pin: 13 core and 1 fabric pins over, worst 109.2 ps and 68.6 ps at `cts_clock_clone_130/A`, and 151.9 ps at the root buffer's input from the clock port at SS (the project's check) | signoff-w6 and its layout checks | open |
+| Clock skew and insertion delay | core 119.8 ps skew, 300.4 to 420.2 ps at typical in func; fabric 71.9 ps, 176.3 to 248.2 ps (project's check) | signoff-w6 layout checks | measured |
+| Port registers near the mean clock arrival | met for both clocks at every corner in both modes; the ECO moved `u_fabric_reset_sync.p1` (113.3 ps late in signoff-w5) onto a fabric leaf net | signoff-w6 | met |
 | Second revision at 48%, pins frozen | strip fixed at 72 rows (19.44 um); not started | none | open |
-| DRC and LVS | both pass (DRC on 159 of 792 windows, LVS by connectivity with the macros as black boxes) | signoff-w5 | met |
-| Whole sign-off run, recorded | 25 groups pass; slack, clocks and electrical open; `runs/signoff.csv` written | signoff-w5 (routed base layout), signoff-w4 (ECO layout of the RTL before) | open |
+| DRC and LVS | both pass (DRC on 159 of 792 windows, LVS by connectivity with the macros as black boxes) | signoff-w6 | met |
+| Whole sign-off run, recorded | 25 groups pass; slack, clocks and electrical open; `runs/signoff.csv` written by `make signoff SIGNOFF_FLAGS=--record` | signoff-w6 (ECO layout of eco-6), signoff-w5 (routed base layout before it) | open |
 
 Closed: the outline, RTL freeze, coverage, the workload rate, the head
-latency, routing layers and reserved tracks, scan, IR drop, DRC, LVS, power
-and the formal checks on the routed layout, and a whole recorded sign-off
-run. Open: the last setup and hold misses, the scan enable's slew,
-clock-pin slew and one fabric port register (all for the ECO, which has
-not run on the current layout), the jobs-of-16 and adjacent-block rates,
-the second revision, and a `make signoff` from a clean checkout in one
-command.
+latency, routing layers and reserved tracks, scan, port skew, IR drop, DRC,
+LVS, power and the formal checks on the routed layout, and a whole recorded
+sign-off run of the ECO layout from one `make signoff`. Open: the last
+setup and hold misses, 28 slew pins, 9 slow register clock pins (all for a
+second ECO round, which has not run), the jobs-of-16 and adjacent-block
+rates, the second revision, and a `make signoff` from an empty build
+folder in one command (about 8 h; the stages before the ECO came from the
+session before, up to date by their content stamps).
 
-The hand-off views (GDS, netlist, SDC, abstract LEF, Liberty and SPEF at SS
-and FF) were built from the routed base layout by `make views
-LAYOUT_VARIANT=base` (run views-b1). They are not committed, and they are of
-the RTL before commit c4e6586; no views of a later layout were written.
+The hand-off views (GDS, netlist, SDC, abstract LEF, Liberty at SS and FF,
+and SPEF) were built from the routed ECO layout by the `make signoff` of
+run signoff-w6, each Liberty in an OpenROAD session with only its own
+corner loaded. They are not committed. The SPEF of both corners is the
+same file, the flow's one extraction; sign-off extracts its own.
 
 ## Tools
 
