@@ -68,8 +68,18 @@ The command's last line::
 
 The flow's final report on the same layout read setup and hold met at
 both corners (run final-4) and 3 slew pins; sign-off's extraction reads
-the misses above. Not read: why the two extractions differ on the held
-data clock net.
+the misses above. A probe that read the flow's database and SPEF
+(``6_final.spef``, one read for each corner, as the final report does)
+timed the hold path to ``u_rob.held_data[6]`` with 28.7 ps of slack at
+FF (66.9 ps at SS): at both corners the last clock net,
+``clknet_1_1__leaf_u_rob.held_clk_split6``, loads its driver with 8.6 to
+9.1 fF and reaches the clock pin with no wire delay and the driver's
+edge (10.0 ps at FF), while sign-off reads 20.6 fF, 35.9 ps and 108.3 ps
+at FF. The flow's SPEF does hold that net with 17.4 fF of wire and a
+resistor path to the pin, and the timer lists its driver as annotated
+(1,279 drivers unannotated, 1,241 of them the tree's dummy loads). Not
+read further: why the flow's timer does not use that net's wire; it
+matters, since the ECO repairs on the same SPEF.
 
 The project's layout checks on the same layout: floorplan PASS
 (utilization 48.56% in the final layout, pins, macros, channels, reserved
