@@ -91,3 +91,8 @@ south edge; the second slew repair buffered it (3 buffers on 2 nets).
 
 Not read: the moved register's paths one by one, and the clock arrival
 it now has. The extracted layout of the detailed route decides both.
+
+The far-half centre of ``split_slow_signal_nets`` repeats six lines of
+``split_slow_nets`` in ``flow/clock_edits.tcl``. They are not folded into
+one procedure there, since a change to that file reruns the tree stage
+and every stage after it.
