@@ -443,3 +443,9 @@ stage's port-register alignment and the records of runs route-3 and
 signoff-w5) with an empty HOME, run beside the ECO repair of run eco-5:
 10 passed, 0 failed, in 28 minutes. Later commits touch only runs/, the
 README and signoff/pending.
+
+Run ci-9 is ``.ci/run`` in a fresh clone of commit 101ef13 (the ECO's new
+edits and the records of runs eco-6, route-4 and signoff-w6) with an empty
+HOME, run after the sign-off of run signoff-w6 ended: 10 passed, 0 failed,
+in 27 minutes. Later commits touch only runs/, the README,
+signoff/pending and the specification's text.

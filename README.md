@@ -149,8 +149,8 @@ lock,design,bench,coverage,mutants`, the four-state Icarus check, synthesis
 and placement through the flow, the placement checks (macro legality and
 supply pins), the floorplan and scan check, and `signoff run --early` on the
 placed database. It prints `ci: N passed, N failed`; in a fresh clone at commit
-b71a702 with an empty HOME it gave 10 passed, 0 failed in 28 minutes (run
-ci-8; ci-7 at commit eb83071 gave the same).
+101ef13 with an empty HOME it gave 10 passed, 0 failed in 27 minutes (run
+ci-9; ci-8 at commit b71a702 and ci-7 at commit eb83071 gave the same).
 
 Other targets:
 
