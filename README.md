@@ -126,8 +126,8 @@ sign-off run of the ECO layout from one `make signoff`. Open: the last
 setup and hold misses, 28 slew pins, 9 slow register clock pins (all for a
 second ECO round, which has not run), the jobs-of-16 and adjacent-block
 rates, the second revision, and a `make signoff` from an empty build
-folder in one command (about 8 h; the stages before the ECO came from the
-session before, up to date by their content stamps).
+folder in one command (about 8 h; the stages before the ECO came from
+earlier make runs, synth-7 to final-3, up to date by their content stamps).
 
 The hand-off views (GDS, netlist, SDC, abstract LEF, Liberty at SS and FF,
 and SPEF) were built from the routed ECO layout by the `make signoff` of
