@@ -176,3 +176,6 @@ export DTE_ECO_ROUTE          = full
 # only the changed nets are routed, in at most this many passes (run
 # route-7: 50 minutes at 6 threads, 19 violations left against held wires).
 export DTE_ECO_ROUTE_PASSES   = 8
+# A held route that leaves violations frees the held nets at its markers
+# and routes again, in at most this many phases.
+export DTE_ECO_ROUTE_PHASES   = 3

@@ -3,12 +3,17 @@
 # ECO route of the changed nets around the held ones
 # =============================================================================
 
-# Run through ORFS in the ECO variant after eco_hold.py. The nets held as
-# special wiring get their own wires back once the router is done, and
-# the result is saved as the variant's detailed route result.
+# Run through ORFS in the ECO variant after eco_hold.py, once a phase.
+# A phase that leaves violations before the last one saves its database
+# as 5_2_held_PHASE.odb for eco_free.py, which sets the held nets at the
+# markers free for the next phase. Otherwise the nets held as special
+# wiring get their own wires back, and the result is saved as the
+# variant's detailed route result.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-set held_odb $::env(RESULTS_DIR)/5_1_held.odb
+set held_odb $::env(DTE_ECO_HELD_ODB)
+set phase    $::env(DTE_ECO_PHASE)
+set phases   $::env(DTE_ECO_ROUTE_PHASES)
 log_cmd read_db $held_odb
 set block [ord::get_db_block]
 
@@ -17,10 +22,25 @@ set block [ord::get_db_block]
 # -----------------------------------------------------------------------------
 
 # The router cannot rip up held wiring, so violations against it stand
-# through every later pass (run route-7: 19 from the 9th pass on), and
-# the passes are capped.
-log_cmd detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
+# through every later pass (run route-7: 19 from the 9th pass on). The
+# passes are capped, and the next phase frees the held nets at the markers.
+set drc_report $::env(REPORTS_DIR)/5_route_drc_$phase.rpt
+log_cmd detailed_route -output_drc $drc_report \
     -droute_end_iter $::env(DTE_ECO_ROUTE_PASSES) -verbose 1
+
+set channel [open $drc_report]
+set violations [regexp -all -line {^violation type:} [read $channel]]
+close $channel
+puts "eco_route: phase $phase of $phases, $violations violations"
+file copy -force $drc_report $::env(REPORTS_DIR)/5_route_drc.rpt
+
+if {$violations > 0 && $phase < $phases} {
+    set phase_odb $::env(RESULTS_DIR)/5_2_held_$phase.odb
+    write_db $phase_odb
+    file copy -force $held_odb.held $phase_odb.held
+    puts "eco_route: phase $phase saved for the held nets at its markers to be freed"
+    exit
+}
 
 # -----------------------------------------------------------------------------
 # Held nets back

@@ -74,7 +74,7 @@ ECO_INPUTS       = $(ECO_SOURCE)/6_final.odb $(ECO_SOURCE)/6_final.spef $(ECO_SO
                    flow/eco.tcl flow/clock_edits.tcl flow/port_edits.tcl flow/eco_edits.tcl \
                    flow/m7_tracks.tcl flow/timing_summary.tcl
 ECO_ROUTE_INPUTS = $(ECO_RESULTS)/5_1_grt.odb flow/config.mk@Routing flow/config.mk@ECO \
-                   flow/eco_hold.py flow/eco_route.tcl
+                   flow/eco_hold.py flow/eco_free.py flow/eco_route.tcl
 ECO_FINAL_INPUTS = $(ECO_RESULTS)/5_route.odb flow/config.mk@Final\ report \
                    flow/rc.tcl flow/final_report.tcl
 
@@ -175,16 +175,31 @@ $(ECO_RESULTS)/5_1_grt.odb: $(ECO_STAMPS)/eco.sum
 	test -f $@
 
 # With DTE_ECO_ROUTE = held the unchanged nets keep their wires as fixed
-# special wiring while the changed nets alone are routed (run route-7);
-# otherwise the stock detailed route runs on the variant's guides.
-ECO_ROUTE_MODE := $(shell sed -n 's/^export DTE_ECO_ROUTE *= *//p' $(FLOW_CONFIG) flow/config.mk | head -n 1)
+# special wiring while the changed nets alone are routed (run route-7).
+# Each phase but the last that leaves violations hands its database to
+# eco_free.py, which frees the held nets at the markers for the next.
+# Otherwise the stock detailed route runs on the variant's guides.
+eco_setting = $(shell sed -n 's/^export $(1) *= *//p' $(FLOW_CONFIG) flow/config.mk | head -n 1)
+ECO_ROUTE_MODE   := $(call eco_setting,DTE_ECO_ROUTE)
+ECO_ROUTE_PHASES := $(call eco_setting,DTE_ECO_ROUTE_PHASES)
 
 $(ECO_RESULTS)/5_route.odb: $(ECO_STAMPS)/eco_route.sum
 ifeq ($(ECO_ROUTE_MODE),held)
+	rm -f $(ECO_RESULTS)/5_2_route.odb
 	openroad -python -no_init -no_splash -exit flow/eco_hold.py \
 	    $(ECO_RESULTS)/5_1_grt.odb $(ECO_RESULTS)/5_1_held.odb
-	$(call orfs,$(ECO_VARIANT)) NUM_CORES=$(ROUTE_CORES) run \
-	    RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_2_route
+	held=$(ECO_RESULTS)/5_1_held.odb; \
+	for phase in $$(seq 1 $(ECO_ROUTE_PHASES)); do \
+	    DTE_ECO_HELD_ODB=$$held DTE_ECO_PHASE=$$phase \
+	        $(call orfs,$(ECO_VARIANT)) NUM_CORES=$(ROUTE_CORES) run \
+	        RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_2_route_$$phase || exit 1; \
+	    if [ -f $(ECO_RESULTS)/5_2_route.odb ]; then break; fi; \
+	    openroad -python -no_init -no_splash -exit flow/eco_free.py \
+	        $(ECO_RESULTS)/5_2_held_$$phase.odb $(ECO_REPORTS)/5_route_drc_$$phase.rpt \
+	        $(ECO_RESULTS)/5_1_grt.odb $(ECO_RESULTS)/5_2_free_$$phase.odb || exit 1; \
+	    held=$(ECO_RESULTS)/5_2_free_$$phase.odb; \
+	done; \
+	test -f $(ECO_RESULTS)/5_2_route.odb
 	$(call orfs,$(ECO_VARIANT)) NUM_CORES=$(ROUTE_CORES) do-5_3_fillcell do-5_route do-5_route.sdc
 else
 	$(call orfs,$(ECO_VARIANT)) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
