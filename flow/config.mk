@@ -168,14 +168,13 @@ export DTE_ECO_SETUP_MARGIN   = 25
 # inside the SDC's 320 ps, are split after the slew repair: the wire load
 # that edited nets are timed with has no resistance.
 export DTE_ECO_SIGNAL_SLEW    = 280
-# Every signal wire is removed and the whole die routed again from the
-# guides. Keeping the wires of the unchanged nets (incremental) made the
-# router's first pass four times slower at this size (run route-5).
-export DTE_ECO_ROUTE          = full
-# With DTE_ECO_ROUTE = held the unchanged nets stay as fixed wiring and
-# only the changed nets are routed, in at most this many passes (run
-# route-7: 50 minutes at 6 threads, 19 violations left against held wires).
+# The unchanged nets stay as fixed wiring and only the changed nets are
+# routed, in at most 8 passes a phase (run route-7: 50 minutes at 6
+# threads, 19 violations left against held wires). A phase that leaves
+# violations frees the held nets at its markers for the next. Routing the
+# whole die again (full) took about 3 hours (route-4), and keeping the
+# unchanged nets' wires as ordinary wiring (incremental) made the router's
+# first pass four times slower than that (route-5).
+export DTE_ECO_ROUTE          = held
 export DTE_ECO_ROUTE_PASSES   = 8
-# A held route that leaves violations frees the held nets at its markers
-# and routes again, in at most this many phases.
 export DTE_ECO_ROUTE_PHASES   = 3
