@@ -215,7 +215,7 @@ VIEW_SESSION = openroad -no_init -no_splash -threads 1 -exit
 MODEL_SESSION = sta -no_init -no_splash -threads 1 -exit
 
 VIEW_FILES  = $(VIEW).gds $(VIEW).v $(VIEW).lef $(VIEW).pins \
-              $(foreach corner,$(VIEW_CORNERS),$(VIEW)_$(corner).lib $(VIEW)_$(corner).spef) \
+              $(foreach corner,$(VIEW_CORNERS),$(VIEW)_$(corner)_late.lib $(VIEW)_$(corner)_early.lib $(VIEW)_$(corner).spef) \
               $(foreach mode,$(VIEW_MODES),$(VIEW)_$(mode).sdc)
 VIEW_CHECKS = $(foreach corner,$(VIEW_CORNERS),$(VIEW_WORK)/model_$(corner)/pass \
                   $(foreach mode,$(VIEW_MODES),$(VIEW_WORK)/sdc_$(mode)_$(corner)/pass))
@@ -261,16 +261,18 @@ $(VIEW)_%.sdc: constraints/%.sdc $(REVISION_ODB) flow/views_sdc.tcl $(VIEW_CORNE
 	    DTE_SPEF=$(VIEW)_%c.spef DTE_OUTPUT=$@ DTE_REPORT=$(VIEW_WORK)/sdc_$*.rpt \
 	    $(VIEW_SESSION) flow/views_sdc.tcl,$(VIEW_WORK)/sdc_$*.log)
 
-# Liberty is written in one session a corner, from the functional SDC
-# without set_driving_cell, so that no corner's model takes another's delays
-# and no arc counts the port driver.
+# The late and early Liberty of a corner are written in one session with
+# only that corner loaded, from the functional SDC without set_driving_cell,
+# so that no corner's model takes another's delays and no arc counts the
+# port driver.
 $(VIEW_WORK)/liberty.sdc: $(VIEW)_func.sdc
 	mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
-$(VIEW)_%.lib: $(VIEW_WORK)/liberty.sdc $(VIEW)_%.spef $(REVISION_ODB) flow/views.tcl flow/view_common.tcl
+$(VIEW)_%_late.lib $(VIEW)_%_early.lib: $(VIEW_WORK)/liberty.sdc $(VIEW)_%.spef $(REVISION_ODB) flow/views.tcl flow/view_common.tcl
 	$(call view_step,DTE_CORNER=$* DTE_ODB=$(REVISION_ODB) DTE_SDC=$< DTE_SPEF=$(VIEW)_$*.spef \
-	    DTE_LIBRARY=$(REVISION)_$* DTE_LIBERTY=$@ $(VIEW_SESSION) flow/views.tcl,$(VIEW_WORK)/liberty_$*.log)
+	    DTE_LIBRARY=$(REVISION)_$* DTE_LATE=$(VIEW)_$*_late.lib DTE_EARLY=$(VIEW)_$*_early.lib \
+	    $(VIEW_SESSION) flow/views.tcl,$(VIEW_WORK)/liberty_$*.log)
 
 # Model check: the block and the model in a wrapper, timed alike
 .PRECIOUS: $(VIEW_WORK)/model_%/block.table
@@ -280,8 +282,9 @@ $(VIEW_WORK)/model_%/block.table: $(VIEW)_%.spef $(VIEW_WORK)/liberty.sdc $(REVI
 	    DTE_SPEF=$(VIEW)_$*.spef DTE_SDC=$(VIEW_WORK)/liberty.sdc \
 	    $(VIEW_SESSION) scripts/check_view_model.tcl,$(@D)/block.log)
 
-$(VIEW_WORK)/model_%/pass: $(VIEW_WORK)/model_%/block.table $(VIEW)_%.lib
-	$(call view_step,DTE_SIDE=model DTE_CORNER=$* DTE_TABLE=$< DTE_LIBERTY=$(VIEW)_$*.lib \
+$(VIEW_WORK)/model_%/pass: $(VIEW_WORK)/model_%/block.table $(VIEW)_%_late.lib $(VIEW)_%_early.lib
+	$(call view_step,DTE_SIDE=model DTE_CORNER=$* DTE_TABLE=$< \
+	    DTE_LATE=$(VIEW)_$*_late.lib DTE_EARLY=$(VIEW)_$*_early.lib \
 	    $(MODEL_SESSION) scripts/check_view_model.tcl,$(@D)/model.log)
 	grep -v '^\[WARNING' $(@D)/model.log | tee $@
 
@@ -301,11 +304,13 @@ $(VIEW_WORK)/sdc_$(1)_$(2)/pass: $(VIEW_WORK)/sdc_$(1)_$(2)/project.table $(VIEW
 endef
 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_sdc_check,$(mode),$(corner)))))
 
-# Each check must fail once on a planted fault: a model arc 20 ps long, and
-# an SDC with a source line and one input delay 20 ps long.
+# Each check must fail once on a planted fault: a late and an early model
+# arc 20 ps long, and an SDC with a source line and one input delay 20 ps
+# long.
 views-selftest: $(VIEW_WORK)/model_ss/block.table $(VIEW_WORK)/sdc_func_ss/project.table
 	$(call view_step,DTE_SELFTEST=1 DTE_SIDE=model DTE_CORNER=ss DTE_TABLE=$(VIEW_WORK)/model_ss/block.table \
-	    DTE_LIBERTY=$(VIEW)_ss.lib $(MODEL_SESSION) scripts/check_view_model.tcl,$(VIEW_WORK)/selftest/model.log)
+	    DTE_LATE=$(VIEW)_ss_late.lib DTE_EARLY=$(VIEW)_ss_early.lib \
+	    $(MODEL_SESSION) scripts/check_view_model.tcl,$(VIEW_WORK)/selftest/model.log)
 	$(call view_step,DTE_SELFTEST=1 DTE_SIDE=view DTE_MODE=func DTE_CORNER=ss \
 	    DTE_TABLE=$(VIEW_WORK)/sdc_func_ss/project.table DTE_ODB=$(REVISION_ODB) DTE_SPEF=$(VIEW)_ss.spef \
 	    DTE_SDC=$(VIEW)_func.sdc $(VIEW_SESSION) scripts/check_view_sdc.tcl,$(VIEW_WORK)/selftest/sdc.log)

@@ -6,10 +6,11 @@
 source [file join [file dirname [info script]] .. flow view_common.tcl]
 
 # DTE_SIDE=block times the layout at one corner and writes the slack at
-# every port to DTE_TABLE. DTE_SIDE=model times the Liberty model in a
-# wrapper with the same constraints and compares. With DTE_SELFTEST=1 the
-# model side reads a copy of the model whose clock-to-output at stream_valid
-# is 20 ps longer, and must fail.
+# every port to DTE_TABLE. DTE_SIDE=model times the late and early Liberty
+# models in a wrapper with the same constraints and compares. With
+# DTE_SELFTEST=1 the model side reads copies in which the late
+# clock-to-output at stream_valid and the early one at desc_ready are 20 ps
+# longer, and must fail on exactly those two arcs' own analyses.
 
 set side     $::env(DTE_SIDE)
 set corner   $::env(DTE_CORNER)
@@ -156,16 +157,16 @@ if {$side eq "block"} {
 # Model
 # -----------------------------------------------------------------------------
 
-set liberty $::env(DTE_LIBERTY)
-if {$selftest} {
+# A planted fault: one clock-to-output rise table of a model 20 ps longer
+proc plant {liberty port output} {
     set channel [open $liberty]
     set text [read $channel]
     close $channel
-    set start [string first {pin("stream_valid")} $text]
+    set start [string first "pin(\"$port\")" $text]
     set open  [string first {cell_rise(} $text $start]
     if {$start < 0 || $open < 0
         || ![regexp -start $open -indices {values\("([^"]+)"\)} $text -> range]} {
-        puts "check_view_model: selftest FAIL, no clock-to-output table at stream_valid"
+        puts "check_view_model: selftest FAIL, no clock-to-output table at $port"
         exit 1
     }
     set shifted {}
@@ -173,13 +174,22 @@ if {$selftest} {
         lappend shifted [format %.5f [expr {[string trim $number] + 20.0}]]
     }
     set text [string replace $text {*}$range [join $shifted ,]]
-    set liberty $work/planted_$corner.lib
-    set channel [open $liberty w]
+    set channel [open $output w]
     puts -nonewline $channel $text
     close $channel
+    return $output
 }
 
-read_liberty $liberty
+set late  $::env(DTE_LATE)
+set early $::env(DTE_EARLY)
+if {$selftest} {
+    set late  [plant $late stream_valid $work/planted_${corner}_late.lib]
+    set early [plant $early desc_ready $work/planted_${corner}_early.lib]
+}
+
+# The parent's reading: the late model for setup, the early one for hold
+read_liberty -max $late
+read_liberty -min $early
 read_verilog $work/wrapper.v
 link_design dte_view_check
 read_sdc $sdc
@@ -297,9 +307,19 @@ if {$pass} {
     puts "FAIL model: [llength $faults] differences over $tolerance ps in $count ports at $corner"
 }
 
+# Each planted arc must fail in its own analysis and leave the other alone,
+# which also shows that each model is read for its own analysis.
 if {$selftest} {
-    if {[lsearch -glob $faults "stream_valid setup/rise*"] < 0} {
-        puts "check_view_model: selftest FAIL, the planted 20 ps at stream_valid was not caught"
+    set caught 1
+    foreach {arc expected} {"stream_valid setup/rise" 1 "stream_valid hold/rise" 0
+                            "desc_ready hold/rise" 1 "desc_ready setup/rise" 0} {
+        set listed [expr {[lsearch -glob $faults "$arc:*"] >= 0}]
+        if {$listed != $expected} {
+            puts "check_view_model: selftest FAIL, $arc [expr {$expected ? {not caught} : {failed without a planted fault}}]"
+            set caught 0
+        }
+    }
+    if {!$caught} {
         exit 1
     }
     puts "check_view_model: selftest PASS"
