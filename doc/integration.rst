@@ -10,8 +10,9 @@ constraints (SDC) and pin file, and the pin comparison between the two is attach
 
 The ports and their rules are given in the Cosenza-DTE Interface Specification, and the floorplan in
 the Cosenza-DTE Specification, section 9. Every figure below comes from run views-b2 on the routed ECO
-layout of the base revision (the layout of run signoff-w6). The second revision's figures come from
-the same recipe once its layout exists.
+layout of the base revision (the layout of run signoff-w6), except those of the timing models in
+sections 8.3 and 8.4, which come from run views-b4 on the same layout. The second revision's figures
+come from the same recipe once its layout exists.
 
 
 1 Instances
@@ -253,7 +254,9 @@ View               File                    Content
 GDS                NAME.gds                Layout with the kit's cells and macros
 Netlist            NAME.v                  Verilog netlist after scan insertion, with the clock tree and repair
 Abstract           NAME.lef                Pins, supply mesh and obstructions, reserved M7 tracks left free
-Timing models      NAME_ss.lib and so on   Liberty at SS, TT and FF in ``func``
+Timing models      NAME_ss_late.lib,       Late and early Liberty at SS, TT and FF in ``func``
+                   NAME_ss_early.lib
+                   and so on
 Parasitics         NAME_ss.spef and so on  Extracted wires of the routed block at SS, TT and FF
 Constraints        NAME_func.sdc,          The block's SDC of each mode, standing alone
                    NAME_shift.sdc
@@ -306,20 +309,50 @@ under those names to reuse the SDC.
 8.3 Timing models
 ~~~~~~~~~~~~~~~~~
 
-Each Liberty model is written by ``write_timing_model`` in an OpenROAD session with only its own
-corner's cell libraries and its own corner's parasitics loaded, from the ``func`` SDC without
-``set_driving_cell``, so that no model takes another corner's delays and no arc counts a port
-driver. The model sets the SDC's port delays, loads and derates aside, so its arcs are nominal timing
-at its corner. The parent applies its own OCV derates to the instance's arcs. A derate of 5% there
-matches the block's own OCV on its port paths, which run between a pin and its port register and
-contain no SRAM.
+Each corner has two Liberty models of the cell ``dte``, a late one for setup analysis and an early
+one for hold analysis. Both are written in one OpenROAD session with only that corner's cell libraries
+and parasitics loaded, from the ``func`` SDC without ``set_driving_cell``, so that no model takes
+another corner's delays and no arc counts a port driver. The parent reads the two models of a corner
+into that corner's late and early analysis, in OpenSTA as follows.
 
-The arcs are a setup and a hold arc from the clock to every input, and a clock-to-output arc to every
-output as a table of the output load with no input slew axis. The arcs count from the clock pin, so
-they contain the block's clock latency, which makes the setup arcs of the core inputs negative. The clock pins have no slew axis either,
-so the models hold for a clock slew at the pin like that of the block's sign-off. The clock tree
-insertion delays of the models are given in the following table, from the rising edge at the clock
-pin.
+.. code-block:: tcl
+
+    read_liberty -max dte_ss_late.lib
+    read_liberty -min dte_ss_early.lib
+
+The two models hold the same pins, input arcs and clock tree arcs and differ only in their
+clock-to-output tables. A parent that reads the late model alone for both analyses reads up to
+27.8 ps too much hold slack at the block's outputs at SS (run views-b4).
+
+The pins, the setup and hold arcs of the inputs and the clock tree arcs are written by
+``write_timing_model``, which sets the SDC's port delays, loads and derates aside, so these arcs are
+nominal timing at their corner. The parent applies its own OCV derates to the instance's arcs. A
+derate of 5% there matches the block's own OCV on its port paths, which run between a pin and its port
+register and contain no SRAM.
+
+The clock-to-output tables are not those of ``write_timing_model``, because that command writes the
+late arrival into one table for both analyses and applies the output load at the driving cell. Each
+table holds instead the block's own arrival and slew at the port, the late figures in the late model
+and the early ones in the early model. They are measured with the derates removed and an external
+load of 0, 2, 4, 8, 16, 32 and 64 fF placed at the port in turn, so they contain the delay of the
+output's last wire with the load behind it (31.3 ps to ``req_valid`` at SS with 5 fF). The table axis is the
+total capacitance at the model's pin, which is the pin's own capacitance (the block's wire and cell
+pins on that net) plus the external load, and a load above 64 fF is extrapolated. The early arrival is
+shorter than the late one on the same path, because early delays are computed with the smaller pin
+capacitances of the kit's cells. The clock leaf net that reaches ``scan_out[35]``, for example, loads
+its buffer with 14.3 fF early and 19.8 fF late at SS. The block is closed with the SDC's 5 fF at every
+output.
+At SS the slew at the port passes the 0.32 ns limit on 8 of the 1,388 output transitions at 32 fF and
+on 738 at 64 fF (run views-b4).
+
+Note that OpenSTA keeps a net's reduced parasitics when the load at an output port changes after
+timing has started, so the new load is not seen. The recipe therefore reads the SPEF again for every
+load, and a parent that varies ``set_load`` on the block's own netlist must do the same.
+
+The arcs count from the clock pin, so they contain the block's clock latency, which makes the setup
+arcs of the core inputs negative. The input arcs and the clock pins have no slew axis, so the models
+hold for a clock slew at the pin like that of the block's sign-off. The clock tree insertion delays of
+the models are given in the following table, from the rising edge at the clock pin.
 
 ==============  =======================  =======================  =======================
 Clock           SS                       TT                       FF
@@ -331,50 +364,51 @@ Clock           SS                       TT                       FF
 8.4 Model check
 ~~~~~~~~~~~~~~~
 
-``make views-check`` times each model against the block's own timing at the same corner. The block is
-timed with its own netlist, its corner's SPEF and the handed-off ``func`` SDC, with the derates, the
-uncertainty and the driving cells removed and every port delay set to zero against its clock at the
-port. The model is timed in a wrapper that holds one instance of it, with the same constraints. The
-slack of every port, for a rising and a falling transition, late and early, must then agree within
-5 ps, which is less than the 8 ps hold uncertainty. The two reset inputs are left out, for the reason
-of section 3.3. Sample arcs are given in the following table, with the block's figure first.
+``make views-check`` times the two models of each corner against the block's own timing at that
+corner. The block is timed with its own netlist, its corner's SPEF and the handed-off ``func`` SDC,
+with the derates, the uncertainty and the driving cells removed and every port delay set to zero
+against its clock at the port. The models are timed in a wrapper that holds one instance of ``dte``,
+read as in section 8.3, with the same constraints. Every output therefore carries the SDC's 5 fF,
+which lies between two load points of the tables. The slack of every port, for a rising and a falling
+transition, late and early, must agree within 5 ps, which is less than the 8 ps hold uncertainty. The
+two reset inputs are left out for the reason of section 3.3. Seventeen inputs reach no cell
+(``desc_data[127:112]`` and ``ahb_htrans[0]``, which the design ignores) and have no arc, and they are
+listed apart. Sample arcs of run views-b4 are given in the following table, with the block's figure
+first.
 
 ==================  ======================  ===================  ===================  ===================
 Port                Arc (rising)            SS                   TT                   FF
 ==================  ======================  ===================  ===================  ===================
-``stream_valid``    Clock-to-output, late   583.6 / 579.8 ps     433.6 / 430.1 ps     348.2 / 344.3 ps
-``stream_valid``    Clock-to-output, early  558.3 / 579.8 ps     415.4 / 430.1 ps     334.0 / 344.3 ps
-``req_valid``       Clock-to-output, late   660.2 / 654.7 ps     492.0 / 486.0 ps     396.1 / 390.0 ps
+``stream_valid``    Clock-to-output, late   583.6 / 583.5 ps     433.6 / 433.6 ps     348.2 / 348.2 ps
+``stream_valid``    Clock-to-output, early  558.3 / 558.2 ps     415.4 / 415.3 ps     334.0 / 334.0 ps
+``req_valid``       Clock-to-output, late   660.2 / 660.2 ps     492.0 / 492.0 ps     396.1 / 396.1 ps
+``req_valid``       Clock-to-output, early  641.6 / 641.6 ps     478.9 / 478.9 ps     386.4 / 386.4 ps
 ``cpl_valid``       Setup                   -185.4 / -185.4 ps   -143.8 / -143.8 ps   -117.5 / -117.5 ps
 ``cpl_valid``       Hold                    296.9 / 296.9 ps     220.8 / 220.8 ps     180.3 / 180.3 ps
 ``ahb_hsel``        Setup                   93.9 / 93.9 ps       52.1 / 52.1 ps       28.4 / 28.4 ps
 ``ahb_hsel``        Hold                    139.0 / 139.0 ps     115.8 / 115.8 ps     102.6 / 102.6 ps
 ==================  ======================  ===================  ===================  ===================
 
-The largest differences over all ports are given in the following table.
+The largest differences over the 1,440 compared ports are given in the following table (run
+views-b4). The input arcs agree exactly, and the remaining differences are those of the linear
+interpolation between two load points.
 
-======  =======================  ============================  ======
-Corner  Late (setup) arcs        Early (hold) arcs             Result
-======  =======================  ============================  ======
-SS      5.81 ps (``req_valid``)  27.71 ps (``scan_out[35]``)       fail
-TT      6.05 ps (``req_valid``)  19.47 ps (``scan_out[43]``)       fail
-FF      6.21 ps (``req_valid``)  14.87 ps (``scan_out[43]``)       fail
-======  =======================  ============================  ======
+======  ============================  ============================  ======
+Corner  Late (setup) arcs             Early (hold) arcs             Result
+======  ============================  ============================  ======
+SS      0.23 ps (``scan_out[2]``)     0.23 ps (``scan_out[2]``)     pass
+TT      0.16 ps (``scan_out[2]``)     0.17 ps (``req_addr[37]``)    pass
+FF      0.11 ps (``req_addr[37]``)    0.11 ps (``req_addr[37]``)    pass
+======  ============================  ============================  ======
 
-The setup and hold arcs of the other inputs agree exactly. Seventeen inputs reach no cell
-(``desc_data[127:112]`` and ``ahb_htrans[0]``, which the design ignores) and have no arc, and they are
-listed apart. Two differences are larger than the tolerance, and the check fails on both.
+The check's selftest (``make views-selftest``) plants a late clock-to-output 20 ps longer at
+``stream_valid`` and an early one 20 ps longer at ``desc_ready`` in copies of the SS models. It passes
+only if each planted arc fails in its own analysis and not in the other, which also shows that each
+model is read for its own analysis.
 
-- The model gives one clock-to-output for late and early analysis, the late one. The block's early
-  clock-to-output is shorter, because the early delays along the clock tree and the output path are
-  computed with the smaller of the cells' pin capacitances and slews. A parent that times hold at the block's outputs with the model reads up to the figure in the
-  table above too much slack. The parent must keep that much hold margin on paths from the block's
-  outputs, or time those paths flat with the block's netlist and SPEF.
-- The model applies the output load at the driving cell, while in the block it hangs at the far end
-  of the wire to the pin. On the longest output wires (``req_valid``) the model's late clock-to-output
-  is then up to the figure in the table above short of the block's.
-
-Both stand in the project's list of open items.
+The check compares the models at the SDC's load only. Run by hand at SS with 12 fF at every output
+instead, it passed within 0.31 ps, and with 4 fF, a load point of the tables, within 0.00 ps (run
+views-b4). The other loads are not compared in ``make views-check``.
 
 8.5 Parasitics
 ~~~~~~~~~~~~~~

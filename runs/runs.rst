@@ -636,3 +636,11 @@ off when other background jobs were stopped; run again on the tables it
 had left, it failed with 26,871 differences, and with its folder removed
 it passed (largest difference 0.209 ps). A check step cut off midway can
 leave a table that make takes as current.
+
+Run views-b4 is ``make views`` and ``make views-check`` at commit c6cf176 on
+the layout of run views-b2, after each corner's Liberty became a late and an
+early model whose clock-to-output tables hold the block's own arrival and
+slew at the port at seven loads. The model check passes at every corner,
+with a largest difference of 0.23, 0.17 and 0.11 ps at SS, TT and FF (27.71,
+19.47 and 14.87 ps of hold and 5.81 to 6.21 ps of setup in run views-b2),
+the SDC checks pass with run views-b2's figures, and both selftests pass.

@@ -68,11 +68,13 @@ merged. From an empty build folder they reach global route in 1 h 18
 min with 0 overflow and no slew miss, at -34.7 ps of setup on the
 estimate (runs synth-8 to grt-9), and have not been routed. The second revision `dte_shrink` is
 scripted and was tried to global route (run shrink-fp-1), and the hand-off
-views of the base are built by revision (run views-b2).
+views of the base are built by revision (run views-b2), with a late and an
+early timing model for each corner that agree with the block's own timing
+within 0.23 ps (run views-b4).
 
 Closed: the outline, RTL freeze, coverage, the workload rate, the head
 latency, layers and reserved tracks, scan, port skew, IR drop, DRC, LVS,
-power, the formal checks and the hand-off SDCs.
+power, the formal checks, the hand-off SDCs and the timing models.
 
 Each open item is a row of `signoff/pending` with its figure:
 
@@ -84,7 +86,6 @@ Each open item is a row of `signoff/pending` with its figure:
 | `jobs16_rate`, `adjacent_rate`, `small_block_rate` | rates under target |
 | `second_revision` | scripted, global route fails with congestion (shrink-fp-1) |
 | `dte_shrink:frozen:logic` | frozen logic against rebuilt scan chains, which cannot both hold |
-| `view_model` | Liberty models' early clock-to-output (own check) |
 | `clean_rebuild` | no `make signoff` from an empty build folder yet (about 9 h) |
 | `retained_line` | the retained-line path is unreachable, so never exercised |
 
@@ -106,7 +107,8 @@ failed in 26 minutes (run ci-11).
 Other targets are `make signoff` (every stage to the ECO's GDS and the
 views, then sign-off, the project's layout and view checks), `make bench`,
 `make xcheck`, the flow stages (`make synth` to `make eco`), `make views`
-(GDS, netlist, abstract, pin file, Liberty and SPEF at SS, TT and FF, and
+(GDS, netlist, abstract, pin file, late and early Liberty and SPEF at SS,
+TT and FF, and
 a standing-alone SDC for each mode; `REVISION` selects the revision),
 `make views-check`, `make layout-checks`, `make model` (the protocol
 models, outside CI), the shrunk revision's stages (`make shrink-floorplan`
