@@ -286,16 +286,22 @@ $(VIEW_WORK)/liberty.sdc: $(VIEW)_func.sdc
 
 $(VIEW)_%_late.lib $(VIEW)_%_early.lib: $(VIEW_WORK)/liberty.sdc $(VIEW)_%.spef $(REVISION_ODB) flow/views.tcl flow/view_common.tcl
 	$(call view_step,DTE_CORNER=$* DTE_ODB=$(REVISION_ODB) DTE_SDC=$< DTE_SPEF=$(VIEW)_$*.spef \
-	    DTE_LIBRARY=$(REVISION)_$* DTE_LATE=$(VIEW)_$*_late.lib DTE_EARLY=$(VIEW)_$*_early.lib \
+	    DTE_LIBRARY=$(REVISION)_$* DTE_LATE=$(VIEW)_$*_late.lib.part DTE_EARLY=$(VIEW)_$*_early.lib.part \
 	    $(VIEW_SESSION) flow/views.tcl,$(VIEW_WORK)/liberty_$*.log)
+	mv $(VIEW)_$*_late.lib.part $(VIEW)_$*_late.lib
+	mv $(VIEW)_$*_early.lib.part $(VIEW)_$*_early.lib
 
-# Model check: the block and the model in a wrapper, timed alike
+# Model check: the block and the model in a wrapper, timed alike. Tables
+# and models are written under a temporary name and renamed when complete,
+# so that a session cut off midway leaves nothing that make takes as built
+# (run views-b3).
 .PRECIOUS: $(VIEW_WORK)/model_%/block.table
 
 $(VIEW_WORK)/model_%/block.table: $(VIEW)_%.spef $(VIEW_WORK)/liberty.sdc $(REVISION_ODB) scripts/check_view_model.tcl flow/view_common.tcl
-	$(call view_step,DTE_SIDE=block DTE_CORNER=$* DTE_TABLE=$@ DTE_ODB=$(REVISION_ODB) \
+	$(call view_step,DTE_SIDE=block DTE_CORNER=$* DTE_TABLE=$@.part DTE_ODB=$(REVISION_ODB) \
 	    DTE_SPEF=$(VIEW)_$*.spef DTE_SDC=$(VIEW_WORK)/liberty.sdc \
 	    $(VIEW_SESSION) scripts/check_view_model.tcl,$(@D)/block.log)
+	mv $@.part $@
 
 $(VIEW_WORK)/model_%/pass: $(VIEW_WORK)/model_%/block.table $(VIEW)_%_late.lib $(VIEW)_%_early.lib
 	$(call view_step,DTE_SIDE=model DTE_CORNER=$* DTE_TABLE=$< \
@@ -307,9 +313,10 @@ $(VIEW_WORK)/model_%/pass: $(VIEW_WORK)/model_%/block.table $(VIEW)_%_late.lib $
 # reads it, one corner a session
 define view_sdc_check
 $(VIEW_WORK)/sdc_$(1)_$(2)/project.table: $(VIEW)_$(2).spef constraints/$(1).sdc $(REVISION_ODB) scripts/check_view_sdc.tcl flow/view_common.tcl
-	$$(call view_step,DTE_SIDE=project DTE_MODE=$(1) DTE_CORNER=$(2) DTE_TABLE=$$@ \
+	$$(call view_step,DTE_SIDE=project DTE_MODE=$(1) DTE_CORNER=$(2) DTE_TABLE=$$@.part \
 	    DTE_ODB=$$(REVISION_ODB) DTE_SPEF=$(VIEW)_$(2).spef \
 	    $$(VIEW_SESSION) scripts/check_view_sdc.tcl,$$(@D)/project.log)
+	mv $$@.part $$@
 
 $(VIEW_WORK)/sdc_$(1)_$(2)/pass: $(VIEW_WORK)/sdc_$(1)_$(2)/project.table $(VIEW)_$(1).sdc
 	$$(call view_step,DTE_SIDE=view DTE_MODE=$(1) DTE_CORNER=$(2) DTE_TABLE=$$< \
