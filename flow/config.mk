@@ -134,6 +134,13 @@ export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L \
                     DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L
 
 # -----------------------------------------------------------------------------
+# Detailed routing
+# -----------------------------------------------------------------------------
+
+# Leaf clock nets lose the clock rule ahead of the detailed router.
+export PRE_DETAIL_ROUTE_TCL = $(DTE_FLOW)/route_rules.tcl
+
+# -----------------------------------------------------------------------------
 # Final report
 # -----------------------------------------------------------------------------
 

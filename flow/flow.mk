@@ -66,7 +66,8 @@ CTS_INPUTS       = $(FLOW_RESULTS)/3_place.odb flow/config.mk@Clock\ tree \
                    flow/cts_prepare.tcl flow/cts_repair.tcl flow/sram_clocks.tcl \
                    flow/clock_edits.tcl flow/port_edits.tcl flow/timing_summary.tcl
 GRT_INPUTS       = $(FLOW_RESULTS)/4_cts.odb flow/config.mk@Routing flow/global_route.tcl
-ROUTE_INPUTS     = $(FLOW_RESULTS)/5_1_grt.odb flow/config.mk@Routing
+ROUTE_INPUTS     = $(FLOW_RESULTS)/5_1_grt.odb flow/config.mk@Routing \
+                   flow/config.mk@Detailed\ routing flow/route_rules.tcl
 FINAL_INPUTS     = $(FLOW_RESULTS)/5_route.odb flow/config.mk@Final\ report \
                    flow/rc.tcl flow/final_report.tcl
 ECO_INPUTS       = $(ECO_SOURCE)/6_final.odb $(ECO_SOURCE)/6_final.spef $(ECO_SOURCE)/6_final.sdc \
