@@ -497,6 +497,16 @@ Freeze, section 1).
      - -
      - 19,268
      - grt-9
+   * - route-8
+     - 8595cb3 (layout of grt-9)
+     - detailed route, stopped in its second pass
+     - -
+     - -
+     - -
+     - -
+     - 65,113 after pass 0
+     - -
+     - route-8
 
 2 Current layout
 ================
