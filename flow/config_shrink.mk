@@ -20,3 +20,22 @@ export DTE_STRIP_ROWS      = 72
 export DTE_FROZEN_ODB
 export FOOTPRINT_TCL       = $(DTE_FLOW)/pins_frozen.tcl
 export MACRO_PLACEMENT_TCL = $(DTE_FLOW)/macros_frozen.tcl
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+
+# The base's placement settings hold. The channel-mouth blockages come with
+# the macros from the base's floorplan.
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+
+# The base's tree settings hold.
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+
+# The base's routing settings hold.

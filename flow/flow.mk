@@ -49,8 +49,10 @@ ORFS = $(call orfs,$(FLOW_VARIANT))
 # Each stage reruns only when the content of one of its inputs changes: the
 # previous stage's result, its own scripts, and its own section of the flow
 # settings (config.mk@Title). A variant adds the inputs of its own floorplan
-# in FLOW_VARIANT_INPUTS.
+# in FLOW_VARIANT_INPUTS, and its own settings file, FLOW_VARIANT_CONFIG,
+# gives each later stage the section of the same title.
 STAMP = DTE_STAMP_SETTINGS='$(FLOW_DONT_USE) $(FLOW_CORES)' flow/stamp.sh
+FLOW_VARIANT_CONFIG ?=
 
 FLOW_RTL := $(shell python3 -c 'import json; print(" ".join(f for f in json.load(open("design.json"))["files"] if not f.startswith("rtl/models/")))')
 
@@ -60,13 +62,16 @@ FLOORPLAN_INPUTS = $(FLOW_RESULTS)/1_synth.odb flow/config.mk@Floorplan \
                    flow/outline.tcl flow/geometry.tcl flow/floorplan.tcl flow/macro_place.tcl \
                    flow/m7_tracks.tcl flow/scan_insert.tcl flow/pdn.tcl flow/pdn_stacks.tcl flow/rc.tcl \
                    $(FLOW_VARIANT_INPUTS)
-PLACE_INPUTS     = $(FLOW_RESULTS)/2_floorplan.odb flow/config.mk@Placement flow/scan_stitch.tcl
-RESIZE_INPUTS    = $(PLACED_ODB) flow/config.mk@Placement
+PLACE_INPUTS     = $(FLOW_RESULTS)/2_floorplan.odb flow/config.mk@Placement flow/scan_stitch.tcl \
+                   $(FLOW_VARIANT_CONFIG:%=%@Placement)
+RESIZE_INPUTS    = $(PLACED_ODB) flow/config.mk@Placement $(FLOW_VARIANT_CONFIG:%=%@Placement)
 CTS_INPUTS       = $(FLOW_RESULTS)/3_place.odb flow/config.mk@Clock\ tree \
                    flow/cts_prepare.tcl flow/cts_repair.tcl flow/sram_clocks.tcl \
-                   flow/clock_edits.tcl flow/port_edits.tcl flow/timing_summary.tcl
-GRT_INPUTS       = $(FLOW_RESULTS)/4_cts.odb flow/config.mk@Routing flow/global_route.tcl
-ROUTE_INPUTS     = $(FLOW_RESULTS)/5_1_grt.odb flow/config.mk@Routing
+                   flow/clock_edits.tcl flow/port_edits.tcl flow/timing_summary.tcl \
+                   $(FLOW_VARIANT_CONFIG:%=%@Clock\ tree)
+GRT_INPUTS       = $(FLOW_RESULTS)/4_cts.odb flow/config.mk@Routing flow/global_route.tcl \
+                   $(FLOW_VARIANT_CONFIG:%=%@Routing)
+ROUTE_INPUTS     = $(FLOW_RESULTS)/5_1_grt.odb flow/config.mk@Routing $(FLOW_VARIANT_CONFIG:%=%@Routing)
 FINAL_INPUTS     = $(FLOW_RESULTS)/5_route.odb flow/config.mk@Final\ report \
                    flow/rc.tcl flow/final_report.tcl
 ECO_INPUTS       = $(ECO_SOURCE)/6_final.odb $(ECO_SOURCE)/6_final.spef $(ECO_SOURCE)/6_final.sdc \
@@ -409,7 +414,8 @@ SHRINK_CORES     ?= $(FLOW_CORES)
 SHRINK = $(MAKE) --no-print-directory FLOW_VARIANT=shrink ECO_VARIANT=shrink_eco \
          FLOW_CONFIG=$(CURDIR)/flow/config_shrink.mk SHARED_SYNTH=$(FLOW_RESULTS) FLOW_CORES=$(SHRINK_CORES) \
          DTE_FROZEN_ODB=$(SHRINK_FROZEN_ODB) \
-         FLOW_VARIANT_INPUTS='flow/config_shrink.mk flow/pins_frozen.tcl flow/macros_frozen.tcl $(SHRINK_FROZEN_ODB)' \
+         FLOW_VARIANT_CONFIG=flow/config_shrink.mk \
+         FLOW_VARIANT_INPUTS='flow/config_shrink.mk@ flow/config_shrink.mk@Floorplan flow/pins_frozen.tcl flow/macros_frozen.tcl $(SHRINK_FROZEN_ODB)' \
          FLOORPLAN_TARGETS='DTE_CHECK_UTILIZATION=48 DTE_CHECK_STRIP_ROWS=0' \
          REVISION=dte_shrink CONFIG=signoff/dte_shrink.toml SIGNOFF_OUT=build/signoff/dte_shrink
 

@@ -42,7 +42,6 @@ foreach frozen_inst [$frozen_block getInsts] {
     set highest [expr {max($highest, [$box yMax])}]
     lappend placed $inst
 }
-odb::dbDatabase_destroy $frozen_db
 
 set left {}
 foreach inst [$block getInsts] {
@@ -54,5 +53,26 @@ if {[llength $left]} {
     error "macros_frozen: macros with no place in the base: $left"
 }
 
-puts [format "macros_frozen: %d macros at the base's places, highest edge %.3f um, %.3f um below the core top" \
-          [llength $placed] [expr {$highest / double($dbu)}] [expr {([$core yMax] - $highest) / double($dbu)}]]
+# -----------------------------------------------------------------------------
+# Placement blockages
+# -----------------------------------------------------------------------------
+
+# The base's soft blockages over the channel mouths lie in the band, which
+# the strip leaves as it is, so each is copied with its kind and density.
+set blockages 0
+foreach frozen_blockage [$frozen_block getBlockages] {
+    set box [$frozen_blockage getBBox]
+    if {[$box yMax] > [$core yMax]} {
+        error "macros_frozen: a base blockage reaches above this core"
+    }
+    set blockage [odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if {[$frozen_blockage isSoft]} {
+        $blockage setSoft
+    }
+    $blockage setMaxDensity [$frozen_blockage getMaxDensity]
+    incr blockages
+}
+odb::dbDatabase_destroy $frozen_db
+
+puts [format "macros_frozen: %d macros at the base's places, highest edge %.3f um, %.3f um below the core top, %d blockages" \
+          [llength $placed] [expr {$highest / double($dbu)}] [expr {([$core yMax] - $highest) / double($dbu)}] $blockages]
