@@ -26,7 +26,8 @@ export MACRO_PLACEMENT_TCL = $(DTE_FLOW)/macros_frozen.tcl
 # -----------------------------------------------------------------------------
 
 # The base's placement settings hold. The channel-mouth blockages come with
-# the macros from the base's floorplan.
+# the macros from the base's floorplan, and the channels between the top
+# macros get soft blockages of their own (macros_frozen.tcl).
 
 # -----------------------------------------------------------------------------
 # Clock tree

@@ -74,5 +74,42 @@ foreach frozen_blockage [$frozen_block getBlockages] {
 }
 odb::dbDatabase_destroy $frozen_db
 
-puts [format "macros_frozen: %d macros at the base's places, highest edge %.3f um, %.3f um below the core top, %d blockages" \
-          [llength $placed] [expr {$highest / double($dbu)}] [expr {([$core yMax] - $highest) / double($dbu)}] $blockages]
+# -----------------------------------------------------------------------------
+# Rows above and channels between the top macros
+# -----------------------------------------------------------------------------
+
+# The rows above the top macro row are a third of the base's. The intake
+# and the prefetcher's job registers that the base keeps there spill into
+# the channels between the top macros, and their clock gate copies, each
+# at the centre of registers on both sides of the macro row, are legalized
+# into the channel corners. Global route then overflows at the top
+# channels' mouths (run shrink-fp-2: 436 job flops and 93 gate copies in
+# those channels, 195 over a capacity of 24 in one gcell). Soft blockages
+# over those rows and over each channel between two top macros keep global
+# placement out, so that this logic stays in the band, while repair and
+# hold buffers can still be placed there. The north pins reach the band
+# over the macros on M5 to M7. The channel west of the first column is
+# left open for the west pins beside it.
+set top_row {}
+foreach inst $placed {
+    set box [$inst getBBox]
+    if {[$box yMax] == $highest} {
+        lappend top_row [list [$box xMin] $box]
+    }
+}
+set top_row [lsort -integer -index 0 $top_row]
+
+set north [odb::dbBlockage_create $block [$core xMin] $highest [[lindex $top_row end 1] xMax] [$core yMax]]
+$north setSoft
+
+set channels 0
+foreach west [lrange $top_row 0 end-1] east [lrange $top_row 1 end] {
+    set west_box [lindex $west 1]
+    set east_box [lindex $east 1]
+    set blockage [odb::dbBlockage_create $block [$west_box xMax] [$east_box yMin] [$east_box xMin] [$east_box yMax]]
+    $blockage setSoft
+    incr channels
+}
+
+puts [format "macros_frozen: %d macros at the base's places, highest edge %.3f um, %.3f um below the core top, %d blockages, rows above and %d channels of the top row blocked" \
+          [llength $placed] [expr {$highest / double($dbu)}] [expr {([$core yMax] - $highest) / double($dbu)}] $blockages $channels]
