@@ -846,7 +846,8 @@ North pins                   The base's x, layer, size and order, with y     The
 ===========================  ==============================================  ==================================
 
 Cell placement, the clock tree, the repair and hold buffers and the routing are free. The macro
-places and pin shapes are never typed again. The floorplan copies each signal pin's shape from the
+places and pin shapes are never typed again, and the base's channel-mouth blockages (section 9.9) are
+copied with the macros. The floorplan copies each signal pin's shape from the
 base's database and moves the north ones down by the difference of the two die heights, which must
 equal 72 rows, so a change of the base's pins follows into the shrunk revision at its next floorplan.
 
@@ -885,19 +886,17 @@ Scan chains                        52, longest 481        52, longest 481
 The top macro row ends at 200.16 um, 9.63 um (35 whole rows) below the shrunk core's top edge and
 10.71 um below its die edge, where the base keeps 29.07 um of rows. The rule of section 9.3 holds with
 1.63 um to spare. The descriptor pins lie from 33.0 to 144.7 um along the north edge and the AHB pins
-from 176.7 to 240.5 um, over the top macro row and its channels. Their first cells are placed freely,
-in the rows above the macros or in the channels. In run shrink-fp-1 the median north pin has its
-nearest cell 2.4 um away and the farthest 45.5 um (``ahb_hrdata[14]``), against 2.3 um and 36.3 um in
-the base's placement (run place-7).
+from 176.7 to 240.5 um, over the top macro row and its channels. Their logic is kept out of the rows
+above the top macro row (section 9.8.5), so it is placed in the band or at the east end, and the pin
+wires cross the macros on M5 to M7, which the macros leave free.
 
-The descriptor's port registers follow their pins into the rows above the top macro row, at the far
-end of the core tree from the clock pin on the south edge. In the tree stage of run shrink-fp-1 the
-112 bits of ``u_intake.input_data``, ``input_valid`` and ``desc_ready`` were clocked 40 to 62 ps after
-the core clock's mean arrival at its port registers, outside the port skew limit, and 143 core port
-registers were late in all, against none in the base's tree stage (run cts-7). The tree stage only
-delays early port registers, and whether the ECO's edits for late ones (section 9.7) bring 143
-registers inside the limit has not been tried. The intake's registers may have to be kept where the
-tree reaches them near its mean, or the north rows get a tree branch of their own. This is open.
+The port registers of the north interfaces are held to the port skew limit like any other. In the tree
+stage of run shrink-fp-1, with the descriptor's registers in the rows above the top macro row, 143 core
+port registers were late, up to +62.1 ps. In run shrink-fp-3, with those rows blocked, 8 are later than
+the tree stage's mark of 10 ps inside the limit and none is over it (worst ``u_intake.input_data[111]``
+at +43.4 ps against 44.4 ps). The fabric reset synchronizer's first flop, at the south edge beside the
+scan input of its chain, is 110.6 ps after the fabric mean against 100 ps, which the ECO's move of late
+port registers (section 9.7) is meant to take back. Both are estimates before routing.
 
 9.8.5 Density, channels and pin access
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -912,12 +911,29 @@ routability pass had 6.28% of the routing tiles overflowed, against 5.89% in the
 pins and every macro pin stay where they are, so pin access at the edges and in the channels is the
 base's, with about 9% more cells around it.
 
-These figures do not settle routability. The global route of run shrink-fp-1, after the tree stage,
-ended with 7 overflows after 30 extra passes and 1,621,610 um of wire, against 0 after 7 passes and
-1,459,885 um in the base (run grt-7). Its congestion lay at the mouths of the channel west of
-``u_rob_lo_2`` and ``u_rob_hi_2``, where the channel meets the band at both of its edges and the banks'
-read data leave. Soft placement blockages over the channel mouths, which the base does without, are
-the next trial. This is open.
+These figures do not settle routability. The rows above the top macro row are a third of the base's,
+and the intake and the prefetcher's job registers that the base keeps there spilled into the channels
+between the top macros. Each job's clock gate copy stood at the centre of registers on both sides of
+the macro row and was legalized into those channels. Global route then reached no overflow only after
+28 extra iterations (run shrink-fp-2), with one gcell at the mouth of the channel west of
+``u_rob_hi_2`` 195 over a capacity of 24. The shrunk floorplan therefore puts soft placement blockages
+over the rows above the top macro row, from the core's west edge to the row's east end, and over the
+four channels between the top macros. Global placement leaves them free, while repair and hold
+buffers can still be placed there. The channel west of the first column stays open for the west pins
+beside it. The figures of the three trials are given in the following table.
+
+===================================  ================  ================  ================
+Figure                               shrink-fp-1       shrink-fp-2       shrink-fp-3
+===================================  ================  ================  ================
+Band density after global placement  not recorded      38.9%             42.6%
+Global route overflow                7 after 30        0 after 28        0 after 8
+                                     extra iterations  extra iterations  extra iterations
+Global route wire length             1,621,610 um      1,642,453 um      1,510,043 um
+===================================  ================  ================  ================
+
+The base reached no overflow after 6 extra iterations with 1,470,657 um of wire (run grt-9). The
+zone 10 um behind the east pins rose to 53.4% in run shrink-fp-3, against 47.7% in run shrink-fp-2,
+and did not overflow.
 
 9.8.6 Grid feed points
 ^^^^^^^^^^^^^^^^^^^^^^

@@ -82,7 +82,7 @@ odb::dbDatabase_destroy $frozen_db
 # and the prefetcher's job registers that the base keeps there spill into
 # the channels between the top macros, and their clock gate copies, each
 # at the centre of registers on both sides of the macro row, are legalized
-# into the channel corners. Global route then overflows at the top
+# into those channels. Global route then overflows at the top
 # channels' mouths (run shrink-fp-2: 436 job flops and 93 gate copies in
 # those channels, 195 over a capacity of 24 in one gcell). Soft blockages
 # over those rows and over each channel between two top macros keep global

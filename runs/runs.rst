@@ -497,6 +497,26 @@ Freeze, section 1).
      - -
      - 19,268
      - grt-9
+   * - shrink-fp-2
+     - 85bfcbd (RTL a67d4f7, synthesis of synth-8)
+     - shrunk revision at 4 threads, channel mouths blocked as in the base; global route without overflow after 28 extra iterations, stopped in its repair
+     - met (tree stage)
+     - 0 (tree stage)
+     - -29.8 (FF, tree stage)
+     - 0 (28 extra iterations)
+     - -
+     - 16,167 (global placement)
+     - shrink-fp-2
+   * - shrink-fp-3
+     - 143f15b (RTL a67d4f7, synthesis of synth-8)
+     - shrunk revision at 4 threads, rows above and channels between the top macros blocked; global route without overflow and its repair
+     - -1.81 (estimate)
+     - -0.003
+     - met (estimate)
+     - 0 (8 extra iterations)
+     - -
+     - 16,220 (global placement)
+     - shrink-fp-3
 
 2 Current layout
 ================

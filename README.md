@@ -39,7 +39,7 @@ Layout runs from place-7 on are of the RTL of commit eb83071.
 | Clock-pin slew | 60 ps at typical | 109.2 ps, 9 register clock pins | signoff-w6 (e2b3ad4) | open |
 | Port register skew | near the mean clock arrival | met | signoff-w6 (e2b3ad4) | met |
 | DRC and LVS | pass | pass, DRC on 159 of 792 windows | signoff-w6 (e2b3ad4) | met |
-| Second revision | 48%, pins frozen | 48.29% placed, 0 moved pins on the south, east and west edges, north pins 19.44 um lower in order, 0 moved macros; global route fails (7 overflows), 143 late port registers, frozen logic fails on the rebuilt scan order | shrink-fp-1 (41d3f53) | open |
+| Second revision | 48%, pins frozen | 48.48% placed, 0 moved pins on the south, east and west edges, north pins 19.44 um lower in order, 0 moved macros; global route without overflow, setup -1.81 ps and hold met at the estimate, 13 pins over 0.32 ns, the fabric reset synchronizer 10.6 ps over the port skew limit after the tree stage; frozen logic fails on the rebuilt scan order (shrink-fp-1) | shrink-fp-3 (143f15b) | open |
 | Sign-off | SIGNOFF PASS | SIGNOFF OPEN, 25 groups pass | signoff-w6 (e2b3ad4) | open |
 
 ## 2 Status
@@ -67,7 +67,9 @@ clock rule, pin-access layer adjustments, channel-mouth blockages) are
 merged. From an empty build folder they reach global route in 1 h 18
 min with 0 overflow and no slew miss, at -34.7 ps of setup on the
 estimate (runs synth-8 to grt-9), and have not been routed. The second revision `dte_shrink` is
-scripted and was tried to global route (run shrink-fp-1), and the hand-off
+scripted and was tried to global route (runs shrink-fp-1 to shrink-fp-3). On that netlist, with the
+rows above and the channels between the top macros blocked for global placement, it routes globally
+without overflow (run shrink-fp-3), and has not been routed in detail. The hand-off
 views of the base are built by revision (run views-b2).
 
 Closed: the outline, RTL freeze, coverage, the workload rate, the head
@@ -82,7 +84,7 @@ Each open item is a row of `signoff/pending` with its figure:
 | `clock_checks` | 13 core and 1 fabric tree pins over 60 ps (own check) |
 | `eco_stage` | each ECO round costs a whole detailed route, about 3 h |
 | `jobs16_rate`, `adjacent_rate`, `small_block_rate` | rates under target |
-| `second_revision` | scripted, global route fails with congestion (shrink-fp-1) |
+| `second_revision` | global route without overflow, slews and one fabric port register open, not routed in detail (shrink-fp-3) |
 | `dte_shrink:frozen:logic` | frozen logic against rebuilt scan chains, which cannot both hold |
 | `view_model` | Liberty models' early clock-to-output (own check) |
 | `clean_rebuild` | no `make signoff` from an empty build folder yet (about 9 h) |
