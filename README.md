@@ -84,7 +84,7 @@ Each open item is a row of `signoff/pending` with its figure:
 |---|---|
 | `dte:slack`, `dte:electrical`, `dte:clocks` | setup, hold, slew and clock-pin slew of the layout of record |
 | `clock_checks` | 13 core and 1 fabric tree pins over 60 ps (own check) |
-| `eco_stage` | each ECO round costs a whole detailed route, about 3 h |
+| `eco_stage` | no ECO round under 45 minutes; the held route with freeing phases has not run as a stage |
 | `jobs16_rate`, `adjacent_rate`, `small_block_rate` | rates under target |
 | `second_revision` | global route without overflow, slews and one fabric port register open, not routed in detail (shrink-fp-3) |
 | `dte_shrink:frozen:logic` | frozen logic against rebuilt scan chains, which cannot both hold |
