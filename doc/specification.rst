@@ -769,10 +769,12 @@ port net, so the port's driver sees one input on a short stub in place of the wi
 the tree of run cts-8 the core root's input reads 73 ps at typical and 78 ps at SS on the placement
 estimate, against 142 ps and 198 ps without that buffer (run cts-7), and the port buffer's own input
 28 ps at typical. Every clock net is globally routed on M4 to M7 under a rule of twice the width and
-spacing. Ahead of the detailed router the leaf nets, which drive register, gate and SRAM clock pins,
-lose the rule and the trunk nets keep it. On the leaf nets the wide wires met the vias down to the
-clock pins in shapes that the kit's M4 and M5 rules forbid, and the router's first pass took 2.5
-times the CPU time with 65,113 violations against 41,450 (runs route-4 and route-8).
+spacing, so that the global router keeps room for it. The kit's width tables allow no double width on
+those layers (0.024 um or 0.120 um and up on M4 and M5, 0.032 um or 0.160 um and up on M6 and M7),
+and a double-width wire met the vias in non-rectangular shapes that the detailed router did not clear
+(runs route-8 and route-9). Ahead of the detailed router the rule is therefore narrowed to each
+layer's own width with double spacing, and the leaf nets, which drive register, gate and SRAM clock
+pins, lose it. The trunk nets keep it.
 
 The tree builder keeps its own sink clustering. Explicit leaf clusters of 16 sinks within 20 um, macro
 clusters of 4 within 40 um and 80 um between trunk buffers took the insertion delay down by 60 ps but

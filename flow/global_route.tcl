@@ -11,9 +11,12 @@ set_routing_layers -clock  M4-M7
 # Clock nets
 # -----------------------------------------------------------------------------
 
-# Every clock net gets twice the width and spacing on M4 to M7, which
-# halves the wire resistance that slows the far loads of a leaf net. The
-# router's clock layer range keeps them on those layers.
+# Every clock net gets twice the width and spacing on M4 to M7, so that
+# the global router keeps room for them. A double width is no legal width
+# in the kit's width tables, and route_rules.tcl narrows the rule to each
+# layer's own width, and takes it off the leaf nets, ahead of the detailed
+# router (runs route-8 and route-9). The router's clock layer range keeps
+# the clock nets on those layers.
 set tech  [ord::get_db_tech]
 set dbu   [$tech getDbUnitsPerMicron]
 set widths   {}

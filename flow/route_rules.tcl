@@ -9,8 +9,7 @@
 # shapes on M4 and M5 where wide leaf wires meet the vias down to the
 # registers (run route-8, stopped). The leaf nets, short and dense with
 # pins, are routed as ordinary nets. The trunk nets, which feed only tree
-# buffers and run far, keep the rule, so that their long wires keep half
-# the resistance and their spacing.
+# buffers and run far, keep the rule.
 set block   [ord::get_db_block]
 set leaves  0
 set trunks  0
@@ -37,3 +36,16 @@ foreach net [$block getNets] {
     }
 }
 puts "route_rules: clock rule taken off $leaves leaf nets, kept on $trunks trunk nets"
+
+# The kit's width tables allow M4 and M5 a wire of 0.024 um or of 0.120 um
+# and up, and M6 and M7 one of 0.032 um or of 0.160 um and up, so a double
+# width is no legal width on any of them. On M4 and M5 it met every via in
+# a non-rectangular shape, which the router never cleared: after its second
+# pass 6,044 of 10,849 violations were of that kind on the trunk nets alone
+# (run route-9, stopped). The rule keeps double spacing at each layer's own
+# width.
+set rule [$block findNonDefaultRule clock_2w2s]
+foreach name {M4 M5 M6 M7} {
+    set layer [[ord::get_db_tech] findLayer $name]
+    [$rule getLayerRule $layer] setWidth [$layer getWidth]
+}

@@ -507,6 +507,16 @@ Freeze, section 1).
      - 65,113 after pass 0
      - -
      - route-8
+   * - route-9
+     - bdcd574 (layout of grt-9)
+     - detailed route, leaf clock nets off the rule, stopped in its third pass
+     - -
+     - -
+     - -
+     - -
+     - 10,849 after pass 1
+     - -
+     - route-9
    * - shrink-fp-2
      - 85bfcbd (RTL a67d4f7, synthesis of synth-8)
      - shrunk revision at 4 threads, channel mouths blocked as in the base; global route without overflow after 28 extra iterations, stopped in its repair
