@@ -59,12 +59,6 @@ copies ``u_rob.u_dq_gate.u_cell_split9``, ``split19``, ``split20``,
 no longer among them. Why the tree stage's gate delay edit left these
 enables short was not read.
 
-Not run
-=======
-
-No detailed route, extraction or sign-off of this layout has run. The
-clock check and the scan enable slews at typical were not read on it.
-
 A later probe on the same database read the worst path in full. It
 starts at ``u_rob.lookup_tag[2]``, whose clock comes through the completion
 gate copy ``u_rob.u_cpl_gate.u_cell_split10`` and arrives at 619.3 ps,
@@ -76,3 +70,9 @@ had left ``u_cell_split9`` without buffers, since its enable had at least
 15 ps of slack on the placement estimate; the global route estimate took
 at least 50 ps of that. The ECO repeats the edit on extracted wires, which
 has not run on this layout.
+
+Not run
+=======
+
+No detailed route, extraction or sign-off of this layout has run. The
+clock check and the scan enable slews at typical were not read on it.
