@@ -64,7 +64,7 @@ starts at ``u_rob.lookup_tag[2]``, whose clock comes through the completion
 gate copy ``u_rob.u_cpl_gate.u_cell_split10`` and arrives at 619.3 ps,
 and ends at the enable of ``u_rob.u_dq_gate.u_cell_split9``, whose clock
 pin hangs on a leaf buffer of the ungated tree and is reached at 330.1 ps.
-The gated branch is 289 ps later than the gate copy's clock pin, and the
+The launching register is clocked 289 ps after that clock pin, and the
 12 gates of the enable logic take 594 ps. The tree stage's gate delay edit
 had left ``u_cell_split9`` without buffers, since its enable had at least
 15 ps of slack on the placement estimate; the global route estimate took
