@@ -13,9 +13,9 @@ such as the macros below M5, are grey. The router's own capacity is lower,
 because of the rails, straps and layer adjustments, so the scale is relative.
 """
 
-import struct
 import sys
-import zlib
+
+from png_map import colour, write_png
 
 SCALE = 2
 FULL = 0.8
@@ -74,35 +74,6 @@ def demand(nets, gcell):
         if share > busiest.get((column, line), 0.0):
             busiest[(column, line)] = share
     return busiest
-
-
-# -----------------------------------------------------------------------------
-# Colour scale and PNG
-# -----------------------------------------------------------------------------
-
-
-def colour(fraction):
-    stops = [(0.0, (20, 30, 120)), (0.35, (30, 160, 200)), (0.6, (120, 200, 60)),
-             (0.8, (240, 200, 40)), (1.0, (220, 30, 30))]
-    fraction = min(fraction, 1.0)
-    for (low, low_rgb), (high, high_rgb) in zip(stops, stops[1:]):
-        if fraction <= high:
-            t = (fraction - low) / (high - low)
-            return bytes(int(a + (b - a) * t) for a, b in zip(low_rgb, high_rgb))
-    return bytes(stops[-1][1])
-
-
-def write_png(path, width, height, rows):
-    def chunk(kind, data):
-        body = kind + data
-        return struct.pack(">I", len(data)) + body + struct.pack(">I", zlib.crc32(body) & 0xFFFFFFFF)
-
-    raw = b"".join(b"\x00" + row for row in rows)
-    with open(path, "wb") as handle:
-        handle.write(b"\x89PNG\r\n\x1a\n")
-        handle.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)))
-        handle.write(chunk(b"IDAT", zlib.compress(raw, 9)))
-        handle.write(chunk(b"IEND", b""))
 
 
 def main():
