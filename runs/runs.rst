@@ -517,6 +517,16 @@ Freeze, section 1).
      - 10,849 after pass 1
      - -
      - route-9
+   * - route-10
+     - f57fa63 (layout of grt-9)
+     - detailed route, clock rule at legal widths, stopped after its first pass
+     - -
+     - -
+     - -
+     - -
+     - 36,635 after pass 0
+     - -
+     - route-10
    * - shrink-fp-2
      - 85bfcbd (RTL a67d4f7, synthesis of synth-8)
      - shrunk revision at 4 threads, channel mouths blocked as in the base; global route without overflow after 28 extra iterations, stopped in its repair
