@@ -69,8 +69,9 @@ min with 0 overflow and no slew miss, at -34.7 ps of setup on the
 estimate (runs synth-8 to grt-9). Their detailed routes were stopped: the
 clock rule's double width is no legal width on M4 to M7 and left
 non-rectangular shapes that the router did not clear (runs route-8 and
-route-9), and the rule is now narrowed to double spacing ahead of the
-router (run route-10). The second revision `dte_shrink` is
+route-9). The rule is now narrowed to double spacing ahead of the
+router, and the first pass then left 36,635 violations, none of that
+kind, against route-4's 41,450 (run route-10, stopped for time). The second revision `dte_shrink` is
 scripted and was tried to global route (runs shrink-fp-1 to shrink-fp-3). On that netlist, with the
 rows above and the channels between the top macros blocked for global placement, it routes globally
 without overflow (run shrink-fp-3), and has not been routed in detail. The hand-off
