@@ -335,7 +335,8 @@ $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view
 # Each check must fail once on a planted fault: a late and an early model
 # arc 20 ps long, and an SDC with a source line and one input delay 20 ps
 # long.
-views-selftest: $(VIEW_WORK)/model_ss/block.table $(VIEW_WORK)/sdc_func_ss/project.table
+views-selftest: $(VIEW_WORK)/model_ss/block.table $(VIEW_WORK)/sdc_func_ss/project.table \
+                $(VIEW)_ss_late.lib $(VIEW)_ss_early.lib $(VIEW)_func.sdc
 	$(call view_step,DTE_SELFTEST=1 DTE_SIDE=model DTE_CORNER=ss DTE_TABLE=$(VIEW_WORK)/model_ss/block.table \
 	    DTE_LATE=$(VIEW)_ss_late.lib DTE_EARLY=$(VIEW)_ss_early.lib \
 	    $(MODEL_SESSION) scripts/check_view_model.tcl,$(VIEW_WORK)/selftest/model.log)

@@ -675,6 +675,12 @@ route option added) with an empty HOME: 10 passed, 0 failed, in 26 minutes.
 The later commits touch runs/, doc/, the README, signoff/pending and, in
 commit 9a9da89, the view steps and checks, which CI does not run.
 
+Run ci-12 is ``.ci/run`` in a fresh clone of commit 58287ec (the clock rule
+at legal widths, the held ECO route's freeing phases, the late and early
+timing models and the shrunk revision's blockages) with an empty HOME,
+alone on the machine: 10 passed, 0 failed, in 29 minutes. The commit after
+it lists the view self test's inputs, which CI does not run.
+
 Run views-b3 is ``make views`` (8 min 54 s, 3 jobs) and ``make views-check``
 in the main checkout on the route-4 layout, after the view steps and checks
 were given one shared Liberty loader (commit 9a9da89). It gives the figures

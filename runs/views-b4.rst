@@ -103,6 +103,11 @@ it passes with a largest difference of 0.31 ps. With 4 fF, a load point of the t
 difference is 0.00 ps, so the differences at 5 and 12 fF are those of the interpolation between load
 points.
 
+Run views-b5 started the self test from an empty views folder on the same layout, after the view
+tables and models were given temporary names until complete. It stopped at the model side for want of
+the SS models, which the target did not list among its inputs. With the models and the functional
+SDC listed, the second start built them and both self tests passed with the figures above.
+
 5 Not run
 =========
 
