@@ -87,8 +87,13 @@ ECO_FINAL_INPUTS = $(ECO_RESULTS)/5_route.odb flow/config.mk@Final\ report \
 .PHONY: FORCE
 FORCE:
 
-$(STAMPS)/%.sum $(ECO_STAMPS)/%.sum: FORCE
-	@$(STAMP) $@ $($(shell echo $* | tr a-z A-Z)_INPUTS)
+# One rule for each folder: a pattern rule with two targets would be taken
+# to write both stamps of a stem in one call.
+stamp_inputs = $($(shell echo $(1) | tr a-z A-Z)_INPUTS)
+$(STAMPS)/%.sum: FORCE
+	@$(STAMP) $@ $(call stamp_inputs,$*)
+$(ECO_STAMPS)/%.sum: FORCE
+	@$(STAMP) $@ $(call stamp_inputs,$*)
 
 $(STAMPS)/floorplan.sum: $(FLOW_RESULTS)/1_synth.odb
 $(STAMPS)/place.sum:     $(FLOW_RESULTS)/2_floorplan.odb
