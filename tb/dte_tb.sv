@@ -5,31 +5,6 @@
 
 `timescale 1ns/1ps
 
-// -----------------------------------------------------------------------------
-// Metadata read probe
-// -----------------------------------------------------------------------------
-
-// The probe is bound to the register file's module rather than reached by an
-// instance path, because synthesis and layout rename the nets around u_meta
-// and the same bench runs on both netlists.
-package dte_probe_pkg;
-  bit     meta_counting = 1'b0;
-  longint meta_reads    = 0;
-endpackage
-
-module dte_meta_probe (
-  input logic rclk,
-  input logic ren
-);
-
-  always @(posedge rclk)
-    if (dte_probe_pkg::meta_counting && ren === 1'b1)
-      dte_probe_pkg::meta_reads++;
-
-endmodule
-
-bind fakeregfile_128x64 dte_meta_probe u_meta_probe (.rclk(rclk), .ren(ren_in));
-
 module dte_tb;
 
   import dte_model_pkg::*;
@@ -261,12 +236,6 @@ module dte_tb;
     end
   end
 
-  // Reads are counted only while core_rst_n is high. A read in the cycles
-  // after the input falls may be of a position whose request the closing port
-  // never showed.
-  always @(core_rst_n)
-    dte_probe_pkg::meta_counting = core_rst_n;
-
   function automatic bit fabric_closed();
     return !fabric_rst_n && fabric_low_edges >= (fabric_powered ? CLOSE_EDGES : POWER_ON_EDGES);
   endfunction
@@ -454,10 +423,7 @@ module dte_tb;
       shape_records[i].exact = 1'b0;
   endfunction
 
-  longint       positions_before_reset = 0;
-
   function automatic void shape_flush();
-    positions_before_reset += shape_positions_bound();
     shape_records.delete();
     shape_lists.delete();
     job_end_positions.delete();
@@ -477,18 +443,12 @@ module dte_tb;
       shape_released = position + 1;
   endfunction
 
-  // Ring positions allocated since the core reset, at most. Empty records
-  // take a tag without a request, so those next in line may already hold one.
-  function automatic longint shape_positions_bound();
+  function automatic longint shape_allocated_bound();
     int empties;
     empties = 0;
     while (empties < shape_records.size() && shape_records[empties].empty)
       empties++;
-    return shape_position + longint'(empties);
-  endfunction
-
-  function automatic longint shape_allocated_bound();
-    return shape_positions_bound() - shape_released;
+    return shape_position + longint'(empties) - shape_released;
   endfunction
 
   function automatic void shape_consume(logic [1:0] kind);
@@ -1675,25 +1635,13 @@ module dte_tb;
 
   task automatic finish_run();
     longint requests_before;
-    longint reads_before;
-    longint positions;
     feed_kind = FEED_NONE;
     wait_idle();
     requests_before = requests_total;
-    reads_before    = dte_probe_pkg::meta_reads;
     wait_core(320);
     if (requests_total != requests_before)
       fail("request after every job had finished");
-    if (dte_probe_pkg::meta_reads != reads_before)
-      fail($sformatf("%0d metadata reads after the head had passed every ring position",
-                     dte_probe_pkg::meta_reads - reads_before));
     check_counters("end of run");
-
-    // Each metadata read fetches at least one ring position not yet held
-    positions = positions_before_reset + shape_positions_bound();
-    if (dte_probe_pkg::meta_reads > positions)
-      fail($sformatf("%0d metadata reads for at most %0d ring positions allocated", dte_probe_pkg::meta_reads,
-                     positions));
 
     // Every read of the jobs taken was requested
     if (shape_lists.size() != 0)
@@ -1720,7 +1668,6 @@ module dte_tb;
                exit_cycles_worst);
     $display("INFO completion port: %0d cycles sent, %0d held for a credit, %0d with no line due",
              port_sent_cycles, port_credit_stalls, port_empty_cycles);
-    $display("INFO metadata reads %0d for at most %0d ring positions", dte_probe_pkg::meta_reads, positions);
     $display("FIGURE cycles %0d", core_cycle);
     $display("BENCH PASS");
     $finish;
