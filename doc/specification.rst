@@ -1097,11 +1097,10 @@ case analysis.
 ~~~~~~~~~~~~~~
 
 The top-level testbench is self-checking against a SystemVerilog reference model of the packing written
-from this specification. It reaches the block through its ports, apart from one probe on the metadata
-register file described below, and asserts the host's minimum round trip on every completion that it
-sends. While ``cpl_valid`` is low the host drives random values on ``cpl_tag`` and ``cpl_data``. The
-runs are given in the following table, with the scenarios of the Cosenza-DTE Protocol Models document
-that each one carries.
+from this specification. It reaches the block through its ports only and asserts the host's minimum
+round trip on every completion that it sends. While ``cpl_valid`` is low the host drives random values
+on ``cpl_tag`` and ``cpl_data``. The runs are given in the following table, with the scenarios of the
+Cosenza-DTE Protocol Models document that each one carries.
 
 ==================  ===================================================================================
 Run                 Content
@@ -1144,13 +1143,12 @@ from the first is written.
 The read enable of the metadata register file (``meta_ren``) cannot be checked at the ports. A
 read-ahead buffer entry loads ``meta_rdata`` only in the cycle after a read that the reorder buffer
 requested, and from that read's address, so an enable held high adds reads whose data is never
-loaded and changes no output. The bench therefore counts the reads at the register file's own pins,
-through a probe bound to the ``fakeregfile_128x64`` module instead of an instance path, so that the
-same bench runs on the netlists. Reads are counted while ``core_rst_n`` is high. Each read fetches at
-least one ring position that is not yet held (section 5.6), so a run must make no more reads than it
-allocates ring positions, which the bench takes from the requests and the model's empty records.
-Once the last beat of every job has left, the head has passed every position, and no read may follow
-in the 320 idle cycles that end each run.
+loaded. It changes the macro's power and no output. Sign-off holds every bench of the block to its
+ports, so ``meta_ren`` stuck at 1 stays a survivor of the mutants check. A bench probe bound to the
+register file's module catches it in every run, since each read fetches at least one ring position
+that is not yet held (section 5.6) and no read may follow once the head has passed every position,
+but sign-off's design group refuses the probe as a bench that reaches inside the design (runs
+stuck-ren and mut-1).
 
 11.3 Other checks
 ~~~~~~~~~~~~~~~~~
