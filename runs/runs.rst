@@ -604,6 +604,44 @@ exclusion. The lines not reached are the increment of a counter's high half
 (``rtl/dte_counters.sv`` lines 92 and 93, the else branch at line 90), since
 no run counts an event past 65,535.
 
+Run stuck-ren built the bench of commit b05f9b8, whose probe bound to
+``fakeregfile_128x64`` counts the metadata register file's reads, on a copy
+of ``rtl/dte_rob.sv`` in the build folder with ``meta_ren`` held at 1. The
+bench holds a run to no read in its 320 idle closing cycles and to no more
+reads than ring positions allocated. All 12 runs failed on the first rule,
+for example::
+
+    BENCH FAIL 320 metadata reads after the head had passed every ring position (test jobs16, core cycle 6171, 5480292)
+
+with 319 reads in the errors and ahb runs. On the real RTL the 12 runs
+passed in 7.3 s (7.0 s without the probe), with 832 to 34,928 reads against
+bounds of 3,600 to 66,423 positions. The second rule was not seen to fail
+alone, since the first ends every run of the mutant.
+
+Run mut-1 is ``signoff run --only lock,design,bench,coverage,mutants`` on
+that bench, at 3 cores in 6 min 28 s. Its mutants group caught all 30,
+``meta_ren`` stuck at 1 by the jobs16 run, but its design group failed::
+
+    fail bench/inside: 1 places where the bench reaches inside the design: tb/dte_tb.sv:31 bind fakeregfile_128x64
+
+The probe was therefore removed (commit 04e65da). Run mut-2 is the same
+command on the ports-only bench of that commit, in 6 min 41 s, and all five
+groups pass.
+The two runs are compared in the following table.
+
+==========================  ==========================  ==========================
+Check                       mut-1 (probe)               mut-2 (ports only)
+==========================  ==========================  ==========================
+Design                      13 of 14, bench/inside      14 of 14
+Bench                       16 of 16                    16 of 16
+Lines, branches             1097 of 1097, 451 of 451    1097 of 1097, 451 of 451
+Mutants, all                30 of 30                    29 of 30
+Mutants, control logic      20 of 20                    20 of 20
+==========================  ==========================  ==========================
+
+Both runs drew the same 30 mutants, and the survivor of mut-2 is again
+``meta_ren`` stuck at 1 (Cosenza-DTE Specification, section 11.2).
+
 Run views-b1 is ``make views LAYOUT_VARIANT=base`` at commit e65360b on the
 routed base layout: GDS, netlist, SDC, abstract LEF, and Liberty and SPEF
 for SS and FF, each Liberty written in an OpenROAD session with only its own
