@@ -642,6 +642,12 @@ Mutants, control logic      20 of 20                    20 of 20
 Both runs drew the same 30 mutants, and the survivor of mut-2 is again
 ``meta_ren`` stuck at 1 (Cosenza-DTE Specification, section 11.2).
 
+Run mut-3 is ``signoff run --only mutants`` on the same bench with the
+configuration's patience raised from 4 to 16 in a scratch copy, to let the
+equivalence proof of the survivor finish. The proof ran under the same
+20 s CPU limit as in mut-2 and again left no verdict, so the survivor
+stayed (185 s). The patience setting was not kept.
+
 Run views-b1 is ``make views LAYOUT_VARIANT=base`` at commit e65360b on the
 routed base layout: GDS, netlist, SDC, abstract LEF, and Liberty and SPEF
 for SS and FF, each Liberty written in an OpenROAD session with only its own
