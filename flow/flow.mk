@@ -356,7 +356,7 @@ views-selftest: $(VIEW_WORK)/model_ss/block.table $(VIEW_WORK)/sdc_func_ss/proje
 
 .PHONY: check-place check-floorplan check-floorplan-selftest check-floorplan-final \
         check-floorplan-final-selftest check-clocks check-clocks-selftest check-vt check-vt-selftest \
-        scan-shift scan-shift-selftest layout-checks
+        scan-shift scan-shift-selftest layout-checks corner-slack
 
 # FLOORPLAN_TARGETS sets a variant's own utilization and strip targets.
 FLOORPLAN_TARGETS ?=
@@ -400,6 +400,11 @@ scan-shift:
 
 scan-shift-selftest:
 	$(SCAN_SHIFT) --selftest
+
+# The final report clamps slack at zero. This prints it whole for each of
+# the flow's corners, to compare with sign-off's figures.
+corner-slack:
+	$(call orfs,$(LAYOUT_VARIANT)) run RUN_SCRIPT=$(CURDIR)/scripts/corner_slack.tcl RUN_LOG_NAME_STEM=corner_slack
 
 # Every check runs, and the target fails at the end if any of them failed.
 layout-checks:
