@@ -774,7 +774,9 @@ those layers (0.024 um or 0.120 um and up on M4 and M5, 0.032 um or 0.160 um and
 and a double-width wire met the vias in non-rectangular shapes that the detailed router did not clear
 (runs route-8 and route-9). Ahead of the detailed router the rule is therefore narrowed to each
 layer's own width with double spacing, and the leaf nets, which drive register, gate and SRAM clock
-pins, lose it. The trunk nets keep it.
+pins, lose it. The trunk nets keep it. On the routed base layout 23 core and 4 fabric tree pins
+are over 60 ps at typical, the worst at the input of a clone that the tree builder placed after a
+long wire (115.6 ps, run layout-checks-b11).
 
 The tree builder keeps its own sink clustering. Explicit leaf clusters of 16 sinks within 20 um, macro
 clusters of 4 within 40 um and 80 um between trunk buffers took the insertion delay down by 60 ps but
@@ -1003,6 +1005,9 @@ The read data and completion wires of each macro channel fan out into the band a
 mouth, where the guides of run grt-7 fill 0.47 to 0.51 of the M2 to M4 tracks, against 0.22 to 0.38 in
 the rest of the logic. A soft placement blockage 8 um deep spans each channel's mouth at both macro
 rows, so global placement leaves it free, while repair and hold buffers can still be placed there.
+
+With these settings the base's detailed route was clean after seven passes in 2 h 51 min at 12
+threads and a peak of 45.8 GB, with 36,635 violations after the first pass (run route-11).
 
 
 10 Timing
