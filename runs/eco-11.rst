@@ -44,7 +44,32 @@ repair restores with 683 buffers. The slew column counts pins at both
 corners. The repair found 13 nets with slew violations on its estimate
 and 21 pins are left over 0.32 ns on the edited nets' wire loads.
 
-3 Not checked
+3 Held route (eco-route-11)
+==========================
+
+``make build/flow/results/asap7/dte/eco/5_route.odb`` ran the ECO's held
+route at 12 threads after signoff-b11 had ended. ``eco_hold.py`` kept
+123,879 nets as special wiring (2,259,810 shapes) and left 1,596 nets to
+route. The first phase's passes left 934, 89, 35, 15, 14, 14, 7, 7 and 7
+violations, the last seven all on M2 (3 end-of-line keep-outs, 2 shorts,
+1 end-of-line and 1 spacing), in 23 min 55 s of routing and 4 h 3 min of
+CPU time at a peak of 37.7 GB, against 3 h 04 min and 47.8 GB for the
+whole-die route of route-4. The router then crashed while writing its
+result back to the database::
+
+    [INFO DRT-0267] cpu time = 04:03:23, elapsed time = 00:23:55, memory = 34593.84 (MB), peak = 37679.86 (MB)
+    Signal 11 received
+     2# odb::dbITerm::setAccessPoint(odb::dbMPin*, odb::dbAccessPoint*) in /usr/local/bin/openroad.bin
+     3# drt::io::Writer::updateDbAccessPoints(odb::dbBlock*, odb::dbTech*) in /usr/local/bin/openroad.bin
+
+so the phase wrote no database, ``eco_free.py`` never ran and the stage
+failed after 28 min 22 s (38.6 GB). The crash is in the router's update of
+the pin access points, at the end of a route in which most instance pins
+belong to nets held as special wiring. Run route-7 was stopped before that
+point, so this is the first time the held route reached its end. The cause
+inside the router was not read, since its source is not on the machine.
+
+4 Not checked
 =============
 
 The repair is timed on extracted wires for the nets that the ECO left
