@@ -60,8 +60,10 @@ clock pins (run layout-checks-b11). `runs/signoff.csv` still holds the
 figures of signoff-w6, the ECO layout of the older RTL of commit eb83071.
 
 The ECO round on the new layout (run eco-11) met setup and hold on its
-estimate with 683 hold buffers and split 12 clock nets, and routes the
-1,596 changed nets around the others held as fixed wiring. The second
+estimate with 683 hold buffers and split 12 clock nets. Its held route
+took the 1,596 changed nets to 7 violations in 24 minutes around the
+others held as fixed wiring, and the router then crashed while writing
+its pin access points back, so no ECO layout exists (run eco-route-11). The second
 revision `dte_shrink` is scripted and was tried to global route (runs
 shrink-fp-1 to shrink-fp-3). With the rows above and the channels between
 the top macros blocked for global placement, it routes globally without
@@ -80,7 +82,7 @@ Each open item is a row of `signoff/pending` with its figure:
 |---|---|
 | `dte:slack`, `dte:electrical`, `dte:clocks` | hold, slew and clock-pin slew of the routed base layout (signoff-b11) |
 | `clock_checks` | 23 core and 4 fabric tree pins over 60 ps at typical (own check, layout-checks-b11) |
-| `eco_stage` | no ECO round under 45 minutes; the held route with freeing phases has not run as a stage |
+| `eco_stage` | no ECO round under 45 minutes; the held route crashed in the router's write-back on its first run as a stage |
 | `jobs16_rate`, `adjacent_rate`, `small_block_rate` | rates under target |
 | `second_revision` | global route without overflow, slews and one fabric port register open, not routed in detail (shrink-fp-3) |
 | `dte_shrink:frozen:logic` | frozen logic against rebuilt scan chains, which cannot both hold |
