@@ -10,9 +10,10 @@ Timing is core_clk at the SS corner (setup) and the FF corner (hold), with the
 parasitics of the stage. Area is the standard-cell area without taps; the
 macros add 15,842 um2. A dash means the figure does not exist at that stage.
 The layout runs from place-4 to signoff-w1 are of the frozen RTL of commit
-ede7b5a, those from place-6 to eco-4 of the RTL of commit c4e6586, and those
-from place-7 on of the RTL of commit eb83071 (Cosenza-DTE Changes after RTL
-Freeze, section 1).
+ede7b5a, those from place-6 to eco-4 of the RTL of commit c4e6586, those
+from place-7 to route-7 of the RTL of commit eb83071, and those from synth-8
+on of the RTL of commit a67d4f7 (Cosenza-DTE Changes after RTL Freeze,
+section 1).
 
 .. list-table::
    :header-rows: 1
@@ -527,6 +528,36 @@ Freeze, section 1).
      - 36,635 after pass 0
      - -
      - route-10
+   * - route-11, final-11
+     - d12f2b2 (layout of grt-9, global route run again)
+     - detailed route clean in seven passes, 2 h 51 min at 12 threads; final report
+     - +12.9
+     - 0
+     - -5.6
+     - 0
+     - 0
+     - 19,010
+     - route-11
+   * - signoff-b11
+     - e2c8604 (layout of route-11)
+     - whole sign-off without --record, 25 groups pass, slack, electrical and clocks open
+     - +12.9
+     - 0
+     - -5.6
+     - -
+     - 0
+     - 19,010
+     - signoff-b11
+   * - eco-11, eco-route-11
+     - e2c8604 (layout of route-11)
+     - ECO repair met setup and hold on its estimate; held route to 7 violations, then a router crash, no database
+     - met (estimate)
+     - 0 (estimate)
+     - met (estimate)
+     - -
+     - 7 (not written)
+     - -
+     - eco-11
    * - shrink-fp-2
      - 85bfcbd (RTL a67d4f7, synthesis of synth-8)
      - shrunk revision at 4 threads, channel mouths blocked as in the base; global route without overflow after 28 extra iterations, stopped in its repair
@@ -551,38 +582,27 @@ Freeze, section 1).
 2 Current layout
 ================
 
-The current layout is of the RTL of commit eb83071 on the outline fixed at
-RTL freeze. It was synthesized, placed, clock-treed, routed and written to
-GDS from an empty build folder by ``make synth``, ``make grt`` and ``make
-final`` (runs synth-7 to final-3), and run signoff-w5 judged it whole. The
-ECO then repaired the extracted routed database (run eco-6, flow of commit
-e2b3ad4). One ``make signoff SIGNOFF_FLAGS=--record`` ran the ECO's
-detailed route, the final report, the GDS, the hand-off views, the whole
-sign-off (both modes, every group) and the project's layout checks on that
-layout (runs route-4, final-4 and signoff-w6), and wrote
+The newest layout is the routed base layout of the RTL of commit a67d4f7
+with the flow of runs place-8 to route-11. Its stages ran as separate make
+commands on one build folder: synthesis to global route from an empty
+folder (runs synth-8 to grt-9), the detailed route and fill (route-11,
+which ran the global route again because a comment in its script had
+changed) and the final report (final-11). Run signoff-w6's ECO layout of
+the older RTL of commit eb83071 is the one whose figures stand in
 ``runs/signoff.csv``.
 
-In run signoff-w6, 25 groups pass, among them gatesim, equiv, rtl,
-structure, crossings, placement, macros, grid, routing, LVS, DRC, power
-(148.4 mW), IR drop (1.52%), parasitics, corners and the SDC checks. The
-slack, electrical and clocks groups are open, each far smaller than in run
-signoff-w5 before the ECO (run signoff-w6, section 3). The hold miss is at
-a register whose clock pin ends a long leaf net, and port skew is met for
-both clocks at every corner because the ECO moved the late fabric port
-register. The flow's own final report read setup and hold met on the same
-layout (run final-4), while sign-off's extraction reads the misses.
+In run signoff-b11 (without ``--record``) the new layout passes 25 groups,
+setup is met at every corner (+12.9 ps at SS), and the slack, electrical
+and clocks groups are open with hold -5.6 ps at FF on 5 endpoints, 37 slew
+pins over 0.32 ns at SS and 16 register clock pins over 60 ps at TT. The
+flow's timer reads the same slack within 3.2 ps at SS and FF. The
+project's clock check fails on 23 core and 4 fabric tree pins at typical,
+and the other layout checks pass (run layout-checks-b11).
 
-The hand-off views (GDS, netlist, SDC, abstract LEF, Liberty at SS and FF,
-and SPEF) were built from the routed ECO layout by the ``make signoff`` of
-run signoff-w6, each Liberty in an OpenROAD session with only its own
-corner loaded. They are not committed. The SPEF of both corners is the same
-file, the flow's one extraction, and sign-off extracts its own.
-
-Closing the open groups takes a second ECO round on this layout (about
-3.5 h, mostly its detailed route), which has not run. Nor has ``make
-signoff`` run from an empty build folder in one command (about 8 h), since
-the stages before the ECO came from the earlier make runs synth-7 to
-final-3, up to date by their content stamps.
+The ECO repair on it met setup and hold on its estimate (run eco-11), but
+its held route crashed in the router's write-back after 24 minutes at 7
+violations (run eco-route-11), so there is no ECO layout of the new RTL,
+and no hand-off views were built from the new layout.
 
 3 Other runs
 ============
