@@ -100,4 +100,12 @@ The ECO's clock edit splits such nets on the extracted wires (eco-11).
 
 The views of this layout were not built, and the four-state check was not
 run on it. The clock check's fabric miss at ``u_fabric_reset_sync.release_meta``
-is on a net that the ECO's split list of eco-11 does not name.
+is on a net that the ECO's split list of eco-11 does not name. The final
+netlist shows why: the synchronizer's two flops (``p1`` and
+``release_meta``) share ``net20730``, which the repair's wire buffer
+``wire20731`` drives from ``clknet_4_8_0_fabric_clk_regs``, and the ECO's
+split moves the farther half of a net's loads only when that half holds two
+or more, so a net with two loads is never split. A clone beside the two
+flops would leave the same wire at its own input, so the fix lies in where
+the flops stand, at the south edge beside their scan input (as in run
+shrink-fp-3). It has not been made.
