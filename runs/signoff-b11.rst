@@ -105,7 +105,8 @@ netlist shows why: the synchronizer's two flops (``p1`` and
 ``release_meta``) share ``net20730``, which the repair's wire buffer
 ``wire20731`` drives from ``clknet_4_8_0_fabric_clk_regs``, and the ECO's
 split moves the farther half of a net's loads only when that half holds two
-or more, so a net with two loads is never split. A clone beside the two
-flops would leave the same wire at its own input, so the fix lies in where
-the flops stand, at the south edge beside their scan input (as in run
-shrink-fp-3). It has not been made.
+or more, so a net with two loads is never split. The buffer stands at (189.7,
+106.1 um), ``p1`` at (179.2, 57.0 um) and ``release_meta`` at the south
+edge at (162.1, 3.5 um), 130 um of Manhattan distance from it. A clone
+beside ``release_meta`` would leave the same wire at its own input, so the
+fix lies in where the flops stand. It has not been made.
