@@ -25,7 +25,7 @@ RTL        Layout and sign-off runs                  Change
 ede7b5a    place-4 to signoff-w1                     RTL freeze
 c4e6586    place-6 to signoff-w4, and eco-4          Section 2
 eb83071    place-7 to signoff-w6, eco-7 to route-7   Section 3
-a67d4f7    synth-8 to grt-9                          Section 4
+a67d4f7    synth-8 to signoff-b11, eco-11            Section 4
 =========  ========================================  ========================
 
 
@@ -112,3 +112,6 @@ Branch coverage             451 of 451                                 function-
 Mutants                     29 of 30, the same survivor                function-fill
 CI                          10 passed, 0 failed, 24 minutes            ci-10
 ==========================  =========================================  ==============
+
+On the routed layout of this RTL (run signoff-b11) the fill-level path is no longer among the worst,
+and setup is met at every corner with +12.9 ps at SS.
