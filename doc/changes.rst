@@ -113,5 +113,5 @@ Mutants                     29 of 30, the same survivor                function-
 CI                          10 passed, 0 failed, 24 minutes            ci-10
 ==========================  =========================================  ==============
 
-On the routed layout of this RTL (run signoff-b11) the fill-level path is no longer among the worst,
-and setup is met at every corner with +12.9 ps at SS.
+On the routed layout of this RTL (run signoff-b11) setup is met at every corner. The worst setup
+path, at +12.9 ps at SS, runs from ``u_packer.pass_start[0]`` to ``u_packer.rotate_data[6]``.
