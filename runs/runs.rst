@@ -721,6 +721,11 @@ signoff-w5) with an empty HOME, run beside the ECO repair of run eco-5:
 10 passed, 0 failed, in 28 minutes. The commits after it up to the ECO
 edits of commit e2b3ad4 touch only runs/, the README and signoff/pending.
 
+Run ci-13 is ``.ci/run`` in a fresh clone of commit f004f8e (the split
+stamp rules and ``make corner-slack``) with an empty HOME, alone on the
+machine: 10 passed, 0 failed, in 24 minutes. The later commits touch only
+runs/, doc/, the README and signoff/pending.
+
 Run ci-9 is ``.ci/run`` in a fresh clone of commit 101ef13 (the ECO's new
 edits and the records of runs eco-6, route-4 and signoff-w6) with an empty
 HOME, run after the sign-off of run signoff-w6 ended: 10 passed, 0 failed,

@@ -101,8 +101,8 @@ The test command is `make ci`, which the CI script `.ci/run` runs. It runs
 Verilator lint, `signoff run --only lock,design,bench,coverage,mutants`, the
 four-state check, the flow through placement with its checks, and `signoff
 run --early` on the placed database, then prints `ci: N passed, N failed`.
-In a fresh clone of commit 58287ec with an empty HOME it gave 10 passed, 0
-failed in 29 minutes (run ci-12).
+In a fresh clone of commit f004f8e with an empty HOME it gave 10 passed, 0
+failed in 24 minutes (run ci-13).
 
 Other targets are `make signoff` (every stage to the ECO's GDS and the
 views, then sign-off, the project's layout and view checks), `make bench`,
@@ -110,7 +110,7 @@ views, then sign-off, the project's layout and view checks), `make bench`,
 (GDS, netlist, abstract, pin file, late and early Liberty and SPEF at SS,
 TT and FF, and
 a standing-alone SDC for each mode; `REVISION` selects the revision),
-`make views-check`, `make layout-checks`, `make model` (the protocol
+`make views-check`, `make layout-checks`, `make corner-slack` (the flow's unclamped slack per corner), `make model` (the protocol
 models, outside CI), the shrunk revision's stages (`make shrink-floorplan`
 to `make shrink-signoff`) and the pin comparison of both revisions (`make
 pins`, `make pins-selftest`).
