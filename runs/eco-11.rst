@@ -59,8 +59,8 @@ result back to the database::
 
     [INFO DRT-0267] cpu time = 04:03:23, elapsed time = 00:23:55, memory = 34593.84 (MB), peak = 37679.86 (MB)
     Signal 11 received
-     2# odb::dbITerm::setAccessPoint(odb::dbMPin*, odb::dbAccessPoint*) in /usr/local/bin/openroad.bin
-     3# drt::io::Writer::updateDbAccessPoints(odb::dbBlock*, odb::dbTech*) in /usr/local/bin/openroad.bin
+     2# odb::dbITerm::setAccessPoint(odb::dbMPin*, odb::dbAccessPoint*)
+     3# drt::io::Writer::updateDbAccessPoints(odb::dbBlock*, odb::dbTech*)
 
 so the phase wrote no database, ``eco_free.py`` never ran and the stage
 failed after 28 min 22 s (38.6 GB). The crash is in the router's update of
