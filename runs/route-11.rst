@@ -6,7 +6,7 @@ Runs route-11 and final-11: the new RTL and flow routed and to GDS
 =======
 
 ``make route`` at commit d12f2b2, 12 threads for the detailed route, alone
-on the machine apart from a 3-core bench helper. The stage's content stamp
+on the machine apart from a 3-core testbench job. The stage's content stamp
 found the global route's inputs changed, because commit f57fa63 had
 edited a comment in ``flow/global_route.tcl`` after run grt-9, so the
 command first ran the global route again at 8 threads (33 min 9 s, 4.5
