@@ -22,15 +22,14 @@ STAMPS        = $(WORK_HOME)/stamps/$(FLOW_VARIANT)
 # its own extracted wires: the first round times the nets that it edits
 # with a wire load without resistance, and its routed layout read hold
 # -69.8 ps and setup -23.6 ps at SS where its estimate read both met (run
-# eco-14). It is not yet the default: its route left 221 nets without
-# guides unrouted, since the first round's holding step had cleared their
-# guides (run eco-15), which eco_restore.py now copies back.
+# eco-14). The second round's layout read hold -8.7 ps and setup -31.4 ps
+# at SS (runs eco-17 and signoff-e17).
 ECO2_VARIANT ?= $(ECO_VARIANT)2
 
-# The views and layout checks read the first ECO round's layout.
+# The views, layout checks and sign-off read the second ECO round's layout.
 # LAYOUT_VARIANT=base points them at the routed base layout, and
-# LAYOUT_VARIANT=eco2 at the second round's.
-LAYOUT_VARIANT ?= $(ECO_VARIANT)
+# LAYOUT_VARIANT=eco at the first round's.
+LAYOUT_VARIANT ?= $(ECO2_VARIANT)
 LAYOUT_RESULTS  = $(WORK_HOME)/results/asap7/dte/$(LAYOUT_VARIANT)
 LAYOUT_REPORTS  = $(WORK_HOME)/reports/asap7/dte/$(LAYOUT_VARIANT)
 
@@ -452,7 +451,7 @@ layout-checks:
 SIGNOFF_FLAGS ?=
 SIGNOFF_OUT   ?= build/signoff/dte
 
-signoff: eco views
+signoff: eco2 views
 	@status=0; \
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory layout-checks || status=1; \
@@ -495,7 +494,7 @@ shrink-check-floorplan:
 
 # The base's final layout comes first, since the shrunk revision copies it
 # and is compared with it. Both sign-off runs and the pin comparison always run.
-shrink-signoff: eco
+shrink-signoff: eco2
 	@status=0; \
 	$(SHRINK) signoff SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)' || status=1; \
 	$(MAKE) --no-print-directory pins || status=1; \
@@ -509,7 +508,7 @@ shrink-signoff: eco
 # move that the frozen outline does not allow. The report goes with the
 # release.
 PINS_BASE_ODB   ?= $(FINAL_ODB)
-PINS_SHRINK_ODB ?= $(WORK_HOME)/results/asap7/dte/shrink_eco/6_final.odb
+PINS_SHRINK_ODB ?= $(WORK_HOME)/results/asap7/dte/shrink_eco2/6_final.odb
 PINS_REPORT     ?= $(CURDIR)/build/pins/pin_comparison.rpt
 
 COMPARE_PINS = DTE_BASE_ODB=$(PINS_BASE_ODB) DTE_SHRINK_ODB=$(PINS_SHRINK_ODB) \

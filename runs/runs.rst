@@ -618,6 +618,26 @@ section 1).
      - 0 (router)
      - -
      - eco-16
+   * - eco-17
+     - 2a96d47 (layout of eco-14 and eco-16)
+     - second ECO round routed: repair as eco-15, held route in 28 min 31 s (two phases), final report; 47 min in all
+     - -31.4
+     - -0.099
+     - -10.2 (FF); -8.7 at SS
+     - -
+     - 0 (router); 381 in sign-off
+     - 19,152
+     - eco-17
+   * - signoff-e17
+     - 2a96d47 (layout of eco-17)
+     - whole sign-off with --record: 24 groups pass; routing, drc, slack and clocks open
+     - -31.4
+     - -0.099
+     - -10.2 (FF)
+     - -
+     - 381 router rules, 109 DRC
+     - 19,152
+     - signoff-e17
    * - shrink-fp-2
      - 85bfcbd (RTL a67d4f7, synthesis of synth-8)
      - shrunk revision at 4 threads, channel mouths blocked as in the base; global route without overflow after 28 extra iterations, stopped in its repair
@@ -644,23 +664,23 @@ section 1).
 
 The newest layout is the routed base layout of the RTL of commit a67d4f7
 (runs synth-8 to grt-9, route-11 and final-11, each stage a separate make
-command on one build folder) after the first ECO round (run eco-14:
-repair at commit 5e636e2, held route and final report at commit ce5ea1f).
-Its whole sign-off with ``--record`` (run signoff-e14) passes 23 groups;
-slack (setup -23.6 ps, hold -69.8 ps at SS) and clocks (port skew, one
-clock-pin slew) are open, routing and drc fail on 287 router rule and 75
-DRC corner spacings between held and newly routed nets, and electrical
-fails only on its pending row, under which nothing fails. Its figures
-stand in ``runs/signoff.csv``. The project's clock check fails on 7 core
-tree pins and the other layout checks pass (run layout-checks-e14); its
-views are built and their checks pass (runs views-e14 and
-views-check-e14). The routed layout before the ECO (signoff-b11) had setup
-met, hold -5.6 ps at FF, 37 slew pins and 16 clock pins over, and no
-routing or DRC violation.
+command on one build folder) after two ECO rounds: the first of run eco-14
+(routed again as eco-16) and the second of run eco-17, the second reading
+the first's extracted wires. Its whole sign-off with ``--record`` (run
+signoff-e17) passes 24 groups and leaves four open: slack (setup -31.4 ps
+at SS on 4 endpoints, hold -8.7 ps at SS and -10.2 ps at FF), clocks (9
+port registers over the skew limit at SS), routing (381 router rule
+violations) and drc (107 corner spacings and 2 M4 spacings), the last two
+between held and newly routed nets of either round. Its figures stand in
+``runs/signoff.csv``. Sign-off, the views and the layout checks read this
+layout by default (``LAYOUT_VARIANT`` and the configuration's ``layout``
+are ``eco2``). The first round's layout (signoff-e14) had hold -69.8 ps
+at SS and 287 router rule violations; the routed layout before the ECO
+(signoff-b11) had setup met, hold -5.6 ps at FF, 37 slew pins and 16
+clock pins over, and no routing or DRC violation.
 
-The second ECO round (run eco-15) has no routed layout. The picture of the
-first round's layout, ``runs/eco-14.png``, is the final report's routing
-picture of run eco-14, copied unchanged.
+The picture, ``runs/eco-17.png``, is the final report's routing picture
+of run eco-17, copied unchanged; ``runs/eco-14.png`` is the first round's.
 
 3 Other runs
 ============
@@ -812,8 +832,24 @@ written, read and attached again kept its length (eco-14, section 3); and
 a detailed route of the restored layout of eco-14 with every net as
 ordinary wiring, meant to repair the 287 violations, reported 0 violations
 at 20% of its first pass after 7 minutes at 40 GB and was stopped: at that
-rate its first pass alone would take about 35 minutes, and it had not
-counted one of the violations.
+rate its first pass alone would take about 35 minutes. The router adds a
+batch's violations to its count only when the batch ends, so the 0 at 20%
+did not show that it had missed them; the rule repair probe of eco-17
+(section 5 of its record) counted its first 169 at 30%.
+
+Run layout-checks-e17 is ``make layout-checks`` with the scripts of the
+commit that records it, on the second ECO round's layout of run eco-17
+(now the default), beside ``make views``. The floorplan check passes (52 chains, longest 483, 0 shapes on
+reserved tracks, 126,059 routed signal nets, none above M7), the SLVT share
+is 4.1% of 123,979 cells, and the scan shift simulation flushes all 52
+chains. The clock check passes the fabric clock at typical (worst 48.1 ps
+at ``wire20730/A``) and fails the core clock on 4 tree pins in both modes,
+the worst 115.4 ps at ``eco_clock_buffer_9736542/A``, the second round's
+buffer halfway from the request registers' gate copy (7 pins and 211.0 ps
+in layout-checks-e14).
+
+Run views-e17 is ``make -j3 views`` on the same layout (13 min 06 s, at
+most 3.9 GB a session), beside the layout checks.
 
 Run eco-16 is ``make eco`` at commit 993553a on the ECO database of run
 eco-14 (its repair stage did not run again, since its inputs were

@@ -7,10 +7,10 @@ include  = "signoff/dte.limits.toml"
 design   = "design.json"
 patience = 4
 
-# The ECO's database is signed off. '-D layout=base' judges the routed
-# database ahead of the ECO, '-D layout=eco2' the second ECO round's.
+# The second ECO round's database is signed off. '-D layout=base' judges
+# the routed database ahead of the ECO, '-D layout=eco' the first round's.
 [vars]
-layout = "eco"
+layout = "eco2"
 
 [files]
 synth = "build/flow/results/asap7/dte/base/1_2_yosys.v"
