@@ -26,6 +26,15 @@ STAMPS        = $(WORK_HOME)/stamps/$(FLOW_VARIANT)
 # at SS (runs eco-17 and signoff-e17).
 ECO2_VARIANT ?= $(ECO_VARIANT)2
 
+# With ECO_REPAIR_ROUNDS above 0 the restored route is checked tile by tile
+# with the router's own checker (eco_check.tcl), and the nets at its
+# markers between two signal nets are routed again around the others held,
+# up to that many times, before fill. The held route leaves such markers
+# between the nets that it routes and the held ones (runs signoff-e14 and
+# signoff-e17). The second round sets 2; the first round's layout, which
+# only the second round reads, goes without.
+ECO_REPAIR_ROUNDS ?= 0
+
 # The views, layout checks and sign-off read the second ECO round's layout.
 # LAYOUT_VARIANT=base points them at the routed base layout, and
 # LAYOUT_VARIANT=eco at the first round's.
@@ -91,6 +100,9 @@ ECO_INPUTS       = $(ECO_SOURCE)/6_final.odb $(ECO_SOURCE)/6_final.spef $(ECO_SO
 ECO_ROUTE_INPUTS = $(ECO_RESULTS)/5_1_grt.odb flow/config.mk@Routing flow/config.mk@ECO \
                    flow/eco_hold.py flow/eco_free.py flow/eco_route.tcl flow/eco_restore.py \
                    flow/wire_shapes.py
+ECO_REPAIR_INPUTS = $(ECO_RESULTS)/5_2_restored.odb \
+                   $(if $(filter-out 0,$(ECO_REPAIR_ROUNDS)),flow/eco_check.tcl flow/eco_hold.py \
+                       flow/eco_free.py flow/eco_route.tcl flow/eco_restore.py flow/wire_shapes.py)
 ECO_FINAL_INPUTS = $(ECO_RESULTS)/5_route.odb flow/config.mk@Final\ report \
                    flow/rc.tcl flow/final_report.tcl
 
@@ -115,6 +127,9 @@ $(STAMPS)/final.sum:     $(FLOW_RESULTS)/5_route.odb
 $(ECO_STAMPS)/eco.sum:       $(ECO_SOURCE)/6_final.odb
 $(ECO_STAMPS)/eco_route.sum: $(ECO_RESULTS)/5_1_grt.odb
 $(ECO_STAMPS)/eco_final.sum: $(ECO_RESULTS)/5_route.odb
+# The repair's stamp holds its number of rounds as well.
+$(ECO_STAMPS)/eco_repair.sum: $(ECO_RESULTS)/5_2_restored.odb FORCE
+	@DTE_STAMP_SETTINGS='$(FLOW_DONT_USE) $(FLOW_CORES) repair $(ECO_REPAIR_ROUNDS)' flow/stamp.sh $@ $(ECO_REPAIR_INPUTS)
 
 .PHONY: synth floorplan place cts grt route final eco eco2 views signoff adopt
 
@@ -190,7 +205,7 @@ $(FLOW_RESULTS)/6_final.gds: $(STAMPS)/final.sum
 eco: $(ECO_RESULTS)/6_final.gds
 eco2: eco
 	$(MAKE) --no-print-directory ECO_VARIANT=$(ECO2_VARIANT) ECO_SOURCE_VARIANT=$(ECO_VARIANT) \
-	    ECO2_VARIANT=$(ECO2_VARIANT) eco
+	    ECO2_VARIANT=$(ECO2_VARIANT) ECO_REPAIR_ROUNDS=2 eco
 $(ECO_RESULTS)/5_1_grt.odb: $(ECO_STAMPS)/eco.sum
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
 	cp $(FLOW_REPORTS)/scan_chains.rpt $(ECO_REPORTS)/scan_chains.rpt
@@ -210,8 +225,8 @@ eco_setting = $(shell sed -n 's/^export $(1) *= *//p' $(FLOW_CONFIG) flow/config
 ECO_ROUTE_MODE   := $(call eco_setting,DTE_ECO_ROUTE)
 ECO_ROUTE_PHASES := $(call eco_setting,DTE_ECO_ROUTE_PHASES)
 
-$(ECO_RESULTS)/5_route.odb: $(ECO_STAMPS)/eco_route.sum
 ifeq ($(ECO_ROUTE_MODE),held)
+$(ECO_RESULTS)/5_2_restored.odb: $(ECO_STAMPS)/eco_route.sum
 	rm -f $(ECO_RESULTS)/5_2_route.odb $(ECO_RESULTS)/5_2_routed.odb
 	openroad -python -no_init -no_splash -exit flow/eco_hold.py \
 	    $(ECO_RESULTS)/5_1_grt.odb $(ECO_RESULTS)/5_1_held.odb
@@ -235,10 +250,41 @@ ifeq ($(ECO_ROUTE_MODE),held)
 	test -f $(ECO_RESULTS)/5_2_routed.odb
 	openroad -python -no_init -no_splash -exit flow/eco_restore.py \
 	    $(ECO_RESULTS)/5_2_routed.odb $(ECO_RESULTS)/5_1_grt.odb $(ECO_RESULTS)/5_2_restored.odb
-	DTE_ECO_HELD_ODB=$(ECO_RESULTS)/5_2_restored.odb DTE_ECO_PHASE=restored \
+
+# Each repair round checks the route, holds every net again, frees the held
+# nets at the markers (eco_free.py, with the route as the guides' source),
+# routes them in one phase of eco_route.tcl and restores the rest. A round
+# whose check finds no marker, or whose markers free no net, ends the
+# repair. The antenna check, fill and the stage's result follow.
+$(ECO_RESULTS)/5_route.odb: $(ECO_STAMPS)/eco_repair.sum
+	cp $(ECO_RESULTS)/5_2_restored.odb $(ECO_RESULTS)/5_2_repaired.odb
+	for round in $$(seq 1 $(ECO_REPAIR_ROUNDS)); do \
+	    check=$(ECO_REPORTS)/5_route_check_$$round.rpt; \
+	    DTE_CHECK_ODB=$(ECO_RESULTS)/5_2_repaired.odb DTE_CHECK_REPORT=$$check NUM_CORES=$(ROUTE_CORES) \
+	        openroad -no_init -no_splash -exit flow/eco_check.tcl || exit 1; \
+	    grep -q '^violation type:' $$check || break; \
+	    openroad -python -no_init -no_splash -exit flow/eco_hold.py \
+	        $(ECO_RESULTS)/5_2_repaired.odb $(ECO_RESULTS)/5_2_rehold.odb || exit 1; \
+	    openroad -python -no_init -no_splash -exit flow/eco_free.py \
+	        $(ECO_RESULTS)/5_2_rehold.odb $$check $(ECO_RESULTS)/5_2_repaired.odb $(ECO_RESULTS)/5_2_refree.odb; \
+	    status=$$?; [ $$status -eq 3 ] && break; [ $$status -eq 0 ] || exit 1; \
+	    rm -f $(ECO_RESULTS)/5_2_routed.odb; \
+	    DTE_ECO_HELD_ODB=$(ECO_RESULTS)/5_2_refree.odb DTE_ECO_PHASE=$(ECO_ROUTE_PHASES) \
+	        $(call orfs,$(ECO_VARIANT)) NUM_CORES=$(ROUTE_CORES) run \
+	        RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_2_route_repair_$$round || exit 1; \
+	    openroad -python -no_init -no_splash -exit flow/eco_restore.py \
+	        $(ECO_RESULTS)/5_2_routed.odb $(ECO_RESULTS)/5_2_repaired.odb $(ECO_RESULTS)/5_2_repaired_next.odb || exit 1; \
+	    mv $(ECO_RESULTS)/5_2_repaired_next.odb $(ECO_RESULTS)/5_2_repaired.odb; \
+	done
+ifneq ($(ECO_REPAIR_ROUNDS),0)
+	DTE_CHECK_ODB=$(ECO_RESULTS)/5_2_repaired.odb DTE_CHECK_REPORT=$(ECO_REPORTS)/5_route_check.rpt NUM_CORES=$(ROUTE_CORES) \
+	    openroad -no_init -no_splash -exit flow/eco_check.tcl
+endif
+	DTE_ECO_HELD_ODB=$(ECO_RESULTS)/5_2_repaired.odb DTE_ECO_PHASE=restored \
 	    $(call orfs,$(ECO_VARIANT)) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_2_route_restored
 	$(call orfs,$(ECO_VARIANT)) NUM_CORES=$(ROUTE_CORES) do-5_3_fillcell do-5_route do-5_route.sdc
 else
+$(ECO_RESULTS)/5_route.odb: $(ECO_STAMPS)/eco_route.sum
 	$(call orfs,$(ECO_VARIANT)) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 endif
 
