@@ -49,7 +49,11 @@ proc clear_pin_access {block} {
             set slots [expr {max($slots, $slot)}]
         }
     }
-    if {$without == 0 || $with == 0} {
+    # DTE_ECO_CLEAR_ACCESS = 1 clears a complete catalog as well: the
+    # repair's route of run eco-17 crashed in the same write-back on a
+    # restored database whose cells all had access.
+    set forced [expr {[info exists ::env(DTE_ECO_CLEAR_ACCESS)] && $::env(DTE_ECO_CLEAR_ACCESS) eq "1"}]
+    if {($without == 0 || $with == 0) && !($forced && $with > 0)} {
         puts "eco_route: pin access of $with cells kept, $without without"
         return
     }

@@ -31,7 +31,7 @@ ECO2_VARIANT ?= $(ECO_VARIANT)2
 # markers between two signal nets are routed again around the others held,
 # up to that many times, before fill. The held route leaves such markers
 # between the nets that it routes and the held ones (runs signoff-e14 and
-# signoff-e17). The second round sets 2; the first round's layout, which
+# signoff-e17). The second round sets 1; the first round's layout, which
 # only the second round reads, goes without.
 ECO_REPAIR_ROUNDS ?= 0
 
@@ -205,7 +205,7 @@ $(FLOW_RESULTS)/6_final.gds: $(STAMPS)/final.sum
 eco: $(ECO_RESULTS)/6_final.gds
 eco2: eco
 	$(MAKE) --no-print-directory ECO_VARIANT=$(ECO2_VARIANT) ECO_SOURCE_VARIANT=$(ECO_VARIANT) \
-	    ECO2_VARIANT=$(ECO2_VARIANT) ECO_REPAIR_ROUNDS=2 eco
+	    ECO2_VARIANT=$(ECO2_VARIANT) ECO_REPAIR_ROUNDS=1 eco
 $(ECO_RESULTS)/5_1_grt.odb: $(ECO_STAMPS)/eco.sum
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
 	cp $(FLOW_REPORTS)/scan_chains.rpt $(ECO_REPORTS)/scan_chains.rpt
@@ -269,7 +269,7 @@ $(ECO_RESULTS)/5_route.odb: $(ECO_STAMPS)/eco_repair.sum
 	        $(ECO_RESULTS)/5_2_rehold.odb $$check $(ECO_RESULTS)/5_2_repaired.odb $(ECO_RESULTS)/5_2_refree.odb; \
 	    status=$$?; [ $$status -eq 3 ] && break; [ $$status -eq 0 ] || exit 1; \
 	    rm -f $(ECO_RESULTS)/5_2_routed.odb; \
-	    DTE_ECO_HELD_ODB=$(ECO_RESULTS)/5_2_refree.odb DTE_ECO_PHASE=$(ECO_ROUTE_PHASES) \
+	    DTE_ECO_HELD_ODB=$(ECO_RESULTS)/5_2_refree.odb DTE_ECO_PHASE=$(ECO_ROUTE_PHASES) DTE_ECO_CLEAR_ACCESS=1 \
 	        $(call orfs,$(ECO_VARIANT)) NUM_CORES=$(ROUTE_CORES) run \
 	        RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_2_route_repair_$$round || exit 1; \
 	    openroad -python -no_init -no_splash -exit flow/eco_restore.py \

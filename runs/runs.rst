@@ -849,7 +849,11 @@ buffer halfway from the request registers' gate copy (7 pins and 211.0 ps
 in layout-checks-e14).
 
 Run views-e17 is ``make -j3 views`` on the same layout (13 min 06 s, at
-most 3.9 GB a session), beside the layout checks.
+most 3.9 GB a session), beside the layout checks, and run views-check-e17
+is ``make views-check`` after it: the model check passes at every corner
+(1,440 ports within 5 ps of the block, largest difference 0.23 ps at SS),
+and the SDC check passes in both modes at every corner (largest difference
+1.917 ps, func at SS).
 
 Run eco-16 is ``make eco`` at commit 993553a on the ECO database of run
 eco-14 (its repair stage did not run again, since its inputs were

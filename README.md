@@ -7,77 +7,70 @@ length) pairs from host memory, merges the blocks into reads of one to four
 into a dense 512-bit stream. The block is implemented flat in ASAP7 at
 1.125 GHz with OpenROAD-flow-scripts, with eleven SRAM macros in two rows.
 
-<img src="runs/eco-14.png" width="480" alt="Routed layout">
+<img src="runs/eco-17.png" width="480" alt="Routed layout">
 
-*Routed base layout after the first ECO round (run eco-14).*
+*Routed base layout after the second ECO round (run eco-17).*
 
 ## 1 Targets and measured results
 
 The following table gives the specification's targets and the measured
 figures, each with its run (records in `runs/`) and that run's commit.
-Layout figures are of the first ECO round's layout of the RTL of commit
-a67d4f7 (runs eco-14 and signoff-e14, whose figures `runs/signoff.csv`
-holds) unless another run is named; signoff-b11 judged the routed layout
-before the ECO.
+Layout figures are of the second ECO round's layout of the RTL of commit
+a67d4f7 (runs eco-17 and signoff-e17, whose figures `runs/signoff.csv`
+holds) unless another run is named; signoff-e14 judged the first round's
+layout and signoff-b11 the routed layout before the ECO.
 
 | Target | Specification | Measured | Run (commit) | Status |
 |---|---|---|---|---|
-| Setup, core_clk | 888.8 ps at SS, 27 ps uncertainty | -23.6 ps at SS, 9 endpoints (+12.9 ps before the ECO, signoff-b11) | signoff-e14 (ce5ea1f) | open |
-| Setup, fabric_clk | 2.0 ns, 60 ps uncertainty | +389 ps at SS | signoff-e14 (ce5ea1f) | met |
-| Hold | SS and FF, 8 ps uncertainty | -69.8 ps at SS, -43.3 ps at FF (-5.6 ps at FF before the ECO) | signoff-e14 (ce5ea1f) | open |
+| Setup, core_clk | 888.8 ps at SS, 27 ps uncertainty | -31.4 ps at SS, 4 endpoints (+12.9 ps before the ECO, signoff-b11) | signoff-e17 (2a96d47) | open |
+| Setup, fabric_clk | 2.0 ns, 60 ps uncertainty | +407.7 ps at SS (final report) | eco-17 (2a96d47) | met |
+| Hold | SS and FF, 8 ps uncertainty | -8.7 ps at SS, -10.2 ps at FF on 31 endpoints (-69.8 and -43.3 ps after the first round; -5.6 ps at FF before the ECO) | signoff-e17 (2a96d47) | open |
 | Port budgets | cpl 445, req 400, stream and desc 355, AHB 1000 ps | in both SDCs | signoff-w2 (290c81c) | met in the SDC |
 | Stream rate | 8 beats in 9 cycles | 31999 in 36000 (0.88886) | bench-4 (81065e0) | met |
 | Jobs of 16, adjacent blocks | 8 in 9 | 2662 and 2660 in 3000 cycles; lost beats traced by cause | bench-5 (a67d4f7) | open |
 | Small blocks | up to two a cycle | about 1.1 a cycle (port bound 1.6) | bench small, signoff-w6 (e2b3ad4) | open |
 | Head line to first beat | at most 8 cycles | 8 cycles | bench min_rtt, ci-7 (eb83071) | met, no margin |
-| Coverage | 90% of lines and branches (sign-off bar) | 100% (1097 lines, 451 branches), mutants 29 of 30 | function-fill (a67d4f7), signoff-e14 | met |
-| SLVT | at most 35% of cells | 4.0% | layout-checks-e14 (92b9b46) | met |
-| Utilization | 44% | 43.96% at the outline, 48.3% routed | outline (ede7b5a), signoff-e14 | met at the outline |
+| Coverage | 90% of lines and branches (sign-off bar) | 100% (1097 lines, 451 branches), mutants 29 of 30 | function-fill (a67d4f7), signoff-e17 | met |
+| SLVT | at most 35% of cells | 4.1% | layout-checks-e17 (6933c9a) | met |
+| Utilization | 44% | 43.96% at the outline, 48.4% routed | outline (ede7b5a), signoff-e17 | met at the outline |
 | Outline | about 1.4:1, long side east-west | 321.408 x 230.310 um | outline (ede7b5a) | met |
-| Size | about 50,000 cells, 11 SRAM macros | 100,277 synthesized, 123,502 placed | signoff-e14 (ce5ea1f) | estimate corrected (synth-1) |
-| Layers | signals to M7, supplies on M8 and M9, every third M7 track free | none above M7 or on a reserved track | layout-checks-e14 (92b9b46) | met |
-| Static IR drop | at most 2% per rail | 1.55% (10.9 mV) | signoff-e14 (ce5ea1f) | met |
-| Scan | full scan, chains of at most 500 flops | 52 chains, longest 483, all flush | layout-checks-e14 (92b9b46) | met |
-| Signal slew | 0.32 ns | no pin over at any corner | signoff-e14 (ce5ea1f) | met |
-| Clock-pin slew | 60 ps at typical | 78.5 ps, 1 register clock pin (16 before the ECO) | signoff-e14 (ce5ea1f) | open |
-| Port register skew | near the mean clock arrival | 145.7 ps against 44.4 ps, 26 core registers (met before the ECO) | signoff-e14 (ce5ea1f) | open |
-| DRC and LVS | pass | LVS pass; 287 router rule and 75 DRC corner spacings after the ECO's held route (none before) | signoff-e14 (ce5ea1f) | open |
+| Size | about 50,000 cells, 11 SRAM macros | 100,277 synthesized, 123,979 placed | signoff-e17 (2a96d47) | estimate corrected (synth-1) |
+| Layers | signals to M7, supplies on M8 and M9, every third M7 track free | none above M7 or on a reserved track | layout-checks-e17 (6933c9a) | met |
+| Static IR drop | at most 2% per rail | 1.55% (10.9 mV) | signoff-e17 (2a96d47) | met |
+| Scan | full scan, chains of at most 500 flops | 52 chains, longest 483, all flush | layout-checks-e17 (6933c9a) | met |
+| Signal slew | 0.32 ns | no pin over at any corner | signoff-e17 (2a96d47) | met |
+| Clock-pin slew | 60 ps at typical | register clock pins pass (16 over before the ECO); 4 tree pins over in the project's check, worst 115.4 ps | signoff-e17 (2a96d47), layout-checks-e17 | open |
+| Port register skew | near the mean clock arrival | 87.2 ps against 44.4 ps, 9 core registers (26 after the first round; met before the ECO) | signoff-e17 (2a96d47) | open |
+| DRC and LVS | pass | LVS pass; 381 router rule and 107 DRC corner spacings and 2 M4 spacings after the held routes (none before the ECO) | signoff-e17 (2a96d47) | open |
 | Second revision | 48%, pins frozen | 48.48% placed, 0 moved pins on the south, east and west edges, north pins 19.44 um lower in order, 0 moved macros; global route without overflow (1,510,043 um), setup -1.81 ps and hold met at the estimate; not routed in detail | shrink-fp-3 (143f15b), shrink-grt-12 | open |
-| Sign-off | SIGNOFF PASS | 23 groups pass; routing, drc and electrical (a pending row with nothing under it) fail; slack and clocks open | signoff-e14 (ce5ea1f) | open |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 24 groups pass; routing, drc, slack and clocks open | signoff-e17 (2a96d47) | open |
 
 ## 2 Status
 
 **Not signed off.** The newest layout is the routed base layout of the
-RTL of commit a67d4f7 (run route-11) after one ECO round (run eco-14),
-whose repair met setup, hold and slew on its estimate. The ECO's held
-route, which routes only the changed nets around the others held as fixed
-wiring, ran end to end for the first time: its crash at the write-back of
-pin access points is cleared by clearing the pin access first (eco-12),
-and the held nets' wires, which the router removes, are detached for the
-route and attached again after it (eco-14). The round took about 70
-minutes (repair 11, route 47, final report 12). Its sign-off (run
-signoff-e14, with `--record`) passes 23 groups and fails or leaves open
-the rest for two causes found in the records:
+RTL of commit a67d4f7 (run route-11) after two ECO rounds: the first
+(run eco-14) and a second on the first's extracted wires (run eco-17,
+47 minutes). Its sign-off (run signoff-e17, with `--record`) ends SIGNOFF
+OPEN: 24 groups pass, and slack, clocks, routing and drc are open, for two
+causes found in the records:
 
-- The repair times the clock nets that it edits as wire loads without
-  resistance, so a clone on the output of a small clock gate copy and a
-  buffer halfway to a far clock load read fast: hold -69.8 ps and setup
-  -23.6 ps at SS, and 26 port registers over the skew limit.
-- The router does not apply its corner spacing and end-of-line rules
-  between new wires and the held wiring, so 287 router rule violations
-  and 75 DRC corner spacings appear after the held route.
+- Each round times the clock nets that it edits as wire loads without
+  resistance. The second round read the first round's edits as extracted
+  and brought hold from -69.8 to -8.7 ps at SS and port skew from 26 to 9
+  registers, but the first round's buffers halfway on the root's input and
+  on a completion gate copy's output still skew the gated tree against the
+  register tree: setup -31.4 ps on 4 endpoints.
+- The held route, which routes only the changed nets around the others
+  held as fixed wiring, does not apply the corner spacing and end-of-line
+  rules between its new wires and the held wiring, and the next round's
+  holding keeps a round's violations: 381 router rule violations and 109
+  DRC spacings. The router's own checker, run tile by tile on the restored
+  route, finds 338 of the 381, and the ECO now routes the nets at its
+  markers again (`eco_check.tcl`, the repair stage of `make eco2`).
 
-A second ECO round on the first round's extracted wires (`make eco2`, run
-eco-15) read its repair met at SS and -6.8 ps at FF, and its route stopped
-on nets whose guides the first round's holding step had cleared; the
-restore now copies them back (the first round's route ran again so, with
-the same figures, run eco-16), and the second round has not run again. Slew is
-met everywhere, and the buffers halfway to far clock loads took the
-register clock pins over 60 ps at TT from 16 to 1. The second revision
-`dte_shrink` is at global route without overflow (runs shrink-fp-3 and
-shrink-grt-12) and has not been routed in detail. The hand-off views of the
-first ECO round's layout are built and their checks pass (runs views-e14
-and views-check-e14).
+The second revision `dte_shrink` is at global route without overflow
+(runs shrink-fp-3 and shrink-grt-12) and has not been routed in detail.
+The hand-off views of the second round's layout are built (run views-e17).
 
 Closed: the outline, RTL freeze, coverage, the workload rate, the head
 latency, layers and reserved tracks, scan, signal slew, IR drop, LVS,
@@ -87,14 +80,14 @@ Each open item is a row of `signoff/pending` with its figure:
 
 | Row | Open item |
 |---|---|
-| `dte:slack`, `dte:clocks` | hold, setup, port skew and one clock-pin slew after the ECO (signoff-e14) |
-| `dte:routing`, `dte:drc` | rule violations between held and newly routed nets after the held route (signoff-e14) |
-| `clock_checks` | 7 core tree pins over 60 ps at typical (own check, layout-checks-e14) |
-| `eco_stage` | no clean ECO round, none under 45 minutes (about 70) |
+| `dte:slack`, `dte:clocks` | setup, hold and port skew after the second ECO round (signoff-e17) |
+| `dte:routing`, `dte:drc` | rule violations between held and newly routed nets of both held routes (signoff-e17) |
+| `clock_checks` | 4 core tree pins over 60 ps at typical (own check, layout-checks-e17) |
+| `eco_stage` | no clean ECO round; the second took 47 minutes, the first about 70 |
 | `jobs16_rate`, `adjacent_rate`, `small_block_rate` | rates under target |
 | `second_revision` | global route without overflow, not routed in detail (shrink-fp-3) |
 | `dte_shrink:frozen:logic` | frozen logic against rebuilt scan chains, which cannot both hold |
-| `clean_rebuild` | no `make signoff` from an empty build folder yet (stages add up to about 6 h 30 min) |
+| `clean_rebuild` | no `make signoff` from an empty build folder yet (stages add up to about 7 h 30 min) |
 | `retained_line` | the retained-line path is unreachable, so never exercised |
 
 No row is a `tool:` row (a fault of the sign-off command). The project's
@@ -112,8 +105,8 @@ run --early` on the placed database, then prints `ci: N passed, N failed`.
 In a fresh clone of commit 9415484 with an empty HOME it gave 10 passed, 0
 failed in 16 minutes (run ci-14).
 
-Other targets are `make signoff` (every stage to the ECO's GDS and the
-views, then sign-off, the project's layout and view checks), `make eco2` (a second ECO round on the first round's layout), `make bench`,
+Other targets are `make signoff` (every stage to the second ECO round's GDS and the
+views, then sign-off, the project's layout and view checks), `make eco2` (the second ECO round on the first round's layout, with its rule repair), `make bench`,
 `make xcheck`, the flow stages (`make synth` to `make eco`), `make views`
 (GDS, netlist, abstract, pin file, late and early Liberty and SPEF at SS,
 TT and FF, and
