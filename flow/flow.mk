@@ -31,8 +31,10 @@ ECO2_VARIANT ?= $(ECO_VARIANT)2
 # markers between two signal nets are routed again around the others held,
 # up to that many times, before fill. The held route leaves such markers
 # between the nets that it routes and the held ones (runs signoff-e14 and
-# signoff-e17). The second round sets 1; the first round's layout, which
-# only the second round reads, goes without.
+# signoff-e17). No round uses it: on the second round's layout one repair
+# round freed 3,478 nets at 420 markers, routed them to 0 violations of its
+# own, and left 1,175 markers, since the freed nets meet held wiring again
+# (run eco-18).
 ECO_REPAIR_ROUNDS ?= 0
 
 # The views, layout checks and sign-off read the second ECO round's layout.
@@ -205,7 +207,7 @@ $(FLOW_RESULTS)/6_final.gds: $(STAMPS)/final.sum
 eco: $(ECO_RESULTS)/6_final.gds
 eco2: eco
 	$(MAKE) --no-print-directory ECO_VARIANT=$(ECO2_VARIANT) ECO_SOURCE_VARIANT=$(ECO_VARIANT) \
-	    ECO2_VARIANT=$(ECO2_VARIANT) ECO_REPAIR_ROUNDS=1 eco
+	    ECO2_VARIANT=$(ECO2_VARIANT) eco
 $(ECO_RESULTS)/5_1_grt.odb: $(ECO_STAMPS)/eco.sum
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
 	cp $(FLOW_REPORTS)/scan_chains.rpt $(ECO_REPORTS)/scan_chains.rpt

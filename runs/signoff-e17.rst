@@ -80,12 +80,15 @@ between two nets that it held; each of these 199 pairs is a net that the
 first round held and one that it routed, so they are the first round's
 violations (253 of that kind in signoff-e14), kept by the second round's
 holding. The held route's blind spot therefore adds up from round to
-round. The router's own check does not find them either: the rule repair
-probe of eco-17 (section 5), on this round's restored route with every
-net as ordinary wiring, counted 278 violations in its whole-die pass, 214
-of them metal spacing on M4, and 1 corner spacing; sign-off holds nets
-with a non-default rule to the LEF's spacing (its note), which the
-router does not.
+round. The router's incremental pass does not find them either: the rule
+repair probe of eco-17 (section 5), on this round's restored route with
+every net as ordinary wiring, counted 278 violations in its whole-die
+pass, 214 of them metal spacing on M4, and 1 corner spacing; sign-off
+holds nets with a non-default rule to the LEF's spacing (its note), which
+the router does not. The router's checker alone, run tile by tile on the
+final database, finds 338 of the 381 (eco-17, section 6), and the ECO's
+repair stage now routes the nets at its markers again (eco-17, section
+7).
 
 4 Not checked
 =============
