@@ -638,6 +638,16 @@ section 1).
      - 381 router rules, 109 DRC
      - 19,152
      - signoff-e17
+   * - eco-18
+     - 2da574c (held route of eco-17)
+     - rule repair stage, one round: 3,478 nets freed at 420 checker markers and routed to 0 router violations; 1,175 markers after it; stopped in its final report, stage turned off
+     - -
+     - -
+     - -
+     - -
+     - 1,175 (checker)
+     - -
+     - eco-18
    * - shrink-fp-2
      - 85bfcbd (RTL a67d4f7, synthesis of synth-8)
      - shrunk revision at 4 threads, channel mouths blocked as in the base; global route without overflow after 28 extra iterations, stopped in its repair
@@ -678,6 +688,10 @@ are ``eco2``). The first round's layout (signoff-e14) had hold -69.8 ps
 at SS and 287 router rule violations; the routed layout before the ECO
 (signoff-b11) had setup met, hold -5.6 ps at FF, 37 slew pins and 16
 clock pins over, and no routing or DRC violation.
+
+The ECO's rule repair stage (run eco-18) made this layout's route worse
+and is off; the layout was built again from eco-17's held route at commit
+8cb4654 with the stage off.
 
 The picture, ``runs/eco-17.png``, is the final report's routing picture
 of run eco-17, copied unchanged; ``runs/eco-14.png`` is the first round's.

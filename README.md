@@ -65,8 +65,9 @@ causes found in the records:
   rules between its new wires and the held wiring, and the next round's
   holding keeps a round's violations: 381 router rule violations and 109
   DRC spacings. The router's own checker, run tile by tile on the restored
-  route, finds 338 of the 381, and the ECO now routes the nets at its
-  markers again (`eco_check.tcl`, the repair stage of `make eco2`).
+  route, finds 338 of the 381 (`flow/eco_check.tcl`), but routing the
+  nets at its markers again around the held rest left 1,175 markers for
+  420 (run eco-18), so that repair stage is off and no repair works yet.
 
 The second revision `dte_shrink` is at global route without overflow
 (runs shrink-fp-3 and shrink-grt-12) and has not been routed in detail.
@@ -106,7 +107,7 @@ In a fresh clone of commit 9415484 with an empty HOME it gave 10 passed, 0
 failed in 16 minutes (run ci-14).
 
 Other targets are `make signoff` (every stage to the second ECO round's GDS and the
-views, then sign-off, the project's layout and view checks), `make eco2` (the second ECO round on the first round's layout, with its rule repair), `make bench`,
+views, then sign-off, the project's layout and view checks), `make eco2` (the second ECO round on the first round's layout), `make bench`,
 `make xcheck`, the flow stages (`make synth` to `make eco`), `make views`
 (GDS, netlist, abstract, pin file, late and early Liberty and SPEF at SS,
 TT and FF, and
