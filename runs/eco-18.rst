@@ -9,7 +9,10 @@ Run eco-18: rule repair stage on the second ECO round's route
 stamps matched: the new repair stage alone, with one round
 (``ECO_REPAIR_ROUNDS=1``), at 12 threads. It was stopped in its final
 report once its last check had been read, and the second round's layout
-of eco-17 was built again at commit 8cb4654 with the stage off. A first
+of eco-17 was built again at commit 8cb4654 with the stage off: the
+restored route of eco-17, fill and the final report again, whose
+per-corner report reads eco-17's figures to the tenth of a picosecond
+(setup -31.4 ps and hold -8.7 ps at SS, hold -10.2 ps at FF). A first
 start at commit d04475a (two rounds) is section 7 of eco-17's record.
 
 2 Round
