@@ -883,6 +883,12 @@ again; signoff-e14's figures are of the same route. The ECO's build
 results now match the committed scripts, so a second round can start from
 them.
 
+Run ci-17 is ``.ci/run`` in a fresh clone of commit 8cb4654 (the second
+ECO round as the default layout, the ECO's repair stage turned off) with
+an empty HOME, beside the final report of the rebuilt second-round
+layout: 10 passed, 0 failed, in 21 min 23 s. The later commits touch
+runs/, the README and signoff/pending, which CI does not run.
+
 Run ci-14 is ``.ci/run`` in a fresh clone of commit 9415484 (the held ECO
 route's fixes and the second ECO round's target) with an empty HOME, alone
 on the machine until its placement had ended: 10 passed, 0 failed, in 15

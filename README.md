@@ -103,8 +103,8 @@ The test command is `make ci`, which the CI script `.ci/run` runs. It runs
 Verilator lint, `signoff run --only lock,design,bench,coverage,mutants`, the
 four-state check, the flow through placement with its checks, and `signoff
 run --early` on the placed database, then prints `ci: N passed, N failed`.
-In a fresh clone of commit 9415484 with an empty HOME it gave 10 passed, 0
-failed in 16 minutes (run ci-14).
+In a fresh clone of commit 8cb4654 with an empty HOME it gave 10 passed, 0
+failed in 21 minutes, beside a final report (run ci-17).
 
 Other targets are `make signoff` (every stage to the second ECO round's GDS and the
 views, then sign-off, the project's layout and view checks), `make eco2` (the second ECO round on the first round's layout), `make bench`,
