@@ -148,8 +148,11 @@ cell here had access. Commit 2da574c clears the catalog ahead of the
 repair's route (``DTE_ECO_CLEAR_ACCESS``) and keeps one repair round; the
 stamps of both rounds' held routes were written again for the edited
 ``eco_route.tcl`` without running them, since the option is off in the
-held route and the commands that they run are unchanged. The stage's
-next start is run eco-18.
+held route and the commands that they run are unchanged. The first
+round's new repair-stage stamp was written for its existing result, with
+no repair round, whose commands (the antenna check and fill of the
+restored route) are those that built it. The stage's next start is run
+eco-18.
 
 9 Picture
 =========
