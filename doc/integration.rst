@@ -9,10 +9,11 @@ is handed over with its GDS, abstract (LEF), timing models (Liberty), netlist, p
 constraints (SDC) and pin file, and the pin comparison between the two is attached to the release.
 
 The ports and their rules are given in the Cosenza-DTE Interface Specification, and the floorplan in
-the Cosenza-DTE Specification, section 9. Every figure below comes from run views-b2 on the routed ECO
-layout of the base revision (the layout of run signoff-w6), except those of the timing models in
-sections 8.3 and 8.4, which come from run views-b4 on the same layout. The second revision's figures
-come from the same recipe once its layout exists.
+the Cosenza-DTE Specification, section 9. Every figure below comes from runs views-e17 and
+views-check-e17 on the base revision's layout of record (the second ECO round of run eco-17, signed
+off in run signoff-e17), unless a sentence names another run. The figures that name run views-b4
+come from the first ECO layout of run signoff-w6 and were not measured again. The second revision's
+figures come from the same recipe once its layout exists.
 
 
 1 Instances
@@ -52,13 +53,13 @@ All crossings are inside the block.
 The external delays of the port budgets are taken against the mean clock arrival at the block's
 registers. The handed-off SDC names the register nearest that mean at every corner as the reference
 pin of each port delay. The mean arrival in ``func`` is given in the following table, measured from
-the clock pin with the SDC's driving cell and the layout's extracted wires (run views-b2).
+the clock pin with the SDC's driving cell and the layout's extracted wires (run views-e17).
 
 ==============  ==========  ==========  ==========  =========================================
 Clock           SS          TT          FF          Reference register
 ==============  ==========  ==========  ==========  =========================================
-``core_clk``    491.1 ps    362.0 ps    289.2 ps    ``u_coalesce.previous_line[18]``
-``fabric_clk``  253.8 ps    195.2 ps    162.7 ps    ``u_status_handshake.destination_data[131]``
+``core_clk``    523.8 ps    390.0 ps    313.7 ps    ``u_rob.cpl_data_q[89]``
+``fabric_clk``  266.0 ps    203.7 ps    169.0 ps    ``u_config_handshake.held_data[3]``
 ==============  ==========  ==========  ==========  =========================================
 
 The parent's clock tree must balance the neighbours' registers against the block's clock pin plus
@@ -111,7 +112,7 @@ recovery and removal arcs instead. Both resets are held inactive in ``shift``.
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The pins are placed by interface as given in the following table. The counts are those of the
-pin file of run views-b2.
+pin file of run views-e17.
 
 =====  =========================================  ======  ==========  ===================================
 Edge   Interfaces                                 Pins    Layers      Position
@@ -179,7 +180,7 @@ supply pins on M8 and M9 lie inside that obstruction.
 
 The block has one supply, ``VDD`` and ``VSS``, with no power gating. The supply pins are the M8 and M9
 mesh of the block (Cosenza-DTE Specification, section 9.6), given in the following table from the
-abstract of run views-b2. M9 straps run north-south and M8 straps east-west, with centres from the
+abstract of run views-e17. M9 straps run north-south and M8 straps east-west, with centres from the
 first to the last given in um from the die's lower left corner.
 
 =====  =====  ======  ========  =========  ===================
@@ -199,10 +200,10 @@ length.
 ~~~~~~~~~~~~~~~~~
 
 The static IR drop limit is 2% per rail for the chip, and the parent's drop adds to the block's. The
-block's own drop is 1.52% (10.7 mV at TT, 0.70 V) on both rails with the workload's 148.4 mW and the
-macro power of the Cosenza-DTE Specification, section 9.6, fed on every M9 strap (run signoff-w6).
-The block therefore takes 1.6% of the limit (11.2 mV), and the parent's grid must hold the drop from
-its supply to every M9 strap of the block within the remaining 0.4% (2.8 mV). A parent that feeds the
+block's own drop is 1.55% (10.9 mV at TT, 0.70 V) with the workload's 148.5 mW and the macro power
+of the Cosenza-DTE Specification, section 9.6, fed on every M9 strap (run signoff-e17). The block
+therefore takes 1.6% of the limit (11.2 mV), and the parent's grid must hold the drop from its supply
+to every M9 strap of the block within the remaining 0.4% (2.8 mV). A parent that feeds the
 straps at a few points only adds the drop along the straps to the block's share, so it must then
 analyse the block's mesh together with its own grid. The second revision's share is set from its
 own sign-off run.
@@ -292,19 +293,19 @@ SDC. The results are given in the following table.
 =========  ======  ========  ====================  ======
 Mode       Corner  Rows      Largest difference    Result
 =========  ======  ========  ====================  ======
-``func``   SS      77,184    1.780 ps              pass
-``func``   TT      77,184    0.398 ps              pass
-``func``   FF      77,184    1.064 ps              pass
-``shift``  SS      77,184    0.214 ps              pass
-``shift``  TT      77,184    0.223 ps              pass
-``shift``  FF      77,184    0.209 ps              pass
+``func``   SS      77,472    1.917 ps              pass
+``func``   TT      77,472    1.149 ps              pass
+``func``   FF      77,472    0.903 ps              pass
+``shift``  SS      77,472    0.456 ps              pass
+``shift``  TT      77,472    0.342 ps              pass
+``shift``  FF      77,472    0.307 ps              pass
 =========  ======  ========  ====================  ======
 
-The tolerance is 2 ps. The handed-off SDC names one reference register for all corners, while
-sign-off picks the register nearest the mean at each corner alone, and at SS the two choices for
-``fabric_clk`` lie 1.78 ps apart. The derates on the macros are written for the kit's library names
-(``fakeram7_64x256`` and ``fakeregfile_128x64``), so the parent must load the kit's macro Liberty files
-under those names to reuse the SDC.
+The tolerance is 2 ps. The handed-off SDC names one reference register for all corners, while sign-off
+picks the register nearest the mean at each corner alone, and at SS the two choices for ``core_clk``
+lie 1.92 ps apart (the ``stream_job`` ports, run views-check-e17). The derates on the macros are
+written for the kit's library names (``fakeram7_64x256`` and ``fakeregfile_128x64``), so the parent
+must load the kit's macro Liberty files under those names to reuse the SDC.
 
 8.3 Timing models
 ~~~~~~~~~~~~~~~~~
@@ -322,7 +323,8 @@ into that corner's late and early analysis, in OpenSTA as follows.
 
 The two models hold the same pins, input arcs and clock tree arcs and differ only in their
 clock-to-output tables. A parent that reads the late model alone for both analyses reads up to
-27.8 ps too much hold slack at the block's outputs at SS (run views-b4).
+27.8 ps too much hold slack at the block's outputs at SS (run views-b4, not measured again on the
+layout of record).
 
 The pins, the setup and hold arcs of the inputs and the clock tree arcs are written by
 ``write_timing_model``, which sets the SDC's port delays, loads and derates aside, so these arcs are
@@ -333,17 +335,16 @@ register and contain no SRAM.
 The clock-to-output tables are not those of ``write_timing_model``, because that command writes the
 late arrival into one table for both analyses and applies the output load at the driving cell. Each
 table holds instead the block's own arrival and slew at the port, the late figures in the late model
-and the early ones in the early model. They are measured with the derates removed and an external
-load of 0, 2, 4, 8, 16, 32 and 64 fF placed at the port in turn, so they contain the delay of the
-output's last wire with the load behind it (31.3 ps to ``req_valid`` at SS with 5 fF). The table axis is the
-total capacitance at the model's pin, which is the pin's own capacitance (the block's wire and cell
-pins on that net) plus the external load, and a load above 64 fF is extrapolated. The early arrival is
-shorter than the late one on the same path, because early delays are computed with the smaller pin
-capacitances of the kit's cells. The clock leaf net that reaches ``scan_out[35]``, for example, loads
-its buffer with 14.3 fF early and 19.8 fF late at SS. The block is closed with the SDC's 5 fF at every
-output.
-At SS the slew at the port passes the 0.32 ns limit on 8 of the 1,388 output transitions at 32 fF and
-on 738 at 64 fF (run views-b4).
+and the early ones in the early model. They are measured with the derates removed and an external load
+of 0, 2, 4, 8, 16, 32 and 64 fF placed at the port in turn, so they contain the delay of the output's
+last wire with the load behind it (31.3 ps to ``req_valid`` at SS with 5 fF, run views-b4). The table
+axis is the total capacitance at the model's pin, which is the pin's own capacitance (the block's wire
+and cell pins on that net) plus the external load, and a load above 64 fF is extrapolated. The early
+arrival is shorter than the late one on the same path, because early delays are computed with the
+smaller pin capacitances of the kit's cells. The clock leaf net that reaches ``scan_out[35]``, for
+example, loads its buffer with 14.3 fF early and 19.8 fF late at SS (run views-b4). The block is closed
+with the SDC's 5 fF at every output. At SS the slew at the port passes the 0.32 ns limit on 8 of the
+1,388 output transitions at 32 fF and on 738 at 64 fF (run views-b4).
 
 Note that OpenSTA keeps a net's reduced parasitics when the load at an output port changes after
 timing has started, so the new load is not seen. The recipe therefore reads the SPEF again for every
@@ -357,8 +358,8 @@ the models are given in the following table, from the rising edge at the clock p
 ==============  =======================  =======================  =======================
 Clock           SS                       TT                       FF
 ==============  =======================  =======================  =======================
-``core_clk``    356.7 to 467.6 ps        273.2 to 356.4 ps        224.3 to 297.0 ps
-``fabric_clk``  210.5 to 273.9 ps        165.8 to 216.0 ps        141.1 to 183.5 ps
+``core_clk``    414.2 to 589.5 ps        312.2 to 436.7 ps        254.4 to 349.9 ps
+``fabric_clk``  216.1 to 363.2 ps        169.9 to 282.5 ps        143.9 to 237.4 ps
 ==============  =======================  =======================  =======================
 
 8.4 Model check
@@ -373,32 +374,33 @@ which lies between two load points of the tables. The slack of every port, for a
 transition, late and early, must agree within 5 ps, which is less than the 8 ps hold uncertainty. The
 two reset inputs are left out for the reason of section 3.3. Seventeen inputs reach no cell
 (``desc_data[127:112]`` and ``ahb_htrans[0]``, which the design ignores) and have no arc, and they are
-listed apart. Sample arcs of run views-b4 are given in the following table, with the block's figure
-first.
+listed apart. Sample rows of run views-check-e17 are given in the following table: the slack of a
+rising transition in ps, with the block's figure first and the models' second.
 
-==================  ======================  ===================  ===================  ===================
-Port                Arc (rising)            SS                   TT                   FF
-==================  ======================  ===================  ===================  ===================
-``stream_valid``    Clock-to-output, late   583.6 / 583.5 ps     433.6 / 433.6 ps     348.2 / 348.2 ps
-``stream_valid``    Clock-to-output, early  558.3 / 558.2 ps     415.4 / 415.3 ps     334.0 / 334.0 ps
-``req_valid``       Clock-to-output, late   660.2 / 660.2 ps     492.0 / 492.0 ps     396.1 / 396.1 ps
-``req_valid``       Clock-to-output, early  641.6 / 641.6 ps     478.9 / 478.9 ps     386.4 / 386.4 ps
-``cpl_valid``       Setup                   -185.4 / -185.4 ps   -143.8 / -143.8 ps   -117.5 / -117.5 ps
-``cpl_valid``       Hold                    296.9 / 296.9 ps     220.8 / 220.8 ps     180.3 / 180.3 ps
-``ahb_hsel``        Setup                   93.9 / 93.9 ps       52.1 / 52.1 ps       28.4 / 28.4 ps
-``ahb_hsel``        Hold                    139.0 / 139.0 ps     115.8 / 115.8 ps     102.6 / 102.6 ps
-==================  ======================  ===================  ===================  ===================
+==================  ====================  =================  =================  =================
+Port                Check (rising)        SS                 TT                 FF
+==================  ====================  =================  =================  =================
+``stream_valid``    Setup (late model)    253.16 / 253.22    418.51 / 418.59    512.02 / 512.04
+``stream_valid``    Hold (early model)    612.71 / 612.63    454.22 / 454.12    364.48 / 364.49
+``req_valid``       Setup (late model)    40.52 / 40.53      270.74 / 270.68    401.50 / 401.46
+``req_valid``       Hold (early model)    831.55 / 831.53    605.79 / 605.86    477.90 / 477.94
+``cpl_valid``       Setup                 1145.21 / 1145.21  1083.28 / 1083.28  1048.18 / 1048.18
+``cpl_valid``       Hold                  -345.88 / -345.88  -265.62 / -265.62  -224.81 / -224.81
+``ahb_hsel``        Setup                 1927.92 / 1927.92  1957.90 / 1957.90  1973.55 / 1973.55
+``ahb_hsel``        Hold                  -121.82 / -121.82  -106.23 / -106.23  -95.79 / -95.79
+==================  ====================  =================  =================  =================
 
-The largest differences over the 1,440 compared ports are given in the following table (run
-views-b4). The input arcs agree exactly, and the remaining differences are those of the linear
-interpolation between two load points.
+The hold slack of an input is negative here because the check sets every port delay to zero and the
+block's clock latency is not taken off. The largest differences over the 1,440 compared ports are
+given in the following table (run views-check-e17). The input arcs agree exactly, and the remaining
+differences are those of the linear interpolation between two load points.
 
 ======  ============================  ============================  ======
 Corner  Late (setup) arcs             Early (hold) arcs             Result
 ======  ============================  ============================  ======
-SS      0.23 ps (``scan_out[2]``)     0.23 ps (``scan_out[2]``)     pass
-TT      0.16 ps (``scan_out[2]``)     0.17 ps (``req_addr[37]``)    pass
-FF      0.11 ps (``req_addr[37]``)    0.11 ps (``req_addr[37]``)    pass
+SS      0.23 ps (``scan_out[5]``)     0.23 ps (``scan_out[5]``)     pass
+TT      0.21 ps (``req_valid``)       0.21 ps (``req_valid``)       pass
+FF      0.10 ps (``req_tag[7]``)      0.10 ps (``req_tag[7]``)      pass
 ======  ============================  ============================  ======
 
 The check's selftest (``make views-selftest``) plants a late clock-to-output 20 ps longer at

@@ -68,21 +68,32 @@ set ::clock_prefix eco_clock
 source [file join [file dirname [info script]] clock_edits.tcl]
 source [file join [file dirname [info script]] port_edits.tcl]
 source [file join [file dirname [info script]] eco_edits.tcl]
-delay_late_gates $::env(DTE_ECO_GATE_MARGIN) $::env(DTE_ECO_GATE_STEP)
-# Chains are shortened after they are lengthened, so that a gate with late
-# port registers keeps no more than the limit allows.
+# With DTE_ECO_CLOCK_EDITS = 0 (the last round) the clock stays as routed,
+# so every clock net keeps its extracted wires and only the repair's own
+# data-path nets are estimated. The wire load of an edited clock net has
+# no resistance and no edge degradation: on the second round's layout it
+# read the edge at a gate copy's clock pin 56.9 ps fast, register clocks up
+# to 33.3 ps early and hold at the slow corner 20.4 ps better than the
+# extraction (run rc-probe-19).
 set trimmed 0
-foreach clock [all_clocks] {
-    incr trimmed [trim_port_chains [get_full_name $clock] $::env(DTE_ECO_PORT_MARGIN) $::env(DTE_ECO_SETUP_MARGIN)]
+if {$::env(DTE_ECO_CLOCK_EDITS)} {
+    delay_late_gates $::env(DTE_ECO_GATE_MARGIN) $::env(DTE_ECO_GATE_STEP)
+    # Chains are shortened after they are lengthened, so that a gate with late
+    # port registers keeps no more than the limit allows.
+    foreach clock [all_clocks] {
+        incr trimmed [trim_port_chains [get_full_name $clock] $::env(DTE_ECO_PORT_MARGIN) $::env(DTE_ECO_SETUP_MARGIN)]
+    }
+    foreach clock [all_clocks] {
+        align_port_registers [get_full_name $clock] $::env(DTE_ECO_PORT_MARGIN) $::env(DTE_ECO_GATE_STEP)
+    }
+    foreach clock [all_clocks] {
+        move_late_port_registers [get_full_name $clock] $::env(DTE_ECO_PORT_MARGIN)
+    }
+    lappend ::clock_edits "far loads: [repeat_far_clock_loads $::env(DTE_ECO_CLOCK_SLEW) $::env(DTE_ECO_REPEAT_LENGTH)] clock buffers"
+    split_slow_nets $::env(DTE_ECO_CLOCK_SLEW)
+} else {
+    lappend ::clock_edits "clock edits off: every clock net keeps its extracted wires"
 }
-foreach clock [all_clocks] {
-    align_port_registers [get_full_name $clock] $::env(DTE_ECO_PORT_MARGIN) $::env(DTE_ECO_GATE_STEP)
-}
-foreach clock [all_clocks] {
-    move_late_port_registers [get_full_name $clock] $::env(DTE_ECO_PORT_MARGIN)
-}
-lappend ::clock_edits "far loads: [repeat_far_clock_loads $::env(DTE_ECO_CLOCK_SLEW) $::env(DTE_ECO_REPEAT_LENGTH)] clock buffers"
-split_slow_nets $::env(DTE_ECO_CLOCK_SLEW)
 puts "eco: $::clock_inserted clock buffers inserted, $trimmed chain buffers removed"
 puts [join $::clock_edits \n]
 

@@ -26,6 +26,16 @@ STAMPS        = $(WORK_HOME)/stamps/$(FLOW_VARIANT)
 # at SS (runs eco-17 and signoff-e17).
 ECO2_VARIANT ?= $(ECO_VARIANT)2
 
+# A third round (make eco3) repairs the second round's layout with its
+# clock left as routed (ECO_CLOCK_EDITS=0), so that the clock is timed on
+# its extracted wires and only the repair's own data-path nets on an
+# estimate. On the second round's layout the wire load of that round's
+# edited clock nets read hold at SS 20.4 ps better than their extraction
+# (run rc-probe-19). Its stamps hold the setting; the other rounds' do not
+# change.
+ECO3_VARIANT    ?= $(ECO_VARIANT)3
+ECO_CLOCK_EDITS ?= 1
+
 # With ECO_REPAIR_ROUNDS above 0 the restored route is checked tile by tile
 # with the router's own checker (eco_check.tcl), and the nets at its
 # markers between two signal nets are routed again around the others held,
@@ -72,6 +82,7 @@ ORFS = $(call orfs,$(FLOW_VARIANT))
 # in FLOW_VARIANT_INPUTS, and its own settings file, FLOW_VARIANT_CONFIG,
 # gives each later stage the section of the same title.
 STAMP = DTE_STAMP_SETTINGS='$(FLOW_DONT_USE) $(FLOW_CORES)' flow/stamp.sh
+ECO_STAMP = DTE_STAMP_SETTINGS='$(FLOW_DONT_USE) $(FLOW_CORES)$(if $(filter 0,$(ECO_CLOCK_EDITS)), clock edits 0)' flow/stamp.sh
 FLOW_VARIANT_CONFIG ?=
 
 FLOW_RTL := $(shell python3 -c 'import json; print(" ".join(f for f in json.load(open("design.json"))["files"] if not f.startswith("rtl/models/")))')
@@ -117,7 +128,7 @@ stamp_inputs = $($(shell echo $(1) | tr a-z A-Z)_INPUTS)
 $(STAMPS)/%.sum: FORCE
 	@$(STAMP) $@ $(call stamp_inputs,$*)
 $(ECO_STAMPS)/%.sum: FORCE
-	@$(STAMP) $@ $(call stamp_inputs,$*)
+	@$(ECO_STAMP) $@ $(call stamp_inputs,$*)
 
 $(STAMPS)/floorplan.sum: $(FLOW_RESULTS)/1_synth.odb
 $(STAMPS)/place.sum:     $(FLOW_RESULTS)/2_floorplan.odb
@@ -131,9 +142,9 @@ $(ECO_STAMPS)/eco_route.sum: $(ECO_RESULTS)/5_1_grt.odb
 $(ECO_STAMPS)/eco_final.sum: $(ECO_RESULTS)/5_route.odb
 # The repair's stamp holds its number of rounds as well.
 $(ECO_STAMPS)/eco_repair.sum: $(ECO_RESULTS)/5_2_restored.odb FORCE
-	@DTE_STAMP_SETTINGS='$(FLOW_DONT_USE) $(FLOW_CORES) repair $(ECO_REPAIR_ROUNDS)' flow/stamp.sh $@ $(ECO_REPAIR_INPUTS)
+	@DTE_STAMP_SETTINGS='$(FLOW_DONT_USE) $(FLOW_CORES) repair $(ECO_REPAIR_ROUNDS)$(if $(filter 0,$(ECO_CLOCK_EDITS)), clock edits 0)' flow/stamp.sh $@ $(ECO_REPAIR_INPUTS)
 
-.PHONY: synth floorplan place cts grt route final eco eco2 views signoff adopt
+.PHONY: synth floorplan place cts grt route final eco eco2 eco3 views signoff adopt
 
 # Results built before the stamps existed are taken as built from the
 # current inputs: each existing stage gets its stamp, dated like its result.
@@ -208,10 +219,13 @@ eco: $(ECO_RESULTS)/6_final.gds
 eco2: eco
 	$(MAKE) --no-print-directory ECO_VARIANT=$(ECO2_VARIANT) ECO_SOURCE_VARIANT=$(ECO_VARIANT) \
 	    ECO2_VARIANT=$(ECO2_VARIANT) eco
+eco3: eco2
+	$(MAKE) --no-print-directory ECO_VARIANT=$(ECO3_VARIANT) ECO_SOURCE_VARIANT=$(ECO2_VARIANT) \
+	    ECO_CLOCK_EDITS=0 eco
 $(ECO_RESULTS)/5_1_grt.odb: $(ECO_STAMPS)/eco.sum
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
 	cp $(FLOW_REPORTS)/scan_chains.rpt $(ECO_REPORTS)/scan_chains.rpt
-	DTE_ECO_SOURCE=$(ECO_SOURCE) $(call orfs,$(ECO_VARIANT)) run \
+	DTE_ECO_SOURCE=$(ECO_SOURCE) DTE_ECO_CLOCK_EDITS=$(ECO_CLOCK_EDITS) $(call orfs,$(ECO_VARIANT)) run \
 	    RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	test -f $@
 
@@ -521,7 +535,7 @@ signoff: eco2 views
 # its final layout (design review, section 5), so the shrunk revision's
 # layout need not wait for the base's routing and ECO rounds.
 SHRINK_FROZEN_ODB = $(FLOW_RESULTS)/2_floorplan.odb
-SHRINK_STAGES     = floorplan place cts grt route final eco eco2 views layout-checks
+SHRINK_STAGES     = floorplan place cts grt route final eco eco2 eco3 views layout-checks
 SHRINK_CORES     ?= $(FLOW_CORES)
 
 SHRINK = $(MAKE) --no-print-directory FLOW_VARIANT=shrink ECO_VARIANT=shrink_eco \

@@ -851,6 +851,26 @@ batch's violations to its count only when the batch ends, so the 0 at 20%
 did not show that it had missed them; the rule repair probe of eco-17
 (section 5 of its record) counted its first 169 at 30%.
 
+Run rc-probe-19 timed the second round's layout of eco-17 (commit
+7ffe9d3, flow Liberty, SDC and layer RC as in ``make corner-slack``) twice:
+on its extraction, and with the 140 nets that touch the 201 cells made by
+the second round (all clock nets) given the ECO's own estimate instead, a
+wire load of the pins' half perimeter at 0.1716 fF/um and no resistance.
+Against the extraction the estimate read register clock arrivals up to
+33.3 ps early at SS (``u_request.request_line[42]``) and 21.2 ps early at
+FF, the edge at the gate copy ``u_rob.u_held_gate.u_cell_split5`` 56.9 ps
+fast, and worst hold at SS +11.75 ps for -8.67 ps (FF -8.70 for -10.24 ps);
+setup changed by under 0.6 ps. A reading of the same layout's SPEF and DEF
+(a scratch script, not part of the repository) gave the reason: on those
+nets the extracted wire capacitance is 1.11 times the estimate (median of
+the 12 loads over 20 um, up to 1.71 times), the extracted wire delay is at
+most 9.5 ps (at ``eco_clock_clone_72``), so the error lies in the edges that
+the estimate leaves without resistance and in the cells that they drive. A
+third step, the flow's own Steiner estimate of those nets alone
+(``est::estimate_parasitic_net``), crashed the session (segmentation
+fault) and gave no figure. The finding is the reason for the third ECO
+round without clock edits (``make eco3``).
+
 Run layout-checks-e17 is ``make layout-checks`` with the scripts of the
 commit that records it, on the second ECO round's layout of run eco-17
 (now the default), beside ``make views``. The floorplan check passes (52 chains, longest 483, 0 shapes on
