@@ -416,7 +416,10 @@ The faults found are listed in the following table.
      - Section 9.8.5 gives the local densities in place of the claim. The shrunk revision's global route
        decides. If the east pin zone overflows, a partial placement blockage behind the east pins brings
        it back to the base's density.
-     - No run yet (global route of ``dte_shrink``)
+     - Run shrink-fp-3: global route with no overflow after 8 extra iterations and 1,510,043 um of
+       wire (the base's grt-9: 1,470,657 um). Its demand map shows the busiest gcells along the band's
+       edges and at the channel mouths, as in the base. The soft blockages over the rows above the top
+       macros and their channels hold global placement only. The detailed route is not shown yet.
    * - D5
      - Section 9.8.6 expects the drop to stay at or below the base's because the path to the nearest
        strap is shorter. Sign-off feeds each net over its whole M9 pin shapes, which lie at the same x
@@ -439,8 +442,10 @@ The faults found are listed in the following table.
      - The floorplan reads pins and macros from the base's floorplan database. The final database stays
        the ``[frozen]`` start and the pin comparison's base, so the shrunk revision's sign-off still
        runs after the base's last ECO.
-     - Pin and macro listing of place-7's floorplan and route-4. Made in commit 383db54; no run yet
-       with the change.
+     - Pin and macro listing of place-7's floorplan and route-4. Made in commit 383db54. Run
+       shrink-fp-3 laid the shrunk revision out from the base's floorplan database, and its pin
+       comparison against that database passed every item (0 moved pins on the south, east and west
+       edges, 0 moved macros).
 
 The review also checked the following cases and found no fault. The top macro row ends 9.63 um (35 rows)
 below the shrunk core's top edge and 10.71 um below the die edge, 1.63 um inside the 8 um keep-out. The
