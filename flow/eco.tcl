@@ -70,10 +70,11 @@ source [file join [file dirname [info script]] port_edits.tcl]
 source [file join [file dirname [info script]] eco_edits.tcl]
 # With DTE_ECO_CLOCK_EDITS = 0 (the last round) the clock stays as routed,
 # so every clock net keeps its extracted wires and only the repair's own
-# data-path nets are estimated. The wire load of an edited clock net has
-# no resistance and no edge degradation: on the second round's layout it
-# read the edge at a gate copy's clock pin 56.9 ps fast, register clocks up
-# to 33.3 ps early and hold at the slow corner 20.4 ps better than the
+# data-path nets are estimated; a slow clock net gets a stronger driver
+# alone (resize_slow_clock_drivers). The wire load of an edited clock net
+# has no resistance and no edge degradation: on the second round's layout
+# it read the edge at a gate copy's clock pin 56.9 ps fast, register clocks
+# up to 33.3 ps early and hold at the slow corner 20.4 ps better than the
 # extraction (run rc-probe-19).
 set trimmed 0
 if {$::env(DTE_ECO_CLOCK_EDITS)} {
@@ -93,6 +94,7 @@ if {$::env(DTE_ECO_CLOCK_EDITS)} {
     split_slow_nets $::env(DTE_ECO_CLOCK_SLEW)
 } else {
     lappend ::clock_edits "clock edits off: every clock net keeps its extracted wires"
+    lappend ::clock_edits "drivers: [resize_slow_clock_drivers $::env(DTE_ECO_CLOCK_SLEW)] clock drivers made stronger"
 }
 puts "eco: $::clock_inserted clock buffers inserted, $trimmed chain buffers removed"
 puts [join $::clock_edits \n]

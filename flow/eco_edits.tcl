@@ -1,7 +1,7 @@
 # =============================================================================
 # eco_edits.tcl
-# Late port registers behind no gate, far clock loads and slow signal nets
-# of the ECO
+# Late port registers behind no gate, far clock loads, slow signal nets and
+# stronger clock drivers of the ECO
 # =============================================================================
 
 # Sourced by the ECO (eco.tcl) after clock_edits.tcl and port_edits.tcl,
@@ -288,4 +288,78 @@ proc split_slow_signal_nets {slew_limit min_split} {
     }
     set ::clock_prefix $prefix
     return [llength $plan]
+}
+
+# -----------------------------------------------------------------------------
+# Stronger drivers of slow clock nets
+# -----------------------------------------------------------------------------
+
+# With the clock edits off (the last round) a slow clock net keeps its pins
+# and its extracted wires, and its driver alone is made stronger, one size
+# at a time until every load is within the limit or the cell has no larger
+# size, so that the repairs after it time the change on the extraction.
+# After the second round the tree pins over the project's limit were
+# inputs at the end of long wires from clock gate copies (ICGx1) and
+# buffers (runs layout-checks-e17 and cts-probe-19).
+set ::driver_sizes {
+    ICG {x1 x2 x3 x4 x5}
+    BUF {x2 x3 x4 x5 x6f x8 x10 x12}
+}
+
+proc worst_load_slew {net} {
+    set worst 0.0
+    foreach load [get_pins -quiet -of_objects $net -filter "direction==input"] {
+        set slew [get_property $load slew_max]
+        if {$slew ne "INF" && $slew ne "" && $slew > $worst} {
+            set worst $slew
+        }
+    }
+    return $worst
+}
+
+proc resize_slow_clock_drivers {slew_limit} {
+    set db    [ord::get_db]
+    set count 0
+    foreach net [slow_clock_nets $slew_limit] {
+        set net_name [get_full_name $net]
+        set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+        if {[llength $driver] != 1} {
+            lappend ::clock_edits [format "not resized  %-48s no single driver" $net_name]
+            continue
+        }
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+        set from [[$inst getMaster] getName]
+        if {![regexp {^(ICG|BUF)(x[0-9]+f?)(_ASAP7_.*)$} $from -> family size suffix]} {
+            lappend ::clock_edits [format "not resized  %-48s driver %s has no larger size" $net_name $from]
+            continue
+        }
+        set sizes  [dict get $::driver_sizes $family]
+        set index  [lsearch -exact $sizes $size]
+        if {$index < 0} {
+            lappend ::clock_edits [format "not resized  %-48s driver %s is not on the size list" $net_name $from]
+            continue
+        }
+        set larger [lrange $sizes [expr {$index + 1}] end]
+        set before [worst_load_slew $net]
+        set to     $from
+        foreach next $larger {
+            set master [$db findMaster $family$next$suffix]
+            if {$master eq "NULL"} {
+                continue
+            }
+            $inst swapMaster $master
+            set to [$master getName]
+            if {[worst_load_slew $net] <= $slew_limit} {
+                break
+            }
+        }
+        if {$to eq $from} {
+            lappend ::clock_edits [format "not resized  %-48s driver %s has no larger size" $net_name $from]
+            continue
+        }
+        incr count
+        lappend ::clock_edits [format "driver up    %-48s %s to %s, worst load %6.1f to %6.1f ps" \
+                                 [$inst getName] $from $to $before [worst_load_slew $net]]
+    }
+    return $count
 }
