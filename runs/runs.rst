@@ -871,6 +871,25 @@ third step, the flow's own Steiner estimate of those nets alone
 fault) and gave no figure. The finding is the reason for the third ECO
 round without clock edits (``make eco3``).
 
+Run cts-probe-19 ran the tree stage (``do-cts`` with the hooks of commit
+e449400, 4 threads) on the routed base's placed database (route-11's
+``3_place.odb``) in a scratch folder with the tree builder's sink clusters
+of at most 12 sinks and 30 um and buffers every 60 um
+(``CTS_CLUSTER_SIZE``, ``CTS_CLUSTER_DIAMETER``, ``CTS_BUF_DISTANCE``;
+unset in the flow), in 33 min at 2.7 GB, and a scratch query read both
+tree stage results at the placement estimate. The worst clock edges stayed
+where they were: 126.4 ps at the input of a tree-stage clone of the
+completion gate copy's tree, 125.8 ps at ``clkbuf_0_u_rob.cpl_clk_split10``
+and 94.7 ps at ``clkbuf_0_u_rob.fetch_clk`` in both, and 29 load pins over
+55 ps against 22. Setup after the stage's repair read -40.5 ps at SS
+(-18.5 ps with the flow's tree) and hold -25.8 ps at FF (-25.1 ps). The
+two nets with the worst edges are outputs of clock gate copies (ICGx1, the
+smallest size, which the resizer never changes, since the flow's don't-use
+list holds every ICG cell) that drive the first buffer of their tree beside them and a tree-stage clone
+28 to 39 um away. The sink clusters do not reach those nets; a stronger
+gate cell does, and the third ECO round's driver sizing is the first use
+of it.
+
 Run layout-checks-e17 is ``make layout-checks`` with the scripts of the
 commit that records it, on the second ECO round's layout of run eco-17
 (now the default), beside ``make views``. The floorplan check passes (52 chains, longest 483, 0 shapes on
