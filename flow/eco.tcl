@@ -175,8 +175,14 @@ proc repair_slew {} {
 # first round's clones leave (run eco-3: 4 pins over the limit after
 # routing, the worst at a clone's input).
 set ::env(SETUP_SLACK_MARGIN) $::env(DTE_ECO_SETUP_MARGIN)
+# The last round repairs setup without new buffers: a buffer is planned on
+# the net's global route, and an ECO layout's guides can miss pins of a net
+# that an earlier round made (RSZ-0074 at net21076, 1 of 3 pins, in the
+# first start of run eco-19). Sizing, pin swaps, gate copies and buffer
+# removal stay.
+set setup_args [expr {$::env(DTE_ECO_CLOCK_EDITS) ? {} : {-skip_buffering}}]
 repair_slew
-repair_timing_helper -setup
+repair_timing_helper -setup {*}$setup_args
 lappend summary {*}[timing_summary "setup-1"]
 annotate_edited_nets
 lappend summary {*}[timing_summary annotated]
@@ -188,7 +194,7 @@ foreach round {1 2} {
 }
 lappend summary {*}[timing_summary split]
 repair_slew
-repair_timing_helper -setup
+repair_timing_helper -setup {*}$setup_args
 annotate_edited_nets
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
 repair_timing_helper -hold
