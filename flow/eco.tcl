@@ -175,12 +175,12 @@ proc repair_slew {} {
 # first round's clones leave (run eco-3: 4 pins over the limit after
 # routing, the worst at a clone's input).
 set ::env(SETUP_SLACK_MARGIN) $::env(DTE_ECO_SETUP_MARGIN)
-# The last round repairs setup without new buffers: a buffer is planned on
-# the net's global route, and an ECO layout's guides can miss pins of a net
-# that an earlier round made (RSZ-0074 at net21076, 1 of 3 pins, in the
-# first start of run eco-19). Sizing, pin swaps, gate copies and buffer
-# removal stay.
-set setup_args [expr {$::env(DTE_ECO_CLOCK_EDITS) ? {} : {-skip_buffering}}]
+# The last round repairs setup by sizing, threshold voltage swaps and pin
+# swaps alone: the moves that add, copy or remove cells plan on the net's
+# global route, and an ECO layout's guides can miss pins of a net that an
+# earlier round made (RSZ-0074 at net21076, 1 of 3 pins, in the first two
+# starts of run eco-19, the second without buffering).
+set setup_args [expr {$::env(DTE_ECO_CLOCK_EDITS) ? {} : {-skip_buffering -skip_gate_cloning -skip_buffer_removal}}]
 repair_slew
 repair_timing_helper -setup {*}$setup_args
 lappend summary {*}[timing_summary "setup-1"]
