@@ -187,15 +187,20 @@ lappend summary {*}[timing_summary "setup-1"]
 annotate_edited_nets
 lappend summary {*}[timing_summary annotated]
 # The scan enable nets that the slew repair leaves are split, twice, each
-# round on the wire loads of the one before.
-foreach round {1 2} {
-    lappend ::clock_edits "scan round $round: [split_slow_signal_nets $::env(DTE_ECO_SIGNAL_SLEW) $::env(DTE_ECO_SIGNAL_SPLIT)] nets"
+# round on the wire loads of the one before. The last round leaves this
+# out with the second repair: its setup repair makes no new slow net, and
+# a slew repair after its pin swaps stopped on a swapped net whose guides
+# reach 1 of its 4 pins (RSZ-0074 at _033491_, third start of run eco-19).
+if {$::env(DTE_ECO_CLOCK_EDITS)} {
+    foreach round {1 2} {
+        lappend ::clock_edits "scan round $round: [split_slow_signal_nets $::env(DTE_ECO_SIGNAL_SLEW) $::env(DTE_ECO_SIGNAL_SPLIT)] nets"
+        annotate_edited_nets
+    }
+    lappend summary {*}[timing_summary split]
+    repair_slew
+    repair_timing_helper -setup
     annotate_edited_nets
 }
-lappend summary {*}[timing_summary split]
-repair_slew
-repair_timing_helper -setup {*}$setup_args
-annotate_edited_nets
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
 repair_timing_helper -hold
 set_dont_use $::env(DONT_USE_CELLS)
