@@ -668,6 +668,26 @@ section 1).
      - -
      - 16,220 (global placement)
      - shrink-fp-3
+   * - shrink-route-19
+     - 7ffe9d3 (global route of shrink-fp-3)
+     - shrunk revision routed in detail (3 h 05 min, 7 passes, 47.8 GB), fill and final report; pin comparison against the base's layout of record passes
+     - -6.7
+     - -0.022
+     - -1.2 (FF)
+     - -
+     - 0 (router)
+     - 19,017
+     - shrink-route-19
+   * - signoff-s19
+     - 5220bb7 (layout of shrink-route-19)
+     - whole sign-off of dte_shrink without --record, ahead of any ECO: 25 groups pass; slack, clocks, electrical and record fail, frozen open
+     - -6.7
+     - -0.022
+     - -4.0 (FF)
+     - -
+     - 0 router rules, DRC passes
+     - 19,017
+     - shrink-route-19
 
 2 Current layout
 ================
