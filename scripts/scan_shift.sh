@@ -104,7 +104,7 @@ fi
 
 iverilog -g2012 -o "$work/scan_shift.vvp" -s scan_shift_tb \
     -P scan_shift_tb.CHAINS="$chains" -P scan_shift_tb.MAX_LENGTH="$longest" \
-    tb/scan_shift_tb.sv "$netlist" "$work/cells.v" tb/cells/ICGx1_ASAP7_75t_L.sv \
+    tb/scan_shift_tb.sv "$netlist" "$work/cells.v" tb/cells/ICGx1_ASAP7_75t_L.sv tb/scan_shift_cells.sv \
     rtl/models/fakeram7_64x256.sv rtl/models/fakeregfile_128x64.sv \
     > "$work/compile.log" 2>&1 || { echo "FAIL scan_shift: compile failed (see $work/compile.log)"; tail -n 5 "$work/compile.log"; exit 1; }
 
