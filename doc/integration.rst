@@ -9,9 +9,9 @@ is handed over with its GDS, abstract (LEF), timing models (Liberty), netlist, p
 constraints (SDC) and pin file, and the pin comparison between the two is attached to the release.
 
 The ports and their rules are given in the Cosenza-DTE Interface Specification, and the floorplan in
-the Cosenza-DTE Specification, section 9. Every figure below comes from runs views-e17 and
-views-check-e17 on the base revision's layout of record (the second ECO round of run eco-17, signed
-off in run signoff-e17), unless a sentence names another run. The figures that name run views-b4
+the Cosenza-DTE Specification, section 9. Every figure below comes from runs views-e19 and
+views-check-e19 on the base revision's layout of record (the third ECO round of run eco-19, signed
+off in run signoff-e19), unless a sentence names another run. The figures that name run views-b4
 come from the first ECO layout of run signoff-w6 and were not measured again. The second revision's
 figures come from the same recipe once its layout exists.
 
@@ -53,12 +53,12 @@ All crossings are inside the block.
 The external delays of the port budgets are taken against the mean clock arrival at the block's
 registers. The handed-off SDC names the register nearest that mean at every corner as the reference
 pin of each port delay. The mean arrival in ``func`` is given in the following table, measured from
-the clock pin with the SDC's driving cell and the layout's extracted wires (run views-e17).
+the clock pin with the SDC's driving cell and the layout's extracted wires (run views-e19).
 
 ==============  ==========  ==========  ==========  =========================================
 Clock           SS          TT          FF          Reference register
 ==============  ==========  ==========  ==========  =========================================
-``core_clk``    523.8 ps    390.0 ps    313.7 ps    ``u_rob.cpl_data_q[89]``
+``core_clk``    523.7 ps    389.9 ps    313.6 ps    ``u_rob.cpl_data_q[88]``
 ``fabric_clk``  266.0 ps    203.7 ps    169.0 ps    ``u_config_handshake.held_data[3]``
 ==============  ==========  ==========  ==========  =========================================
 
@@ -112,7 +112,7 @@ recovery and removal arcs instead. Both resets are held inactive in ``shift``.
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The pins are placed by interface as given in the following table. The counts are those of the
-pin file of run views-e17.
+pin file of run views-e19.
 
 =====  =========================================  ======  ==========  ===================================
 Edge   Interfaces                                 Pins    Layers      Position
@@ -180,7 +180,7 @@ supply pins on M8 and M9 lie inside that obstruction.
 
 The block has one supply, ``VDD`` and ``VSS``, with no power gating. The supply pins are the M8 and M9
 mesh of the block (Cosenza-DTE Specification, section 9.6), given in the following table from the
-abstract of run views-e17. M9 straps run north-south and M8 straps east-west, with centres from the
+abstract of run views-e19. M9 straps run north-south and M8 straps east-west, with centres from the
 first to the last given in um from the die's lower left corner.
 
 =====  =====  ======  ========  =========  ===================
@@ -200,13 +200,12 @@ length.
 ~~~~~~~~~~~~~~~~~
 
 The static IR drop limit is 2% per rail for the chip, and the parent's drop adds to the block's. The
-block's own drop is 1.55% (10.9 mV at TT, 0.70 V) with the workload's 148.5 mW and the macro power
-of the Cosenza-DTE Specification, section 9.6, fed on every M9 strap (run signoff-e17). The block
-therefore takes 1.6% of the limit (11.2 mV), and the parent's grid must hold the drop from its supply
-to every M9 strap of the block within the remaining 0.4% (2.8 mV). A parent that feeds the
-straps at a few points only adds the drop along the straps to the block's share, so it must then
-analyse the block's mesh together with its own grid. The second revision's share is set from its
-own sign-off run.
+block's own drop is 1.55% on VSS and 1.52% on VDD (10.9 mV at TT, 0.70 V) with the macro power of the
+Cosenza-DTE Specification, section 9.6, fed on every M9 strap (run signoff-e19). The block therefore
+takes 1.6% of the limit (11.2 mV), and the parent's grid must hold the drop from its supply to every M9
+strap of the block within the remaining 0.4% (2.8 mV). A parent that feeds the straps at a few points
+only adds the drop along the straps to the block's share, so it must then analyse the block's mesh
+together with its own grid. The second revision's share is set from its own sign-off run.
 
 
 6 Scan
@@ -293,19 +292,21 @@ SDC. The results are given in the following table.
 =========  ======  ========  ====================  ======
 Mode       Corner  Rows      Largest difference    Result
 =========  ======  ========  ====================  ======
-``func``   SS      77,472    1.917 ps              pass
-``func``   TT      77,472    1.149 ps              pass
-``func``   FF      77,472    0.903 ps              pass
-``shift``  SS      77,472    0.456 ps              pass
-``shift``  TT      77,472    0.342 ps              pass
-``shift``  FF      77,472    0.307 ps              pass
+``func``   SS      77,472    2.289 ps              fail (6,834 rows)
+``func``   TT      77,472    1.233 ps              pass
+``func``   FF      77,472    1.138 ps              pass
+``shift``  SS      77,472    0.564 ps              pass
+``shift``  TT      77,472    0.372 ps              pass
+``shift``  FF      77,472    0.334 ps              pass
 =========  ======  ========  ====================  ======
 
 The tolerance is 2 ps. The handed-off SDC names one reference register for all corners, while sign-off
 picks the register nearest the mean at each corner alone, and at SS the two choices for ``core_clk``
-lie 1.92 ps apart (the ``stream_job`` ports, run views-check-e17). The derates on the macros are
-written for the kit's library names (``fakeram7_64x256`` and ``fakeregfile_128x64``), so the parent
-must load the kit's macro Liberty files under those names to reuse the SDC.
+lie 2.29 ps apart (run views-check-e19), over the tolerance: the ``func`` SDC at SS reads 6,834 rows,
+core clock paths that count from a port delay, up to 2.29 ps apart from the project's SDC. The miss is
+listed (pending row ``views_sdc``). The derates on the macros are written for the kit's library names
+(``fakeram7_64x256`` and ``fakeregfile_128x64``), so the parent must load the kit's macro Liberty files
+under those names to reuse the SDC.
 
 8.3 Timing models
 ~~~~~~~~~~~~~~~~~
@@ -358,7 +359,7 @@ the models are given in the following table, from the rising edge at the clock p
 ==============  =======================  =======================  =======================
 Clock           SS                       TT                       FF
 ==============  =======================  =======================  =======================
-``core_clk``    414.2 to 589.5 ps        312.2 to 436.7 ps        254.4 to 349.9 ps
+``core_clk``    414.2 to 553.8 ps        312.2 to 413.9 ps        254.4 to 333.8 ps
 ``fabric_clk``  216.1 to 363.2 ps        169.9 to 282.5 ps        143.9 to 237.4 ps
 ==============  =======================  =======================  =======================
 
@@ -374,25 +375,25 @@ which lies between two load points of the tables. The slack of every port, for a
 transition, late and early, must agree within 5 ps, which is less than the 8 ps hold uncertainty. The
 two reset inputs are left out for the reason of section 3.3. Seventeen inputs reach no cell
 (``desc_data[127:112]`` and ``ahb_htrans[0]``, which the design ignores) and have no arc, and they are
-listed apart. Sample rows of run views-check-e17 are given in the following table: the slack of a
+listed apart. Sample rows of run views-check-e19 are given in the following table: the slack of a
 rising transition in ps, with the block's figure first and the models' second.
 
 ==================  ====================  =================  =================  =================
 Port                Check (rising)        SS                 TT                 FF
 ==================  ====================  =================  =================  =================
-``stream_valid``    Setup (late model)    253.16 / 253.22    418.51 / 418.59    512.02 / 512.04
-``stream_valid``    Hold (early model)    612.71 / 612.63    454.22 / 454.12    364.48 / 364.49
-``req_valid``       Setup (late model)    40.52 / 40.53      270.74 / 270.68    401.50 / 401.46
-``req_valid``       Hold (early model)    831.55 / 831.53    605.79 / 605.86    477.90 / 477.94
-``cpl_valid``       Setup                 1145.21 / 1145.21  1083.28 / 1083.28  1048.18 / 1048.18
-``cpl_valid``       Hold                  -345.88 / -345.88  -265.62 / -265.62  -224.81 / -224.81
+``stream_valid``    Setup (late model)    253.15 / 253.21    418.50 / 418.59    512.01 / 512.03
+``stream_valid``    Hold (early model)    612.72 / 612.64    454.23 / 454.13    364.49 / 364.50
+``req_valid``       Setup (late model)    40.51 / 40.53      270.74 / 270.67    401.49 / 401.46
+``req_valid``       Hold (early model)    831.55 / 831.54    605.79 / 605.86    477.90 / 477.94
+``cpl_valid``       Setup                 1146.79 / 1146.79  1084.47 / 1084.47  1049.16 / 1049.16
+``cpl_valid``       Hold                  -347.60 / -347.60  -266.02 / -266.02  -225.01 / -225.01
 ``ahb_hsel``        Setup                 1927.92 / 1927.92  1957.90 / 1957.90  1973.55 / 1973.55
 ``ahb_hsel``        Hold                  -121.82 / -121.82  -106.23 / -106.23  -95.79 / -95.79
 ==================  ====================  =================  =================  =================
 
 The hold slack of an input is negative here because the check sets every port delay to zero and the
 block's clock latency is not taken off. The largest differences over the 1,440 compared ports are
-given in the following table (run views-check-e17). The input arcs agree exactly, and the remaining
+given in the following table (run views-check-e19). The input arcs agree exactly, and the remaining
 differences are those of the linear interpolation between two load points.
 
 ======  ============================  ============================  ======

@@ -32,7 +32,9 @@ ECO2_VARIANT ?= $(ECO_VARIANT)2
 # estimate. On the second round's layout the wire load of that round's
 # edited clock nets read hold at SS 20.4 ps better than their extraction
 # (run rc-probe-19). Its stamps hold the setting; the other rounds' do not
-# change.
+# change. The third round's layout read setup -11.8 ps at SS, hold met at
+# SS and TT and -8.7 ps at FF, and port skew within the limit (runs eco-19
+# and signoff-e19).
 ECO3_VARIANT    ?= $(ECO_VARIANT)3
 ECO_CLOCK_EDITS ?= 1
 
@@ -47,10 +49,10 @@ ECO_CLOCK_EDITS ?= 1
 # (run eco-18).
 ECO_REPAIR_ROUNDS ?= 0
 
-# The views, layout checks and sign-off read the second ECO round's layout.
+# The views, layout checks and sign-off read the third ECO round's layout.
 # LAYOUT_VARIANT=base points them at the routed base layout, and
-# LAYOUT_VARIANT=eco at the first round's.
-LAYOUT_VARIANT ?= $(ECO2_VARIANT)
+# LAYOUT_VARIANT=eco or eco2 at the first or second round's.
+LAYOUT_VARIANT ?= $(ECO3_VARIANT)
 LAYOUT_RESULTS  = $(WORK_HOME)/results/asap7/dte/$(LAYOUT_VARIANT)
 LAYOUT_REPORTS  = $(WORK_HOME)/reports/asap7/dte/$(LAYOUT_VARIANT)
 
@@ -513,7 +515,7 @@ layout-checks:
 SIGNOFF_FLAGS ?=
 SIGNOFF_OUT   ?= build/signoff/dte
 
-signoff: eco2 views
+signoff: eco3 views
 	@status=0; \
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory layout-checks || status=1; \
@@ -556,7 +558,7 @@ shrink-check-floorplan:
 
 # The base's final layout comes first, since the shrunk revision copies it
 # and is compared with it. Both sign-off runs and the pin comparison always run.
-shrink-signoff: eco2
+shrink-signoff: eco3
 	@status=0; \
 	$(SHRINK) signoff SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)' || status=1; \
 	$(MAKE) --no-print-directory pins || status=1; \
@@ -570,7 +572,7 @@ shrink-signoff: eco2
 # move that the frozen outline does not allow. The report goes with the
 # release.
 PINS_BASE_ODB   ?= $(FINAL_ODB)
-PINS_SHRINK_ODB ?= $(WORK_HOME)/results/asap7/dte/shrink_eco2/6_final.odb
+PINS_SHRINK_ODB ?= $(WORK_HOME)/results/asap7/dte/shrink_eco3/6_final.odb
 PINS_REPORT     ?= $(CURDIR)/build/pins/pin_comparison.rpt
 
 COMPARE_PINS = DTE_BASE_ODB=$(PINS_BASE_ODB) DTE_SHRINK_ODB=$(PINS_SHRINK_ODB) \

@@ -648,6 +648,26 @@ section 1).
      - 1,175 (checker)
      - -
      - eco-18
+   * - eco-19
+     - ae797f9 (layout of eco-17)
+     - third ECO round without clock edits: 6 clock drivers made stronger, setup by sizing and swaps, 41 hold buffers, held route in one phase, final report; 41 min in all (two earlier starts stopped on RSZ-0074)
+     - -11.8
+     - -0.025
+     - -8.7 (FF); met at SS
+     - -
+     - 0 (router); 399 in sign-off
+     - 19,157
+     - eco-19
+   * - signoff-e19
+     - ae797f9 (layout of eco-19)
+     - whole sign-off with --record: SIGNOFF FAIL, 24 groups pass; clocks fails only on its pending row, now removed; routing, drc and slack open
+     - -11.8
+     - -0.025
+     - -8.7 (FF)
+     - -
+     - 399 router rules, 110 DRC
+     - 19,157
+     - eco-19
    * - shrink-fp-2
      - 85bfcbd (RTL a67d4f7, synthesis of synth-8)
      - shrunk revision at 4 threads, channel mouths blocked as in the base; global route without overflow after 28 extra iterations, stopped in its repair
@@ -694,27 +714,31 @@ section 1).
 
 The newest layout is the routed base layout of the RTL of commit a67d4f7
 (runs synth-8 to grt-9, route-11 and final-11, each stage a separate make
-command on one build folder) after two ECO rounds: the first of run eco-14
-(routed again as eco-16) and the second of run eco-17, the second reading
-the first's extracted wires. Its whole sign-off with ``--record`` (run
-signoff-e17) passes 24 groups and leaves four open: slack (setup -31.4 ps
-at SS on 4 endpoints, hold -8.7 ps at SS and -10.2 ps at FF), clocks (9
-port registers over the skew limit at SS), routing (381 router rule
-violations) and drc (107 corner spacings and 2 M4 spacings), the last two
-between held and newly routed nets of either round. Its figures stand in
+command on one build folder) after three ECO rounds: the first of run
+eco-14 (routed again as eco-16), the second of run eco-17, which read the
+first's extracted wires, and the third of run eco-19, which left the clock
+as routed and made six slow clock drivers stronger. Its whole sign-off
+with ``--record`` (run signoff-e19) passes 24 groups and leaves three open:
+slack (setup -11.8 ps at SS on 3 endpoints, hold -8.7 ps at FF on 26),
+routing (399 router rule violations) and drc (108 corner spacings and 2
+M4 spacings), the last two between held and newly routed nets; clocks
+failed only on its pending row, under which nothing failed any more, and
+the row is removed. Its figures stand in
 ``runs/signoff.csv``. Sign-off, the views and the layout checks read this
 layout by default (``LAYOUT_VARIANT`` and the configuration's ``layout``
-are ``eco2``). The first round's layout (signoff-e14) had hold -69.8 ps
-at SS and 287 router rule violations; the routed layout before the ECO
-(signoff-b11) had setup met, hold -5.6 ps at FF, 37 slew pins and 16
-clock pins over, and no routing or DRC violation.
+are ``eco3``). The second round's layout (signoff-e17) had setup -31.4 ps
+and hold -8.7 ps at SS, hold -10.2 ps at FF and 9 port registers over the
+skew limit; the first round's (signoff-e14) hold -69.8 ps at SS; the routed
+layout before the ECO (signoff-b11) setup met, hold -5.6 ps at FF, 37 slew
+pins and 16 clock pins over, and no routing or DRC violation.
 
-The ECO's rule repair stage (run eco-18) made this layout's route worse
-and is off; the layout was built again from eco-17's held route at commit
-8cb4654 with the stage off.
+The ECO's rule repair stage (run eco-18) made the second round's route
+worse and is off.
 
-The picture, ``runs/eco-17.png``, is the final report's routing picture
-of run eco-17, copied unchanged; ``runs/eco-14.png`` is the first round's.
+The picture, ``runs/eco-19.png``, is the final report's routing picture
+of run eco-19, copied unchanged; ``runs/eco-17.png`` and
+``runs/eco-14.png`` are the second and first rounds'. The shrunk
+revision's routed layout is ``runs/shrink-route-19.png``.
 
 3 Other runs
 ============
@@ -870,6 +894,27 @@ rate its first pass alone would take about 35 minutes. The router adds a
 batch's violations to its count only when the batch ends, so the 0 at 20%
 did not show that it had missed them; the rule repair probe of eco-17
 (section 5 of its record) counted its first 169 at 30%.
+
+Run layout-checks-e19 is ``make layout-checks LAYOUT_VARIANT=eco3`` at
+commit ae797f9 on the third round's layout, beside its sign-off. The
+floorplan check passes (52 chains, longest 483, 0 shapes on reserved
+tracks, 126,100 routed signal nets, none above M7) and the SLVT share is
+4.1% of 124,020 cells. The clock check passes the fabric clock at typical
+(worst 48.1 ps) and fails the core clock on 1 tree pin in both modes,
+73.7 ps at ``u_rob.u_held_gate.u_cell_split5/CLK`` (4 pins, worst 115.4
+ps, in layout-checks-e17). The scan shift simulation did not compile: the
+netlist holds the third round's ICGx2 and ICGx5 gates, for which the
+bench had no model. With the models added (commit 5710870) ``make
+scan-shift LAYOUT_VARIANT=eco3`` flushes all 52 chains.
+
+Run views-e19 is ``make -j3 views LAYOUT_VARIANT=eco3`` on the same layout
+(18 min 11 s, at most 4.6 GB a session, beside the sign-off), and run
+views-check-e19 is ``make views-check`` after it: the model check passes at
+every corner (1,440 ports within 5 ps of the block, largest difference
+0.23 ps at SS), and the SDC check passes the shift SDC at every corner
+(largest difference 0.564 ps) and the func SDC at TT and FF (1.233 and
+1.138 ps), and fails it at SS with 6,834 of 77,472 rows up to 2.289 ps
+apart, over the 2 ps tolerance (pending row ``views_sdc``).
 
 Run rc-probe-19 timed the second round's layout of eco-17 (commit
 7ffe9d3, flow Liberty, SDC and layer RC as in ``make corner-slack``) twice:

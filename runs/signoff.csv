@@ -11,17 +11,17 @@ dte,bench_stream_beats,31999
 dte,bench_stream_cycles,36000
 dte,bench_window_end_ns,33655
 dte,bench_window_start_ns,1687
-dte,cell_area_um2,19152.2
+dte,cell_area_um2,19156.5
 dte,core_area_um2,72836.4
 dte,die_area_um2,74023.5
 dte,excepted_endpoints,708
 dte,exceptions,14
-dte,hold_slack_ns,-0.010245
+dte,hold_slack_ns,-0.008692
 dte,max_delays_ns,7.8888
 dte,period_ns,0.8888
-dte,power_mw,148.523
-dte,setup_slack_ns,-0.03141
+dte,power_mw,148.531
+dte,setup_slack_ns,-0.011845
 dte,stream_rate,0.888861
 dte,synth_cells,100277
 dte,timed_endpoints,106444
-dte,wire_length_um,1.23312e+06
+dte,wire_length_um,1.23317e+06

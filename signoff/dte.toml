@@ -7,10 +7,11 @@ include  = "signoff/dte.limits.toml"
 design   = "design.json"
 patience = 4
 
-# The second ECO round's database is signed off. '-D layout=base' judges
-# the routed database ahead of the ECO, '-D layout=eco' the first round's.
+# The third ECO round's database is signed off. '-D layout=base' judges
+# the routed database ahead of the ECO, '-D layout=eco' and 'eco2' the
+# first and second round's.
 [vars]
-layout = "eco2"
+layout = "eco3"
 
 [files]
 synth = "build/flow/results/asap7/dte/base/1_2_yosys.v"
