@@ -391,7 +391,9 @@ The faults found are listed in the following table.
        10.2 lists ``desc_valid``, ``desc_ready`` and the AHB inputs as ports that are not registered at
        the pin in either revision. A placement region for the intake's and the AHB slave's port logic
        under their pin spans is added only if the routed timing or the port skew of D3 misses.
-     - No run yet (the shrunk revision's route and sign-off)
+     - Run signoff-s19 on the routed shrunk layout ahead of its ECO: port skew passes, and the worst
+       setup path (-6.7 ps) is inside the reorder buffer, not at a north port; a north input misses hold
+       by 2.1 ps at FF (case D3). No placement region was added.
    * - D3
      - The reach of D2 costs the north interfaces slack. The worst ``desc_`` input path loses 37.6 ps
        (350.4 to 312.8 ps), ``desc_ready`` 30.2 ps (286.5 to 256.3 ps), the worst AHB input 105.3 ps
@@ -402,7 +404,10 @@ The faults found are listed in the following table.
      - low
      - None for setup. The shrunk revision's sign-off must read port skew and slack at the ``desc_`` and
        ``ahb_`` registers, and a miss there is fixed as in D2.
-     - No run yet (sign-off of ``dte_shrink``)
+     - Run signoff-s19 (routed, ahead of the ECO): the port skew items pass and the setup misses lie
+       inside the reorder buffer and the packer, but one of the 4 hold misses at FF is a north port
+       path, ``desc_data[109]`` to ``u_intake.input_data[109]`` (-2.1 ps), beside scan input paths.
+       The final reading waits for the shrunk revision's ECO rounds.
    * - D4
      - Section 9.8.5 says that pin access is the base's, because the pins and channels keep their
        places. The cells that the strip pushed out of the rows above the macros went into the band and
@@ -431,7 +436,8 @@ The faults found are listed in the following table.
        estimate, typical-only macro models).
      - low
      - Section 9.8.6 gives this estimate and its cause in place of the shorter path.
-     - No run yet (ir of ``dte_shrink``)
+     - Run signoff-s19 (routed, ahead of the ECO): ir passes with 1.55% on VDD and 1.64% (11.5 mV)
+       on VSS, inside the estimate.
    * - D6
      - Every stage of the shrunk revision lists the base's final database as an input, to read pins and
        macros from it. The pending list calls for a second ECO round on the base, and that round
