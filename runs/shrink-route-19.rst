@@ -133,7 +133,11 @@ fail and frozen is open. The failing lines::
     error run: runs/signoff.csv has no row for dte_shrink: run once with --record, and commit it
 
 The shift mode reads the same slew and hold lines, and hold at SS and TT
-misses by 0.6 and 1.2 ps on the same scan input paths. The frozen logic
+misses by 0.6 and 1.2 ps on the same scan input paths. The 4 hold misses
+at FF include one north port path, ``desc_data[109]`` to
+``u_intake.input_data[109]`` (-2.1 ps); the setup misses lie in the
+reorder buffer and the packer (``u_packer.pass_start[6]`` to
+``rotate_data[281]``, -6.1 ps). The frozen logic
 item is the pending row ``dte_shrink:frozen:logic`` (design review,
 case D1). The record group fails because no run of the shrunk revision has
 been recorded yet. Passing groups of note: routing (6 of 6) and drc (3 of
