@@ -806,7 +806,11 @@ overrides the net's extracted wire in every later stage. The wire load has no re
 net that an edit gives a long wire reads fast: after routing, the first round's layout read hold
 -69.8 ps at SS at registers behind a copy placed 75 um from a small clock gate copy, where the
 repair had read hold met (run eco-14). A second round (``make eco2``) repairs the first round's
-layout on its own extracted wires; it has not yet completed (run eco-15).
+layout on its own extracted wires (run eco-17). A third (``make eco3``) makes no clock edit, so that
+every clock net keeps its extracted wires: it gives a slow clock net a stronger clock gate or buffer,
+one size at a time until its loads are within 55 ps at SS, and repairs setup by sizing, threshold
+voltage swaps and pin swaps alone, since the resizer's other moves plan on guides that the earlier
+rounds leave incomplete (run eco-19). The third round's layout is the layout of record.
 
 The ECO routes only the nets that it changed. Every other signal net is held as fixed special wiring
 with its wire detached for the route, in up to three phases of 8 passes; a phase that leaves

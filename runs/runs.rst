@@ -957,7 +957,7 @@ of it.
 
 Run layout-checks-e17 is ``make layout-checks`` with the scripts of the
 commit that records it, on the second ECO round's layout of run eco-17
-(now the default), beside ``make views``. The floorplan check passes (52 chains, longest 483, 0 shapes on
+(the default until eco-19), beside ``make views``. The floorplan check passes (52 chains, longest 483, 0 shapes on
 reserved tracks, 126,059 routed signal nets, none above M7), the SLVT share
 is 4.1% of 123,979 cells, and the scan shift simulation flushes all 52
 chains. The clock check passes the fabric clock at typical (worst 48.1 ps
