@@ -987,6 +987,12 @@ again; signoff-e14's figures are of the same route. The ECO's build
 results now match the committed scripts, so a second round can start from
 them.
 
+Run ci-19 is ``.ci/run`` in a fresh clone of commit d34d8e1 (the third
+ECO round as the layout of record and the scan shift models of the larger
+clock gates) with an empty HOME, alone on the machine: 10 passed, 0
+failed, in 24 minutes. The later commits touch runs/, doc/ and the README
+only.
+
 Run ci-17 is ``.ci/run`` in a fresh clone of commit 8cb4654 (the second
 ECO round as the default layout, the ECO's repair stage turned off) with
 an empty HOME, beside the final report of the rebuilt second-round

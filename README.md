@@ -112,8 +112,8 @@ The test command is `make ci`, which the CI script `.ci/run` runs. It runs
 Verilator lint, `signoff run --only lock,design,bench,coverage,mutants`, the
 four-state check, the flow through placement with its checks, and `signoff
 run --early` on the placed database, then prints `ci: N passed, N failed`.
-In a fresh clone of commit 8cb4654 with an empty HOME it gave 10 passed, 0
-failed in 21 minutes, beside a final report (run ci-17).
+In a fresh clone of commit d34d8e1 with an empty HOME it gave 10 passed, 0
+failed in 24 minutes, alone on the machine (run ci-19).
 
 Other targets are `make signoff` (every stage to the third ECO round's GDS and the
 views, then sign-off, the project's layout and view checks), `make eco2` and `make eco3` (the second and third ECO rounds), `make bench`,
