@@ -905,7 +905,10 @@ tracks, 126,100 routed signal nets, none above M7) and the SLVT share is
 ps, in layout-checks-e17). The scan shift simulation did not compile: the
 netlist holds the third round's ICGx2 and ICGx5 gates, for which the
 bench had no model. With the models added (commit 5710870) ``make
-scan-shift LAYOUT_VARIANT=eco3`` flushes all 52 chains.
+scan-shift LAYOUT_VARIANT=eco3`` flushes all 52 chains, run alone. The
+scan shift check works in one folder (``build/scan``) for every layout, so
+the checks of two layouts must not run at once; the shrunk revision's and
+this one overlapped by a few minutes before that rerun.
 
 Run views-e19 is ``make -j3 views LAYOUT_VARIANT=eco3`` on the same layout
 (18 min 11 s, at most 4.6 GB a session, beside the sign-off), and run
