@@ -177,6 +177,10 @@ module dte_request (
   logic        assembly_complete;
   logic        assembly_empty;
   logic [2:0]  assembly_count;
+  logic [2:0]  read_taken;
+  logic        tags_short;
+  logic        assembly_ready;
+  logic        new_read;
   logic [57:0] assembly_line;
   logic [31:0] assembly_meta [4];
   logic [4:2]  lines_allowed;
@@ -207,32 +211,58 @@ module dte_request (
     end
   end
 
+  // While fewer tags are free than the largest read, a tag that waits for
+  // the read to complete is a beat slot lost at the longest round trip
+  // (specification, section 12.1). The lines assembled so far then go at
+  // once, cut to the free tags, and the read goes on assembling behind them.
+  // read_taken counts the read's lines taken so far, sent or not, so the
+  // read ends where the merge rules end it.
+  always_comb begin
+    case (limit_lines)
+      2'd0:    tags_short = ~free_at_least[1];
+      2'd1:    tags_short = ~free_at_least[2];
+      2'd2:    tags_short = ~free_at_least[3];
+      default: tags_short = ~free_at_least[4];
+    endcase
+  end
+
+  assign assembly_ready = assembly_complete | (tags_short & (assembly_count != 3'd0));
   assign grant_all  = grant_lines == assembly_count;
   assign list_go    = list_req_valid & credit_ok & free_at_least[1];
-  assign data_go    = assembly_complete & ~list_go & free_at_least[1] & (assembly_empty | (credit_ok & mq_room));
+  assign data_go    = assembly_ready & ~list_go & free_at_least[1] & (assembly_empty | (credit_ok & mq_room));
   assign request_go = list_go | (data_go & ~assembly_empty);
-  assign record_ready = ~assembly_complete | (data_go & grant_all);
-  assign accept       = buffer_pop;
-  assign start_new  = (assembly_count == 3'd0) | data_go;
   assign partial    = data_go & ~grant_all;
+  assign record_ready = (~assembly_complete & ~partial) | (data_go & grant_all);
+  assign accept       = buffer_pop;
+  // new_read: the record starts a read. start_new: the assembly holds no
+  // line after this cycle's allocation, so the record goes to its front.
+  assign new_read       = (read_taken == 3'd0) | (data_go & grant_all & assembly_complete);
+  assign start_new      = (assembly_count == 3'd0) | data_go;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       assembly_complete <= 1'b0;
       assembly_empty    <= 1'b0;
       assembly_count    <= 3'd0;
+      read_taken        <= 3'd0;
     end else if (partial) begin
       assembly_count    <= assembly_count - grant_lines;
-    end else if (accept & start_new) begin
-      assembly_complete <= record.read_last | record.empty | (limit_lines == 2'd0);
-      assembly_empty    <= record.empty;
-      assembly_count    <= 3'd1;
     end else if (accept) begin
-      assembly_complete <= record.read_last | (assembly_count[1:0] >= limit_lines);
-      assembly_count    <= assembly_count + 3'd1;
+      assembly_count    <= start_new ? 3'd1 : assembly_count + 3'd1;
+      if (new_read) begin
+        assembly_complete <= record.read_last | record.empty | (limit_lines == 2'd0);
+        assembly_empty    <= record.empty;
+        read_taken        <= 3'd1;
+      end else begin
+        assembly_complete <= record.read_last | (read_taken[1:0] >= limit_lines);
+        read_taken        <= read_taken + 3'd1;
+      end
     end else if (data_go) begin
-      assembly_complete <= 1'b0;
       assembly_count    <= 3'd0;
+      if (assembly_complete) begin
+        assembly_complete <= 1'b0;
+        read_taken        <= 3'd0;
+      end
     end
   end
 
@@ -476,7 +506,8 @@ module dte_request (
       assert (!(credit_pulse && !request_go && credit_count == 5'd31));
       assert (!(mq_push && !mq_room));
       assert (!(accept && assembly_count == 3'd4 && !start_new));
-      assert (!(accept && record.empty && !start_new));
+      assert (!(accept && record.empty && !new_read));
+      assert (!(partial && accept));
       assert (!(partial && ({1'b0, assembly_line[5:0]} + {4'd0, assembly_count}) > 7'd64));
     end
   end

@@ -519,7 +519,7 @@ module dte_tb;
                        {shape_records[j].line, 6'd0}));
     if (lines < remaining) begin
       shape_splits++;
-      if (exact && bound + longint'(remaining) <= longint'(limit_tags))
+      if (exact && bound + longint'(limit_lines) + 1 <= longint'(limit_tags))
         fail($sformatf("read at %h cut to %0d of %0d lines with at most %0d of %0d tags allocated", req_addr,
                        lines, remaining, bound, limit_tags));
     end
