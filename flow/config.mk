@@ -74,7 +74,12 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY_LB_ADDON = 0.20
 export POST_GLOBAL_PLACE_TCL  = $(DTE_FLOW)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL  = $(DTE_FLOW)/supply_connect.tcl
-export HOLD_SLACK_MARGIN      = 10
+# Repair works 20% inside the slew limit and 20 ps inside hold, because
+# placement wires read faster than their extraction (run signoff-b11: 37
+# pins up to 394 ps against 320 ps at SS, hold -5.6 ps at FF after a repair
+# to 10 ps).
+export HOLD_SLACK_MARGIN      = 20
+export SLEW_MARGIN            = 20
 
 # Scan enable tree built with the chains (specification, section 11.1)
 export DTE_SCAN_EN_LEAF_PINS  = 24

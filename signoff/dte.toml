@@ -7,11 +7,9 @@ include  = "signoff/dte.limits.toml"
 design   = "design.json"
 patience = 4
 
-# The third ECO round's database is signed off. '-D layout=base' judges
-# the routed database ahead of the ECO, '-D layout=eco' and 'eco2' the
-# first and second round's.
+# The routed database is signed off.
 [vars]
-layout = "eco3"
+layout = "base"
 
 [files]
 synth = "build/flow/results/asap7/dte/base/1_2_yosys.v"

@@ -11,7 +11,7 @@ patience = 4
 # '-D layout=shrink' judges its routed database ahead of the ECO. Synthesis
 # is the base's.
 [vars]
-layout = "shrink_eco3"
+layout = "shrink"
 
 [files]
 synth = "build/flow/results/asap7/dte/base/1_2_yosys.v"
@@ -26,7 +26,7 @@ gds   = "build/flow/results/asap7/dte/$layout/6_final.gds"
 # its pins move down by the strip. Pin coordinates and macro places are held
 # by the project's pin comparison.
 [frozen]
-start  = "build/flow/results/asap7/dte/eco3/6_final.odb"
+start  = "build/flow/results/asap7/dte/base/6_final.odb"
 keep   = ["logic", "ports", "pin_order"]
 reason = "the shrunk revision keeps the base's netlist, ports and pin order, with cells, tree and routing laid out again on the smaller outline"
 
