@@ -136,7 +136,7 @@ at which ``desc_ready`` is high.
 
 Each job taken produces its beats on the stream port in the order in which the descriptors were taken.
 A descriptor whose list base has any of bits 2:0 set runs with those bits cleared and is counted in
-``MISALIGNED_COUNT``. Bits 127:112 are ignored.
+``MISALIGNED_COUNT`` when it is taken. Bits 127:112 are ignored.
 
 
 4 Request interface
@@ -170,6 +170,8 @@ below, which a checker can hold it to:
   as it stood in the core in the cycle before the allocation. In particular the lines requested and
   not yet completed never exceed it.
 * A list read has one line. A data read covers lines that hold bytes of the job's blocks.
+* List reads are sent in list order, and a job's first list read follows the last list read of the
+  job before it.
 
 Which lines are merged into one request follows the merge rules in the Cosenza-DTE Specification,
 section 4. Those rules set the request pattern and the rate, but not the stream's content.
@@ -227,8 +229,9 @@ byte.
 ``stream_ready`` may change in any cycle and for any length of time. No beat is lost or repeated.
 While the stream is stopped, the packer's line FIFO fills, the head stops passing tags and new
 requests stop once the ring is full. Completions for requests already sent are still accepted and
-their credits returned, so back pressure reaches the request port but never the completion port.
-``BEAT_COUNT`` counts the beats transferred and ``JOB_COUNT`` the last beats
+their credits returned, except the credit of the line that the head waits for, which is returned when
+the head passes it. Back pressure therefore reaches the request port, and it holds back at most one
+completion credit. ``BEAT_COUNT`` counts the beats transferred and ``JOB_COUNT`` the last beats
 transferred.
 
 
@@ -291,7 +294,8 @@ edge is lost with the other jobs.
 
 ``fabric_rst_n`` must be held low for at least its minimum length (Cosenza-DTE Specification,
 section 8.6). While it is low the core ports carry on. The effects on the limits and the counter
-registers are given in the Cosenza-DTE Specification, sections 8.3 to 8.5.
+registers are given in the Cosenza-DTE Specification, sections 8.3 to 8.5, and their update delays
+after the reset in section 8.4 below.
 
 
 8 AHB-Lite registers
@@ -357,11 +361,17 @@ bit reads 1. A count that wraps to zero does not set its bit.
 A limit written over AHB is in force in the core within 16 ``fabric_clk`` cycles (32 ns) after the
 write's data phase. Until then the old value applies. A counter read returns a value that is at most
 16 ``fabric_clk`` cycles old. Both bounds are one handshake period plus one delivery, with each
-two-flop synchronizer taking up to three edges of its clock. After either reset ends, the core's
-limits equal the fabric registers within 96 ``core_clk`` cycles. The five counters are copied
-together, so they always come from one ``core_clk`` cycle. An ``ERROR`` bit is set within one
-``fabric_clk`` cycle of the count that set it becoming readable, and the order between the two within
-that cycle is free.
+two-flop synchronizer taking up to three edges of its clock.
+
+The following bounds replace these for a limit written during a reset, or in the 16 ``fabric_clk``
+cycles before it, and for a counter read from the start of a reset. After either reset ends, the
+core's limits equal the fabric registers, and a counter read returns a word that the core offered
+after the reset, within 96 ``core_clk`` cycles. Until then a counter read may return zero or a word
+that the core offered before the reset. These bounds hold at the rated clocks.
+
+The five counters are copied together, so they always come from one ``core_clk`` cycle. An ``ERROR``
+bit is set within one ``fabric_clk`` cycle of the count that set it becoming readable, and the order
+between the two within that cycle is free.
 
 
 9 Collisions and ordering

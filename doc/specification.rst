@@ -74,29 +74,37 @@ small-block rate of section 1.2, so ``MERGE_SOURCES`` stays 2.
 
 The performance targets are given in the following table.
 
-=============================================  ==================================================
+=============================================  ============================================================
 Figure                                         Target
-=============================================  ==================================================
-Stream rate, blocks of 64 bytes and up         8 beats in 9 cycles (64 GB/s) with a host round trip of up
-                                               to 225 ns (253 ``core_clk`` cycles)
+=============================================  ============================================================
+Stream rate                                    8 beats in 9 cycles (64 GB/s) where each line read carries
+                                               64 bytes of the string, as with line-aligned blocks of a
+                                               multiple of 64 bytes, separate or adjacent
 Coalescer rate                                 ``MERGE_SOURCES`` list entries a cycle
 Small blocks through the completion port       8/(1 + r) blocks a cycle, r data records for each list line
 Head line completion to its first beat         at most 8 cycles
 Shortest job at full rate, back to back        16 blocks of 64 bytes, list starting on a line boundary
-=============================================  ==================================================
+=============================================  ============================================================
 
-The completion port carries one line a cycle. With blocks of 64 bytes, 8 data lines and 1 list line
-arrive every 9 cycles, so the port is full at the stream rate and the ring must turn one tag a
-cycle.
+With line-aligned blocks of 64 bytes, 8 data lines and 1 list line arrive at the completion port
+every 9 cycles, so the port is full at the stream rate and the ring must turn one tag a cycle. Other
+blocks run at the completion port's bound of one line a cycle, because a line takes one port cycle
+however few bytes of the string it carries.
 
-Smaller blocks meet the same port. Every data record and every list line is one line on it, and a
-list line carries 8 entries. When 8 blocks give r data records they take 1 + r port cycles, so the
-rate is at most 8/(1 + r) blocks a cycle. A record holds at most two blocks, which makes r at least 4
-when every block has bytes, and the bound is then 1.6 blocks a cycle. Blocks of 16 bytes that follow
-each other reach it with 4 data lines and 1 list line for 8 blocks. The requirement that smaller
-blocks run at up to two a cycle is the coalescer's rate with ``MERGE_SOURCES`` = 2, which is reached
-only where the port is not the limit, such as a run of empty blocks. The ``small`` run, with blocks of
-1 to 32 bytes at random offsets, measures about 1.0 to 1.1 blocks a cycle.
+Smaller blocks meet the same bound, and their figures are for ``MERGE_SOURCES`` = 2. Every data
+record and every list line is one line on the port, and a list line carries 8 entries. When 8 blocks
+give r data records they take 1 + r port cycles, so the rate is at most 8/(1 + r) blocks a cycle. A
+record holds at most two blocks, which makes r at least 4 when every block has bytes, and the bound
+is then 1.6 blocks a cycle. Blocks of 16 bytes that follow each other reach it with 4 data lines and
+1 list line for 8 blocks. The requirement that smaller blocks run at up to two a cycle is the
+coalescer's rate, which is reached only where the port is not the limit, such as a run of empty
+blocks. The ``small`` run, with blocks of 1 to 32 bytes at random offsets, measures about 1.0 to 1.1
+blocks a cycle. With ``MERGE_SOURCES`` = 1, the coalescer's one entry a cycle bounds small blocks at
+one a cycle.
+
+The rates hold in steady state. While the ring fills, the block requests lines faster than the
+completion port returns them, so the rates are measured once the ring is full, with every line
+returned within 253 cycles (225 ns) of its request.
 
 
 2 Data formats
@@ -117,9 +125,6 @@ Bits       Field        Meaning
 111:96     job ID       Returned on ``stream_job`` with each beat of the job
 127:112    reserved     Ignored
 =========  ===========  ==========================================================================
-
-A descriptor whose list base has any of bits 2:0 set runs with those bits cleared and is counted as
-misaligned.
 
 2.2 List entry
 ~~~~~~~~~~~~~~
@@ -476,10 +481,10 @@ Config    10:9        ``LIMIT_LINES``               3
 
 Each counter registers its events first and counts in two 16-bit halves with a registered carry.
 Its value therefore trails an event by the 2 edges of the event register and 2 cycles of its own, and
-it is always whole when copied. A status word read over AHB is at most 24 ``core_clk`` cycles old, and
-a limit write reaches the core within 10 ``fabric_clk`` cycles. These figures are measured on the RTL
-and lie within the bounds of the Cosenza-DTE Interface Specification, section 8.4, which also gives
-the register map.
+it is always whole when copied. Away from a reset, a status word read over AHB is at most 24
+``core_clk`` cycles old, and a limit write reaches the core within 10 ``fabric_clk`` cycles. These
+figures are measured on the RTL and lie within the bounds of the Cosenza-DTE Interface Specification,
+section 8.4, which also gives the register map.
 
 ``STRAY`` and ``MISALIGNED`` in the ``ERROR`` register are set in the fabric domain when the received
 copy of the matching counter changes to a value other than zero. The received copy is cleared by the
@@ -543,10 +548,14 @@ without a count. After the reset the block grants five completion credits again 
 request credits from the host, which follows the rules of the Cosenza-DTE Interface Specification,
 section 7.2.
 
-The fabric domain keeps running. AHB accesses complete as usual. The counter registers show the last
-status word received before the reset until a word from the new epoch arrives. The fabric side of
-the config handshake keeps its word on offer through the reset, so the core uses the fabric
-registers' limits from its 2nd cycle out of reset.
+The fabric domain keeps running. AHB accesses complete as usual, and while the core is in reset the
+counter registers show the last status word received before it. The fabric side of the config
+handshake keeps its word on offer through the reset, so the core uses the fabric registers' limits
+from its 2nd cycle out of reset, except that a limit written during the reset, or in the 16
+``fabric_clk`` cycles before it, is in force within 96 ``core_clk`` cycles after the reset ends. The
+word on offer may have been loaded before such a write, so the core first uses the older value and
+takes the new one a transfer later. The bound on counter reads after the reset is given in the
+Cosenza-DTE Interface Specification, section 8.4.
 
 8.4 Fabric reset alone
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -557,7 +566,6 @@ status copy to zero. While it lasts, ``ahb_hreadyout`` is low and no AHB transfe
 The core domain keeps running with the limits it last received and its counters keep counting. Both
 handshakes stop while the fabric side is in reset and restart when it ends. The fabric then sends the
 reset values of the limits, and the core returns to 256 and 3 within about 10 ``fabric_clk`` cycles.
-The counter registers catch up with the core within the status delay.
 
 8.5 Both resets
 ~~~~~~~~~~~~~~~
