@@ -47,7 +47,10 @@ FLOW_VARIANT_CONFIG ?=
 
 FLOW_RTL := $(shell python3 -c 'import json; print(" ".join(f for f in json.load(open("design.json"))["files"] if not f.startswith("rtl/models/")))')
 
-SYNTH_INPUTS     = $(FLOW_RTL) design.json constraints/func.sdc constraints/flow.sdc \
+# Synthesis reads the design's files, top, clocks, resets and macros, and not
+# its bench.
+SYNTH_INPUTS     = $(FLOW_RTL) design.json@json:top,files,inc,clocks,reset,more_resets,macros \
+                   constraints/func.sdc constraints/flow.sdc \
                    flow/config.mk@ flow/config.mk@Synthesis
 FLOORPLAN_INPUTS = $(FLOW_RESULTS)/1_synth.odb flow/config.mk@Floorplan \
                    flow/outline.tcl flow/geometry.tcl flow/floorplan.tcl flow/macro_place.tcl \

@@ -9,7 +9,8 @@
 # DTE_STAMP_SETTINGS change, so make reruns a stage for a changed input and
 # never for a newer time alone. An input FILE@Title stands for the section
 # of FILE under that ruled title, and FILE@ for the lines above the first
-# one. A missing input is an error.
+# one, and FILE@json:KEY,KEY for those keys of a JSON file. A missing
+# input, section or key is an error.
 
 set -euo pipefail
 
@@ -28,6 +29,17 @@ sum=$(
             continue
         fi
         section=${input#*@}
+        if [ "${section#json:}" != "$section" ]; then
+            python3 -c 'import json, sys
+design = json.load(open(sys.argv[1]))
+keys = sys.argv[2].split(",")
+missing = [key for key in keys if key not in design]
+if missing:
+    sys.exit("stamp: no key %s in %s" % (", ".join(missing), sys.argv[1]))
+print(json.dumps({key: design[key] for key in keys}, sort_keys=True))' "$file" "${section#json:}" \
+                | sha256sum | cut -d' ' -f1 || exit 1
+            continue
+        fi
         if [ -n "$section" ] && ! grep -qx "# $section" "$file"; then
             echo "stamp: no section '$section' in $file" >&2
             exit 1
