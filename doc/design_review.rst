@@ -164,7 +164,8 @@ The faults found when the micro-architecture was reviewed are listed in the foll
      - A four-line read that waits for four free tags stalls the tail up to 3 cycles a ring turn, which
        lengthens the tag loop and drops the rate below 8 in 9.
      - high
-     - A read is issued for the tags that are free, and its other lines go into the next read.
+     - While fewer tags are free than ``LIMIT_LINES`` + 1, the assembled lines go at once, cut to the
+       free tags, and the read's other lines follow in the next requests.
      - ``adjacent``
 
 

@@ -217,8 +217,11 @@ read then has at most ``LIMIT_LINES`` + 1 lines, and the new line lies in the sa
 address bits 63:12). Any other block starts a new read. A job's first block always starts a new read
 and its last record always closes one, so no read or record holds lines of two jobs.
 
-The request arbiter grants a read the least of its assembled lines, the free tags and
-``LIMIT_LINES`` + 1, and the lines left over form the next read. ``LIMIT_LINES`` is applied in both the
+The request arbiter sends a read once its last line is assembled, or at once while fewer tags are
+free than ``LIMIT_LINES`` + 1. A grant is the least of the assembled lines, the free tags and
+``LIMIT_LINES`` + 1. The lines left over, and the read's lines that are assembled after a grant, go
+in the next grants, so a read may leave as several requests of consecutive lines and tags. A read is
+therefore cut only while fewer tags are free than ``LIMIT_LINES`` + 1. ``LIMIT_LINES`` is applied in both the
 coalescer and the request arbiter, so a limit written while a read is assembled still holds. List
 reads are one line each and take tags from the same ring. A list read is issued before a data read
 when both are ready, and a list allocation takes the whole cycle.
@@ -798,36 +801,8 @@ of its clock pin, as long as the paths it launches keep 10 ps of slack. A clock 
 register or tree cell, slower than 55 ps at SS gets a copy of its driver at the centre of its farther
 loads, in two rounds. The builder alone does not reach the limit at the SRAM clock pins moved up the
 tree, at its last branch nets and at the fabric reset synchronizer, 200 um from the other fabric
-registers (run grt-8). The ECO repeats these edits on the routed database with extracted wires.
-Two more are the ECO's alone: a port register later than the limit less 10 ps and behind no gate
-moves beside the driver of the nearest register clock net whose loads all lie within that band of
-the mean, and joins that net; and a scan enable net with a pin slower than 280 ps at SS after the
-slew repair gets a copy of its buffer at the centre of its farther loads, in two rounds.
-A slow net off the scan enable tree whose driver is a BUFx2 or BUFx3 gets that driver sized up to
-BUFx4 of the same threshold voltage, since the resizer estimates a routed net's wire from the
-placement and can miss such a net; a larger buffer with 8 or more loads gets a copy at the centre of
-its farther loads instead (run eco-14). A clock net whose farther half is a single load more than
-40 um from the driver gets a clock buffer halfway to that load, since a copy of the driver beside the
-load would keep the long wire at its own input. The ECO times the nets it edits with a wire load for
-its own repair, and it keeps the source layout's SDC as its result's, because an SDC load on a net
-overrides the net's extracted wire in every later stage. The wire load has no resistance, so a clock
-net that an edit gives a long wire reads fast: after routing, the first round's layout read hold
--69.8 ps at SS at registers behind a copy placed 75 um from a small clock gate copy, where the
-repair had read hold met (run eco-14). A second round (``make eco2``) repairs the first round's
-layout on its own extracted wires (run eco-17). A third (``make eco3``) makes no clock edit, so that
-every clock net keeps its extracted wires: it gives a slow clock net a stronger clock gate or buffer,
-one size at a time until its loads are within 55 ps at SS, and repairs setup by sizing, threshold
-voltage swaps and pin swaps alone, since the resizer's other moves plan on guides that the earlier
-rounds leave incomplete (run eco-19). The third round's layout is the layout of record.
-
-The ECO routes only the nets that it changed. Every other signal net is held as fixed special wiring
-with its wire detached for the route, in up to three phases of 8 passes; a phase that leaves
-violations frees the held nets at its markers, with their guides, for the next. The held nets then
-get their wires and guides back. Before the route, the pin access of every cell is cleared when the
-ECO's new and resized cells, which have none, sit beside cells that have it, since the router
-otherwise crashed writing its access points back (run eco-12). The router does not apply its corner
-spacing and end-of-line rules between its new wires and the held wiring, so the first round's layout
-has 287 such violations in sign-off, and the held wiring carries no patches (run signoff-e14).
+registers (run grt-8). The routed layout is signed off as the detailed router leaves it, with no
+ECO round.
 
 
 9.8 Second revision
@@ -863,7 +838,7 @@ Die area goal                      at most 74,030 um2                   at most 
 ^^^^^^^^^^^^^^^^^^^^^
 
 What the shrunk revision keeps from the base, and what shows it, is given in the following table. The
-base's database is its final layout, the ECO's.
+base's database is its routed final layout.
 
 ===========================  ==============================================  ==================================
 Item                         Rule                                            Shown by
@@ -930,8 +905,8 @@ stage of run shrink-fp-1, with the descriptor's registers in the rows above the 
 port registers were late, up to +62.1 ps. In run shrink-fp-3, with those rows blocked, 8 are later than
 the tree stage's mark of 10 ps inside the limit and none is over it (worst ``u_intake.input_data[111]``
 at +43.4 ps against 44.4 ps). The fabric reset synchronizer's first flop, at the south edge beside the
-scan input of its chain, is 110.6 ps after the fabric mean against 100 ps, which the ECO's move of late
-port registers (section 9.7) is meant to take back. Both are estimates before routing.
+scan input of its chain, is 110.6 ps after the fabric mean against 100 ps. Both are estimates before
+routing.
 
 9.8.5 Density, channels and pin access
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
