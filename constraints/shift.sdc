@@ -23,8 +23,7 @@ set_clock_uncertainty -hold  8  [get_clocks {core_clk fabric_clk}]
 # Mode
 # -----------------------------------------------------------------------------
 
-# Every scan flop shifts, and both resets are held inactive by the tester.
-set_case_analysis 1 [get_ports scan_en]
+# The tester holds both resets inactive for the whole scan test.
 set_case_analysis 1 [get_ports {core_rst_n fabric_rst_n}]
 
 # -----------------------------------------------------------------------------
@@ -101,6 +100,15 @@ set_input_delay  {*}$fabric_outside -max 2000 [get_ports $fabric_scan_in]
 set_input_delay  {*}$fabric_outside -min 0    [get_ports $fabric_scan_in]
 set_output_delay {*}$fabric_outside -max 2000 [get_ports $fabric_scan_out]
 set_output_delay {*}$fabric_outside -min 0    [get_ports $fabric_scan_out]
+
+# The tester lowers scan_en after the last shift edge and raises it again
+# after the capture edge, so it is timed as an input rather than held at 1.
+# It reaches the scan flops and clock gates of both domains, so it takes the
+# budget against each clock.
+set_input_delay  {*}$core_outside   -max 2000 [get_ports scan_en]
+set_input_delay  {*}$core_outside   -min 0    [get_ports scan_en]
+set_input_delay  {*}$fabric_outside -max 2000 -add_delay [get_ports scan_en]
+set_input_delay  {*}$fabric_outside -min 0    -add_delay [get_ports scan_en]
 
 # -----------------------------------------------------------------------------
 # Clock domain crossings

@@ -213,11 +213,31 @@ together with its own grid. The second revision's share is set from its own sign
 
 The block has 52 scan inputs and 52 scan outputs on the south edge, and every one carries a chain.
 Chains 0 to 49 are clocked by ``core_clk`` and chains 50 and 51 by ``fabric_clk``, each with at most
-500 flops. The chain list delivered with the netlist gives the flops of each chain. Each scan port and
-``scan_en`` has one ``BUFx2`` inside the block. The tester drives both clock ports at
-200 MHz in ``shift``, with ``scan_en`` high and both resets held high. ``scan_en`` also opens all clock
-gates, so the parent must hold it low in functional operation. Capture uses the functional paths with
-``scan_en`` low.
+500 flops. The chain list delivered with the netlist gives the flops of each chain. Each scan port has
+one ``BUFx2`` inside the block, and ``scan_en`` a ``BUFx12`` at the root of its buffer tree. The tester
+drives both clock ports at 200 MHz in ``shift``, with ``scan_en`` high and both resets held high.
+``scan_en`` also opens all clock gates, so the parent must hold it low in functional operation.
+Capture uses the functional paths with ``scan_en`` low.
+
+``scan_en`` is lowered between the last shift edge and the capture edge and raised again after the
+capture edge. The ``shift`` SDC times it against each clock with 0 to 2.0 ns outside the block from
+the mean clock arrival of section 2.2, so each change must reach the pin no earlier than that arrival
+after a rising edge at the clock pin and no later than 2.0 ns after it, for both clocks. An earlier
+change can reach some scan flops before their clock edge, and a later one can miss the next edge. With
+both clock pins rising together, the window after the rising edge is given in the following table,
+from the mean arrivals of run views-e19. It opens at the ``core_clk`` arrival and closes 2.0 ns after
+the ``fabric_clk`` arrival.
+
+======  ==========  ===========
+Corner  Opens       Closes
+======  ==========  ===========
+SS      523.7 ps    2,266.0 ps
+TT      389.9 ps    2,203.7 ps
+FF      313.6 ps    2,169.0 ps
+======  ==========  ===========
+
+A tester that changes ``scan_en`` between 523.7 ps and 2,169.0 ps after the rising edge meets the
+window at every corner.
 
 
 7 Second revision

@@ -616,7 +616,8 @@ Mode       Clocks                                ``scan_en``   Resets
 =========  ====================================  ============  ===================================
 
 The two shift clocks are unrelated to each other. Scan capture uses the functional paths with
-``scan_en`` low and is covered by the ``func`` timing.
+``scan_en`` low and is covered by the ``func`` timing. In ``shift`` the fall of ``scan_en`` before the
+capture edge and its rise after it are timed against both clocks (section 10.2).
 
 
 9 Floorplan and clocking
@@ -1046,7 +1047,9 @@ Interface                    Clock           Period    External delay   Uncertai
 ===========================  ==============  ========  ===============  ============  ================
 
 The scan ports carry no traffic in ``func`` but stay timed against the clock of their own chain. In
-``shift`` each port has 2  .0 ns outside the block against the 5.0 ns clock, which leaves 2.94 ns.
+``shift`` each port has 2.0 ns outside the block against the 5.0 ns clock, which leaves 2.94 ns.
+``scan_en`` is held at 0 in ``func`` and has the same 2.0 ns in ``shift``, against each of the two
+clocks, because it reaches the scan flops and clock gates of both domains.
 
 10.3 Paths to watch and exceptions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1068,8 +1071,10 @@ Crossings in ``shift``         Maximum delay of      The two shift clocks are un
 Reset inputs in ``func``       Maximum delay of one  The inputs reach only the asynchronous flops of
                                period of their own   their synchronizer, which resolves the removal
                                clock, hold cut
-Reset inputs and ``scan_en``   Held at 1 by case     Constant in the mode
-in ``shift``                   analysis
+Reset inputs in ``shift``      Held at 1 by case     The tester holds both resets inactive for the
+                               analysis              whole scan test
+``scan_en`` in ``func``        Held at 0 by case     Scan shift is off in the mode
+                               analysis
 =============================  ====================  ==================================================
 
 
@@ -1098,8 +1103,8 @@ of SE pins and at most 100 um x 0.17 fF of wire, 43 fF, which gives 131 ps. The 
 M2 or M3 to the farthest pin adds up to about 70 ps, so a leaf reaches about 0.2 ns at SS. Above the
 leaves every 12 buffer inputs share a ``BUFx12`` up to one root. The nets above the leaves span the die
 and are left to the flow's repair. The flow's constraints free ``scan_en`` so that repair sees its
-slews, and give it no input delay, so that no path from it is timed. Both sign-off modes hold it by
-case analysis.
+slews, and give it no input delay, so the flow neither times nor repairs a path from it. Sign-off
+holds it at 0 in ``func`` and times its paths in ``shift`` (section 10.2).
 
 11.2 Testbench
 ~~~~~~~~~~~~~~
