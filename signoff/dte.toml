@@ -41,25 +41,28 @@ name  = "fakeregfile_128x64"
 model = ["rtl/models/fakeregfile_128x64.sv"]
 
 # -----------------------------------------------------------------------------
-# Ports that the specification's budgets leave out
+# Ports outside the interfaces
 # -----------------------------------------------------------------------------
 
-# Scan ports carry no traffic in functional mode. Their budget there is looser
-# than any interface's, and shift mode holds them to the specification's.
+# Scan ports carry no traffic in functional mode but stay timed, with 355 ps
+# outside the block against the clock of their own chain (Cosenza-DTE
+# Specification, section 10.2).
 [[timing.port]]
 name      = "scan_in*"
 modes     = ["func"]
-input_ns  = [0.0, 0.2]
+input_ns  = [0.0, 0.355]
 driver    = "BUFx2_ASAP7_75t_L"
 load_ff   = 5
 
 [[timing.port]]
 name      = "scan_out*"
 modes     = ["func"]
-output_ns = [0.0, 0.2]
+output_ns = [0.0, 0.355]
 driver    = "BUFx2_ASAP7_75t_L"
 load_ff   = 5
 
+# scan_en is held at 0 in functional mode. In shift it is timed against both
+# clocks under the budget of every port.
 [[timing.port]]
 name    = "scan_en"
 modes   = ["func"]
