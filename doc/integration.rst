@@ -220,13 +220,13 @@ drives both clock ports at 200 MHz in ``shift``, with ``scan_en`` high and both 
 Capture uses the functional paths with ``scan_en`` low.
 
 ``scan_en`` is lowered between the last shift edge and the capture edge and raised again after the
-capture edge. The ``shift`` SDC times it against each clock with 0 to 2.0 ns outside the block from
-the mean clock arrival of section 2.2, so each change must reach the pin no earlier than that arrival
-after a rising edge at the clock pin and no later than 2.0 ns after it, for both clocks. An earlier
-change can reach some scan flops before their clock edge, and a later one can miss the next edge. With
-both clock pins rising together, the window after the rising edge is given in the following table,
-from the mean arrivals of run views-e19. It opens at the ``core_clk`` arrival and closes 2.0 ns after
-the ``fabric_clk`` arrival.
+capture edge. The ``shift`` SDC times it against each clock with 0 to 2.0 ns outside the block from the
+mean clock arrival, which is the same in both modes (section 2.2). Each change must therefore reach the
+pin no earlier than that arrival after a rising edge at the clock pin and no later than 2.0 ns after
+it, for both clocks. An earlier change can reach some scan flops before their clock edge, and a later
+one can miss the next edge. With both clock pins rising together, the window after the rising edge is
+given in the following table, from the mean arrivals of run views-e19. It opens at the ``core_clk``
+arrival and closes 2.0 ns after the ``fabric_clk`` arrival.
 
 ======  ==========  ===========
 Corner  Opens       Closes
