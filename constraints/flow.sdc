@@ -19,8 +19,9 @@ if {[info exists ::env(SDC_FILE)]} {
 
 # Repair skips a net held by case analysis, so the flow frees scan_en and
 # repairs its tree for slew and capacitance like any other net. It gets no
-# input delay, so no path from it is timed: both sign-off modes hold it by
-# case analysis, and the flow needs its slews alone (run grt-8: with a
-# zero delay from the mean core arrival, the setup repair worked on 217
-# fabric SE pins through the core-to-fabric bound).
+# input delay, so no path from it is timed here: func holds it by case
+# analysis, shift times it against a 5.0 ns period with wide margins, and
+# the flow needs its slews alone (run grt-8: with a zero delay from the
+# mean core arrival, the setup repair worked on 217 fabric SE pins through
+# the core-to-fabric bound).
 unset_case_analysis [get_ports scan_en]
