@@ -17,6 +17,7 @@ module dte_tb;
   localparam int     HOST_MIN_LATENCY     = 16;
   localparam int     HOST_MAX_LATENCY     = 253;
   localparam int     HOST_REQUEST_CREDITS = 8;
+  localparam int     FULL_REQUEST_CREDITS = 31;
   localparam int     COMPLETION_CREDITS   = 5;
   localparam int     CORE_RESET_CYCLES    = 256;
   localparam int     FABRIC_RESET_CYCLES  = 16;
@@ -46,6 +47,14 @@ module dte_tb;
   localparam longint AIM_HOLD_CYCLES      = 80;
   localparam int     HEAD_LATENCY_LIMIT   = 8;
   localparam longint COUNTER_CARRY_JOBS   = 65536;
+
+  // Adjacent blocks at the longest round trip
+  localparam int     FULL_ENTRIES         = 44000;
+  localparam longint FULL_FILL_CYCLES     = 2000;
+  localparam longint FULL_FILL_LATENCY    = 230;
+  localparam longint FULL_WINDOW_OPEN     = 3000;
+  localparam longint FULL_WINDOW_CYCLES   = 36000;
+  localparam longint FULL_GOAL_BEATS      = 32000;
 
   localparam logic [11:0] REG_ID               = 12'h000;
   localparam logic [11:0] REG_LIMIT_TAGS       = 12'h004;
@@ -268,8 +277,9 @@ module dte_tb;
   // Rate window
   // ---------------------------------------------------------------------------
 
-  // Opened by the stream checker after a number of beats
+  // Opened by the stream checker after a number of beats, or at a cycle
   longint window_after_beats = -1;
+  longint window_open_cycle  = -1;
   longint window_cycles      = 0;
   longint window_start       = -1;
   longint window_beats       = 0;
@@ -277,6 +287,8 @@ module dte_tb;
   realtime window_start_time = 0;
   realtime window_end_time   = 0;
   bit     window_done        = 1'b0;
+  int     window_latency     = 0;
+  string  rate_miss          = "";
 
   // ---------------------------------------------------------------------------
   // Host: request port and completion port
@@ -288,6 +300,13 @@ module dte_tb;
   bit     host_bank_aim    = 1'b0;
   bit     host_window_goal = 1'b0;
 
+  // Latest-slot host: each line takes the latest free port cycle of its
+  // window, and any line past the window fails the run
+  bit     host_latest      = 1'b0;
+  bit     host_line0_last  = 1'b0;
+  bit     host_strict      = 1'b0;
+  longint host_fill_until  = -1;
+
   // Outstanding lines by tag
   bit           pending_valid   [256];
   logic [63:0]  pending_address [256];
@@ -295,6 +314,8 @@ module dte_tb;
   longint       pending_ready   [256];
   bit           pending_slotted [256];
   bit           pending_held    [256];
+  logic [7:0]   pending_read    [256];
+  int           pending_lines   [256];
   bit           pending_garbage [256];
   bit           tag_completed   [256];
   int           pending_count = 0;
@@ -366,6 +387,7 @@ module dte_tb;
   longint late_held             = 0;
   longint late_missed           = 0;
   longint window_full           = 0;
+  longint window_moves          = 0;
   longint port_sent_cycles      = 0;
   longint port_credit_stalls    = 0;
   longint port_empty_cycles     = 0;
@@ -570,8 +592,79 @@ module dte_tb;
     end
   endfunction
 
+  function automatic void book(int tag, longint cycle);
+    calendar[cycle % CALENDAR_SIZE] = tag + 1;
+    pending_slotted[tag] = 1'b1;
+    pending_ready[tag]   = cycle;
+  endfunction
+
+  // Lines of one read share their window, so their cycles are dealt out
+  // again in the read's line order
+  function automatic void order_read(int tag);
+    longint     cycles [$];
+    int         lines [$];
+    logic [7:0] sibling;
+    int         count;
+    count = pending_lines[tag];
+    for (int i = 0; i < count; i++) begin
+      sibling = pending_read[tag] + 8'(i);
+      if (pending_valid[sibling] && pending_slotted[sibling] && pending_read[sibling] == pending_read[tag]
+          && pending_request[sibling] == pending_request[tag]) begin
+        cycles.push_back(pending_ready[sibling]);
+        lines.push_back(i);
+      end
+    end
+    cycles.sort();
+    if (host_line0_last && lines.size() != 0 && lines[0] == 0) begin
+      void'(lines.pop_front());
+      lines.push_back(0);
+    end
+    foreach (lines[k]) begin
+      sibling = pending_read[tag] + 8'(lines[k]);
+      book(int'(sibling), cycles[k]);
+    end
+  endfunction
+
+  // Lines requested while the ring fills get a shorter window, because up to
+  // four lines a cycle are requested then and the port returns one
+  function automatic void reserve_latest(int tag);
+    longint first;
+    longint last;
+    int     owner;
+    first = pending_request[tag] + host_latency_min;
+    last  = pending_request[tag] + (pending_request[tag] < host_fill_until ? FULL_FILL_LATENCY : host_latency_max);
+    for (longint cycle = last; cycle >= first; cycle--) begin
+      if (calendar[cycle % CALENDAR_SIZE] == 0) begin
+        book(tag, cycle);
+        return;
+      end
+    end
+
+    // Window taken: a line placed in it whose own window reaches a free cycle
+    // before it moves there, because latest-first placement can fill a window
+    // that an earliest-deadline order would not
+    for (longint free_cycle = first - 1; free_cycle > core_cycle; free_cycle--) begin
+      if (calendar[free_cycle % CALENDAR_SIZE] != 0)
+        continue;
+      for (longint cycle = first; cycle <= last; cycle++) begin
+        owner = calendar_line(cycle);
+        if (owner >= 0 && pending_request[owner] + host_latency_min <= free_cycle) begin
+          book(owner, free_cycle);
+          book(tag, cycle);
+          order_read(owner);
+          window_moves++;
+          return;
+        end
+      end
+    end
+    pending_slotted[tag] = 1'b0;
+    pending_ready[tag]   = first;
+    window_full++;
+  endfunction
+
   function automatic void take_request();
     int          lines;
+    int          line;
     logic [7:0]  tag;
     lines = int'(req_lines) + 1;
 
@@ -622,15 +715,28 @@ module dte_tb;
       pending_address[tag] = req_addr + 64'(64 * i);
       pending_request[tag] = core_cycle;
       pending_held[tag]    = 1'b0;
+      pending_read[tag]    = req_tag;
+      pending_lines[tag]   = lines;
       tag_completed[tag]   = 1'b0;
       if (host_bank_aim) begin
         pending_ready[tag]   = core_cycle + draw_latency();
         pending_slotted[tag] = 1'b0;
-      end else begin
+      end else if (!host_latest) begin
         reserve_slot(int'(tag));
       end
       pending_count++;
       request_order.push_back(tag);
+    end
+
+    // The line reserved first takes the latest cycle, so line 0 is reserved
+    // last to come first, or first to come last
+    if (host_latest) begin
+      for (int k = 0; k < lines; k++) begin
+        line = host_line0_last ? (k == 0 ? 0 : lines - k) : lines - 1 - k;
+        tag  = req_tag + 8'(line);
+        reserve_latest(int'(tag));
+      end
+      order_read(int'(req_tag));
     end
 
     if (limits_settled() && pending_count > limit_tags)
@@ -803,7 +909,8 @@ module dte_tb;
   endfunction
 
   function automatic void send_line(int tag, longint send_cycle, bit in_reset);
-    int latency;
+    int    latency;
+    string cause;
     latency = int'(send_cycle - pending_request[tag]);
     if (latency < HOST_MIN_LATENCY)
       fail($sformatf("host round trip of %0d cycles on tag %0d", latency, tag));
@@ -814,7 +921,15 @@ module dte_tb;
         late_held++;
       else
         late_missed++;
+      if (pending_held[tag])
+        cause = "held for a completion credit";
+      else
+        cause = "with no free port cycle in its window";
+      if (host_strict)
+        fail($sformatf("line of tag %0d returned %0d cycles after its request, %s", tag, latency, cause));
     end
+    if (window_start >= 0 && !window_done && latency > window_latency)
+      window_latency = latency;
     cpl_valid <= 1'b1;
     cpl_tag   <= 8'(tag);
     cpl_data  <= pending_garbage[tag] ? garbage_line() : memory.read_line(pending_address[tag][63:6]);
@@ -873,6 +988,8 @@ module dte_tb;
 
   // Port use is counted over the rate window where a run has one
   function automatic bit port_counted();
+    if (window_open_cycle >= 0)
+      return core_cycle >= window_open_cycle && core_cycle < window_open_cycle + window_cycles;
     return window_after_beats < 0 || (window_start >= 0 && !window_done);
   endfunction
 
@@ -1381,6 +1498,11 @@ module dte_tb;
     hold_last  = stream_last;
     hold_job   = stream_job;
 
+    if (window_start < 0 && window_open_cycle >= 0 && core_cycle >= window_open_cycle) begin
+      window_start      = core_cycle - 1;
+      window_start_time = $realtime;
+    end
+
     if (stream_valid && stream_ready && core_live())
       check_beat();
     else if (stream_valid && core_closed())
@@ -1668,6 +1790,12 @@ module dte_tb;
                exit_cycles_worst);
     $display("INFO completion port: %0d cycles sent, %0d held for a credit, %0d with no line due",
              port_sent_cycles, port_credit_stalls, port_empty_cycles);
+    if (host_latest)
+      $display("INFO %0d lines moved to an earlier cycle to free a cycle in a taken window", window_moves);
+    if (rate_miss != "") begin
+      fail(rate_miss);
+      return;
+    end
     $display("FIGURE cycles %0d", core_cycle);
     $display("BENCH PASS");
     $finish;
@@ -1691,6 +1819,48 @@ module dte_tb;
     run_window(FEED_ADJACENT, 1024, 3000);
     $display("FIGURE adjacent_beats %0d", window_beats);
     $display("FIGURE adjacent_cycles %0d", window_cycles);
+  endtask
+
+  // One job of adjacent whole lines at the longest round trip, so every read
+  // has four lines after the first page. The host keeps 31 request credits
+  // granted and returns each line in the latest free cycle of its window.
+  task automatic run_adjacent_full(input int align, input string order);
+    logic [63:0] entries [$];
+    logic [63:0] base;
+    logic [63:0] first;
+    longint      start;
+
+    if (align < 0 || align > 3 || (order != "first" && order != "last"))
+      fail($sformatf("no adjacent_full run with +align=%0d +order=%s", align, order));
+    host_latest     = 1'b1;
+    host_line0_last = order == "last";
+    host_strict     = 1'b1;
+    request_grants_owed += FULL_REQUEST_CREDITS - HOST_REQUEST_CREDITS;
+
+    // The job goes in once the limits have settled, so that every read is
+    // held to the merge rules exactly
+    while (!limits_settled())
+      @(posedge core_clk);
+    start           = core_cycle;
+    host_fill_until = start + FULL_FILL_CYCLES;
+    base            = take_list_space(FULL_ENTRIES, 1'b1);
+    first           = data_region(base) + 64'(64 * align);
+    for (int i = 0; i < FULL_ENTRIES; i++)
+      entries.push_back(entry_at(base, first + 64'(64 * i), 64));
+    queue_job(base, entries);
+
+    window_open_cycle  = start + FULL_WINDOW_OPEN;
+    window_cycles      = FULL_WINDOW_CYCLES;
+    port_sent_cycles   = 0;
+    port_credit_stalls = 0;
+    port_empty_cycles  = 0;
+    wait (window_done);
+    $display("FIGURE adjacent_full_beats %0d", window_beats);
+    $display("FIGURE adjacent_full_cycles %0d", window_cycles);
+    $display("INFO worst round trip in the window %0d cycles", window_latency);
+    if (window_beats < FULL_GOAL_BEATS)
+      rate_miss = $sformatf("%0d beats in %0d cycles, under 8 in 9 (%0d)", window_beats, window_cycles,
+                            FULL_GOAL_BEATS);
   endtask
 
   task automatic run_mixed();
@@ -2250,12 +2420,18 @@ module dte_tb;
   // ---------------------------------------------------------------------------
 
   initial begin : main
-    real run_limit_ns;
+    real   run_limit_ns;
+    int    align;
+    string order;
 
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", core_period));
     void'($value$plusargs("fabric_ns=%f", fabric_period));
+    align = 0;
+    order = "first";
+    void'($value$plusargs("align=%d", align));
+    void'($value$plusargs("order=%s", order));
 
     memory = new();
     model  = new(memory);
@@ -2312,19 +2488,20 @@ module dte_tb;
     wait_core(16);
 
     case (test_name)
-      "workload":     run_workload();
-      "adjacent":     run_adjacent();
-      "mixed":        run_mixed();
-      "min_rtt":      run_min_rtt();
-      "bank_aim":     run_bank_aim();
-      "jobs16":       run_jobs16();
-      "small":        run_small();
-      "errors":       run_errors();
-      "backpressure": run_backpressure();
-      "ahb":          run_ahb();
-      "core_reset":   run_core_reset();
-      "fabric_reset": run_fabric_reset();
-      default:        fail($sformatf("unknown test %s", test_name));
+      "workload":      run_workload();
+      "adjacent":      run_adjacent();
+      "adjacent_full": run_adjacent_full(align, order);
+      "mixed":         run_mixed();
+      "min_rtt":       run_min_rtt();
+      "bank_aim":      run_bank_aim();
+      "jobs16":        run_jobs16();
+      "small":         run_small();
+      "errors":        run_errors();
+      "backpressure":  run_backpressure();
+      "ahb":           run_ahb();
+      "core_reset":    run_core_reset();
+      "fabric_reset":  run_fabric_reset();
+      default:         fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
   end
