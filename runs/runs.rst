@@ -743,7 +743,7 @@ revision's routed layout is ``runs/shrink-route-19.png``.
 3 Other runs
 ============
 
-The bench's rate runs are recorded in bench-rate.
+The bench's rate runs are recorded in bench-rate and bench-6.
 
 Run function-fill is ``signoff run --only lock,design,bench,coverage,mutants``
 on the RTL of commit a67d4f7 (the fill-level copies) in 7 min 35 s. All five
