@@ -36,14 +36,6 @@
     "plusargs": [
       "+test=workload",
       "+test=adjacent",
-      "+test=adjacent_full +align=0 +order=first",
-      "+test=adjacent_full +align=1 +order=first",
-      "+test=adjacent_full +align=2 +order=first",
-      "+test=adjacent_full +align=3 +order=first",
-      "+test=adjacent_full +align=0 +order=last",
-      "+test=adjacent_full +align=1 +order=last",
-      "+test=adjacent_full +align=2 +order=last",
-      "+test=adjacent_full +align=3 +order=last",
       "+test=mixed",
       "+test=min_rtt",
       "+test=bank_aim",

@@ -1120,9 +1120,13 @@ Run                 Content
 ==================  ===================================================================================
 ``workload``        Line-aligned, non-adjacent 64-byte blocks, random host latency up to 253 cycles,
                     stream always ready. Prints ``stream_beats`` and ``stream_cycles`` over a steady
-                    window. The goal is a ratio of at least 0.8888, not yet reached (Cosenza-DTE Design
-                    Review, section 4).
-``adjacent``        Adjacent aligned 64-byte blocks (four-line reads) at the same latency, same goal
+                    window. The goal is a ratio of at least 0.8888.
+``adjacent``        Runs of 2 to 40 adjacent aligned 64-byte blocks at the same latency, rate printed.
+                    Then, for each position of the first line modulo 4 in its page, with line 0 of
+                    each request returned first and last, one job of 44,000 adjacent lines: the host
+                    keeps 31 request credits and returns each line in the latest free cycle up to 253
+                    cycles after its request (230 while the ring fills), and the run fails under 32,000
+                    beats in 36,000 cycles from cycle 3,000
 ``mixed``           Block sizes of 1 to 600 bytes at any offset, latency up to 253 cycles
 ``min_rtt``         Head latency of a single line, host at the minimum round trip with tags reused at
                     full rate (M7), single-line reads that split metadata words (M6), strays one and
@@ -1188,11 +1192,13 @@ match. For the same reason the head read has priority over the write bus at its 
 deferred pass costs rate that is never made up. ``LIMIT_TAGS`` below 256 lowers the rate at this round
 trip to ``LIMIT_TAGS``/256 lines a cycle.
 
-The lines of a read of n lines are allocated in one cycle and share one deadline, and the head passes
-one of them a cycle. When the first line comes back last, the others are held up to n-1 cycles beyond
-256, the ring runs short of tags and the request arbiter cuts reads to the free tags. Adjacent blocks
-in reads of four lines therefore run a little under 8 in 9, at 0.8863 to 0.8866 over 36,000 cycles
-(run bench-5).
+The lines of one request share one deadline, and the head passes one of them a cycle, so when the
+first line of an n-line request comes back last the others are held up to n-1 cycles beyond 256. A
+read that waits for free tags holds the tags freed first in the same way. Once the ring is full, tags
+come free about one a cycle, fewer than ``LIMIT_LINES`` + 1 are free, and the request arbiter sends the
+lines assembled so far at once, cut to the free tags (section 4.3). Nearly every request then has one
+line, and adjacent blocks run at 8 in 9 at every page alignment and line order, 32,000 beats in 36,000
+cycles (run bench-6).
 
 12.2 Minimum host round trip
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

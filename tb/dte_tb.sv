@@ -1814,11 +1814,27 @@ module dte_tb;
     $display("FIGURE window_end_ns %0d", longint'(window_end_time));
   endtask
 
+  // Runs of 2 to 40 adjacent lines at random round trips, then one long job
+  // of adjacent lines at the longest round trip for each page alignment and
+  // line order
   task automatic run_adjacent();
     host_window_goal = 1'b1;
     run_window(FEED_ADJACENT, 1024, 3000);
     $display("FIGURE adjacent_beats %0d", window_beats);
     $display("FIGURE adjacent_cycles %0d", window_cycles);
+    wait_idle();
+    host_window_goal = 1'b0;
+    request_grants_owed += FULL_REQUEST_CREDITS - HOST_REQUEST_CREDITS;
+    for (int last = 0; last < 2; last++)
+      for (int align = 0; align < 4; align++) begin
+        window_after_beats = -1;
+        window_start       = -1;
+        window_beats       = 0;
+        window_done        = 1'b0;
+        window_latency     = 0;
+        run_adjacent_full(align, last != 0 ? "last" : "first");
+        wait_idle();
+      end
   endtask
 
   // One job of adjacent whole lines at the longest round trip, so every read
@@ -1835,7 +1851,6 @@ module dte_tb;
     host_latest     = 1'b1;
     host_line0_last = order == "last";
     host_strict     = 1'b1;
-    request_grants_owed += FULL_REQUEST_CREDITS - HOST_REQUEST_CREDITS;
 
     // The job goes in once the limits have settled, so that every read is
     // held to the merge rules exactly
@@ -1855,12 +1870,13 @@ module dte_tb;
     port_credit_stalls = 0;
     port_empty_cycles  = 0;
     wait (window_done);
-    $display("FIGURE adjacent_full_beats %0d", window_beats);
-    $display("FIGURE adjacent_full_cycles %0d", window_cycles);
+    $display("FIGURE adjacent_full_a%0d_%s_beats %0d", align, order, window_beats);
+    $display("FIGURE adjacent_full_a%0d_%s_cycles %0d", align, order, window_cycles);
     $display("INFO worst round trip in the window %0d cycles", window_latency);
     if (window_beats < FULL_GOAL_BEATS)
-      rate_miss = $sformatf("%0d beats in %0d cycles, under 8 in 9 (%0d)", window_beats, window_cycles,
-                            FULL_GOAL_BEATS);
+      rate_miss = {rate_miss, rate_miss == "" ? "" : "; ",
+                   $sformatf("align %0d, line 0 %s: %0d beats in %0d cycles, under 8 in 9 (%0d)", align, order,
+                             window_beats, window_cycles, FULL_GOAL_BEATS)};
   endtask
 
   task automatic run_mixed();
@@ -2421,17 +2437,11 @@ module dte_tb;
 
   initial begin : main
     real   run_limit_ns;
-    int    align;
-    string order;
 
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", core_period));
     void'($value$plusargs("fabric_ns=%f", fabric_period));
-    align = 0;
-    order = "first";
-    void'($value$plusargs("align=%d", align));
-    void'($value$plusargs("order=%s", order));
 
     memory = new();
     model  = new(memory);
@@ -2463,8 +2473,9 @@ module dte_tb;
       end
     join_none
 
-    // The ahb run drives a counter through its carry, so it gets more time
-    run_limit_ns = core_period * (test_name == "ahb" ? 400000.0 : 120000.0);
+    // The ahb run drives a counter through its carry and the adjacent run
+    // streams eight jobs of 44,000 lines, so they get more time
+    run_limit_ns = core_period * (test_name == "ahb" ? 400000.0 : test_name == "adjacent" ? 600000.0 : 120000.0);
     fork
       begin
         #(run_limit_ns);
@@ -2490,7 +2501,6 @@ module dte_tb;
     case (test_name)
       "workload":      run_workload();
       "adjacent":      run_adjacent();
-      "adjacent_full": run_adjacent_full(align, order);
       "mixed":         run_mixed();
       "min_rtt":       run_min_rtt();
       "bank_aim":      run_bank_aim();
