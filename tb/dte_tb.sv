@@ -1816,7 +1816,7 @@ module dte_tb;
 
   // Runs of 2 to 40 adjacent lines at random round trips, then one long job
   // of adjacent lines at the longest round trip for each page alignment and
-  // line order
+  // line order, and jobs of 16 adjacent lines for each line order
   task automatic run_adjacent();
     host_window_goal = 1'b1;
     run_window(FEED_ADJACENT, 1024, 3000);
@@ -1832,22 +1832,33 @@ module dte_tb;
         window_beats       = 0;
         window_done        = 1'b0;
         window_latency     = 0;
-        run_adjacent_full(align, last != 0 ? "last" : "first");
+        run_adjacent_full(align, last != 0 ? "last" : "first", FULL_ENTRIES);
         wait_idle();
       end
+
+    // Jobs of 16 adjacent blocks back to back, the shortest job at full rate
+    for (int last = 0; last < 2; last++) begin
+      window_start   = -1;
+      window_beats   = 0;
+      window_done    = 1'b0;
+      window_latency = 0;
+      run_adjacent_full(0, last != 0 ? "last" : "first", 16);
+      wait_idle();
+    end
   endtask
 
-  // One job of adjacent whole lines at the longest round trip, so every read
-  // has four lines after the first page. The host keeps 31 request credits
-  // granted and returns each line in the latest free cycle of its window.
-  task automatic run_adjacent_full(input int align, input string order);
+  // Jobs of adjacent whole lines at the longest round trip, 44,000 lines in
+  // all, so every read has four lines after a job's first page. The host
+  // keeps 31 request credits granted and returns each line in the latest free
+  // cycle of its window.
+  task automatic run_adjacent_full(input int align, input string order, input int job_blocks);
     logic [63:0] entries [$];
     logic [63:0] base;
     logic [63:0] first;
     longint      start;
 
     if (align < 0 || align > 3 || (order != "first" && order != "last"))
-      fail($sformatf("no adjacent_full run with +align=%0d +order=%s", align, order));
+      fail($sformatf("no adjacent step with align %0d and line 0 %s", align, order));
     host_latest     = 1'b1;
     host_line0_last = order == "last";
     host_strict     = 1'b1;
@@ -1858,11 +1869,14 @@ module dte_tb;
       @(posedge core_clk);
     start           = core_cycle;
     host_fill_until = start + FULL_FILL_CYCLES;
-    base            = take_list_space(FULL_ENTRIES, 1'b1);
-    first           = data_region(base) + 64'(64 * align);
-    for (int i = 0; i < FULL_ENTRIES; i++)
-      entries.push_back(entry_at(base, first + 64'(64 * i), 64));
-    queue_job(base, entries);
+    for (int made = 0; made < FULL_ENTRIES; made += job_blocks) begin
+      base  = take_list_space(job_blocks, 1'b1);
+      first = data_region(base) + 64'(64 * align);
+      entries.delete();
+      for (int i = 0; i < job_blocks; i++)
+        entries.push_back(entry_at(base, first + 64'(64 * i), 64));
+      queue_job(base, entries);
+    end
 
     window_open_cycle  = start + FULL_WINDOW_OPEN;
     window_cycles      = FULL_WINDOW_CYCLES;
@@ -1870,13 +1884,13 @@ module dte_tb;
     port_credit_stalls = 0;
     port_empty_cycles  = 0;
     wait (window_done);
-    $display("FIGURE adjacent_full_a%0d_%s_beats %0d", align, order, window_beats);
-    $display("FIGURE adjacent_full_a%0d_%s_cycles %0d", align, order, window_cycles);
+    $display("FIGURE adjacent_full_j%0d_a%0d_%s_beats %0d", job_blocks, align, order, window_beats);
+    $display("FIGURE adjacent_full_j%0d_a%0d_%s_cycles %0d", job_blocks, align, order, window_cycles);
     $display("INFO worst round trip in the window %0d cycles", window_latency);
     if (window_beats < FULL_GOAL_BEATS)
       rate_miss = {rate_miss, rate_miss == "" ? "" : "; ",
-                   $sformatf("align %0d, line 0 %s: %0d beats in %0d cycles, under 8 in 9 (%0d)", align, order,
-                             window_beats, window_cycles, FULL_GOAL_BEATS)};
+                   $sformatf("jobs of %0d blocks, align %0d, line 0 %s: %0d beats in %0d cycles, under 8 in 9 (%0d)",
+                             job_blocks, align, order, window_beats, window_cycles, FULL_GOAL_BEATS)};
   endtask
 
   task automatic run_mixed();
@@ -2474,8 +2488,8 @@ module dte_tb;
     join_none
 
     // The ahb run drives a counter through its carry and the adjacent run
-    // streams eight jobs of 44,000 lines, so they get more time
-    run_limit_ns = core_period * (test_name == "ahb" ? 400000.0 : test_name == "adjacent" ? 600000.0 : 120000.0);
+    // streams ten feeds of 44,000 lines, so they get more time
+    run_limit_ns = core_period * (test_name == "ahb" ? 400000.0 : test_name == "adjacent" ? 800000.0 : 120000.0);
     fork
       begin
         #(run_limit_ns);
