@@ -1851,7 +1851,8 @@ module dte_tb;
   // all, so every read has four lines after a job's first page. The host
   // keeps 31 request credits granted and returns each line in the latest free
   // cycle of its window.
-  task automatic run_adjacent_full(input int align, input string order, input int job_blocks);
+  task automatic run_adjacent_full(input int align, input string order, input int job_blocks,
+                                  input int stride = 1);
     logic [63:0] entries [$];
     logic [63:0] base;
     logic [63:0] first;
@@ -1874,7 +1875,7 @@ module dte_tb;
       first = data_region(base) + 64'(64 * align);
       entries.delete();
       for (int i = 0; i < job_blocks; i++)
-        entries.push_back(entry_at(base, first + 64'(64 * i), 64));
+        entries.push_back(entry_at(base, first + 64'(64 * stride * i), 64));
       queue_job(base, entries);
     end
 
@@ -1884,13 +1885,13 @@ module dte_tb;
     port_credit_stalls = 0;
     port_empty_cycles  = 0;
     wait (window_done);
-    $display("FIGURE adjacent_full_j%0d_a%0d_%s_beats %0d", job_blocks, align, order, window_beats);
-    $display("FIGURE adjacent_full_j%0d_a%0d_%s_cycles %0d", job_blocks, align, order, window_cycles);
+    $display("FIGURE full_rate_j%0d_s%0d_a%0d_%s_beats %0d", job_blocks, stride, align, order, window_beats);
+    $display("FIGURE full_rate_j%0d_s%0d_a%0d_%s_cycles %0d", job_blocks, stride, align, order, window_cycles);
     $display("INFO worst round trip in the window %0d cycles", window_latency);
     if (window_beats < FULL_GOAL_BEATS)
       rate_miss = {rate_miss, rate_miss == "" ? "" : "; ",
-                   $sformatf("jobs of %0d blocks, align %0d, line 0 %s: %0d beats in %0d cycles, under 8 in 9 (%0d)",
-                             job_blocks, align, order, window_beats, window_cycles, FULL_GOAL_BEATS)};
+                   $sformatf("jobs of %0d blocks %0d lines apart, align %0d, line 0 %s: %0d beats in %0d cycles, under 8 in 9 (%0d)",
+                             job_blocks, stride, align, order, window_beats, window_cycles, FULL_GOAL_BEATS)};
   endtask
 
   task automatic run_mixed();
@@ -1990,6 +1991,17 @@ module dte_tb;
     run_window(FEED_JOBS16, 1024, 3000);
     $display("FIGURE jobs16_beats %0d", window_beats);
     $display("FIGURE jobs16_cycles %0d", window_cycles);
+
+    // The same jobs at the longest round trip, counted once the ring is full
+    wait_idle();
+    host_window_goal = 1'b0;
+    request_grants_owed += FULL_REQUEST_CREDITS - HOST_REQUEST_CREDITS;
+    window_after_beats = -1;
+    window_start       = -1;
+    window_beats       = 0;
+    window_done        = 1'b0;
+    window_latency     = 0;
+    run_adjacent_full(0, "first", 16, 2);
   endtask
 
   task automatic run_small();
