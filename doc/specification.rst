@@ -1126,14 +1126,16 @@ Run                 Content
                     each request returned first and last, one job of 44,000 adjacent lines: the host
                     keeps 31 request credits and returns each line in the latest free cycle up to 253
                     cycles after its request (230 while the ring fills), and the run fails under 32,000
-                    beats in 36,000 cycles from cycle 3,000
+                    beats in 36,000 cycles from cycle 3,000. The same for jobs of 16 adjacent blocks
 ``mixed``           Block sizes of 1 to 600 bytes at any offset, latency up to 253 cycles
 ``min_rtt``         Head latency of a single line, host at the minimum round trip with tags reused at
                     full rate (M7), single-line reads that split metadata words (M6), strays one and
                     two cycles before their request (M3)
 ``bank_aim``        Completions aimed at the bank that the head reads, so that head reads cancel bank
                     writes and lines wait in the write pool (M5)
-``jobs16``          Jobs of 16 blocks of 64 bytes back to back, rate printed
+``jobs16``          Jobs of 16 blocks of 64 bytes back to back, rate printed, then the same jobs at the
+                    longest round trip of the ``adjacent`` run, which fail under 32,000 beats in 36,000
+                    cycles
 ``small``           Blocks of 1 to 32 bytes, several a line, rate printed
 ``errors``          Strays, duplicates far behind the head and at it (M4), empty jobs and blocks, a job
                     ending in an empty block, repeated and overlapping blocks, misaligned list base,
