@@ -745,6 +745,19 @@ revision's routed layout is ``runs/shrink-route-19.png``.
 
 The bench's rate runs are recorded in bench-rate and bench-6.
 
+Run function-20 is ``signoff run --only lock,design,bench,coverage,mutants
+-j 2`` on the RTL of commit f229867 with the bench of commit 14b28e2, in
+about 14 min beside a detailed route. All five groups pass: the 12 runs
+(every full-rate step 32,000 beats), lines and branches 100% with no
+exclusion, and 28 of 30 mutants caught (20 of 20 in control logic). The
+survivors are ``meta_ren`` stuck at 1, as in every run since RTL freeze,
+and a new draw in ``rtl/dte_rob.sv`` at line 406, the constant of the
+write pool's oldest-line pick inverted, which makes the pick hold every
+candidate line and is seen only when two pool lines are up for one pick.
+Run lint-20 (``scripts/lint.sh``, 17 files) and run xcheck-20 (the
+four-state check, no control output unknown at 911 clock samples after
+reset) pass on the same RTL.
+
 Run function-fill is ``signoff run --only lock,design,bench,coverage,mutants``
 on the RTL of commit a67d4f7 (the fill-level copies) in 7 min 35 s. All five
 groups pass: the 12 runs with the same figures as before the change, lines
