@@ -1132,7 +1132,10 @@ Run                 Content
                     full rate (M7), single-line reads that split metadata words (M6), strays one and
                     two cycles before their request (M3)
 ``bank_aim``        Completions aimed at the bank that the head reads, so that head reads cancel bank
-                    writes and lines wait in the write pool (M5)
+                    writes and lines wait in the write pool (M5). In every other burst the host
+                    predicts the head's passes and keeps a list line back, so that two pool lines are
+                    up for one write choice, both clear of the candidate's bank or both waiting in it
+                    behind the list slot. The run fails if either case is never reached
 ``jobs16``          Jobs of 16 blocks of 64 bytes back to back, rate printed, then the same jobs at the
                     longest round trip of the ``adjacent`` run, which fail under 32,000 beats in 36,000
                     cycles

@@ -405,6 +405,26 @@ module dte_tb;
   logic [1:0]  aim_offset     = '0;
   longint      aim_hits       = 0;
 
+  // Paired bursts: the head's passes are predicted over the done lines behind
+  // the released one, and lines are aimed so that two pool lines wait for one
+  // write choice. Where a list line follows within a few slots, it is kept
+  // back, so that the head then stops at it with the data slot after it as
+  // the candidate. Candidates and lines are kept by completion register cycle.
+  localparam int     AIM_QUIET_CYCLES = 6;
+  localparam int     AIM_STOP_CYCLES  = 16;
+  localparam int     AIM_DRAIN_CYCLES = 3;
+  bit          aim_paired     = 1'b0;
+  bit          aim_pair_next  = 1'b0;
+  longint      aim_first      = -1;
+  int          aim_cands [$];
+  int          aim_lines [longint];
+  int          aim_stop       = -1;
+  int          aim_stop_cycles = 0;
+  longint      aim_bursts     = 0;
+  longint      aim_stops      = 0;
+  longint      aim_pairs_clear = 0;
+  longint      aim_pairs_behind_list = 0;
+
   // ---------------------------------------------------------------------------
   // Request shape checker
   // ---------------------------------------------------------------------------
@@ -758,6 +778,8 @@ module dte_tb;
     request_order.delete();
     planned.delete();
     aim_holding = 1'b0;
+    aim_paired  = 1'b0;
+    aim_stop    = -1;
   endfunction
 
   // Line that owns this cycle of the calendar
@@ -782,7 +804,8 @@ module dte_tb;
   endfunction
 
   // Earliest-ready eligible line, optionally only in one bank
-  function automatic int choose_line(longint send_cycle, bit bank_only, logic [1:0] bank, int exclude);
+  function automatic int choose_line(longint send_cycle, bit bank_only, logic [1:0] bank, int exclude,
+                                     bit data_only = 1'b0);
     int     best;
     int     start;
     int     tag;
@@ -791,7 +814,8 @@ module dte_tb;
     for (int i = 0; i < 256; i++) begin
       tag = (start + i) % 256;
       if (pending_valid[tag] && pending_ready[tag] <= send_cycle && tag != exclude
-          && (!bank_only || tag[1:0] == bank))
+          && (!bank_only || tag[1:0] == bank) && (!data_only || tag_kind[tag] == KIND_DATA)
+          && (aim_stop < 0 || 8'(tag - aim_stop) > 8'd1) && !(aim_seek_stop() && tag_kind[tag] == KIND_LIST))
         if (best < 0 || pending_ready[tag] < pending_ready[best])
           best = tag;
     end
@@ -804,14 +828,152 @@ module dte_tb;
     return request_order.size() != 0 ? int'(request_order[0]) : -1;
   endfunction
 
+  // Before a paired burst list lines wait until one is kept for the stop
+  function automatic bit aim_seek_stop();
+    return host_bank_aim && aim_pair_next && !aim_paired && aim_stop < 0;
+  endfunction
+
+  // List line 4 to 7 slots behind the held one, with a data slot after it
+  function automatic int find_stop(int head);
+    logic [7:0] tag;
+    int         allocated;
+    allocated = int'(8'(next_tag - 8'(head)));
+    if (allocated == 0)
+      allocated = 256;
+    for (int k = 4; k < 8; k++) begin
+      tag = 8'(head + k);
+      if (k + 1 >= allocated)
+        return -1;
+      if (tag_kind[tag] == KIND_LIST && pending_valid[tag] && tag_kind[tag + 8'd1] == KIND_DATA)
+        return int'(tag);
+    end
+    return -1;
+  endfunction
+
+  // Lines between the held one and the stop go first, once the round trip allows
+  function automatic int choose_before_stop(longint send_cycle, int head);
+    logic [7:0] tag;
+    for (tag = 8'(head + 1); tag != 8'(aim_stop); tag++)
+      if (pending_valid[tag] && send_cycle - pending_request[tag] >= HOST_MIN_LATENCY)
+        return int'(tag);
+    return -1;
+  endfunction
+
+  // Candidate of each register cycle from the release on, while the head
+  // passes done lines. Eight ring positions at most, so that read-path
+  // credits and read-ahead metadata never hold a pass back. A stop at the
+  // kept list line adds its cycles with the slot after it as the candidate.
+  function automatic void plan_pairs(int head, longint send_cycle);
+    logic [7:0] tag;
+    logic [7:0] second;
+    aim_cands.delete();
+    aim_lines.delete();
+    aim_paired      = 1'b1;
+    aim_first       = send_cycle + 1;
+    aim_stop_cycles = 0;
+    aim_bursts++;
+    tag = 8'(head);
+    while (8'(tag - 8'(head)) < 8'd8) begin
+      if (tag != 8'(head) && (tag == next_tag || pending_valid[tag] || !tag_completed[tag]))
+        break;
+      if (tag_kind[tag] == KIND_DATA) begin
+        aim_cands.push_back(int'(tag));
+        tag = tag + 8'd1;
+      end else if (tag_kind[tag] == KIND_LIST) begin
+        second = tag + 8'd1;
+        if (second == next_tag || pending_valid[second] || !tag_completed[second]
+            || tag_kind[second] != KIND_DATA || 8'(second - 8'(head)) >= 8'd8)
+          break;
+        aim_cands.push_back(int'(second));
+        tag = tag + 8'd2;
+      end else begin
+        break;
+      end
+    end
+    if (aim_stop >= 0 && tag == 8'(aim_stop)) begin
+      aim_stop_cycles = AIM_STOP_CYCLES;
+      aim_stops++;
+    end else begin
+      aim_stop = -1;
+    end
+  endfunction
+
+  // Candidate at a position of the burst
+  function automatic int aim_cand(int position);
+    if (position < aim_cands.size())
+      return aim_cands[position];
+    if (position < aim_cands.size() + aim_stop_cycles)
+      return (aim_stop + 1) % 256;
+    return -1;
+  endfunction
+
+  // Write choice of the write bus replayed over a paired burst from the
+  // lines sent, counting the cycles in which two or more pool lines are up
+  // for one pick: clear of the candidate's bank, or waiting in it behind a
+  // list slot with none clear and the completion register not clear either
+  function automatic void count_pairs();
+    int pool [$];
+    int clear [$];
+    int waiting [$];
+    int line;
+    int cand;
+    int chosen;
+    bit passing;
+    bit data;
+    bit in_pool;
+    bit from_bank;
+    bit line_clear;
+    bit line_left;
+    for (int i = 0; i < aim_cands.size() + aim_stop_cycles; i++) begin
+      cand    = aim_cand(i);
+      passing = i < aim_cands.size();
+      line    = aim_lines.exists(aim_first + i) ? aim_lines[aim_first + i] : -1;
+      data    = line >= 0 && tag_kind[8'(line)] == KIND_DATA;
+      in_pool = 1'b0;
+      foreach (pool[k])
+        if (pool[k] == cand)
+          in_pool = 1'b1;
+      from_bank  = passing && !(data && line == cand) && !in_pool;
+      clear      = pool.find(entry) with (entry % 4 != cand % 4);
+      waiting    = pool.find(entry) with (entry != cand);
+      line_clear = line >= 0 && line % 4 != cand % 4;
+      if (clear.size() >= 2)
+        aim_pairs_clear++;
+      if (!passing && clear.size() == 0 && !line_clear && waiting.size() >= 2)
+        aim_pairs_behind_list++;
+
+      // Priorities 1 to 3, the last cancelled by a head read at its bank
+      chosen    = -1;
+      line_left = passing && line == cand;
+      if (clear.size() != 0)
+        chosen = clear[0];
+      else if (line_clear)
+        line_left = 1'b1;
+      else if (waiting.size() != 0 && !from_bank)
+        chosen = waiting[0];
+      else if (waiting.size() == 0 && line >= 0 && line != cand && !from_bank)
+        line_left = 1'b1;
+      pool = pool.find(entry) with (entry != chosen && !(passing && entry == cand));
+      if (data && !line_left)
+        pool.push_back(line);
+    end
+    aim_paired = 1'b0;
+    aim_stop   = -1;
+  endfunction
+
   // Hold the oldest line back so that a run of done lines builds up behind it,
   // then release it and aim each following completion at the bank that the head
   // reads in that cycle. The pipeline offset is unknown, so it is swept.
   function automatic int choose_aimed(longint send_cycle);
     int         oldest;
     int         tag;
+    int         position;
     logic [7:0] head;
+    if (aim_paired && send_cycle + 1 - aim_first >= longint'(aim_cands.size() + aim_stop_cycles))
+      count_pairs();
     oldest = oldest_pending();
+    if (aim_pair_next && !aim_paired && aim_stop < 0 && oldest >= 0)
+      aim_stop = find_stop(oldest);
     if (oldest >= 0 && pending_ready[oldest] <= send_cycle) begin
       if (!aim_holding) begin
         aim_holding    = 1'b1;
@@ -822,9 +984,48 @@ module dte_tb;
         aim_burst   = send_cycle;
         aim_head    = 8'(oldest);
         aim_offset  = 2'(pick(host_state, 0, 3));
+        if (aim_pair_next)
+          plan_pairs(oldest, send_cycle);
+        aim_pair_next = !aim_pair_next;
         return oldest;
       end
+
+      // The pool drains before a paired burst, so that it starts empty
+      if (aim_pair_next && send_cycle - aim_hold_start >= AIM_HOLD_CYCLES - AIM_QUIET_CYCLES)
+        return -1;
+      if (aim_stop >= 0 && !aim_paired) begin
+        tag = choose_before_stop(send_cycle, oldest);
+        if (tag >= 0)
+          return tag;
+      end
     end
+
+    // Odd positions aim at the bank that the head reads in the line's
+    // register cycle, even ones at the bank that it reads a cycle later
+    if (aim_paired) begin
+      position = int'(send_cycle + 1 - aim_first);
+      if (position >= 1 && aim_cand(position + 1 - position % 2) >= 0
+          && (position < aim_cands.size() || pick(host_state, 0, 1) == 0)) begin
+        head = 8'(aim_cand(position + 1 - position % 2));
+        tag  = choose_line(send_cycle, 1'b1, head[1:0], -1, 1'b1);
+        if (tag >= 0) begin
+          aim_hits++;
+          return tag;
+        end
+      end
+
+      // At the stop the pool lines wait behind lines of other banks, which
+      // reload the free entries, and are written in the cycles without one.
+      // The last cycles of the stop send nothing.
+      if (position >= aim_cands.size() && aim_cand(position) >= 0) begin
+        head = 8'(aim_cand(position)) + 8'(pick(host_state, 1, 3));
+        if (position < aim_cands.size() + aim_stop_cycles - AIM_DRAIN_CYCLES && pick(host_state, 0, 3) != 0)
+          return choose_line(send_cycle, 1'b1, head[1:0], -1, 1'b1);
+        return -1;
+      end
+      return choose_line(send_cycle, 1'b0, 2'd0, -1);
+    end
+
     if (send_cycle - aim_burst <= 64) begin
       head = aim_head + 8'(send_cycle - aim_burst) + 8'(aim_offset);
       tag  = choose_line(send_cycle, 1'b1, head[1:0], aim_holding ? oldest : -1);
@@ -1071,6 +1272,8 @@ module dte_tb;
       port_sent_cycles++;
 
     head = oldest_pending();
+    if (aim_paired)
+      aim_lines[send_cycle + 1] = tag;
     send_line(tag, send_cycle, free_send);
     if (core_rst_n && !free_send && tag == head && burst_wanted > burst_made)
       plan_burst(tag, send_cycle);
@@ -1978,12 +2181,17 @@ module dte_tb;
   endtask
 
   // Scenario M5: completions aimed at the bank that the head reads, so that
-  // head reads cancel bank writes and lines wait in the write pool
+  // head reads cancel bank writes and lines wait in the write pool. Every
+  // other burst also puts two pool lines up for one write choice.
   task automatic run_bank_aim();
     host_bank_aim = 1'b1;
-    run_jobs(FEED_WORKLOAD, 50);
+    run_jobs(FEED_WORKLOAD, 300);
     wait_idle();
     $display("INFO completions aimed at the head's bank: %0d", aim_hits);
+    $display("INFO paired bursts %0d (%0d stopped at a list slot), write choices with two pool lines up for one pick: %0d clear of the candidate's bank, %0d waiting in it behind a list slot",
+             aim_bursts, aim_stops, aim_pairs_clear, aim_pairs_behind_list);
+    if (aim_pairs_clear == 0 || aim_pairs_behind_list == 0)
+      fail("paired bursts left no write choice with two pool lines up for one pick");
   endtask
 
   task automatic run_jobs16();
