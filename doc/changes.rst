@@ -147,6 +147,7 @@ Mutants                     28 of 30, 20 of 20 in control logic       function-2
 ==========================  =========================================  ==============
 
 The survivors are ``meta_ren`` stuck at 1, as before, and a new draw, the constant of the write pool's
-oldest-line pick inverted (``rtl/dte_rob.sv``, function ``oldest``), which no run yet reaches with two
-pool lines up for one pick.
+oldest-line pick inverted (``rtl/dte_rob.sv``, function ``oldest``). The ``bank_aim`` run of commit
+6f76478 puts two write-pool lines up for one write choice, and it fails with that mutant on the
+mutated build of run function-20 and passes without it.
 

@@ -752,8 +752,16 @@ about 14 min beside a detailed route. All five groups pass: the 12 runs
 exclusion, and 28 of 30 mutants caught (20 of 20 in control logic). The
 survivors are ``meta_ren`` stuck at 1, as in every run since RTL freeze,
 and a new draw in ``rtl/dte_rob.sv`` at line 406, the constant of the
-write pool's oldest-line pick inverted, which makes the pick hold every
-candidate line and is seen only when two pool lines are up for one pick.
+write pool's oldest-line pick inverted. It changes one bit of the pick
+among lines that wait in the candidate's bank while the head stops at a
+list slot. The ``bank_aim`` run of commit 6f76478 pairs aimed bursts and
+keeps list lines back so that two pool lines wait for one write choice
+(147 cases of two clear lines and 23 of two waiting lines in the run, by
+the host's replay of the write choice), and on the mutated build of
+function-20 it fails with that mutant (wrong beat at core cycle 6254) and
+passes without it; the other runs were not run against the mutant, and
+the full draw runs again in sign-off. The run now returns 821 lines later
+than 253 cycles (72 before), since its host holds lines on purpose.
 Run lint-20 (``scripts/lint.sh``, 17 files) and run xcheck-20 (the
 four-state check, no control output unknown at 911 clock samples after
 reset) pass on the same RTL.
