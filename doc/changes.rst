@@ -143,11 +143,13 @@ Testbench                   12 runs pass, every full-rate step 32,000  bench-6
                             beats in 36,000 cycles
 Four-state check            pass                                       xcheck-20
 Line and branch coverage    100% (no exclusion)                        function-20
-Mutants                     28 of 30, 20 of 20 in control logic       function-20
+Mutants                     28 of 30 (function-20), 29 of 30 with the  signoff-b20
+                            ``bank_aim`` run of commit 6f76478
 ==========================  =========================================  ==============
 
-The survivors are ``meta_ren`` stuck at 1, as before, and a new draw, the constant of the write pool's
+In run function-20 the survivors were ``meta_ren`` stuck at 1, as before, and a new draw, the constant of the write pool's
 oldest-line pick inverted (``rtl/dte_rob.sv``, function ``oldest``). The ``bank_aim`` run of commit
 6f76478 puts two write-pool lines up for one write choice, and it fails with that mutant on the
-mutated build of run function-20 and passes without it.
+mutated build of run function-20 and passes without it, and sign-off's draw in run signoff-b20 leaves
+``meta_ren`` alone.
 

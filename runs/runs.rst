@@ -11,9 +11,10 @@ parasitics of the stage. Area is the standard-cell area without taps; the
 macros add 15,842 um2. A dash means the figure does not exist at that stage.
 The layout runs from place-4 to signoff-w1 are of the frozen RTL of commit
 ede7b5a, those from place-6 to eco-4 of the RTL of commit c4e6586, those
-from place-7 to route-7 of the RTL of commit eb83071, and those from synth-8
-on of the RTL of commit a67d4f7 (Cosenza-DTE Changes after RTL Freeze,
-section 1).
+from place-7 to route-7 of the RTL of commit eb83071, those from synth-8
+to signoff-s19 of the RTL of commit a67d4f7, and those from grt-20 on of
+the RTL of commit f229867 (Cosenza-DTE Changes after RTL Freeze, section
+1).
 
 .. list-table::
    :header-rows: 1
@@ -708,37 +709,55 @@ section 1).
      - 0 router rules, DRC passes
      - 19,017
      - shrink-route-19
+   * - grt-20
+     - f229867 (flow 838c717)
+     - synthesis to global route with repair, 20 ps hold and 20% slew margins
+     - -0.55
+     - -0.001
+     - +8.5
+     - 0
+     - -
+     - 20,296
+     - route-20
+   * - route-20
+     - f229867 (flow 838c717)
+     - detailed route, fill and final report, no ECO round
+     - 0.0 (final report)
+     - 0
+     - 0.0 (final report)
+     - -
+     - 0
+     - 20,038
+     - route-20
+   * - signoff-b20
+     - d087a1f (layout of route-20)
+     - whole sign-off with --record: 24 groups pass; slack, routing and drc fail only on their empty pending rows; clocks fails (port skew at SS, clock pin slew at TT)
+     - +9.3
+     - 0
+     - +0.9 (FF)
+     - -
+     - 0 router rules, DRC passes
+     - 20,038
+     - route-20
 
 2 Current layout
 ================
 
-The newest layout is the routed base layout of the RTL of commit a67d4f7
-(runs synth-8 to grt-9, route-11 and final-11, each stage a separate make
-command on one build folder) after three ECO rounds: the first of run
-eco-14 (routed again as eco-16), the second of run eco-17, which read the
-first's extracted wires, and the third of run eco-19, which left the clock
-as routed and made six slow clock drivers stronger. Its whole sign-off
-with ``--record`` (run signoff-e19) passes 24 groups and leaves three open:
-slack (setup -11.8 ps at SS on 3 endpoints, hold -8.7 ps at FF on 26),
-routing (399 router rule violations) and drc (108 corner spacings and 2
-M4 spacings), the last two between held and newly routed nets; clocks
-failed only on its pending row, under which nothing failed any more, and
-the row is removed. Its figures stand in
-``runs/signoff.csv``. Sign-off, the views and the layout checks read this
-layout by default (``LAYOUT_VARIANT`` and the configuration's ``layout``
-are ``eco3``). The second round's layout (signoff-e17) had setup -31.4 ps
-and hold -8.7 ps at SS, hold -10.2 ps at FF and 9 port registers over the
-skew limit; the first round's (signoff-e14) hold -69.8 ps at SS; the routed
-layout before the ECO (signoff-b11) setup met, hold -5.6 ps at FF, 37 slew
-pins and 16 clock pins over, and no routing or DRC violation.
+The newest layout is the routed base layout of the RTL of commit f229867
+(run route-20: ``make grt``, ``make route`` and ``make final`` on one
+empty build folder), with no ECO round. Its whole sign-off with
+``--record`` (run signoff-b20) passes 24 groups; setup, hold, slew,
+routing, DRC and IR drop are met, and the clocks group fails on port skew
+at SS (17 core port registers, worst 64.2 ps against 44.4 ps) and on 23
+register clock pins over 60 ps at TT (worst 74.5 ps). Its figures stand
+in ``runs/signoff.csv``. Sign-off, the views and the layout checks read
+this layout by default (``LAYOUT_VARIANT`` and the configuration's
+``layout`` are ``base``). The picture is ``runs/route-20.png``.
 
-The ECO's rule repair stage (run eco-18) made the second round's route
-worse and is off.
-
-The picture, ``runs/eco-19.png``, is the final report's routing picture
-of run eco-19, copied unchanged; ``runs/eco-17.png`` and
-``runs/eco-14.png`` are the second and first rounds'. The shrunk
-revision's routed layout is ``runs/shrink-route-19.png``.
+The layouts of the RTL of commit a67d4f7 and their ECO rounds (runs
+route-11 to eco-19, signoff-e19 last) are superseded; the ECO rounds'
+rules are in ``flow/eco.mk`` and ran at commit f1de29c. The shrunk
+revision's only routed layout, shrink-route-19, is of that RTL.
 
 3 Other runs
 ============
@@ -759,8 +778,8 @@ keeps list lines back so that two pool lines wait for one write choice
 (147 cases of two clear lines and 23 of two waiting lines in the run, by
 the host's replay of the write choice), and on the mutated build of
 function-20 it fails with that mutant (wrong beat at core cycle 6254) and
-passes without it; the other runs were not run against the mutant, and
-the full draw runs again in sign-off. The run now returns 821 lines later
+passes without it. In run signoff-b20 the same draw leaves ``meta_ren``
+alone (29 of 30). The run now returns 821 lines later
 than 253 cycles (72 before), since its host holds lines on purpose.
 Run lint-20 (``scripts/lint.sh``, 17 files) and run xcheck-20 (the
 four-state check, no control output unknown at 911 clock samples after
