@@ -9,11 +9,12 @@ is handed over with its GDS, abstract (LEF), timing models (Liberty), netlist, p
 constraints (SDC) and pin file, and the pin comparison between the two is attached to the release.
 
 The ports and their rules are given in the Cosenza-DTE Interface Specification, and the floorplan in
-the Cosenza-DTE Specification, section 9. Every figure below comes from runs views-e19 and
-views-check-e19 on the base revision's layout of record (the third ECO round of run eco-19, signed
-off in run signoff-e19), unless a sentence names another run. The figures that name run views-b4
-come from the first ECO layout of run signoff-w6 and were not measured again. The second revision's
-figures come from the same recipe once its layout exists.
+the Cosenza-DTE Specification, section 9. The views of the present layout (run route-20, signed off
+in run signoff-b20) are built by run views-20, and the ``scan_en`` window of section 6 comes from it.
+Every other figure below names its run. Those that name views-e19 and views-check-e19 come from the
+layout of the previous RTL (the third ECO round of run eco-19), those that name views-b4 from an
+earlier one, and were not measured again on the present layout. The second revision's figures come
+from the same recipe once its layout exists.
 
 
 1 Instances
@@ -225,18 +226,18 @@ mean clock arrival, which is the same in both modes (section 2.2). Each change m
 pin no earlier than that arrival after a rising edge at the clock pin and no later than 2.0 ns after
 it, for both clocks. An earlier change can reach some scan flops before their clock edge, and a later
 one can miss the next edge. With both clock pins rising together, the window after the rising edge is
-given in the following table, from the mean arrivals of run views-e19. It opens at the ``core_clk``
+given in the following table, from the mean arrivals of run views-20. It opens at the ``core_clk``
 arrival and closes 2.0 ns after the ``fabric_clk`` arrival.
 
 ======  ==========  ===========
 Corner  Opens       Closes
 ======  ==========  ===========
-SS      523.7 ps    2,266.0 ps
-TT      389.9 ps    2,203.7 ps
-FF      313.6 ps    2,169.0 ps
+SS      498.3 ps    2,277.8 ps
+TT      374.6 ps    2,213.4 ps
+FF      303.8 ps    2,177.7 ps
 ======  ==========  ===========
 
-A tester that changes ``scan_en`` between 523.7 ps and 2,169.0 ps after the rising edge meets the
+A tester that changes ``scan_en`` between 498.3 ps and 2,177.7 ps after the rising edge meets the
 window at every corner.
 
 

@@ -786,9 +786,9 @@ those layers (0.024 um or 0.120 um and up on M4 and M5, 0.032 um or 0.160 um and
 and a double-width wire met the vias in non-rectangular shapes that the detailed router did not clear
 (runs route-8 and route-9). Ahead of the detailed router the rule is therefore narrowed to each
 layer's own width with double spacing, and the leaf nets, which drive register, gate and SRAM clock
-pins, lose it. The trunk nets keep it. On the routed base layout 23 core and 4 fabric tree pins
-are over 60 ps at typical, the worst at the input of a clone that the tree builder placed after a
-long wire (115.6 ps, run layout-checks-b11).
+pins, lose it. The trunk nets keep it. On the routed base layout 27 core and 1 fabric tree pins
+are over 60 ps at typical, the worst at the input of a clone after a long wire (107.6 ps at
+``cts_clock_clone_152``, run layout-checks-20).
 
 The tree builder keeps its own sink clustering. Explicit leaf clusters of 16 sinks within 20 um, macro
 clusters of 4 within 40 um and 80 um between trunk buffers took the insertion delay down by 60 ps but
