@@ -308,24 +308,23 @@ and FF corners and their parasitics loaded, and written by ``write_sdc``. It hol
 its reference register directly, and has no ``source`` line and no path. ``make views-check`` fails if
 it has either, and reads it back at each corner, one corner a session as sign-off reads the project's
 SDC, and compares the slack at every port and at every register data pin with that of the project's
-SDC. The results are given in the following table.
+SDC. The results of run views-check-20 are given in the following table.
 
 =========  ======  ========  ====================  ======
 Mode       Corner  Rows      Largest difference    Result
 =========  ======  ========  ====================  ======
-``func``   SS      77,472    2.289 ps              fail (6,834 rows)
-``func``   TT      77,472    1.233 ps              pass
-``func``   FF      77,472    1.138 ps              pass
-``shift``  SS      77,472    0.564 ps              pass
-``shift``  TT      77,472    0.372 ps              pass
-``shift``  FF      77,472    0.334 ps              pass
+``func``   SS      77,481    1.956 ps              pass
+``func``   TT      77,481    1.267 ps              pass
+``func``   FF      77,481    1.045 ps              pass
+``shift``  SS      77,481    1.956 ps              pass
+``shift``  TT      77,481    1.267 ps              pass
+``shift``  FF      77,481    1.045 ps              pass
 =========  ======  ========  ====================  ======
 
 The tolerance is 2 ps. The handed-off SDC names one reference register for all corners, while sign-off
-picks the register nearest the mean at each corner alone, and at SS the two choices for ``core_clk``
-lie 2.29 ps apart (run views-check-e19), over the tolerance: the ``func`` SDC at SS reads 6,834 rows,
-core clock paths that count from a port delay, up to 2.29 ps apart from the project's SDC. The miss is
-listed (pending row ``views_sdc``). The derates on the macros are written for the kit's library names
+picks the register nearest the mean at each corner alone, so the margin at SS is small (0.044 ps); on
+the previous RTL's layout the two choices lay 2.29 ps apart and the check failed (run views-check-e19).
+The derates on the macros are written for the kit's library names
 (``fakeram7_64x256`` and ``fakeregfile_128x64``), so the parent must load the kit's macro Liberty files
 under those names to reuse the SDC.
 

@@ -764,6 +764,23 @@ revision's only routed layout, shrink-route-19, is of that RTL.
 
 The bench's rate runs are recorded in bench-rate and bench-6.
 
+Run layout-checks-20 is ``make layout-checks`` on the layout of route-20:
+the floorplan check passes (pins, macros, channels, reserved M7 tracks,
+routing layers, 52 chains of at most 483 flops), SLVT is 3.6% of 132,777
+cells, the scan shift simulation flushes all 52 chains, and the clock
+check fails with 27 of 36,413 core tree pins over 60 ps at typical (worst
+107.6 ps at ``cts_clock_clone_152/A``) and 1 of 468 fabric tree pins (93.4
+ps). Run views-20 is ``make views`` on the same layout, 31 min beside the
+sign-off run; its mean clock arrivals are 498.3, 374.6 and 303.8 ps for
+``core_clk`` and 277.8, 213.4 and 177.7 ps for ``fabric_clk`` at SS, TT
+and FF. Run views-check-20 is ``make views-check`` on those views:
+the models are within 0.24 ps of the block at every corner and the
+hand-off SDCs within 1.956 ps of the project's (77,481 rows each, tolerance
+2 ps), so every check passes. Run ci-20 is ``.ci/run`` in a fresh clone of commit d087a1f with
+an empty HOME, beside the sign-off run: 10 passed, 0 failed in 19 min 15
+s; the later commits touch ``runs/``, ``doc/``, ``signoff/pending`` and
+the README only.
+
 Run function-20 is ``signoff run --only lock,design,bench,coverage,mutants
 -j 2`` on the RTL of commit f229867 with the bench of commit 14b28e2, in
 about 14 min beside a detailed route. All five groups pass: the 12 runs

@@ -7,97 +7,80 @@ length) pairs from host memory, merges the blocks into reads of one to four
 into a dense 512-bit stream. The block is implemented flat in ASAP7 at
 1.125 GHz with OpenROAD-flow-scripts, with eleven SRAM macros in two rows.
 
-<img src="runs/eco-19.png" width="360" alt="Routed base layout"> <img src="runs/shrink-route-19.png" width="360" alt="Routed shrunk layout">
+<img src="runs/route-20.png" width="360" alt="Routed base layout">
 
-*Routed base layout after the third ECO round (run eco-19), and the
-shrunk revision routed ahead of any ECO (run shrink-route-19).*
+*Routed base layout of the present RTL (run route-20).*
 
 ## 1 Targets and measured results
 
 The following table gives the specification's targets and the measured
 figures, each with its run (records in `runs/`) and that run's commit.
-Layout figures are of the third ECO round's layout of the RTL of commit
-a67d4f7 (runs eco-19 and signoff-e19, whose figures `runs/signoff.csv`
-holds) unless another run is named; signoff-e17 judged the second round's
-layout, signoff-e14 the first round's and signoff-b11 the routed layout
-before the ECO.
+Layout figures are of the routed base layout of the RTL of commit f229867
+(runs route-20 and signoff-b20, whose figures `runs/signoff.csv` holds)
+unless another run is named.
 
 | Target | Specification | Measured | Run (commit) | Status |
 |---|---|---|---|---|
-| Setup, core_clk | 888.8 ps at SS, 27 ps uncertainty | -11.8 ps at SS, 3 endpoints (-31.4 ps after the second round, signoff-e17; +12.9 ps before the ECO, signoff-b11) | signoff-e19 (ae797f9) | open |
-| Setup, fabric_clk | 2.0 ns, 60 ps uncertainty | met at SS (final report) | eco-19 (ae797f9) | met |
-| Hold | SS and FF, 8 ps uncertainty | met at SS and TT; -8.7 ps at FF on 26 endpoints, worst at an SRAM's write mask pin (-8.7 and -10.2 ps after the second round; -5.6 ps at FF before the ECO) | signoff-e19 (ae797f9) | open |
-| Port budgets | cpl 445, req 400, stream and desc 355, AHB 1000 ps | in both SDCs | signoff-w2 (290c81c) | met in the SDC |
-| Stream rate | 8 beats in 9 cycles | 31999 in 36000 (0.88886) | bench-4 (81065e0) | met |
-| Jobs of 16, adjacent blocks | 8 in 9 | 2662 and 2660 in 3000 cycles; lost beats traced by cause | bench-5 (a67d4f7) | open |
+| Setup, core_clk | 888.8 ps at SS, 27 ps uncertainty | +9.3 ps at SS, +110.7 ps at TT, +166.6 ps at FF | signoff-b20 (d087a1f) | met |
+| Setup, fabric_clk | 2.0 ns, 60 ps uncertainty | met at every corner | signoff-b20 (d087a1f) | met |
+| Hold | SS and FF, 8 ps uncertainty | +3.8 ps at SS, +0.9 ps at FF, both modes | signoff-b20 (d087a1f) | met |
+| `scan_en` in shift | 2.0 ns outside, timed in `shift` | +1,965 ps setup at SS; window in the integration notes | signoff-b20 (d087a1f) | met |
+| Port budgets | cpl 445, req 400, stream and desc 355, scan 355, AHB 1000 ps | in both SDCs, sign-off holds the scan ports to 355 ps | signoff-b20 (d087a1f) | met |
+| Stream rate | 8 beats in 9 cycles | 31999 in 36000 (0.88886) | bench-4 (81065e0), signoff-b20 | met |
+| Adjacent blocks, jobs of 16 | 8 in 9 at a 253-cycle round trip | 32000 in 36000 at every page alignment and line order, and for jobs of 16 adjacent or separate blocks (31,635 to 31,998 before the change) | bench-6 (14b28e2) | met |
 | Small blocks | up to two a cycle | about 1.1 a cycle (port bound 1.6) | bench small, signoff-w6 (e2b3ad4) | open |
-| Head line to first beat | at most 8 cycles | 8 cycles | bench min_rtt, ci-7 (eb83071) | met, no margin |
-| Coverage | 90% of lines and branches (sign-off bar) | 100% (1097 lines, 451 branches), mutants 29 of 30 | function-fill (a67d4f7), signoff-e19 | met |
-| SLVT | at most 35% of cells | 4.1% | layout-checks-e19 (ae797f9) | met |
-| Utilization | 44% | 43.96% at the outline, 48.4% routed | outline (ede7b5a), signoff-e17 | met at the outline |
+| Head line to first beat | at most 8 cycles | 8 cycles | bench min_rtt, signoff-b20 | met, no margin |
+| Coverage | 90% of lines and branches (sign-off bar) | 100% of lines and branches, mutants 29 of 30 | function-20, signoff-b20 (d087a1f) | met |
+| SLVT | at most 35% of cells | 3.6% (4,730 of 132,777 cells) | layout-checks-20 (d087a1f) | met |
+| Utilization | 44% | 43.96% at the outline, 49.6% after global route | outline (ede7b5a), route-20 | met at the outline |
 | Outline | about 1.4:1, long side east-west | 321.408 x 230.310 um | outline (ede7b5a) | met |
-| Size | about 50,000 cells, 11 SRAM macros | 100,277 synthesized, 124,020 placed | layout-checks-e19 (ae797f9) | estimate corrected (synth-1) |
-| Layers | signals to M7, supplies on M8 and M9, every third M7 track free | none above M7 or on a reserved track | layout-checks-e19 (ae797f9) | met |
-| Static IR drop | at most 2% per rail | 1.55% (10.9 mV, VSS; VDD 1.52%) | signoff-e19 (ae797f9) | met |
-| Scan | full scan, chains of at most 500 flops | 52 chains, longest 483, all flush | layout-checks-e19 (5710870) | met |
-| Signal slew | 0.32 ns | no pin over at any corner | signoff-e19 (ae797f9) | met |
-| Clock-pin slew | 60 ps at typical | register clock pins pass; 1 tree pin over in the project's check, 73.7 ps (4, worst 115.4 ps, after the second round) | signoff-e19 (ae797f9), layout-checks-e19 | open |
-| Port register skew | near the mean clock arrival | every port register within the limit (9 over after the second round) | signoff-e19 (ae797f9) | met |
-| DRC and LVS | pass | LVS pass; 399 router rule violations, 108 DRC corner spacings and 2 M4 spacings after the held routes (none before the ECO) | signoff-e19 (ae797f9) | open |
-| Second revision | 48%, pins frozen | routed clean ahead of any ECO: 0 moved pins on the south, east and west edges, north pins 19.44 um lower in order, 0 moved macros; 25 sign-off groups pass (routing, drc, ir 1.64%); setup -6.7 ps, hold -4.0 ps, 213 slew pins and 5 clock pins open; no ECO round yet | shrink-route-19 (7ffe9d3), signoff-s19 (5220bb7) | open |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 24 groups pass; clocks failed only on its pending row, which nothing under it fails and which is now removed; routing, drc and slack open | signoff-e19 (ae797f9) | open |
+| Size | about 50,000 cells, 11 SRAM macros | 100,507 synthesized, 141,645 placed after global route | route-20 (f229867) | estimate corrected (synth-1) |
+| Layers | signals to M7, supplies on M8 and M9, every third M7 track free | none above M7 or on a reserved track | layout-checks-20 (d087a1f) | met |
+| Static IR drop | at most 2% per rail | 1.52% (10.7 mV) on VDD and VSS | signoff-b20 (d087a1f) | met |
+| Scan | full scan, chains of at most 500 flops | 52 chains, longest 483, all flush | layout-checks-20 (d087a1f) | met |
+| Signal slew | 0.32 ns | no pin over, worst 306 ps at SS | signoff-b20 (d087a1f) | met |
+| Clock-pin slew | 60 ps at typical | 23 of 24,410 register clock pins over, worst 74.5 ps; 27 core and 1 fabric tree pins over in the project's check, worst 107.6 ps | signoff-b20 (d087a1f), layout-checks-20 | open |
+| Port register skew | near the mean clock arrival | 17 of 1,351 core port registers over at SS, worst 64.2 ps against 44.4 ps; TT, FF and fabric pass | signoff-b20 (d087a1f) | open |
+| DRC and LVS | pass | 0 router rule violations, DRC deck and LVS pass | signoff-b20 (d087a1f) | met |
+| Second revision | 48%, pins frozen | not laid out on the present RTL; on the previous RTL routed clean ahead of any ECO (shrink-route-19, signoff-s19) | shrink-route-19 (7ffe9d3) | open |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 24 groups pass; clocks fails; slack, routing and drc failed only on their pending rows, which nothing under them fails and which are now removed | signoff-b20 (d087a1f) | open |
 
 ## 2 Status
 
-**Not signed off.** The newest layout is the routed base layout of the RTL
-of commit a67d4f7 (run route-11) after three ECO rounds: the first (run
-eco-14), a second on the first's extracted wires (run eco-17) and a third
-that leaves the clock as routed and only makes slow clock drivers stronger
-(run eco-19, 41 minutes). Its sign-off (run signoff-e19, with `--record`)
-ends SIGNOFF FAIL: 24 groups pass, and clocks failed only because its
-pending row `dte:clocks` had nothing under it left to fail (the row is
-removed). Slack, routing and drc are open, for two causes found in the
-records:
+**Not signed off.** The newest layout is the routed base layout of the
+RTL of commit f229867, which sends a read's assembled lines at once while
+tags are short (run route-20, no ECO round). Its sign-off (run
+signoff-b20, with `--record`) ends SIGNOFF FAIL: 24 groups pass, setup,
+hold, signal slew, routing, DRC, LVS and IR drop are met, and slack,
+routing and drc failed only because their pending rows had nothing under
+them left to fail (the rows are removed). The clocks group fails: the
+tree stage aligns the port registers and splits slow clock nets on the
+placement estimate, and on extracted wires 17 core port registers are
+over the skew limit at SS and 23 register clock pins over 60 ps at TT.
 
-- The first two rounds time the clock nets that they edit as wire loads
-  without resistance (run rc-probe-19: hold at SS read 20.4 ps better than
-  extracted). The third round's estimate agreed with its layout on hold,
-  which is now met at SS and TT, and port skew and register clock slew
-  pass; but the first round's buffers on the root's input and behind a
-  completion gate copy still make the launch of 3 endpoints late (setup
-  -11.8 ps), and 26 hold endpoints at FF, the worst at an SRAM's write
-  mask pin, were left by the hold repair (-8.7 ps).
-- The held route, which routes only the changed nets around the others
-  held as fixed wiring, does not apply the corner spacing and end-of-line
-  rules between its new wires and the held wiring, and the next round's
-  holding keeps a round's violations: 399 router rule violations and 110
-  DRC spacings. A repair of the held nets at the router checker's markers
-  left more than it found (run eco-18), so no repair works yet.
+The second revision `dte_shrink` has not been laid out on this RTL,
+because its detailed route needs about 48 GB and cannot run beside the
+base's; its only routed layout is of the previous RTL (run
+shrink-route-19). The base's hand-off views are built from route-20's
+layout (run views-20), and their checks pass: the models within 0.24 ps
+of the block and the SDCs within 1.956 ps of the project's at every
+corner (run views-check-20).
 
-The second revision `dte_shrink` is routed clean ahead of its ECO rounds
-(run shrink-route-19): its frozen pins and macros compare clean with the
-base, and its sign-off (signoff-s19) passes 25 groups, with setup, hold,
-signal slew and clock slew left for its ECO. The hand-off views of the
-base's layout of record are built (run views-e19); the SDC check misses
-its 2 ps tolerance at SS in `func` by 0.29 ps (views-check-e19).
-
-Closed: the outline, RTL freeze, coverage, the workload rate, the head
-latency, layers and reserved tracks, scan, signal slew, IR drop, LVS,
-power, the formal checks, the hand-off SDCs and the timing models.
+Closed: the outline, RTL freeze, coverage, the stream, adjacent-block and
+short-job rates, the head latency, timing at every corner in both modes,
+layers and reserved tracks, scan, signal slew, IR drop, DRC, LVS, power,
+the formal checks, the hand-off SDCs and the timing models.
 
 Each open item is a row of `signoff/pending` with its figure:
 
 | Row | Open item |
 |---|---|
-| `dte:slack` | setup at SS and hold at FF after the third ECO round (signoff-e19) |
-| `dte:routing`, `dte:drc` | rule violations between held and newly routed nets of the held routes (signoff-e19) |
-| `clock_checks` | 1 core tree pin over 60 ps at typical (own check, layout-checks-e19) |
-| `views_sdc` | the hand-off `func` SDC 2.29 ps from the project's at SS, over the 2 ps tolerance (own check, views-check-e19) |
-| `eco_stage` | no clean ECO round; the third took 41 minutes, the second 47, the first about 70 |
-| `jobs16_rate`, `adjacent_rate`, `small_block_rate` | rates under target |
-| `second_revision` | routed, no ECO round, sign-off open (shrink-route-19, signoff-s19) |
+| `dte:clocks` | port skew at SS and clock pin slew at TT (signoff-b20) |
+| `clock_checks` | 27 core and 1 fabric tree pins over 60 ps at typical (own check, layout-checks-20) |
+| `small_block_rate` | small blocks at about 1.1 a cycle |
+| `second_revision` | not laid out on the present RTL |
 | `dte_shrink:frozen:logic` | frozen logic against rebuilt scan chains, which cannot both hold |
-| `clean_rebuild` | no `make signoff` from an empty build folder yet (stages add up to about 8 h 30 min) |
+| `clean_rebuild` | no `make signoff` as one command from an empty build folder (stages took 4 h 42 min as separate commands) |
 | `retained_line` | the retained-line path is unreachable, so never exercised |
 
 No row is a `tool:` row (a fault of the sign-off command). The project's
@@ -106,25 +89,33 @@ its documentation gives; the SDCs that `make views` hands to integration
 stand alone. The runs are in the run list (`runs/`), and the RTL changes
 since freeze in Cosenza-DTE Changes after RTL Freeze.
 
+The three ECO rounds of the previous RTL's layout (runs eco-14, eco-17 and
+eco-19) are not part of the build. Their rules are in `flow/eco.mk`, which
+no target includes, and their scripts stay in `flow/` (`eco.tcl`,
+`eco_edits.tcl`, `eco_route.tcl`, `eco_check.tcl`, `eco_hold.py`,
+`eco_free.py`, `eco_restore.py`, `wire_shapes.py`). They ran at commit
+f1de29c, where `make eco3` built all three rounds on the routed layout of
+the RTL of commit a67d4f7.
+
 ## 3 Build and test
 
 The test command is `make ci`, which the CI script `.ci/run` runs. It runs
 Verilator lint, `signoff run --only lock,design,bench,coverage,mutants`, the
 four-state check, the flow through placement with its checks, and `signoff
 run --early` on the placed database, then prints `ci: N passed, N failed`.
-In a fresh clone of commit d34d8e1 with an empty HOME it gave 10 passed, 0
-failed in 24 minutes, alone on the machine (run ci-19).
+In a fresh clone of commit d087a1f with an empty HOME it gave 10 passed, 0
+failed in 19 minutes, beside the sign-off run (run ci-20).
 
-Other targets are `make signoff` (every stage to the third ECO round's GDS and the
-views, then sign-off, the project's layout and view checks), `make eco2` and `make eco3` (the second and third ECO rounds), `make bench`,
-`make xcheck`, the flow stages (`make synth` to `make eco`), `make views`
-(GDS, netlist, abstract, pin file, late and early Liberty and SPEF at SS,
-TT and FF, and
-a standing-alone SDC for each mode; `REVISION` selects the revision),
-`make views-check`, `make layout-checks`, `make corner-slack` (the flow's unclamped slack per corner), `make model` (the protocol
-models, outside CI), the shrunk revision's stages (`make shrink-floorplan`
-to `make shrink-signoff`) and the pin comparison of both revisions (`make
-pins`, `make pins-selftest`).
+Other targets are `make signoff` (every stage to the routed layout's GDS
+and the views, then sign-off, the project's layout and view checks), `make
+bench`, `make xcheck`, the flow stages (`make synth` to `make final`), `make
+views` (GDS, netlist, abstract, pin file, late and early Liberty and SPEF
+at SS, TT and FF, and a standing-alone SDC for each mode; `REVISION`
+selects the revision), `make views-check`, `make layout-checks`, `make
+corner-slack` (the flow's unclamped slack per corner), `make model` (the
+protocol models, outside CI), the shrunk revision's stages (`make
+shrink-floorplan` to `make shrink-signoff`) and the pin comparison of both
+revisions (`make pins`, `make pins-selftest`).
 
 The block is implemented and timed flat, so flat timing across a hierarchy
 does not apply.
@@ -145,7 +136,7 @@ The folders are listed in the following table.
 | `rtl/` | SystemVerilog, one module per file; `rtl/models/` the SRAM simulation models |
 | `tb/` | self-checking testbench, reference model, four-state check, scan shift bench, cell model for own simulations |
 | `constraints/` | `func.sdc` and `shift.sdc`, the sign-off modes, and `flow.sdc`, the flow's own with `scan_en` free |
-| `flow/` | ORFS configuration and the floorplan, macro, pin, power-grid, scan, clock-tree, routing, ECO and view hooks |
+| `flow/` | ORFS configuration and the floorplan, macro, pin, power-grid, scan, clock-tree, routing and view hooks; the earlier layout's ECO rounds |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `model/` | Murphi models of the host port and the tag-ring pipeline |
 | `doc/` | specification, interface, integration notes, design review, protocol models |
