@@ -797,7 +797,11 @@ the host's replay of the write choice), and on the mutated build of
 function-20 it fails with that mutant (wrong beat at core cycle 6254) and
 passes without it. In run signoff-b20 the same draw leaves ``meta_ren``
 alone (29 of 30). The run now returns 821 lines later
-than 253 cycles (72 before), since its host holds lines on purpose.
+than 253 cycles (72 before), since its host holds lines on purpose. The
+kill is thin: a probe build that read the design (not committed) saw the
+mutant's exact condition 4 times in the seed-1 run, and the run's counters
+count the wider case of two waiting lines, so another random sequence
+could lose the kill while they stay above zero.
 Run lint-20 (``scripts/lint.sh``, 17 files) and run xcheck-20 (the
 four-state check, no control output unknown at 911 clock samples after
 reset) pass on the same RTL.
