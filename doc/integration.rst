@@ -10,11 +10,10 @@ constraints (SDC) and pin file, and the pin comparison between the two is attach
 
 The ports and their rules are given in the Cosenza-DTE Interface Specification, and the floorplan in
 the Cosenza-DTE Specification, section 9. The views of the present layout (run route-20, signed off
-in run signoff-b20) are built by run views-20, and the ``scan_en`` window of section 6 comes from it.
-Every other figure below names its run. Those that name views-e19 and views-check-e19 come from the
-layout of the previous RTL (the third ECO round of run eco-19), those that name views-b4 from an
-earlier one, and were not measured again on the present layout. The second revision's figures come
-from the same recipe once its layout exists.
+in run signoff-b20) are built by run views-20 and checked by run views-check-20, and every figure
+below names its run. The figures that name run views-b4 come from an earlier layout (that of runs
+route-4 and signoff-w6) and were not measured again on the present layout. The second revision's
+figures come from the same recipe once its layout exists.
 
 
 1 Instances
@@ -54,14 +53,14 @@ All crossings are inside the block.
 The external delays of the port budgets are taken against the mean clock arrival at the block's
 registers. The handed-off SDC names the register nearest that mean at every corner as the reference
 pin of each port delay. The mean arrival in ``func`` is given in the following table, measured from
-the clock pin with the SDC's driving cell and the layout's extracted wires (run views-e19).
+the clock pin with the SDC's driving cell and the layout's extracted wires (run views-20).
 
-==============  ==========  ==========  ==========  =========================================
+==============  ==========  ==========  ==========  ===========================================
 Clock           SS          TT          FF          Reference register
-==============  ==========  ==========  ==========  =========================================
-``core_clk``    523.7 ps    389.9 ps    313.6 ps    ``u_rob.cpl_data_q[88]``
-``fabric_clk``  266.0 ps    203.7 ps    169.0 ps    ``u_config_handshake.held_data[3]``
-==============  ==========  ==========  ==========  =========================================
+==============  ==========  ==========  ==========  ===========================================
+``core_clk``    498.3 ps    374.6 ps    303.8 ps    ``u_prefetch.g_job[3].stored[95]``
+``fabric_clk``  277.8 ps    213.4 ps    177.7 ps    ``u_status_handshake.destination_data[47]``
+==============  ==========  ==========  ==========  ===========================================
 
 The parent's clock tree must balance the neighbours' registers against the block's clock pin plus
 this latency, not against the pin alone. Each Liberty model also gives the clock pin's shortest and
@@ -113,7 +112,7 @@ recovery and removal arcs instead. Both resets are held inactive in ``shift``.
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The pins are placed by interface as given in the following table. The counts are those of the
-pin file of run views-e19.
+pin file of run views-20.
 
 =====  =========================================  ======  ==========  ===================================
 Edge   Interfaces                                 Pins    Layers      Position
@@ -181,7 +180,7 @@ supply pins on M8 and M9 lie inside that obstruction.
 
 The block has one supply, ``VDD`` and ``VSS``, with no power gating. The supply pins are the M8 and M9
 mesh of the block (Cosenza-DTE Specification, section 9.6), given in the following table from the
-abstract of run views-e19. M9 straps run north-south and M8 straps east-west, with centres from the
+abstract of run views-20. M9 straps run north-south and M8 straps east-west, with centres from the
 first to the last given in um from the die's lower left corner.
 
 =====  =====  ======  ========  =========  ===================
@@ -201,8 +200,8 @@ length.
 ~~~~~~~~~~~~~~~~~
 
 The static IR drop limit is 2% per rail for the chip, and the parent's drop adds to the block's. The
-block's own drop is 1.55% on VSS and 1.52% on VDD (10.9 mV at TT, 0.70 V) with the macro power of the
-Cosenza-DTE Specification, section 9.6, fed on every M9 strap (run signoff-e19). The block therefore
+block's own drop is 1.52% on each rail (10.7 mV at TT, 0.70 V) with the macro power of the
+Cosenza-DTE Specification, section 9.6, fed on every M9 strap (run signoff-b20). The block therefore
 takes 1.6% of the limit (11.2 mV), and the parent's grid must hold the drop from its supply to every M9
 strap of the block within the remaining 0.4% (2.8 mV). A parent that feeds the straps at a few points
 only adds the drop along the straps to the block's share, so it must then analyse the block's mesh
@@ -322,11 +321,10 @@ Mode       Corner  Rows      Largest difference    Result
 =========  ======  ========  ====================  ======
 
 The tolerance is 2 ps. The handed-off SDC names one reference register for all corners, while sign-off
-picks the register nearest the mean at each corner alone, so the margin at SS is small (0.044 ps); on
-the previous RTL's layout the two choices lay 2.29 ps apart and the check failed (run views-check-e19).
-The derates on the macros are written for the kit's library names
-(``fakeram7_64x256`` and ``fakeregfile_128x64``), so the parent must load the kit's macro Liberty files
-under those names to reuse the SDC.
+picks the register nearest the mean at each corner alone, so the margin at SS is small (0.044 ps).
+The derates on the macros are written for the kit's library names (``fakeram7_64x256`` and
+``fakeregfile_128x64``), so the parent must load the kit's macro Liberty files under those names to
+reuse the SDC.
 
 8.3 Timing models
 ~~~~~~~~~~~~~~~~~
@@ -344,8 +342,7 @@ into that corner's late and early analysis, in OpenSTA as follows.
 
 The two models hold the same pins, input arcs and clock tree arcs and differ only in their
 clock-to-output tables. A parent that reads the late model alone for both analyses reads up to
-27.8 ps too much hold slack at the block's outputs at SS (run views-b4, not measured again on the
-layout of record).
+33.4 ps too much hold slack at the block's outputs at SS with 5 fF (``scan_out[22]``, run views-20).
 
 The pins, the setup and hold arcs of the inputs and the clock tree arcs are written by
 ``write_timing_model``, which sets the SDC's port delays, loads and derates aside, so these arcs are
@@ -358,14 +355,15 @@ late arrival into one table for both analyses and applies the output load at the
 table holds instead the block's own arrival and slew at the port, the late figures in the late model
 and the early ones in the early model. They are measured with the derates removed and an external load
 of 0, 2, 4, 8, 16, 32 and 64 fF placed at the port in turn, so they contain the delay of the output's
-last wire with the load behind it (31.3 ps to ``req_valid`` at SS with 5 fF, run views-b4). The table
-axis is the total capacitance at the model's pin, which is the pin's own capacitance (the block's wire
-and cell pins on that net) plus the external load, and a load above 64 fF is extrapolated. The early
-arrival is shorter than the late one on the same path, because early delays are computed with the
-smaller pin capacitances of the kit's cells. The clock leaf net that reaches ``scan_out[35]``, for
-example, loads its buffer with 14.3 fF early and 19.8 fF late at SS (run views-b4). The block is closed
-with the SDC's 5 fF at every output. At SS the slew at the port passes the 0.32 ns limit on 8 of the
-1,388 output transitions at 32 fF and on 738 at 64 fF (run views-b4).
+last wire with the load behind it (31.3 ps to ``req_valid`` at SS with 5 fF in run views-b4, not
+measured again on the present layout). The table axis is the total capacitance at the model's pin,
+which is the pin's own capacitance (the block's wire and cell pins on that net) plus the external
+load, and a load above 64 fF is extrapolated. The early arrival is shorter than the late one on the
+same path, because early delays are computed with the smaller pin capacitances of the kit's cells.
+In run views-b4, for example, the clock leaf net that reaches ``scan_out[35]`` loaded its buffer with
+14.3 fF early and 19.8 fF late at SS (not measured again on the present layout). The block is closed
+with the SDC's 5 fF at every output. At SS the slew at the port passes the 0.32 ns limit on 6 of the
+1,388 output transitions at 32 fF and on 726 at 64 fF (run views-20).
 
 Note that OpenSTA keeps a net's reduced parasitics when the load at an output port changes after
 timing has started, so the new load is not seen. The recipe therefore reads the SPEF again for every
@@ -374,13 +372,13 @@ load, and a parent that varies ``set_load`` on the block's own netlist must do t
 The arcs count from the clock pin, so they contain the block's clock latency, which makes the setup
 arcs of the core inputs negative. The input arcs and the clock pins have no slew axis, so the models
 hold for a clock slew at the pin like that of the block's sign-off. The clock tree insertion delays of
-the models are given in the following table, from the rising edge at the clock pin.
+the models are given in the following table, from the rising edge at the clock pin (run views-20).
 
 ==============  =======================  =======================  =======================
 Clock           SS                       TT                       FF
 ==============  =======================  =======================  =======================
-``core_clk``    414.2 to 553.8 ps        312.2 to 413.9 ps        254.4 to 333.8 ps
-``fabric_clk``  216.1 to 363.2 ps        169.9 to 282.5 ps        143.9 to 237.4 ps
+``core_clk``    399.7 to 542.2 ps        304.3 to 404.4 ps        249.4 to 330.2 ps
+``fabric_clk``  230.9 to 326.5 ps        181.3 to 261.3 ps        153.6 to 224.6 ps
 ==============  =======================  =======================  =======================
 
 8.4 Model check
@@ -395,33 +393,34 @@ which lies between two load points of the tables. The slack of every port, for a
 transition, late and early, must agree within 5 ps, which is less than the 8 ps hold uncertainty. The
 two reset inputs are left out for the reason of section 3.3. Seventeen inputs reach no cell
 (``desc_data[127:112]`` and ``ahb_htrans[0]``, which the design ignores) and have no arc, and they are
-listed apart. Sample rows of run views-check-e19 are given in the following table: the slack of a
+listed apart. Sample rows of run views-check-20 are given in the following table: the slack of a
 rising transition in ps, with the block's figure first and the models' second.
 
-==================  ====================  =================  =================  =================
-Port                Check (rising)        SS                 TT                 FF
-==================  ====================  =================  =================  =================
-``stream_valid``    Setup (late model)    253.15 / 253.21    418.50 / 418.59    512.01 / 512.03
-``stream_valid``    Hold (early model)    612.72 / 612.64    454.23 / 454.13    364.49 / 364.50
-``req_valid``       Setup (late model)    40.51 / 40.53      270.74 / 270.67    401.49 / 401.46
-``req_valid``       Hold (early model)    831.55 / 831.54    605.79 / 605.86    477.90 / 477.94
-``cpl_valid``       Setup                 1146.79 / 1146.79  1084.47 / 1084.47  1049.16 / 1049.16
-``cpl_valid``       Hold                  -347.60 / -347.60  -266.02 / -266.02  -225.01 / -225.01
-``ahb_hsel``        Setup                 1927.92 / 1927.92  1957.90 / 1957.90  1973.55 / 1973.55
-``ahb_hsel``        Hold                  -121.82 / -121.82  -106.23 / -106.23  -95.79 / -95.79
-==================  ====================  =================  =================  =================
+==================  ====================  =====================  =====================  =====================
+Port                Check (rising)        SS                     TT                     FF
+==================  ====================  =====================  =====================  =====================
+``stream_valid``    Setup (late model)    255.224 / 255.300      419.092 / 419.096      511.693 / 511.716
+``stream_valid``    Hold (early model)    612.030 / 611.949      454.643 / 454.642      365.614 / 365.592
+``req_valid``       Setup (late model)    206.656 / 206.640      379.582 / 379.580      477.083 / 477.086
+``req_valid``       Hold (early model)    662.115 / 662.087      494.840 / 494.844      400.929 / 400.926
+``cpl_valid``       Setup                 1120.070 / 1120.070    1070.703 / 1070.703    1040.479 / 1040.479
+``cpl_valid``       Hold                  -327.389 / -327.389    -249.532 / -249.532    -210.646 / -210.646
+``ahb_hsel``        Setup                 1949.199 / 1949.199    1978.662 / 1978.662    1992.530 / 1992.530
+``ahb_hsel``        Hold                  -143.455 / -143.455    -120.113 / -120.113    -110.123 / -110.123
+==================  ====================  =====================  =====================  =====================
 
 The hold slack of an input is negative here because the check sets every port delay to zero and the
 block's clock latency is not taken off. The largest differences over the 1,440 compared ports are
-given in the following table (run views-check-e19). The input arcs agree exactly, and the remaining
-differences are those of the linear interpolation between two load points.
+given in the following table (run views-check-20). The input arcs agree within 0.001 ps, the last
+digit of the slack tables, and the remaining differences are those of the linear interpolation
+between two load points.
 
 ======  ============================  ============================  ======
 Corner  Late (setup) arcs             Early (hold) arcs             Result
 ======  ============================  ============================  ======
-SS      0.23 ps (``scan_out[5]``)     0.23 ps (``scan_out[5]``)     pass
-TT      0.21 ps (``req_valid``)       0.21 ps (``req_valid``)       pass
-FF      0.10 ps (``req_tag[7]``)      0.10 ps (``req_tag[7]``)      pass
+SS      0.24 ps (``req_lines[1]``)    0.24 ps (``req_lines[1]``)    pass
+TT      0.16 ps (``req_lines[1]``)    0.16 ps (``req_lines[1]``)    pass
+FF      0.12 ps (``req_lines[1]``)    0.12 ps (``req_lines[1]``)    pass
 ======  ============================  ============================  ======
 
 The check's selftest (``make views-selftest``) plants a late clock-to-output 20 ps longer at
@@ -431,7 +430,8 @@ model is read for its own analysis.
 
 The check compares the models at the SDC's load only. Run by hand at SS with 12 fF at every output
 instead, it passed within 0.31 ps, and with 4 fF, a load point of the tables, within 0.00 ps (run
-views-b4). The other loads are not compared in ``make views-check``.
+views-b4, not measured again on the present layout). The other loads are not compared in
+``make views-check``.
 
 8.5 Parasitics
 ~~~~~~~~~~~~~~
