@@ -200,8 +200,9 @@ length.
 ~~~~~~~~~~~~~~~~~
 
 The static IR drop limit is 2% per rail for the chip, and the parent's drop adds to the block's. The
-block's own drop is 1.52% on each rail (10.7 mV at TT, 0.70 V) with the macro power of the
-Cosenza-DTE Specification, section 9.6, fed on every M9 strap (run signoff-b20). The block therefore
+block's own drop is 1.52% on each rail (10.7 mV at TT, 0.70 V), fed on every M9 strap, with 80.2 mW
+of macro power (run signoff-b20). That is each macro's own power at full rate plus the figure of the
+Cosenza-DTE Specification, section 9.6, so the analysis is stricter than that section's 41 mW. The block therefore
 takes 1.6% of the limit (11.2 mV), and the parent's grid must hold the drop from its supply to every M9
 strap of the block within the remaining 0.4% (2.8 mV). A parent that feeds the straps at a few points
 only adds the drop along the straps to the block's share, so it must then analyse the block's mesh

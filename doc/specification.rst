@@ -752,6 +752,11 @@ and its M7 pad on the track just east of a reserved M7 track. The M8 to M9 vias 
 0.114 um. Static IR drop is at most 2% per rail with 4 mW per 64x256 macro and 1 mW for the 128x64 at
 full rate, 41 mW of macro power in all (an estimate, from the typical-only macro models).
 
+Note that sign-off adds these figures to each macro's own power from the workload run, which the
+macro models give as 3.2 to 3.5 mW for a 64x256 macro and 6.2 mW for the 128x64. Its analysis
+therefore draws 80.2 mW of macro power, not 41 mW, and the drop of 1.52% per rail is that of the
+heavier load (run signoff-b20). The case of 41 mW alone has not been analysed.
+
 9.7 Clock distribution
 ~~~~~~~~~~~~~~~~~~~~~~
 
