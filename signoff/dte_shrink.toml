@@ -7,9 +7,7 @@ include  = "signoff/dte_shrink.limits.toml"
 design   = "design.json"
 patience = 4
 
-# The shrunk revision's third ECO round's database is signed off.
-# '-D layout=shrink' judges its routed database ahead of the ECO. Synthesis
-# is the base's.
+# The routed database is signed off, with the base's synthesis.
 [vars]
 layout = "shrink"
 
