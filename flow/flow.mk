@@ -376,7 +376,7 @@ signoff: final views
 # its final layout (design review, section 5), so the shrunk revision's
 # layout need not wait for the base's routing.
 SHRINK_FROZEN_ODB = $(FLOW_RESULTS)/2_floorplan.odb
-SHRINK_STAGES     = floorplan place cts grt route final views layout-checks
+SHRINK_STAGES     = floorplan place cts grt route final views views-check layout-checks
 SHRINK_CORES     ?= $(FLOW_CORES)
 
 SHRINK = $(MAKE) --no-print-directory FLOW_VARIANT=shrink \
