@@ -27,7 +27,8 @@ ede7b5a    place-4 to signoff-w1                     RTL freeze
 c4e6586    place-6 to signoff-w4, and eco-4          Section 2
 eb83071    place-7 to signoff-w6, eco-7 to route-7   Section 3
 a67d4f7    synth-8 to signoff-b11, eco-11 to eco-19  Section 4
-f229867    synth-20 to signoff-b20                   Section 5
+f229867    synth-20 to signoff-b20, shrink-route-21  Section 5
+           and signoff-s21
 =========  ========================================  ========================
 
 

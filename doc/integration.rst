@@ -11,9 +11,11 @@ constraints (SDC) and pin file, and the pin comparison between the two is attach
 The ports and their rules are given in the Cosenza-DTE Interface Specification, and the floorplan in
 the Cosenza-DTE Specification, section 9. The views of the present layout (run route-20, signed off
 in run signoff-b20) are built by run views-20 and checked by run views-check-20, and every figure
-below names its run. The figures that name run views-b4 come from an earlier layout (that of runs
-route-4 and signoff-w6) and were not measured again on the present layout. The second revision's
-figures come from the same recipe once its layout exists.
+below names its run. The second revision's views are built by run views-s21 from the layout of run
+shrink-route-21 (signed off in run signoff-s21) and checked by run views-check-s21, and its figures
+are given beside the base's where they differ. The figures that name run views-b4 come from an
+earlier layout (that of runs route-4 and signoff-w6) and were not measured again on the present
+layout.
 
 
 1 Instances
@@ -53,14 +55,17 @@ All crossings are inside the block.
 The external delays of the port budgets are taken against the mean clock arrival at the block's
 registers. The handed-off SDC names the register nearest that mean at every corner as the reference
 pin of each port delay. The mean arrival in ``func`` is given in the following table, measured from
-the clock pin with the SDC's driving cell and the layout's extracted wires (run views-20).
+the clock pin with the SDC's driving cell and the layout's extracted wires (runs views-20 and
+views-s21).
 
-==============  ==========  ==========  ==========  ===========================================
-Clock           SS          TT          FF          Reference register
-==============  ==========  ==========  ==========  ===========================================
-``core_clk``    498.3 ps    374.6 ps    303.8 ps    ``u_prefetch.g_job[3].stored[95]``
-``fabric_clk``  277.8 ps    213.4 ps    177.7 ps    ``u_status_handshake.destination_data[47]``
-==============  ==========  ==========  ==========  ===========================================
+==============  ============  ==========  ==========  ==========  ===========================================
+Clock           Revision      SS          TT          FF          Reference register
+==============  ============  ==========  ==========  ==========  ===========================================
+``core_clk``    dte           498.3 ps    374.6 ps    303.8 ps    ``u_prefetch.g_job[3].stored[95]``
+``core_clk``    dte_shrink    478.6 ps    358.1 ps    289.2 ps    ``u_packer.acc[10]``
+``fabric_clk``  dte           277.8 ps    213.4 ps    177.7 ps    ``u_status_handshake.destination_data[47]``
+``fabric_clk``  dte_shrink    286.7 ps    222.1 ps    186.5 ps    ``u_ahb.write_index[1]``
+==============  ============  ==========  ==========  ==========  ===========================================
 
 The parent's clock tree must balance the neighbours' registers against the block's clock pin plus
 this latency, not against the pin alone. Each Liberty model also gives the clock pin's shortest and
@@ -206,7 +211,8 @@ Cosenza-DTE Specification, section 9.6, so the analysis is stricter than that se
 takes 1.6% of the limit (11.2 mV), and the parent's grid must hold the drop from its supply to every M9
 strap of the block within the remaining 0.4% (2.8 mV). A parent that feeds the straps at a few points
 only adds the drop along the straps to the block's share, so it must then analyse the block's mesh
-together with its own grid. The second revision's share is set from its own sign-off run.
+together with its own grid. The second revision's drop is 1.53% on each rail (10.7 mV) with the same
+macro power (run signoff-s21), so the same share of 1.6% holds for it.
 
 
 6 Scan
@@ -373,14 +379,18 @@ load, and a parent that varies ``set_load`` on the block's own netlist must do t
 The arcs count from the clock pin, so they contain the block's clock latency, which makes the setup
 arcs of the core inputs negative. The input arcs and the clock pins have no slew axis, so the models
 hold for a clock slew at the pin like that of the block's sign-off. The clock tree insertion delays of
-the models are given in the following table, from the rising edge at the clock pin (run views-20).
+the models are given in the following table, from the rising edge at the clock pin (runs views-20 and
+views-s21). The shrunk revision's fabric maximum is 118.3 ps above the base's at SS, and its sign-off
+finds ``u_fabric_reset_sync.p1`` 182.3 ps after the fabric mean, an open item (run signoff-s21).
 
-==============  =======================  =======================  =======================
-Clock           SS                       TT                       FF
-==============  =======================  =======================  =======================
-``core_clk``    399.7 to 542.2 ps        304.3 to 404.4 ps        249.4 to 330.2 ps
-``fabric_clk``  230.9 to 326.5 ps        181.3 to 261.3 ps        153.6 to 224.6 ps
-==============  =======================  =======================  =======================
+==============  ============  =======================  =======================  =======================
+Clock           Revision      SS                       TT                       FF
+==============  ============  =======================  =======================  =======================
+``core_clk``    dte           399.7 to 542.2 ps        304.3 to 404.4 ps        249.4 to 330.2 ps
+``core_clk``    dte_shrink    351.8 to 512.2 ps        270.5 to 384.7 ps        223.1 to 313.3 ps
+``fabric_clk``  dte           230.9 to 326.5 ps        181.3 to 261.3 ps        153.6 to 224.6 ps
+``fabric_clk``  dte_shrink    237.8 to 444.8 ps        188.2 to 372.0 ps        160.7 to 332.5 ps
+==============  ============  =======================  =======================  =======================
 
 8.4 Model check
 ~~~~~~~~~~~~~~~

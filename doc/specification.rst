@@ -912,7 +912,9 @@ port registers were late, up to +62.1 ps. In run shrink-fp-3, with those rows bl
 the tree stage's mark of 10 ps inside the limit and none is over it (worst ``u_intake.input_data[111]``
 at +43.4 ps against 44.4 ps). The fabric reset synchronizer's first flop, at the south edge beside the
 scan input of its chain, is 110.6 ps after the fabric mean against 100 ps. Both are estimates before
-routing.
+routing. On the routed layout of the present RTL (run signoff-s21) every core port register lies
+within 29.3 ps of the mean at SS, and that flop is 182.3 ps after the fabric mean at SS, which is an
+open item.
 
 9.8.5 Density, channels and pin access
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -949,16 +951,18 @@ Global route wire length             1,621,610 um      1,642,453 um      1,510,0
 
 The base reached no overflow after 6 extra iterations with 1,470,657 um of wire (run grt-9). The
 zone 10 um behind the east pins rose to 53.4% in run shrink-fp-3, against 47.7% in run shrink-fp-2,
-and did not overflow.
+and did not overflow. On the present RTL the shrunk revision's global route reached no overflow after
+7 extra iterations with 1,524,522 um, and its detailed route ended with no violation after seven
+passes (run shrink-route-21).
 
 9.8.6 Grid feed points
 ^^^^^^^^^^^^^^^^^^^^^^
 
 Sign-off feeds each supply net at its block pins on M9, the highest layer, in both revisions. The M9
 straps run north to south, so the shrunk revision keeps the base's 29 VDD and 30 VSS feed straps at
-the same x positions, each 19.44 um shorter. The same netlist draws the same current over a shorter
-path to the nearest strap, so its drop should stay at or below the base's 1.52% (run signoff-w6), and
-the IR check of its own sign-off judges it on its final layout.
+the same x positions, each 19.44 um shorter. No cell is nearer its feed than in the base, and the same
+netlist draws the same current from 8.5% less core area. Its sign-off reads 1.53% on each rail (run signoff-s21) against the base's
+1.52% (run signoff-b20), both with the macro power of section 9.6 as sign-off adds it.
 
 9.8.7 Pin comparison
 ^^^^^^^^^^^^^^^^^^^^
