@@ -329,6 +329,8 @@ Mode       Corner  Rows      Largest difference    Result
 
 The tolerance is 2 ps. The handed-off SDC names one reference register for all corners, while sign-off
 picks the register nearest the mean at each corner alone, so the margin at SS is small (0.044 ps).
+The shrunk revision's SDCs agree within 1.795, 0.259 and 0.947 ps at SS, TT and FF in both modes
+(run views-check-s21).
 The derates on the macros are written for the kit's library names (``fakeram7_64x256`` and
 ``fakeregfile_128x64``), so the parent must load the kit's macro Liberty files under those names to
 reuse the SDC.
@@ -433,6 +435,9 @@ SS      0.24 ps (``req_lines[1]``)    0.24 ps (``req_lines[1]``)    pass
 TT      0.16 ps (``req_lines[1]``)    0.16 ps (``req_lines[1]``)    pass
 FF      0.12 ps (``req_lines[1]``)    0.12 ps (``req_lines[1]``)    pass
 ======  ============================  ============================  ======
+
+The shrunk revision's models agree within 0.24, 0.17 and 0.11 ps at SS, TT and FF, at ``req_addr[50]``
+and ``req_addr[51]`` (run views-check-s21).
 
 The check's selftest (``make views-selftest``) plants a late clock-to-output 20 ps longer at
 ``stream_valid`` and an early one 20 ps longer at ``desc_ready`` in copies of the SS models. It passes

@@ -739,6 +739,26 @@ the RTL of commit f229867 (Cosenza-DTE Changes after RTL Freeze, section
      - 0 router rules, DRC passes
      - 20,038
      - route-20
+   * - shrink-route-21
+     - 7d06ef0 (RTL f229867, base floorplan of route-20)
+     - shrunk revision from floorplan to global route (0 overflow after 7 extra iterations, -0.21 ps after repair), detailed route (2 h 41 min, 7 passes, 47.8 GB), fill and final report, no ECO round
+     - -51.3 (final report)
+     - -0.097
+     - 0.0 (final report)
+     - 0
+     - 0 (router)
+     - 20,310 (global route)
+     - shrink-route-21
+   * - signoff-s21
+     - ef75ac4 (layout of shrink-route-21)
+     - whole sign-off of dte_shrink with --record: 25 groups pass; slack (setup at SS), clocks (fabric reset synchronizer) and electrical (4 slew pins at SS) fail, frozen open; pins compared clean
+     - -51.3
+     - -0.097
+     - +1.5 (FF)
+     - -
+     - 0 router rules, DRC passes
+     - 20,068
+     - shrink-route-21
 
 2 Current layout
 ================
@@ -754,15 +774,33 @@ in ``runs/signoff.csv``. Sign-off, the views and the layout checks read
 this layout by default (``LAYOUT_VARIANT`` and the configuration's
 ``layout`` are ``base``). The picture is ``runs/route-20.png``.
 
+The shrunk revision's newest layout is of the same RTL (run
+shrink-route-21: ``make shrink-grt``, ``make shrink-route`` and ``make
+shrink-final`` in the same build folder), with no ECO round. Its whole
+sign-off with ``--record`` (run signoff-s21) passes 25 groups and fails
+setup at SS (-51.3 ps on 8 endpoints), slew at SS (4 pins, worst 329.1
+ps) and the fabric clock's port skew and clock pin slew at one register,
+``u_fabric_reset_sync.p1``. Its figures stand in ``runs/signoff.csv``
+under ``dte_shrink``. The picture is ``runs/shrink-route-21.png``.
+
 The layouts of the RTL of commit a67d4f7 and their ECO rounds (runs
-route-11 to eco-19, signoff-e19 last) are superseded; the ECO rounds'
-rules are in ``flow/eco.mk`` and ran at commit f1de29c. The shrunk
-revision's only routed layout, shrink-route-19, is of that RTL.
+route-11 to eco-19, signoff-e19 last, and shrink-route-19 with
+signoff-s19) are superseded; the ECO rounds' rules are in
+``flow/eco.mk`` and ran at commit f1de29c.
 
 3 Other runs
 ============
 
 The bench's rate runs are recorded in bench-rate and bench-6.
+
+The shrunk revision's views (views-s21), their checks (views-check-s21),
+its layout checks (layout-checks-s21) and the pin comparison of both
+revisions (pins-21) are recorded in shrink-route-21. Run ci-21 is
+``.ci/run`` in a fresh clone of commit ef75ac4 with an empty HOME, beside
+the shrunk revision's final report and sign-off: 10 passed, 0 failed in
+27 min 4 s, over the 20-minute aim because it shared the machine; the
+later commits touch ``runs/``, ``doc/``, ``signoff/`` and the README
+only.
 
 Run layout-checks-20 is ``make layout-checks`` on the layout of route-20:
 the floorplan check passes (pins, macros, channels, reserved M7 tracks,

@@ -36,14 +36,14 @@ unless another run is named.
 | Outline | about 1.4:1, long side east-west | 321.408 x 230.310 um | outline (ede7b5a) | met |
 | Size | about 50,000 cells, 11 SRAM macros | 100,507 synthesized, 141,645 placed after global route | route-20 (f229867) | estimate corrected (synth-1) |
 | Layers | signals to M7, supplies on M8 and M9, every third M7 track free | none above M7 or on a reserved track | layout-checks-20 (d087a1f) | met |
-| Static IR drop | at most 2% per rail | 1.52% (10.7 mV) on VDD and VSS | signoff-b20 (d087a1f) | met |
+| Static IR drop | at most 2% per rail, 4 mW per 64x256 macro and 1 mW for the 128x64 | 1.52% (10.7 mV) on VDD and VSS, with 80.2 mW of macro power, since sign-off adds those figures to each macro's own power | signoff-b20 (d087a1f) | met under the heavier load |
 | Scan | full scan, chains of at most 500 flops | 52 chains, longest 483, all flush | layout-checks-20 (d087a1f) | met |
 | Signal slew | 0.32 ns | no pin over, worst 306 ps at SS | signoff-b20 (d087a1f) | met |
 | Clock-pin slew | 60 ps at typical | 23 of 24,410 register clock pins over, worst 74.5 ps; 27 core and 1 fabric tree pins over in the project's check, worst 107.6 ps | signoff-b20 (d087a1f), layout-checks-20 | open |
 | Port register skew | near the mean clock arrival | 17 of 1,351 core port registers over at SS, worst 64.2 ps against 44.4 ps; TT, FF and fabric pass | signoff-b20 (d087a1f) | open |
 | DRC and LVS | pass | 0 router rule violations, DRC deck and LVS pass | signoff-b20 (d087a1f) | met |
-| Second revision | 48%, pins frozen | not laid out on the present RTL; on the previous RTL routed clean ahead of any ECO (shrink-route-19, signoff-s19) | shrink-route-19 (7ffe9d3) | open |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 24 groups pass; clocks fails; slack, routing and drc failed only on their pending rows, which nothing under them fails and which are now removed | signoff-b20 (d087a1f) | open |
+| Second revision | 48%, pins frozen | 48.01% at the outline, 54.26% routed; pins and macros compared clean against the base; 0 router rule violations, DRC, LVS and IR (1.53%) pass; setup -51.3 ps at SS on 8 endpoints, 4 pins up to 329.1 ps of slew at SS, the fabric reset synchronizer 182.3 ps from the fabric mean | shrink-route-21 (7d06ef0), signoff-s21 (ef75ac4) | open |
+| Sign-off | SIGNOFF PASS | `dte`: SIGNOFF FAIL, 24 groups pass, clocks fails (slack, routing and drc failed only on pending rows since removed); `dte_shrink`: SIGNOFF FAIL, 25 groups pass, slack, clocks and electrical fail, frozen open | signoff-b20 (d087a1f), signoff-s21 (ef75ac4) | open |
 
 ## 2 Status
 
@@ -58,30 +58,47 @@ tree stage aligns the port registers and splits slow clock nets on the
 placement estimate, and on extracted wires 17 core port registers are
 over the skew limit at SS and 23 register clock pins over 60 ps at TT.
 
-The second revision `dte_shrink` has not been laid out on this RTL,
-because its detailed route needs about 48 GB and cannot run beside the
-base's; its only routed layout is of the previous RTL (run
-shrink-route-19). The base's hand-off views are built from route-20's
-layout (run views-20), and their checks pass: the models within 0.24 ps
-of the block and the SDCs within 1.956 ps of the project's at every
-corner (run views-check-20).
+The second revision `dte_shrink` is laid out on the same RTL and netlist
+(run shrink-route-21, no ECO round), and its pins and macros compare clean
+against the base's layout. Its sign-off (run signoff-s21, with
+`--record`) ends SIGNOFF FAIL: 25 groups pass, routing, DRC, LVS, IR drop
+and hold at every corner among them. Setup misses by 51.3 ps at SS on 8
+endpoints and 4 pins are over the slew limit at SS (worst 329.1 ps), all
+on the reorder buffer's line and forward data paths, where the detailed
+route lengthened the wires behind weak drivers after global route's
+repair read -0.21 ps. In the clocks group the core port registers pass,
+and the fabric reset synchronizer's first register is 182.3 ps after the
+fabric mean at SS (limit 100 ps), with a clock pin slew of 102.0 ps at
+TT. Frozen logic stays open on the rebuilt scan chains.
+
+The hand-off views of both revisions are built from these layouts (runs
+views-20 and views-s21). The base's view checks pass: the models within
+0.24 ps of the block and the SDCs within 1.956 ps of the project's at
+every corner (run views-check-20), and so do the shrunk revision's: the
+models within 0.24 ps and the SDCs within 1.795 ps (run views-check-s21).
 
 Closed: the outline, RTL freeze, coverage, the stream, adjacent-block and
-short-job rates, the head latency, timing at every corner in both modes,
-layers and reserved tracks, scan, signal slew, IR drop, DRC, LVS, power,
-the formal checks, the hand-off SDCs and the timing models.
+short-job rates, the head latency, layers and reserved tracks, scan, DRC,
+LVS, power, the formal checks, the pin comparison, the hand-off SDCs and
+the timing models in both revisions, and in the base also timing at every
+corner in both modes, signal slew and IR drop (the shrunk revision's IR
+drop passes too). The IR drop is judged with more macro power than the
+requirements assume (pending row `ir_macro_power`).
 
 Each open item is a row of `signoff/pending` with its figure:
 
 | Row | Open item |
 |---|---|
 | `dte:clocks` | port skew at SS and clock pin slew at TT (signoff-b20) |
-| `clock_checks` | 27 core and 1 fabric tree pins over 60 ps at typical (own check, layout-checks-20) |
+| `clock_checks` | tree pins over 60 ps at typical (own check): base 27 core and 1 fabric (layout-checks-20), shrunk 16 core and 19 fabric (layout-checks-s21) |
 | `small_block_rate` | small blocks at about 1.1 a cycle |
-| `second_revision` | not laid out on the present RTL |
+| `dte_shrink:slack` | setup -51.3 ps at SS on 8 endpoints of the shrunk revision (signoff-s21) |
+| `dte_shrink:electrical` | 4 pins over the slew limit at SS, worst 329.1 ps (signoff-s21) |
+| `dte_shrink:clocks` | the fabric reset synchronizer 182.3 ps from the fabric mean at SS, 5 clock pins over 60 ps at TT (signoff-s21) |
 | `dte_shrink:frozen:logic` | frozen logic against rebuilt scan chains, which cannot both hold |
 | `clean_rebuild` | no `make signoff` as one command from an empty build folder (stages took 4 h 42 min as separate commands) |
 | `retained_line` | the retained-line path is unreachable, so never exercised |
+| `ir_macro_power` | the locked macro power is added to each macro's own, so IR drop is judged at 80.2 mW of macro power, not the requirements' 41 mW |
 
 No row is a `tool:` row (a fault of the sign-off command). The project's
 SDCs source the sign-off command's SDC helper at its installed path, as
