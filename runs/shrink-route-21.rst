@@ -64,7 +64,9 @@ Group         Result
 slack         setup -51.3 ps at SS in ``func``, 8 of 52,533 endpoints, -97.0
               ps in all (``u_rob.fetch_bank[1]`` to ``u_rob.line_data[166]``,
               then 5 paths from ``u_tag_ring.head_list[0]`` to
-              ``u_rob.forward_data``, -13.6 to -4.5 ps); +126.1 ps at TT,
+              ``u_rob.forward_data``, -13.6 to -4.5 ps, and two of -2.0 and
+              -1.5 ps at ``u_rob.dq_write_slot[5]`` and
+              ``u_rob.line_data[206]``); +126.1 ps at TT,
               +180.7 ps at FF; hold +12.2 ps at SS, +12.6 ps at TT, +1.5 ps at
               FF in both modes
 electrical    4 pins over 0.32 ns at SS in both modes, worst
