@@ -358,6 +358,8 @@ bit reads 1. A count that wraps to zero does not set its bit.
 8.4 Update delays
 ~~~~~~~~~~~~~~~~~
 
+The bounds of this section hold at the rated clocks.
+
 A limit written over AHB is in force in the core within 16 ``fabric_clk`` cycles (32 ns) after the
 write's data phase. Until then the old value applies. A counter read returns a value that is at most
 16 ``fabric_clk`` cycles old. Both bounds are one handshake period plus one delivery, with each
@@ -367,7 +369,7 @@ The following bounds replace these for a limit written during a reset, or in the
 cycles before it, and for a counter read from the start of a reset. After either reset ends, the
 core's limits equal the fabric registers, and a counter read returns a word that the core offered
 after the reset, within 96 ``core_clk`` cycles. Until then a counter read may return zero or a word
-that the core offered before the reset. These bounds hold at the rated clocks.
+that the core offered before the reset.
 
 The five counters are copied together, so they always come from one ``core_clk`` cycle. An ``ERROR``
 bit is set within one ``fabric_clk`` cycle of the count that set it becoming readable, and the order
