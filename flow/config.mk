@@ -101,8 +101,8 @@ export LAYER_PARASITICS_FILE = $(DTE_FLOW)/rc.tcl
 # 15 ps of slack. Early port registers get BUFx4 ahead of their clock pin
 # until they are 10 ps inside the port skew limit, and a clock net with a
 # load pin over 55 ps at SS gets a second driver. The resets are timed by
-# a maximum delay alone and have no port budget, and scan_en, which both
-# sign-off modes hold constant, has none either.
+# a maximum delay alone and have no port budget. Neither has scan_en, which
+# func holds at 0 and shift times with a 2 ns input delay against each clock.
 export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export DTE_CTS_ROOT_BUF       = BUFx12_ASAP7_75t_L
 export DTE_CTS_PORT_BUF       = BUFx12_ASAP7_75t_L

@@ -46,9 +46,9 @@ proc port_skew_limit {clock} {
 # The port budgets count from the mean clock arrival, and sign-off holds the
 # registers on port paths within 5% of the period of it. The registers are
 # found through the timing graph: every register that an input port
-# reaches and every register that reaches an output port. Ports timed by
-# a maximum delay alone or held by the sign-off modes have no budget and
-# are left out (DTE_UNBUDGETED_PORTS: the resets and scan_en).
+# reaches and every register that reaches an output port. The resets,
+# timed by a maximum delay alone, and scan_en, held at 0 in func and given
+# 2 ns in shift, have no budget and are left out (DTE_UNBUDGETED_PORTS).
 proc port_registers {} {
     if {[info exists ::port_register_pins]} {
         return $::port_register_pins

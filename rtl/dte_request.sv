@@ -178,7 +178,6 @@ module dte_request (
   logic        assembly_empty;
   logic [2:0]  assembly_count;
   logic [2:0]  read_taken;
-  logic        tags_short;
   logic        assembly_ready;
   logic        new_read;
   logic [57:0] assembly_line;
@@ -211,22 +210,12 @@ module dte_request (
     end
   end
 
-  // While fewer tags are free than the largest read, a tag that waits for
-  // the read to complete is a beat slot lost at the longest round trip
-  // (specification, section 12.1). The lines assembled so far then go at
-  // once, cut to the free tags, and the read goes on assembling behind them.
-  // read_taken counts the read's lines taken so far, sent or not, so the
-  // read ends where the merge rules end it.
-  always_comb begin
-    case (limit_lines)
-      2'd0:    tags_short = ~free_at_least[1];
-      2'd1:    tags_short = ~free_at_least[2];
-      2'd2:    tags_short = ~free_at_least[3];
-      default: tags_short = ~free_at_least[4];
-    endcase
-  end
-
-  assign assembly_ready = assembly_complete | (tags_short & (assembly_count != 3'd0));
+  // A free tag that waits for the rest of a read is a beat slot lost at the
+  // longest round trip (specification, section 12.1), so the lines assembled
+  // so far go in every cycle with a free tag, cut to the free tags, and the
+  // read goes on assembling behind them. read_taken counts the read's lines
+  // taken so far, sent or not, so the read ends where the merge rules end it.
+  assign assembly_ready = assembly_count != 3'd0;
   assign grant_all  = grant_lines == assembly_count;
   assign list_go    = list_req_valid & credit_ok & free_at_least[1];
   assign data_go    = assembly_ready & ~list_go & free_at_least[1] & (assembly_empty | (credit_ok & mq_room));

@@ -161,8 +161,6 @@ package dte_model_pkg;
     bit          hard_start;
     bit          soft_start;
     bit          exact;
-    bit          job_end;
-    longint      job;
   } record_t;
 
   // Line records of a job under the merge rules. A hard start begins a read
@@ -174,7 +172,7 @@ package dte_model_pkg;
       this.memory = memory;
     endfunction
 
-    function void push_records(job_t job, int limit_lines, longint job_number, bit exact, ref record_t records[$]);
+    function void push_records(job_t job, int limit_lines, bit exact, ref record_t records[$]);
       logic [63:0] base;
       logic [63:0] entry;
       logic [63:0] first;
@@ -198,8 +196,7 @@ package dte_model_pkg;
       base      = {job.base[63:3], 3'd0};
       have_open = 1'b0;
       made      = 0;
-      record    = '{line: '0, empty: 1'b0, hard_start: 1'b0, soft_start: 1'b0, exact: exact,
-                    job_end: 1'b0, job: job_number};
+      record    = '{line: '0, empty: 1'b0, hard_start: 1'b0, soft_start: 1'b0, exact: exact};
 
       for (longint i = 0; i < longint'(job.count); i++) begin
         entry  = memory.read_word(base + 64'(8 * i));
@@ -273,7 +270,6 @@ package dte_model_pkg;
         record.soft_start = 1'b1;
         records.push_back(record);
       end
-      records[records.size() - 1].job_end = 1'b1;
     endfunction
 
     // List lines of a job in request order

@@ -305,6 +305,7 @@ module dte_tb;
   bit     host_latest      = 1'b0;
   bit     host_line0_last  = 1'b0;
   bit     host_strict      = 1'b0;
+  int     host_spare       = 0;
   longint host_fill_until  = -1;
 
   // Outstanding lines by tag
@@ -391,6 +392,8 @@ module dte_tb;
   longint port_sent_cycles      = 0;
   longint port_credit_stalls    = 0;
   longint port_empty_cycles     = 0;
+  longint port_list_cycles      = 0;
+  longint window_requests [4];
   longint burst_dups            = 0;
 
   // Head latency probe
@@ -431,8 +434,7 @@ module dte_tb;
 
   // Every request is held to the merge rules: list reads in list order, data
   // reads as the model groups the line records, tags skipped only for empty
-  // records. A read may be cut short only when the tags allocated, bounded
-  // from above by the jobs already out on the stream, leave too few free.
+  // records. A read may leave as several requests of consecutive lines.
   localparam logic [1:0] KIND_DATA  = 2'd0;
   localparam logic [1:0] KIND_LIST  = 2'd1;
   localparam logic [1:0] KIND_EMPTY = 2'd2;
@@ -441,10 +443,6 @@ module dte_tb;
   record_t      shape_records [$];
   logic [57:0]  shape_lists [$];
   longint       shape_position    = 0;
-  longint       shape_released    = 0;
-  longint       job_end_positions [$];
-  longint       job_sequence_base = 0;
-  longint       job_sequence_next = 0;
   logic [1:0]   tag_kind [256];
   longint       shape_exact_reads = 0;
   longint       shape_loose_reads = 0;
@@ -453,10 +451,8 @@ module dte_tb;
   longint       shape_empty_tags  = 0;
 
   function automatic void shape_accept(job_t job);
-    job_end_positions.push_back(-1);
-    reads.push_records(job, limit_lines, job_sequence_next, limits_settled(), shape_records);
+    reads.push_records(job, limit_lines, limits_settled(), shape_records);
     reads.push_list(job, shape_lists);
-    job_sequence_next++;
   endfunction
 
   // Limits may change under reads already formed
@@ -468,40 +464,11 @@ module dte_tb;
   function automatic void shape_flush();
     shape_records.delete();
     shape_lists.delete();
-    job_end_positions.delete();
-    job_sequence_base = job_sequence_next;
     shape_position    = 0;
-    shape_released    = 0;
-  endfunction
-
-  // A job's last beat on the stream shows that the head passed its last tag
-  function automatic void shape_job_done();
-    longint position;
-    if (job_end_positions.size() == 0)
-      return;
-    position = job_end_positions.pop_front();
-    job_sequence_base++;
-    if (position >= 0 && position + 1 > shape_released)
-      shape_released = position + 1;
-  endfunction
-
-  function automatic longint shape_allocated_bound();
-    int empties;
-    empties = 0;
-    while (empties < shape_records.size() && shape_records[empties].empty)
-      empties++;
-    return shape_position + longint'(empties) - shape_released;
   endfunction
 
   function automatic void shape_consume(logic [1:0] kind);
-    record_t record;
-    longint  index;
-    record = shape_records.pop_front();
-    if (record.job_end) begin
-      index = record.job - job_sequence_base;
-      if (index >= 0 && index < job_end_positions.size())
-        job_end_positions[index] = shape_position;
-    end
+    void'(shape_records.pop_front());
     tag_kind[8'(shape_position)] = kind;
     shape_position++;
   endfunction
@@ -512,10 +479,8 @@ module dte_tb;
     bit          exact;
     bit          list_match;
     bit          data_match;
-    longint      bound;
     logic [57:0] line;
 
-    bound = shape_allocated_bound();
     gap   = int'(8'(req_tag - next_tag));
     for (int k = 0; k < gap; k++) begin
       if (shape_records.size() == 0 || !shape_records[0].empty) begin
@@ -559,12 +524,8 @@ module dte_tb;
       if (shape_records[j].line != line + 58'(j))
         fail($sformatf("line %0d of the request at %h is not the next record's line %h", j, req_addr,
                        {shape_records[j].line, 6'd0}));
-    if (lines < remaining) begin
+    if (lines < remaining)
       shape_splits++;
-      if (exact && bound + longint'(limit_lines) + 1 <= longint'(limit_tags))
-        fail($sformatf("read at %h cut to %0d of %0d lines with at most %0d of %0d tags allocated", req_addr,
-                       lines, remaining, bound, limit_tags));
-    end
     if (exact)
       shape_exact_reads++;
     else
@@ -646,14 +607,23 @@ module dte_tb;
   endfunction
 
   // Lines requested while the ring fills get a shorter window, because up to
-  // four lines a cycle are requested then and the port returns one
+  // four lines a cycle are requested then and the port returns one. The last
+  // host_spare cycles of the window are taken only when the rest is full.
   function automatic void reserve_latest(int tag);
     longint first;
     longint last;
+    longint aim;
     int     owner;
     first = pending_request[tag] + host_latency_min;
     last  = pending_request[tag] + (pending_request[tag] < host_fill_until ? FULL_FILL_LATENCY : host_latency_max);
-    for (longint cycle = last; cycle >= first; cycle--) begin
+    aim   = last - longint'(host_spare);
+    for (longint cycle = aim; cycle >= first; cycle--) begin
+      if (calendar[cycle % CALENDAR_SIZE] == 0) begin
+        book(tag, cycle);
+        return;
+      end
+    end
+    for (longint cycle = aim + 1; cycle <= last; cycle++) begin
       if (calendar[cycle % CALENDAR_SIZE] == 0) begin
         book(tag, cycle);
         return;
@@ -694,6 +664,8 @@ module dte_tb;
     requests_since_reset++;
     requests_total++;
     request_lines[lines - 1]++;
+    if (port_counted())
+      window_requests[lines - 1]++;
     lines_requested += longint'(lines);
 
     // Scenario M1: returns wait until the 8th request has used the last grant
@@ -1268,8 +1240,11 @@ module dte_tb;
         port_empty_cycles++;
       return;
     end
-    if (core_rst_n && port_counted())
+    if (core_rst_n && port_counted()) begin
       port_sent_cycles++;
+      if (tag_kind[tag] == KIND_LIST)
+        port_list_cycles++;
+    end
 
     head = oldest_pending();
     if (aim_paired)
@@ -1653,10 +1628,8 @@ module dte_tb;
     beats_since_reset++;
     beats_total++;
     blocks_total += longint'(want.blocks);
-    if (want.last) begin
+    if (want.last)
       jobs_since_reset++;
-      shape_job_done();
-    end
     last_progress = core_cycle;
 
     if (probe_armed && stream_job == probe_job && probe_beat_cycle < 0)
@@ -1978,7 +1951,7 @@ module dte_tb;
     $display("INFO beats %0d, jobs %0d, requests %0d (lines 1/2/3/4: %0d/%0d/%0d/%0d)",
              beats_total, jobs_accepted, requests_total,
              request_lines[0], request_lines[1], request_lines[2], request_lines[3]);
-    $display("INFO request shapes: %0d list, %0d data held to the merge rules exactly, %0d to their lines only, %0d cut for tags, %0d empty tags",
+    $display("INFO request shapes: %0d list, %0d data held to the merge rules exactly, %0d to their lines only, %0d cut, %0d empty tags",
              shape_list_reads, shape_exact_reads, shape_loose_reads, shape_splits, shape_empty_tags);
     $display("INFO completions %0d, in reset %0d, abandoned %0d, injected %0d (%0d timed at the head), worst round trip %0d",
              completions_sent, completions_in_reset, completions_abandoned, strays_total, burst_dups, latency_worst);
@@ -2019,7 +1992,8 @@ module dte_tb;
 
   // Runs of 2 to 40 adjacent lines at random round trips, then one long job
   // of adjacent lines at the longest round trip for each page alignment and
-  // line order, and jobs of 16 adjacent lines for each line order
+  // line order, jobs of 16 adjacent lines for each line order, and long jobs
+  // at LIMIT_LINES 1, 2 and 3 with the host at or one cycle inside its window
   task automatic run_adjacent();
     host_window_goal = 1'b1;
     run_window(FEED_ADJACENT, 1024, 3000);
@@ -2029,15 +2003,8 @@ module dte_tb;
     host_window_goal = 1'b0;
     request_grants_owed += FULL_REQUEST_CREDITS - HOST_REQUEST_CREDITS;
     for (int last = 0; last < 2; last++)
-      for (int align = 0; align < 4; align++) begin
-        window_after_beats = -1;
-        window_start       = -1;
-        window_beats       = 0;
-        window_done        = 1'b0;
-        window_latency     = 0;
-        run_adjacent_full(align, last != 0 ? "last" : "first", FULL_ENTRIES);
-        wait_idle();
-      end
+      for (int align = 0; align < 4; align++)
+        run_adjacent_step(align, last != 0 ? "last" : "first");
 
     // Jobs of 16 adjacent blocks back to back, the shortest job at full rate
     for (int last = 0; last < 2; last++) begin
@@ -2048,14 +2015,47 @@ module dte_tb;
       run_adjacent_full(0, last != 0 ? "last" : "first", 16);
       wait_idle();
     end
+
+    // Reads of two lines, the host at 253 and at 252 cycles, then reads of
+    // three lines
+    write_limits(256, 1);
+    for (int window = HOST_MAX_LATENCY; window >= HOST_MAX_LATENCY - 1; window--) begin
+      host_latency_max = window;
+      run_adjacent_step(0, "first", $sformatf("_l1_h%0d", window));
+    end
+    host_latency_max = HOST_MAX_LATENCY;
+    write_limits(256, 2);
+    run_adjacent_step(1, "last", "_l2_h253");
+
+    // Reads of four lines, the host at 252 cycles and at 253 only where
+    // every earlier cycle of the window is taken
+    write_limits(256, 3);
+    host_spare = 1;
+    run_adjacent_step(2, "first", "_l3_h252");
+    host_spare = 0;
   endtask
+
+  task automatic run_adjacent_step(input int align, input string order, input string suffix = "");
+    window_clear();
+    run_adjacent_full(align, order, FULL_ENTRIES, 1, suffix);
+    wait_idle();
+  endtask
+
+  function automatic void window_clear();
+    window_after_beats = -1;
+    window_open_cycle  = -1;
+    window_start       = -1;
+    window_beats       = 0;
+    window_done        = 1'b0;
+    window_latency     = 0;
+  endfunction
 
   // Jobs of adjacent whole lines at the longest round trip, 44,000 lines in
   // all, so every read has four lines after a job's first page. The host
   // keeps 31 request credits granted and returns each line in the latest free
   // cycle of its window.
   task automatic run_adjacent_full(input int align, input string order, input int job_blocks,
-                                  input int stride = 1);
+                                  input int stride = 1, input string suffix = "");
     logic [63:0] entries [$];
     logic [63:0] base;
     logic [63:0] first;
@@ -2063,12 +2063,14 @@ module dte_tb;
 
     if (align < 0 || align > 3 || (order != "first" && order != "last"))
       fail($sformatf("no adjacent step with align %0d and line 0 %s", align, order));
-    host_latest     = 1'b1;
-    host_line0_last = order == "last";
-    host_strict     = 1'b1;
+    host_latest       = 1'b1;
+    host_line0_last   = order == "last";
+    host_strict       = 1'b1;
+    window_open_cycle = -1;
 
     // The job goes in once the limits have settled, so that every read is
-    // held to the merge rules exactly
+    // held to the merge rules exactly. The previous step's window is closed
+    // first, since the stream checker may run in the cycle that ends the wait.
     while (!limits_settled())
       @(posedge core_clk);
     start           = core_cycle;
@@ -2087,14 +2089,23 @@ module dte_tb;
     port_sent_cycles   = 0;
     port_credit_stalls = 0;
     port_empty_cycles  = 0;
+    port_list_cycles   = 0;
+    foreach (window_requests[k])
+      window_requests[k] = 0;
     wait (window_done);
-    $display("FIGURE full_rate_j%0d_s%0d_a%0d_%s_beats %0d", job_blocks, stride, align, order, window_beats);
-    $display("FIGURE full_rate_j%0d_s%0d_a%0d_%s_cycles %0d", job_blocks, stride, align, order, window_cycles);
+    $display("FIGURE full_rate_j%0d_s%0d_a%0d_%s%s_beats %0d", job_blocks, stride, align, order, suffix,
+             window_beats);
+    $display("FIGURE full_rate_j%0d_s%0d_a%0d_%s%s_cycles %0d", job_blocks, stride, align, order, suffix,
+             window_cycles);
     $display("INFO worst round trip in the window %0d cycles", window_latency);
+    $display("INFO window: %0d port cycles with a line, %0d of them list lines, %0d with no line due; requests of 1/2/3/4 lines %0d/%0d/%0d/%0d",
+             port_sent_cycles, port_list_cycles, port_empty_cycles, window_requests[0], window_requests[1],
+             window_requests[2], window_requests[3]);
     if (window_beats < FULL_GOAL_BEATS)
       rate_miss = {rate_miss, rate_miss == "" ? "" : "; ",
-                   $sformatf("jobs of %0d blocks %0d lines apart, align %0d, line 0 %s: %0d beats in %0d cycles, under 8 in 9 (%0d)",
-                             job_blocks, stride, align, order, window_beats, window_cycles, FULL_GOAL_BEATS)};
+                   $sformatf("jobs of %0d blocks %0d lines apart, align %0d, line 0 %s, LIMIT_LINES %0d, host window %0d-%0d: %0d beats in %0d cycles, under 8 in 9 (%0d)",
+                             job_blocks, stride, align, order, limit_lines, host_latency_max - host_spare,
+                             host_latency_max, window_beats, window_cycles, FULL_GOAL_BEATS)};
   endtask
 
   task automatic run_mixed();
@@ -2708,8 +2719,8 @@ module dte_tb;
     join_none
 
     // The ahb run drives a counter through its carry and the adjacent run
-    // streams ten feeds of 44,000 lines, so they get more time
-    run_limit_ns = core_period * (test_name == "ahb" ? 400000.0 : test_name == "adjacent" ? 800000.0 : 120000.0);
+    // streams fourteen feeds of 44,000 lines, so they get more time
+    run_limit_ns = core_period * (test_name == "ahb" ? 400000.0 : test_name == "adjacent" ? 1000000.0 : 120000.0);
     fork
       begin
         #(run_limit_ns);
