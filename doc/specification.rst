@@ -217,14 +217,16 @@ read then has at most ``LIMIT_LINES`` + 1 lines, and the new line lies in the sa
 address bits 63:12). Any other block starts a new read. A job's first block always starts a new read
 and its last record always closes one, so no read or record holds lines of two jobs.
 
-The request arbiter sends a read once its last line is assembled, or at once while fewer tags are
-free than ``LIMIT_LINES`` + 1. A grant is the least of the assembled lines, the free tags and
-``LIMIT_LINES`` + 1. The lines left over, and the read's lines that are assembled after a grant, go
-in the next grants, so a read may leave as several requests of consecutive lines and tags. A read is
-therefore cut only while fewer tags are free than ``LIMIT_LINES`` + 1. ``LIMIT_LINES`` is applied in both the
-coalescer and the request arbiter, so a limit written while a read is assembled still holds. List
-reads are one line each and take tags from the same ring. A list read is issued before a data read
-when both are ready, and a list allocation takes the whole cycle.
+The request arbiter sends the lines assembled so far in every cycle in which a tag is free. A grant
+is the least of the assembled lines, the free tags and ``LIMIT_LINES`` + 1. The lines left over, and
+the read's lines that are assembled after a grant, go in the next grants, so a read may leave as
+several requests of consecutive lines and tags. The coalescer passes one line record a cycle, so a
+read of adjacent blocks leaves one line a request while tags are free. A request has more lines only
+where they were assembled in cycles with no free tag, a list read, no request credit or a full
+metadata write queue (section 5.6). ``LIMIT_LINES`` is applied in both the coalescer and the request
+arbiter, so a limit written while a read is assembled still holds. List reads are one line each and
+take tags from the same ring. A list read is issued before a data read when both are ready, and a
+list allocation takes the whole cycle.
 
 4.4 Job boundaries
 ~~~~~~~~~~~~~~~~~~
@@ -1135,7 +1137,10 @@ Run                 Content
                     each request returned first and last, one job of 44,000 adjacent lines: the host
                     keeps 31 request credits and returns each line in the latest free cycle up to 253
                     cycles after its request (230 while the ring fills), and the run fails under 32,000
-                    beats in 36,000 cycles from cycle 3,000. The same for jobs of 16 adjacent blocks
+                    beats in 36,000 cycles from cycle 3,000. The same for jobs of 16 adjacent blocks,
+                    and for the long job at ``LIMIT_LINES`` 1 with the host at 253 and at 252 cycles,
+                    at ``LIMIT_LINES`` 2, and at ``LIMIT_LINES`` 3 with the host at 252 cycles and at
+                    253 only where every earlier cycle of the window is taken
 ``mixed``           Block sizes of 1 to 600 bytes at any offset, latency up to 253 cycles
 ``min_rtt``         Head latency of a single line, host at the minimum round trip with tags reused at
                     full rate (M7), single-line reads that split metadata words (M6), strays one and
@@ -1153,7 +1158,9 @@ Run                 Content
                     ending in an empty block, repeated and overlapping blocks, misaligned list base,
                     4 KB page crossings, address wrap, limits cut while reads wait, and a stray for
                     each of the 256 tags once every tag has last held a completed line
-``backpressure``    Random ``stream_ready``, large merged blocks, limits written while jobs run
+``backpressure``    Random ``stream_ready``, large merged blocks, limits written while jobs run. Then
+                    request credits granted one at a time, each after 24 quiet cycles, and every data
+                    request must carry its whole read (jobs of 8 adjacent blocks of 1 to 4 lines)
 ``ahb``             Every register, reset values, write-one-to-clear, error responses, reads while the
                     core domain is in reset, ``JOB_COUNT`` read at 65,535 and 65,537 jobs, one short of
                     its carry and just past it (empty jobs, which also carry ``BEAT_COUNT``)
@@ -1208,11 +1215,11 @@ trip to ``LIMIT_TAGS``/256 lines a cycle.
 
 The lines of one request share one deadline, and the head passes one of them a cycle, so when the
 first line of an n-line request comes back last the others are held up to n-1 cycles beyond 256. A
-read that waits for free tags holds the tags freed first in the same way. Once the ring is full, tags
-come free about one a cycle, fewer than ``LIMIT_LINES`` + 1 are free, and the request arbiter sends the
-lines assembled so far at once, cut to the free tags (section 4.3). Nearly every request then has one
-line, and adjacent blocks run at 8 in 9 at every page alignment and line order, 32,000 beats in 36,000
-cycles (run bench-6).
+tag that stays free while a line is assembled lengthens the loop in the same way, so the request
+arbiter sends the lines assembled so far in every cycle with a free tag (section 4.3). Once the ring
+is full, tags come free about one a cycle and nearly every request has one line. Adjacent blocks run
+at 8 in 9, 32,000 beats in 36,000 cycles, at every page alignment and line order with ``LIMIT_LINES``
+3, and with ``LIMIT_LINES`` 1 and 2 (run bench-7).
 
 12.2 Minimum host round trip
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -353,6 +353,7 @@ module dte_tb;
   // Scenario M3: request credits are granted one at a time, and a stray for
   // the next tag is timed against the measured grant-to-request delay
   bit     host_hold_grants   = 1'b0;
+  bit     held_whole_reads   = 1'b0;
   int     grant_now          = 0;
   longint grant_cycle        = -1;
   longint grant_delay        = -1;
@@ -526,6 +527,9 @@ module dte_tb;
                        {shape_records[j].line, 6'd0}));
     if (lines < remaining)
       shape_splits++;
+    if (held_whole_reads && exact && lines != remaining)
+      fail($sformatf("request of %0d lines at %h after a held grant, where its read has %0d assembled", lines,
+                     req_addr, remaining));
     if (exact)
       shape_exact_reads++;
     else
@@ -2386,6 +2390,68 @@ module dte_tb;
     write_limits(256, 3);
     ready_mode = 2;
     run_jobs(FEED_LARGE, 6);
+    wait_idle();
+    held_grants();
+  endtask
+
+  // Request grants held back: each grant comes once no line, completion or
+  // request has moved for 24 cycles, so the next read is assembled whole and
+  // its request must carry all of its lines. Jobs of 8 adjacent blocks of 1 to
+  // 4 lines keep each list in one line, so no record waits for a list read.
+  task automatic held_grants();
+    logic [63:0] entries [$];
+    logic [63:0] base;
+    logic [63:0] address;
+    longint      requests_before;
+    longint      completions_before;
+    int          quiet;
+    int          length;
+
+    ready_mode       = 0;
+    host_latency_max = 64;
+    host_hold_grants = 1'b1;
+    for (int job = 0; job < 24; job++) begin
+      base    = take_list_space(8, 1'b1);
+      address = data_region(base) + 64'(64 * pick(test_state, 0, 63));
+      entries.delete();
+      for (int i = 0; i < 8; i++) begin
+        length = 64 * int'(pick(test_state, 1, 4));
+        entries.push_back(entry_at(base, address, length));
+        address += 64'(length);
+      end
+      queue_job(base, entries);
+    end
+
+    // The credits granted before the hold are used first
+    while (request_credits_held != 0)
+      @(posedge core_clk);
+    held_whole_reads = 1'b1;
+    while (job_queue.size() != 0 || desc_offering || shape_records.size() != 0 || shape_lists.size() != 0) begin
+      quiet = 0;
+      requests_before    = requests_total;
+      completions_before = completions_sent;
+      while (quiet < 24) begin
+        @(posedge core_clk);
+        if (pending_count != 0 || requests_total != requests_before || completions_sent != completions_before) begin
+          quiet              = 0;
+          requests_before    = requests_total;
+          completions_before = completions_sent;
+        end else begin
+          quiet++;
+        end
+      end
+      if (job_queue.size() == 0 && !desc_offering && shape_records.size() == 0 && shape_lists.size() == 0)
+        break;
+      grant_now = 1;
+      while (requests_total == requests_before)
+        @(posedge core_clk);
+    end
+    held_whole_reads = 1'b0;
+    host_hold_grants = 1'b0;
+    host_latency_max = HOST_MAX_LATENCY;
+    wait_idle();
+    $display("INFO held grants: %0d requests of 1/2/3/4 lines so far %0d/%0d/%0d/%0d", requests_total,
+             request_lines[0], request_lines[1], request_lines[2], request_lines[3]);
   endtask
 
   task automatic run_ahb();
