@@ -10,8 +10,8 @@ Cosenza-DTE Specification, section 9.1.
 Four changes have been made. The first two each take a late path out of the enable of a clock gate.
 The gates are clocked ahead of their registers, so such an enable has less of the cycle than the
 registers behind it (Cosenza-DTE Specification, section 9.7). The third splits the fan-out of the
-packer's fill level. The fourth lets the request arbiter send a read before its last line is
-assembled while tags are short, which brings adjacent blocks to the stream rate.
+packer's fill level. The fourth lets the request arbiter send the lines of a read as they are
+assembled, in every cycle with a free tag, which brings adjacent blocks to the stream rate.
 
 
 1 RTL of the layout runs
@@ -27,7 +27,8 @@ ede7b5a    place-4 to signoff-w1                     RTL freeze
 c4e6586    place-6 to signoff-w4, and eco-4          Section 2
 eb83071    place-7 to signoff-w6, eco-7 to route-7   Section 3
 a67d4f7    synth-8 to signoff-b11, eco-11 to eco-19  Section 4
-f229867    synth-20 to signoff-b20, shrink-route-21  Section 5
+f229867    synth-20 to signoff-b20, shrink-route-21  Section 5, first step
+2feab6e    route-22 and shrink-grt-23 on             Section 5
            and signoff-s21
 =========  ========================================  ========================
 
@@ -120,37 +121,48 @@ On the routed layout of this RTL (run signoff-b11) setup is met at every corner.
 path, at +12.9 ps at SS, runs from ``u_packer.pass_start[0]`` to ``u_packer.rotate_data[6]``.
 
 
-5 Reads sent while tags are short
----------------------------------
+5 Reads sent whenever a tag is free
+-----------------------------------
 
-The change is at commit f229867. Adjacent 64-byte blocks ran under 8 beats in 9 cycles at the longest
-round trip, 31,635 to 31,998 beats in 36,000 cycles against 32,000 (run bench-6). A data read was
-allocated only once its assembly was complete, and after a read cut to the free tags the assembly took
-no record until the rest had gone. Once the ring was full, tags freed meanwhile stayed unused for up to
-three cycles, and at the longest round trip each such cycle is a beat slot lost.
+The change was made in two steps, at commits f229867 and 2feab6e. Adjacent 64-byte blocks ran under 8
+beats in 9 cycles at the longest round trip. A data read was allocated only once its assembly was
+complete, so whenever enough tags were free a read waited for its last line, one record a cycle, while
+the freed tags stayed unused. At a round trip of 252 or 253 cycles the tag loop has no spare cycle
+(Cosenza-DTE Specification, section 12.1), so each such cycle is a beat slot lost. Commit f229867 sent
+the assembled lines at once only while fewer tags were free than ``LIMIT_LINES`` + 1, which mended
+``LIMIT_LINES`` 3 (31,635 to 31,998 beats in 36,000 cycles before, run bench-6) but not ``LIMIT_LINES``
+1, where two free tags sufficed to hold a read back (31,763 beats, run bench-7).
 
-While fewer tags are free than ``LIMIT_LINES`` + 1, the request arbiter now sends the lines assembled
-so far at once, cut to the free tags, and the read keeps assembling behind them. A count of the read's
-lines taken so far ends the read where the merge rules end it (Cosenza-DTE Specification, section 4.3).
-The arbiter's new terms come from registered free-tag flags and ``LIMIT_LINES``.
+The request arbiter now sends the lines assembled so far in every cycle with a free tag, cut to the
+free tags, and the read keeps assembling behind them. A count of the read's lines taken so far ends
+the read where the merge rules end it (Cosenza-DTE Specification, section 4.3). While tags are free,
+reads of adjacent blocks therefore leave one line a request.
 
 The checks on the changed RTL are given in the following table.
 
 ==========================  =========================================  ==============
 Check                       Result                                     Run
 ==========================  =========================================  ==============
-Lint                        pass                                       lint-20
-Testbench                   12 runs pass, every full-rate step 32,000  bench-6
+Lint                        pass                                       lint-22
+Testbench                   12 runs pass, every full-rate step 32,000  bench-7
                             beats in 36,000 cycles
-Four-state check            pass                                       xcheck-20
-Line and branch coverage    100% (no exclusion)                        function-20
-Mutants                     28 of 30 (function-20), 29 of 30 with the  signoff-b20
-                            ``bank_aim`` run of commit 6f76478
+Four-state check            pass                                       xcheck-22
+Line and branch coverage    100% (no exclusion)                        function-22b
+Mutants                     28 of 30, and 19 of 20 in control logic    function-22b
 ==========================  =========================================  ==============
 
-In run function-20 the survivors were ``meta_ren`` stuck at 1, as before, and a new draw, the constant of the write pool's
-oldest-line pick inverted (``rtl/dte_rob.sv``, function ``oldest``). The ``bank_aim`` run of commit
-6f76478 puts two write-pool lines up for one write choice, and it fails with that mutant on the
-mutated build of run function-20 and passes without it, and sign-off's draw in run signoff-b20 leaves
-``meta_ren`` alone.
+The first run on the changed RTL (run function-22) left five survivors among the 50 mutants of both
+draws. Two of them, the three- and
+four-tag terms of the tag ring's allocation decode, were caught once the ``backpressure`` run held
+the request grants back so that whole reads of three and four lines are requested (run function-22b).
+Three survive. ``meta_ren`` stuck at 1 has survived every draw since RTL freeze. The coalescer's
+read-end flag of a record that leaves beside the entry's second block, forced to 1
+(``rtl/dte_coalesce.sv``, ``record_read_last``), survives the held-grant step, which was meant to
+catch it, and its cause was not found. The reorder buffer's match of a completion to the slot after
+the head with that slot's done flag ignored (``cpl_hit1``) acts only on a duplicate of that slot in
+the completion register while the head waits at a list slot. A probe copy of the ``bank_aim`` run
+(not committed) sent such a duplicate in each stop at a kept list line: the mutated RTL then failed
+only on the reorder buffer's bypass assertion, passed with that assertion removed, and the copy cut
+the run's write choices with two pool lines waiting behind a list slot from 23 to 9, so it was not
+kept.
 

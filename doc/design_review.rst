@@ -161,11 +161,12 @@ The faults found when the micro-architecture was reviewed are listed in the foll
        the clock-gate enables.
      - ``core_reset``, ``fabric_reset``, four-state simulation
    * - S6
-     - A four-line read that waits for four free tags stalls the tail up to 3 cycles a ring turn, which
-       lengthens the tag loop and drops the rate below 8 in 9.
+     - A read that waits for its last line, or for as many free tags as it has lines, leaves freed
+       tags unused, which lengthens the tag loop and drops the rate below 8 in 9 (adjacent blocks at
+       ``LIMIT_LINES`` 1 and a 253-cycle round trip: 31,763 beats in 36,000 cycles).
      - high
-     - While fewer tags are free than ``LIMIT_LINES`` + 1, the assembled lines go at once, cut to the
-       free tags, and the read's other lines follow in the next requests.
+     - The assembled lines go in every cycle with a free tag, cut to the free tags, and the read's
+       other lines follow in the next requests.
      - ``adjacent``
 
 
@@ -324,7 +325,7 @@ Cosenza-DTE Protocol Models document.
      - high
      - The host sends earliest deadline first, rate-run lists start on a line boundary, and the
        window is 36,000 cycles. The run now gives 31,999 beats in 36,000 cycles (0.88886). Jobs of 16
-       blocks (0.8873) and four-line reads (0.8867) stay under 8 in 9 and are listed as open.
+       blocks and reads of two and four lines reach 8 in 9 with the request arbiter of S6.
      - ``workload``, ``adjacent``, ``jobs16``
    * - F6
      - The first trial synthesis gives 96,741 cells with ``MERGE_SOURCES`` = 2 and 89,084 with 1,
