@@ -12,8 +12,9 @@ macros add 15,842 um2. A dash means the figure does not exist at that stage.
 The layout runs from place-4 to signoff-w1 are of the frozen RTL of commit
 ede7b5a, those from place-6 to eco-4 of the RTL of commit c4e6586, those
 from place-7 to route-7 of the RTL of commit eb83071, those from synth-8
-to signoff-s19 of the RTL of commit a67d4f7, and those from grt-20 on of
-the RTL of commit f229867 (Cosenza-DTE Changes after RTL Freeze, section
+to signoff-s19 of the RTL of commit a67d4f7, those from grt-20 to
+signoff-s21 of the RTL of commit f229867, and those from route-22 on of
+the RTL of commit 2feab6e (Cosenza-DTE Changes after RTL Freeze, section
 1).
 
 .. list-table::
@@ -759,22 +760,56 @@ the RTL of commit f229867 (Cosenza-DTE Changes after RTL Freeze, section
      - 0 router rules, DRC passes
      - 20,068
      - shrink-route-21
+   * - route-22
+     - 2feab6e (flow of route-20)
+     - synthesis to global route (+0.23 ps after repair, 0 overflow), detailed route (2 h 33 min, 7 passes, 48.2 GB), fill and final report, no ECO round
+     - -5.4 (final report)
+     - -0.009
+     - -1.4 (final report)
+     - 0
+     - 0 (router)
+     - 20,234 (global route)
+     - route-22
+   * - shrink-grt-23
+     - 2feab6e (base floorplan of route-22)
+     - shrunk revision from floorplan to global route (0 overflow after 10 extra iterations), beside route-22; not routed
+     - +0.16
+     - 0
+     - met
+     - 0
+     - -
+     - 20,194
+     - route-22
+   * - signoff-b22
+     - 7335a6e (layout of route-22)
+     - whole sign-off with --record: 26 groups pass; slack fails (setup at SS, hold at FF), clocks open (clock pin slew at TT)
+     - -5.4
+     - -0.009
+     - -1.4 (FF)
+     - -
+     - 0 router rules, DRC passes
+     - 19,976
+     - route-22
 
 2 Current layout
 ================
 
-The newest layout is the routed base layout of the RTL of commit f229867
-(run route-20: ``make grt``, ``make route`` and ``make final`` on one
+The newest layout is the routed base layout of the RTL of commit 2feab6e
+(run route-22: ``make grt``, ``make route`` and ``make final`` on one
 empty build folder), with no ECO round. Its whole sign-off with
-``--record`` (run signoff-b20) passes 24 groups; setup, hold, slew,
-routing, DRC and IR drop are met, and the clocks group fails on port skew
-at SS (17 core port registers, worst 64.2 ps against 44.4 ps) and on 23
-register clock pins over 60 ps at TT (worst 74.5 ps). Its figures stand
-in ``runs/signoff.csv``. Sign-off, the views and the layout checks read
-this layout by default (``LAYOUT_VARIANT`` and the configuration's
-``layout`` are ``base``). The picture is ``runs/route-20.png``.
+``--record`` (run signoff-b22) passes 26 groups; routing, DRC, LVS, slew,
+port skew and IR drop are met. Slack fails on setup at SS (-5.4 ps, 2
+endpoints) and hold at FF (-1.4 ps, one scan input), and clocks stays open
+on 7 register clock pins over 60 ps at TT (worst 133.6 ps at the fabric
+reset synchronizer). Its figures stand in ``runs/signoff.csv``. Sign-off,
+the views and the layout checks read this layout by default
+(``LAYOUT_VARIANT`` and the configuration's ``layout`` are ``base``). The
+picture is ``runs/route-22.png``. The base layout of commit f229867 (runs
+route-20 and signoff-b20) is superseded.
 
-The shrunk revision's newest layout is of the same RTL (run
+The shrunk revision is laid out on the present RTL only to global route
+(run shrink-grt-23). Its newest routed layout is of the RTL of commit
+f229867 (run
 shrink-route-21: ``make shrink-grt``, ``make shrink-route`` and ``make
 shrink-final`` in the same build folder), with no ECO round. Its whole
 sign-off with ``--record`` (run signoff-s21) passes 25 groups and fails
@@ -791,7 +826,23 @@ signoff-s19) are superseded; the ECO rounds' rules are in
 3 Other runs
 ============
 
-The bench's rate runs are recorded in bench-rate and bench-6.
+The bench's rate runs are recorded in bench-rate, bench-6 and bench-7.
+
+Runs function-22 and function-22b are ``signoff run --only
+lock,design,bench,coverage,mutants -j 2`` on the RTL of commit 2feab6e,
+with the bench of that commit and of commit 7335a6e, about 10 min each
+beside the detailed route. All five groups pass in both. function-22
+left five survivors among 50 mutants; function-22b, whose
+``backpressure`` run holds the request grants back, catches two of them
+and leaves ``meta_ren`` stuck at 1, the coalescer's ``record_read_last``
+forced beside a second block, and ``cpl_hit1`` with the done flag of the
+slot after the head ignored (Cosenza-DTE Changes after RTL Freeze,
+section 5). Lines and branches are 100% covered with no exclusion. Runs
+lint-22 (``scripts/lint.sh``, 17 files) and xcheck-22 (four-state check,
+911 clock samples) pass on the same RTL. Run ci-22 is ``.ci/run`` in a
+fresh clone of commit 7335a6e with an empty HOME, beside the final report
+and the sign-off: 10 passed, 0 failed in 25 min 56 s. The base's layout
+checks (layout-checks-22) and views (views-22) are recorded in route-22.
 
 The shrunk revision's views (views-s21), their checks (views-check-s21),
 its layout checks (layout-checks-s21) and the pin comparison of both

@@ -1,5 +1,5 @@
 name,figure,value
-dte,bench_adjacent_beats,2669
+dte,bench_adjacent_beats,2677
 dte,bench_adjacent_cycles,3000
 dte,bench_cycles,39707
 dte,bench_full_rate_j16_s1_a0_first_beats,32000
@@ -10,14 +10,22 @@ dte,bench_full_rate_j16_s2_a0_first_beats,32000
 dte,bench_full_rate_j16_s2_a0_first_cycles,36000
 dte,bench_full_rate_j44000_s1_a0_first_beats,32000
 dte,bench_full_rate_j44000_s1_a0_first_cycles,36000
+dte,bench_full_rate_j44000_s1_a0_first_l1_h252_beats,32000
+dte,bench_full_rate_j44000_s1_a0_first_l1_h252_cycles,36000
+dte,bench_full_rate_j44000_s1_a0_first_l1_h253_beats,32000
+dte,bench_full_rate_j44000_s1_a0_first_l1_h253_cycles,36000
 dte,bench_full_rate_j44000_s1_a0_last_beats,32000
 dte,bench_full_rate_j44000_s1_a0_last_cycles,36000
 dte,bench_full_rate_j44000_s1_a1_first_beats,32000
 dte,bench_full_rate_j44000_s1_a1_first_cycles,36000
 dte,bench_full_rate_j44000_s1_a1_last_beats,32000
 dte,bench_full_rate_j44000_s1_a1_last_cycles,36000
+dte,bench_full_rate_j44000_s1_a1_last_l2_h253_beats,32000
+dte,bench_full_rate_j44000_s1_a1_last_l2_h253_cycles,36000
 dte,bench_full_rate_j44000_s1_a2_first_beats,32000
 dte,bench_full_rate_j44000_s1_a2_first_cycles,36000
+dte,bench_full_rate_j44000_s1_a2_first_l3_h252_beats,32000
+dte,bench_full_rate_j44000_s1_a2_first_l3_h252_cycles,36000
 dte,bench_full_rate_j44000_s1_a2_last_beats,32000
 dte,bench_full_rate_j44000_s1_a2_last_cycles,36000
 dte,bench_full_rate_j44000_s1_a3_first_beats,32000
@@ -33,20 +41,20 @@ dte,bench_stream_beats,31999
 dte,bench_stream_cycles,36000
 dte,bench_window_end_ns,33655
 dte,bench_window_start_ns,1687
-dte,cell_area_um2,20037.7
+dte,cell_area_um2,19976.2
 dte,core_area_um2,72836.4
 dte,die_area_um2,74023.5
-dte,excepted_endpoints,51390
+dte,excepted_endpoints,51392
 dte,exceptions,13
-dte,hold_slack_ns,0.000939
+dte,hold_slack_ns,-0.001355
 dte,max_delays_ns,7.8888
 dte,period_ns,0.8888
-dte,power_mw,148.947
-dte,setup_slack_ns,0.009325
+dte,power_mw,148.338
+dte,setup_slack_ns,-0.005432
 dte,stream_rate,0.888861
-dte,synth_cells,100496
-dte,timed_endpoints,131799
-dte,wire_length_um,1.23758e+06
+dte,synth_cells,100389
+dte,timed_endpoints,131802
+dte,wire_length_um,1.22095e+06
 dte_shrink,bench_adjacent_beats,2669
 dte_shrink,bench_adjacent_cycles,3000
 dte_shrink,bench_cycles,39707

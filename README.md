@@ -7,96 +7,103 @@ length) pairs from host memory, merges the blocks into reads of one to four
 into a dense 512-bit stream. The block is implemented flat in ASAP7 at
 1.125 GHz with OpenROAD-flow-scripts, with eleven SRAM macros in two rows.
 
-<img src="runs/route-20.png" width="360" alt="Routed base layout">
+<img src="runs/route-22.png" width="360" alt="Routed base layout">
 
-*Routed base layout of the present RTL (run route-20).*
+*Routed base layout of the present RTL (run route-22).*
 
 ## 1 Targets and measured results
 
 The following table gives the specification's targets and the measured
 figures, each with its run (records in `runs/`) and that run's commit.
-Layout figures are of the routed base layout of the RTL of commit f229867
-(runs route-20 and signoff-b20, whose figures `runs/signoff.csv` holds)
+Layout figures are of the routed base layout of the RTL of commit 2feab6e
+(runs route-22 and signoff-b22, whose figures `runs/signoff.csv` holds)
 unless another run is named.
 
 | Target | Specification | Measured | Run (commit) | Status |
 |---|---|---|---|---|
-| Setup, core_clk | 888.8 ps at SS, 27 ps uncertainty | +9.3 ps at SS, +110.7 ps at TT, +166.6 ps at FF | signoff-b20 (d087a1f) | met |
-| Setup, fabric_clk | 2.0 ns, 60 ps uncertainty | met at every corner | signoff-b20 (d087a1f) | met |
-| Hold | SS and FF, 8 ps uncertainty | +3.8 ps at SS, +0.9 ps at FF, both modes | signoff-b20 (d087a1f) | met |
-| `scan_en` in shift | 2.0 ns outside, timed in `shift` | +1,965 ps setup at SS; window in the integration notes | signoff-b20 (d087a1f) | met |
-| Port budgets | cpl 445, req 400, stream and desc 355, scan 355, AHB 1000 ps | in both SDCs, sign-off holds the scan ports to 355 ps | signoff-b20 (d087a1f) | met |
-| Stream rate | 8 beats in 9 cycles | 31999 in 36000 (0.88886) | bench-4 (81065e0), signoff-b20 | met |
-| Adjacent blocks, jobs of 16 | 8 in 9 at a 253-cycle round trip | 32000 in 36000 at every page alignment and line order, and for jobs of 16 adjacent or separate blocks (31,635 to 31,998 before the change) | bench-6 (14b28e2) | met |
-| Small blocks | up to two a cycle | about 1.1 a cycle (port bound 1.6) | bench small, signoff-w6 (e2b3ad4) | open |
-| Head line to first beat | at most 8 cycles | 8 cycles | bench min_rtt, signoff-b20 | met, no margin |
-| Coverage | 90% of lines and branches (sign-off bar) | 100% of lines and branches, mutants 29 of 30 | function-20, signoff-b20 (d087a1f) | met |
-| SLVT | at most 35% of cells | 3.6% (4,730 of 132,777 cells) | layout-checks-20 (d087a1f) | met |
-| Utilization | 44% | 43.96% at the outline, 49.6% after global route | outline (ede7b5a), route-20 | met at the outline |
+| Setup, core_clk | 888.8 ps at SS, 27 ps uncertainty | -5.4 ps at SS on 2 endpoints, +126.2 ps at TT, +179.1 ps at FF | signoff-b22 (7335a6e) | open |
+| Setup, fabric_clk | 2.0 ns, 60 ps uncertainty | met at every corner | signoff-b22 (7335a6e) | met |
+| Hold | SS and FF, 8 ps uncertainty | +20.7 ps at SS; -1.4 ps at FF on one scan input, both modes | signoff-b22 (7335a6e) | open |
+| `scan_en` in shift | 2.0 ns outside, timed in `shift` | +1,988 ps setup at SS; window in the integration notes | signoff-b22 (7335a6e) | met |
+| Port budgets | cpl 445, req 400, stream and desc 355, scan 355, AHB 1000 ps | in both SDCs, sign-off holds the scan ports to 355 ps | signoff-b22 (7335a6e) | met |
+| Stream rate | 8 beats in 9 cycles | 31999 in 36000 (0.88886) | function-22b (7335a6e) | met |
+| Adjacent blocks, jobs of 16 | 8 in 9 at a 253-cycle round trip | 32000 in 36000 at every page alignment and line order, for jobs of 16 adjacent or separate blocks, at `LIMIT_LINES` 1 with the host at 253 and 252 cycles and at `LIMIT_LINES` 2 (31,763 and 31,882 at `LIMIT_LINES` 1 on the previous arbiter) | bench-7 (2feab6e), function-22b (7335a6e) | met |
+| Small blocks | up to two a cycle | 2232 in 2000 cycles, about 1.1 a cycle (port bound 1.6) | function-22b (7335a6e) | open |
+| Head line to first beat | at most 8 cycles | 8 cycles | function-22b (7335a6e) | met, no margin |
+| Coverage | 90% of lines and branches (sign-off bar) | 100% of lines and branches, mutants 28 of 30 and 19 of 20 in control logic | function-22b (7335a6e) | met |
+| SLVT | at most 35% of cells | 3.6% (4,702 of 132,243 cells) | layout-checks-22 (7335a6e) | met |
+| Utilization | 44% | 43.96% at the outline, 50% after global route | outline (ede7b5a), route-22 | met at the outline |
 | Outline | about 1.4:1, long side east-west | 321.408 x 230.310 um | outline (ede7b5a) | met |
-| Size | about 50,000 cells, 11 SRAM macros | 100,507 synthesized, 141,645 placed after global route | route-20 (f229867) | estimate corrected (synth-1) |
-| Layers | signals to M7, supplies on M8 and M9, every third M7 track free | none above M7 or on a reserved track | layout-checks-20 (d087a1f) | met |
-| Static IR drop | at most 2% per rail, 4 mW per 64x256 macro and 1 mW for the 128x64 | 1.52% (10.7 mV) on VDD and VSS, with 80.2 mW of macro power, since sign-off adds those figures to each macro's own power | signoff-b20 (d087a1f) | met under the heavier load |
-| Scan | full scan, chains of at most 500 flops | 52 chains, longest 483, all flush | layout-checks-20 (d087a1f) | met |
-| Signal slew | 0.32 ns | no pin over, worst 306 ps at SS | signoff-b20 (d087a1f) | met |
-| Clock-pin slew | 60 ps at typical | 23 of 24,410 register clock pins over, worst 74.5 ps; 27 core and 1 fabric tree pins over in the project's check, worst 107.6 ps | signoff-b20 (d087a1f), layout-checks-20 | open |
-| Port register skew | near the mean clock arrival | 17 of 1,351 core port registers over at SS, worst 64.2 ps against 44.4 ps; TT, FF and fabric pass | signoff-b20 (d087a1f) | open |
-| DRC and LVS | pass | 0 router rule violations, DRC deck and LVS pass | signoff-b20 (d087a1f) | met |
-| Second revision | 48%, pins frozen | 48.01% at the outline, 54.26% routed; pins and macros compared clean against the base; 0 router rule violations, DRC, LVS and IR (1.53%) pass; setup -51.3 ps at SS on 8 endpoints, 4 pins up to 329.1 ps of slew at SS, the fabric reset synchronizer 182.3 ps from the fabric mean | shrink-route-21 (7d06ef0), signoff-s21 (ef75ac4) | open |
-| Sign-off | SIGNOFF PASS | `dte`: SIGNOFF FAIL, 24 groups pass, clocks fails (slack, routing and drc failed only on pending rows since removed); `dte_shrink`: SIGNOFF FAIL, 25 groups pass, slack, clocks and electrical fail, frozen open | signoff-b20 (d087a1f), signoff-s21 (ef75ac4) | open |
+| Size | about 50,000 cells, 11 SRAM macros | 100,400 synthesized, 132,243 standard cells routed | route-22 (2feab6e) | estimate corrected (synth-1) |
+| Layers | signals to M7, supplies on M8 and M9, every third M7 track free | none above M7 or on a reserved track | layout-checks-22 (7335a6e) | met |
+| Static IR drop | at most 2% per rail, 4 mW per 64x256 macro and 1 mW for the 128x64 | 1.61% on VDD and 1.65% (11.6 mV) on VSS, with the locked macro power added to each macro's own, as in run signoff-b20 (80.2 mW) | signoff-b22 (7335a6e) | met under the heavier load |
+| Scan | full scan, chains of at most 500 flops | 52 chains, longest 483, all flush | layout-checks-22 (7335a6e) | met |
+| Signal slew | 0.32 ns | no pin over, worst 316.5 ps at SS | signoff-b22 (7335a6e) | met |
+| Clock-pin slew | 60 ps at typical | 7 of 24,410 register clock pins over, worst 133.6 ps at the fabric reset synchronizer; 12 core and 4 fabric tree pins over in the project's check, worst 133.6 ps | signoff-b22 (7335a6e), layout-checks-22 | open |
+| Port register skew | near the mean clock arrival | 0 over at every corner, core 36.8 ps at SS against 44.4 ps, fabric 60.5 ps against 100 ps | signoff-b22 (7335a6e) | met |
+| DRC and LVS | pass | 0 router rule violations, DRC deck and LVS pass | signoff-b22 (7335a6e) | met |
+| Second revision | 48%, pins frozen | laid out on the present RTL only to global route (shrink-grt-23: no overflow, setup +0.16 ps after repair); on the previous RTL: 48.01% at the outline, 54.26% routed; pins and macros compared clean against the base; 0 router rule violations, DRC, LVS and IR (1.53%) pass; setup -51.3 ps at SS on 8 endpoints, 4 pins up to 329.1 ps of slew at SS, the fabric reset synchronizer 182.3 ps from the fabric mean | shrink-grt-23 (2feab6e), shrink-route-21 (7d06ef0), signoff-s21 (ef75ac4) | open |
+| Sign-off | SIGNOFF PASS | `dte`: SIGNOFF FAIL, 26 groups pass, slack fails, clocks open; `dte_shrink` (previous RTL): SIGNOFF FAIL, 25 groups pass, slack, clocks and electrical fail, frozen open | signoff-b22 (7335a6e), signoff-s21 (ef75ac4) | open |
 
 ## 2 Status
 
-**Not signed off.** The newest layout is the routed base layout of the
-RTL of commit f229867, which sends a read's assembled lines at once while
-tags are short (run route-20, no ECO round). Its sign-off (run
-signoff-b20, with `--record`) ends SIGNOFF FAIL: 24 groups pass, setup,
-hold, signal slew, routing, DRC, LVS and IR drop are met, and slack,
-routing and drc failed only because their pending rows had nothing under
-them left to fail (the rows are removed). The clocks group fails: the
-tree stage aligns the port registers and splits slow clock nets on the
-placement estimate, and on extracted wires 17 core port registers are
-over the skew limit at SS and 23 register clock pins over 60 ps at TT.
+**Not signed off.** The newest base layout is the routed layout of the
+RTL of commit 2feab6e, whose request arbiter sends the assembled lines of
+a read in every cycle with a free tag (run route-22, no ECO round). Its
+sign-off (run signoff-b22, with `--record`) ends SIGNOFF FAIL. Routing,
+DRC, LVS, IR drop, slew and the function groups pass. Setup misses by
+5.4 ps at SS on 2 endpoints and hold by 1.4 ps at FF on one scan input,
+where global route's repair had read +0.23 ps with hold met. Port skew
+now passes at every corner. The clocks group stays open on 7 register
+clock pins over 60 ps at TT, worst the fabric reset synchronizer's at
+133.6 ps. No ECO round has been made on this layout.
 
-The second revision `dte_shrink` is laid out on the same RTL and netlist
-(run shrink-route-21, no ECO round), and its pins and macros compare clean
-against the base's layout. Its sign-off (run signoff-s21, with
-`--record`) ends SIGNOFF FAIL: 25 groups pass, routing, DRC, LVS, IR drop
-and hold at every corner among them. Setup misses by 51.3 ps at SS on 8
-endpoints and 4 pins are over the slew limit at SS (worst 329.1 ps), all
-on the reorder buffer's line and forward data paths, where the detailed
-route lengthened the wires behind weak drivers after global route's
-repair read -0.21 ps. In the clocks group the core port registers pass,
-and the fabric reset synchronizer's first register is 182.3 ps after the
+The second revision `dte_shrink` is laid out on the present RTL only to
+global route (run shrink-grt-23: no overflow, setup +0.16 ps and hold met
+after repair). Its detailed route, about 2 h 40 min at about 48 GB, cannot
+run beside the base's and has not run. Its figures below are of its
+layout of the previous RTL, commit f229867 (runs shrink-route-21 and
+signoff-s21), whose pins and macros compare clean against the base's
+layout of that RTL. That sign-off ends SIGNOFF FAIL: 25 groups pass,
+routing, DRC, LVS, IR drop and hold at every corner among them. Setup
+misses by 51.3 ps at SS on 8 endpoints and 4 pins are over the slew limit
+at SS (worst 329.1 ps), all on the reorder buffer's line and forward data
+paths, where the detailed route lengthened the wires behind weak drivers.
+The fabric reset synchronizer's first register is 182.3 ps after the
 fabric mean at SS (limit 100 ps), with a clock pin slew of 102.0 ps at
 TT. Frozen logic stays open on the rebuilt scan chains.
 
-The hand-off views of both revisions are built from these layouts (runs
-views-20 and views-s21). The base's view checks pass: the models within
-0.24 ps of the block and the SDCs within 1.956 ps of the project's at
-every corner (run views-check-20), and so do the shrunk revision's: the
-models within 0.24 ps and the SDCs within 1.795 ps (run views-check-s21).
+The base's hand-off views are built from its present layout (run
+views-22, `make -j3 views`, 18 min). Its checks (run views-check-22) pass the timing models at every corner
+(within 0.22 ps) and the SDCs at TT (within 0.393 ps), and fail the
+SDCs at SS, where both modes differ by 2.064 ps on scan input and scan
+enable pins against a tolerance of 2 ps (pending row `views_sdc`). The shrunk
+revision's views of record are of its previous-RTL layout (views-s21),
+whose checks passed: the models within 0.24 ps and the SDCs within
+1.795 ps (run views-check-s21).
 
 Closed: the outline, RTL freeze, coverage, the stream, adjacent-block and
 short-job rates, the head latency, layers and reserved tracks, scan, DRC,
-LVS, power, the formal checks, the pin comparison, the hand-off SDCs and
-the timing models in both revisions, and in the base also timing at every
-corner in both modes, signal slew and IR drop (the shrunk revision's IR
-drop passes too). The IR drop is judged with more macro power than the
+LVS, power and the formal checks, and in the base also port skew, signal
+slew and IR drop (the shrunk revision's IR drop passed too on its
+previous layout). The IR drop is judged with more macro power than the
 requirements assume (pending row `ir_macro_power`).
 
 Each open item is a row of `signoff/pending` with its figure:
 
 | Row | Open item |
 |---|---|
-| `dte:clocks` | port skew at SS and clock pin slew at TT (signoff-b20) |
-| `clock_checks` | tree pins over 60 ps at typical (own check): base 27 core and 1 fabric (layout-checks-20), shrunk 16 core and 19 fabric (layout-checks-s21) |
+| `dte:slack` | setup -5.4 ps at SS on 2 endpoints and hold -1.4 ps at FF on one scan input (signoff-b22) |
+| `dte:clocks` | 7 register clock pins over 60 ps at TT, worst 133.6 ps at the fabric reset synchronizer (signoff-b22) |
+| `clock_checks` | tree pins over 60 ps at typical (own check): base 12 core and 4 fabric (layout-checks-22), shrunk 16 core and 19 fabric (layout-checks-s21) |
 | `small_block_rate` | small blocks at about 1.1 a cycle |
 | `dte_shrink:slack` | setup -51.3 ps at SS on 8 endpoints of the shrunk revision (signoff-s21) |
 | `dte_shrink:electrical` | 4 pins over the slew limit at SS, worst 329.1 ps (signoff-s21) |
 | `dte_shrink:clocks` | the fabric reset synchronizer 182.3 ps from the fabric mean at SS, 5 clock pins over 60 ps at TT (signoff-s21) |
+| `shrink_layout` | the shrunk revision laid out on the present RTL only to global route (shrink-grt-23); its rows give the previous RTL's figures |
 | `dte_shrink:frozen:logic` | frozen logic against rebuilt scan chains, which cannot both hold |
-| `clean_rebuild` | no `make signoff` as one command from an empty build folder (stages took 4 h 42 min as separate commands) |
+| `clean_rebuild` | no `make signoff` as one command from an empty build folder (the base's stages took 4 h 44 min as separate commands) |
+| `views_sdc` | the base's hand-off SDCs 2.064 ps off the project's at SS on scan pins, over the 2 ps tolerance (views-check-22) |
 | `retained_line` | the retained-line path is unreachable, so never exercised |
 | `ir_macro_power` | the locked macro power is added to each macro's own, so IR drop is judged at 80.2 mW of macro power, not the requirements' 41 mW |
 
@@ -120,8 +127,9 @@ The test command is `make ci`, which the CI script `.ci/run` runs. It runs
 Verilator lint, `signoff run --only lock,design,bench,coverage,mutants`, the
 four-state check, the flow through placement with its checks, and `signoff
 run --early` on the placed database, then prints `ci: N passed, N failed`.
-In a fresh clone of commit d087a1f with an empty HOME it gave 10 passed, 0
-failed in 19 minutes, beside the sign-off run (run ci-20).
+In a fresh clone of commit 7335a6e with an empty HOME it gave 10 passed, 0
+failed in 26 minutes, beside the final report and the sign-off run (run
+ci-22).
 
 Other targets are `make signoff` (every stage to the routed layout's GDS
 and the views, then sign-off, the project's layout and view checks), `make
