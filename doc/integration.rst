@@ -9,9 +9,13 @@ is handed over with its GDS, abstract (LEF), timing models (Liberty), netlist, p
 constraints (SDC) and pin file, and the pin comparison between the two is attached to the release.
 
 The ports and their rules are given in the Cosenza-DTE Interface Specification, and the floorplan in
-the Cosenza-DTE Specification, section 9. The views of the present layout (run route-20, signed off
-in run signoff-b20) are built by run views-20 and checked by run views-check-20, and every figure
-below names its run. The second revision's views are built by run views-s21 from the layout of run
+the Cosenza-DTE Specification, section 9. The figures below that name runs views-20 and
+views-check-20 are of the base layout of the RTL of commit f229867 (run route-20, signed off in run
+signoff-b20). The present base layout (run route-22, RTL of commit 2feab6e, signed off in run
+signoff-b22) has its views built by run views-22 and checked by run views-check-22, whose models
+agree with the block within 0.22 ps at every corner and whose SDCs differ from the project's by
+2.064 ps at SS on scan input and scan enable pins; the tables below were not measured again on it.
+Every figure below names its run. The second revision's views are built by run views-s21 from the layout of run
 shrink-route-21 (signed off in run signoff-s21) and checked by run views-check-s21, and its figures
 are given beside the base's where they differ. The figures that name run views-b4 come from an
 earlier layout (that of runs route-4 and signoff-w6) and were not measured again on the present

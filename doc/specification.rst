@@ -756,8 +756,8 @@ full rate, 41 mW of macro power in all (an estimate, from the typical-only macro
 
 Note that sign-off adds these figures to each macro's own power from the workload run, which the
 macro models give as 3.2 to 3.5 mW for a 64x256 macro and 6.2 mW for the 128x64. Its analysis
-therefore draws 80.2 mW of macro power, not 41 mW, and the drop of 1.52% per rail is that of the
-heavier load (run signoff-b20). The case of 41 mW alone has not been analysed.
+therefore draws 80.2 mW of macro power, not 41 mW (run signoff-b20), and the drop of 1.61% on VDD
+and 1.65% on VSS is that of the heavier load (run signoff-b22). The case of 41 mW alone has not been analysed.
 
 9.7 Clock distribution
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -793,9 +793,9 @@ those layers (0.024 um or 0.120 um and up on M4 and M5, 0.032 um or 0.160 um and
 and a double-width wire met the vias in non-rectangular shapes that the detailed router did not clear
 (runs route-8 and route-9). Ahead of the detailed router the rule is therefore narrowed to each
 layer's own width with double spacing, and the leaf nets, which drive register, gate and SRAM clock
-pins, lose it. The trunk nets keep it. On the routed base layout 27 core and 1 fabric tree pins
-are over 60 ps at typical, the worst at the input of a clone after a long wire (107.6 ps at
-``cts_clock_clone_152``, run layout-checks-20).
+pins, lose it. The trunk nets keep it. On the routed base layout 12 core and 4 fabric tree pins
+are over 60 ps at typical, the worst at the fabric reset synchronizer's clock pin (133.6 ps at
+``u_fabric_reset_sync.release_meta``, run layout-checks-22).
 
 The tree builder keeps its own sink clustering. Explicit leaf clusters of 16 sinks within 20 um, macro
 clusters of 4 within 40 um and 80 um between trunk buffers took the insertion delay down by 60 ps but
@@ -822,7 +822,8 @@ from the base's synthesized netlist, and its floorplan reads the macro places an
 the base's floorplan database, which holds the same ones as the base's final layout. Both revisions are signed off against the same limits, and the shrunk
 revision's limits add its own die area goal. The figures marked shrink-fp-1 come from the trial of
 that run, from the floorplan to a global route that ended with congestion, on the base's synthesized
-netlist.
+netlist. The figures of runs shrink-route-21 and signoff-s21 are of the RTL of commit f229867. On the
+present RTL (commit 2feab6e) the second revision is laid out only to global route (run shrink-grt-23).
 
 9.8.1 Outline
 ^^^^^^^^^^^^^
@@ -964,7 +965,8 @@ Sign-off feeds each supply net at its block pins on M9, the highest layer, in bo
 straps run north to south, so the shrunk revision keeps the base's 29 VDD and 30 VSS feed straps at
 the same x positions, each 19.44 um shorter. No cell is nearer its feed than in the base, and the same
 netlist draws the same current from 8.5% less core area. Its sign-off reads 1.53% on each rail (run signoff-s21) against the base's
-1.52% (run signoff-b20), both with the macro power of section 9.6 as sign-off adds it.
+1.52% on the same RTL (run signoff-b20), both with the macro power of section 9.6 as sign-off adds
+it.
 
 9.8.7 Pin comparison
 ^^^^^^^^^^^^^^^^^^^^
