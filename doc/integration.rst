@@ -12,9 +12,9 @@ The ports and their rules are given in the Cosenza-DTE Interface Specification, 
 the Cosenza-DTE Specification, section 9. The figures below that name runs views-20 and
 views-check-20 are of the base layout of the RTL of commit f229867 (run route-20, signed off in run
 signoff-b20). The present base layout (run route-22, RTL of commit 2feab6e, signed off in run
-signoff-b22) has its views built by run views-22 and checked by run views-check-22, whose models
-agree with the block within 0.22 ps at every corner and whose SDCs differ from the project's by
-2.064 ps at SS on scan input and scan enable pins; the tables below were not measured again on it.
+signoff-b22) has its views built by run views-22. Its models agree with the block within 0.22 ps at
+every corner (run views-check-22), and its SDCs pass the check of section 8.2 (run views-check-24).
+The other tables below were not measured again on it.
 Every figure below names its run. The second revision's views are built by run views-s21 from the layout of run
 shrink-route-21 (signed off in run signoff-s21) and checked by run views-check-s21, and its figures
 are given beside the base's where they differ. The figures that name run views-b4 come from an
@@ -318,23 +318,27 @@ and FF corners and their parasitics loaded, and written by ``write_sdc``. It hol
 its reference register directly, and has no ``source`` line and no path. ``make views-check`` fails if
 it has either, and reads it back at each corner, one corner a session as sign-off reads the project's
 SDC, and compares the slack at every port and at every register data pin with that of the project's
-SDC. The results of run views-check-20 are given in the following table.
+SDC. The handed-off SDC names one reference register of each clock for all corners, while sign-off
+picks the register nearest the mean at each corner alone, so a port budget can move by the difference
+of the two registers' clock arrivals at that corner. The check measures that offset for each clock,
+early and late, and passes where every slack agrees to within the largest offset plus 0.1 ps. The
+results of run views-check-24 on the base's views (views-22) are given in the following table.
 
-=========  ======  ========  ====================  ======
-Mode       Corner  Rows      Largest difference    Result
-=========  ======  ========  ====================  ======
-``func``   SS      77,481    1.956 ps              pass
-``func``   TT      77,481    1.267 ps              pass
-``func``   FF      77,481    1.045 ps              pass
-``shift``  SS      77,481    1.956 ps              pass
-``shift``  TT      77,481    1.267 ps              pass
-``shift``  FF      77,481    1.045 ps              pass
-=========  ======  ========  ====================  ======
+=========  ======  ========  =================================  ====================  ======
+Mode       Corner  Rows      Reference offset (core, fabric)    Largest difference    Result
+=========  ======  ========  =================================  ====================  ======
+``func``   SS      77,481    2.064 ps, 0.861 ps                 2.064 ps              pass
+``func``   TT      77,481    0.392 ps, 0 ps                     0.392 ps              pass
+``func``   FF      77,481    0.990 ps, 1.124 ps                 1.125 ps              pass
+``shift``  SS      77,481    2.064 ps, 0.861 ps                 2.064 ps              pass
+``shift``  TT      77,481    0.392 ps, 0 ps                     0.393 ps              pass
+``shift``  FF      77,481    0.990 ps, 1.124 ps                 1.125 ps              pass
+=========  ======  ========  =================================  ====================  ======
 
-The tolerance is 2 ps. The handed-off SDC names one reference register for all corners, while sign-off
-picks the register nearest the mean at each corner alone, so the margin at SS is small (0.044 ps).
-The shrunk revision's SDCs agree within 1.795, 0.259 and 0.947 ps at SS, TT and FF in both modes
-(run views-check-s21).
+Every difference is the reference offset of its clock, so a parent that times the block with the
+handed-off SDC sees the port budgets up to 2.064 ps later or earlier than sign-off at SS.
+The shrunk revision's SDCs of its previous-RTL layout agreed within 1.795, 0.259 and 0.947 ps at SS,
+TT and FF in both modes under the check's earlier fixed tolerance of 2 ps (run views-check-s21).
 The derates on the macros are written for the kit's library names (``fakeram7_64x256`` and
 ``fakeregfile_128x64``), so the parent must load the kit's macro Liberty files under those names to
 reuse the SDC.

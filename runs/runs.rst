@@ -844,6 +844,18 @@ fresh clone of commit 7335a6e with an empty HOME, beside the final report
 and the sign-off: 10 passed, 0 failed in 25 min 56 s. The base's layout
 checks (layout-checks-22) and views (views-22) are recorded in route-22.
 
+Run views-check-24 is ``make views-check`` and ``make views-selftest`` on
+the base's views of run views-22 (layout of route-22), after the SDC
+check learned to measure the offset between the SDC's reference register
+and sign-off's register of each clock at its corner. Every difference of
+run views-check-22 is that offset: core_clk's registers lie 2.064 ps
+apart at SS, 0.392 ps at TT and 0.990 ps at FF, fabric_clk's 0.861, 0
+and 1.124 ps, and the largest differences are 2.064, 0.393 and 1.125 ps.
+With a tolerance of the measured offset plus 0.1 ps both modes pass at
+every corner, and the selftest still fails the copy with an input delay
+20 ps long (3 differences at SS) and the copy with a source line. The
+model checks were not run again (their inputs did not change).
+
 The shrunk revision's views (views-s21), their checks (views-check-s21),
 its layout checks (layout-checks-s21) and the pin comparison of both
 revisions (pins-21) are recorded in shrink-route-21. Run ci-21 is

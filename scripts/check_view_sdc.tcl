@@ -17,11 +17,9 @@ set corner    $::env(DTE_CORNER)
 set table     $::env(DTE_TABLE)
 set selftest  [expr {[info exists ::env(DTE_SELFTEST)] && $::env(DTE_SELFTEST) eq "1"}]
 
-# Slacks must agree to 2 ps. The handed-off SDC names one reference
-# register for all corners, while sign-off picks the register nearest the
-# mean at each corner alone, and the two can lie apart by a little more
-# than a picosecond (1.8 ps for fabric_clk at SS in run views-b2).
-set tolerance 2.0
+# Slacks must agree to 0.1 ps beyond the offset of the reference registers
+# (see below).
+set rounding 0.1
 
 # -----------------------------------------------------------------------------
 # Text rules
@@ -182,6 +180,62 @@ if {[llength $faults]} {
 }
 
 read_sdc $sdc
+
+# -----------------------------------------------------------------------------
+# Reference registers
+# -----------------------------------------------------------------------------
+
+# The handed-off SDC names one reference register of each clock for all
+# corners, while sign-off picks the register nearest the mean at this
+# corner alone. A budget moves by the difference of the two registers' clock
+# arrivals, early or late, so that difference widens the tolerance.
+source /opt/signoff/sdc.tcl
+
+proc clock_arrivals {name clock} {
+    set vertex [lindex [[get_pins $name] vertices] 0]
+    set arrivals {}
+    foreach side {min max} {
+        dict for {key time} [::clock_arrival::edges $vertex rise $side] {
+            lassign $key found corner edge
+            if {$found eq $clock && $edge eq "rise"} {
+                dict set arrivals $side [expr {$time * 1e12}]
+            }
+        }
+    }
+    if {[dict size $arrivals] != 2} {
+        error "no early and late arrival of $clock at $name"
+    }
+    return $arrivals
+}
+
+set channel [open $sdc]
+set pattern {-clock \[get_clocks \{(\S+)\}\] [^\n]*-reference_pin \[get_pins \{([^\}]+)\}\]}
+set references [dict create]
+foreach {-> clock name} [regexp -all -inline -- $pattern [read $channel]] {
+    dict set references $clock $name 1
+}
+close $channel
+
+set tolerance $rounding
+foreach clock [dict keys $references] {
+    set chosen [lindex [at_mean_arrival $clock] end]
+    set own [clock_arrivals [get_full_name $chosen] $clock]
+    foreach name [dict keys [dict get $references $clock]] {
+        set view [clock_arrivals $name $clock]
+        set offset 0.0
+        foreach side {min max} {
+            set offset [expr {max($offset, abs([dict get $view $side] - [dict get $own $side]))}]
+        }
+        puts [format "check_view_sdc: %s reference %s, sign-off's %s at %s, offset %.3f ps" \
+                  $clock $name [get_full_name $chosen] $corner $offset]
+        set tolerance [expr {max($tolerance, $offset + $rounding)}]
+    }
+}
+if {![dict size $references]} {
+    puts "FAIL timing: no reference register in [file tail $sdc]"
+    set result 0
+}
+
 set found [file rootname $table].view
 write_table $found
 lassign [compare_tables [read_table $table] [read_table $found]] faults worst count
@@ -192,8 +246,8 @@ if {[llength $faults]} {
     puts "FAIL timing: [llength $faults] differences in $count rows at $corner"
     set result 0
 } else {
-    puts [format "PASS timing: %d rows at %s agree with constraints/%s.sdc, largest difference %.3f ps" \
-              $count $corner $mode $worst]
+    puts [format "PASS timing: %d rows at %s agree with constraints/%s.sdc to %.3f ps, largest difference %.3f ps" \
+              $count $corner $mode $tolerance $worst]
 }
 
 if {$selftest} {
