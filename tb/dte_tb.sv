@@ -2394,6 +2394,34 @@ module dte_tb;
     held_grants();
   endtask
 
+  // One grant each time that no line, completion or request has moved for 24
+  // cycles, until every read of the jobs queued has been requested
+  task automatic grant_when_quiet();
+    longint requests_before;
+    longint completions_before;
+    int     quiet;
+    while (job_queue.size() != 0 || desc_offering || shape_records.size() != 0 || shape_lists.size() != 0) begin
+      quiet = 0;
+      requests_before    = requests_total;
+      completions_before = completions_sent;
+      while (quiet < 24) begin
+        @(posedge core_clk);
+        if (pending_count != 0 || requests_total != requests_before || completions_sent != completions_before) begin
+          quiet              = 0;
+          requests_before    = requests_total;
+          completions_before = completions_sent;
+        end else begin
+          quiet++;
+        end
+      end
+      if (job_queue.size() == 0 && !desc_offering && shape_records.size() == 0 && shape_lists.size() == 0)
+        break;
+      grant_now = 1;
+      while (requests_total == requests_before)
+        @(posedge core_clk);
+    end
+  endtask
+
   // Request grants held back: each grant comes once no line, completion or
   // request has moved for 24 cycles, so the next read is assembled whole and
   // its request must carry all of its lines. Jobs of 8 adjacent blocks of 1 to
@@ -2402,9 +2430,7 @@ module dte_tb;
     logic [63:0] entries [$];
     logic [63:0] base;
     logic [63:0] address;
-    longint      requests_before;
-    longint      completions_before;
-    int          quiet;
+    int          offset;
     int          length;
 
     ready_mode       = 0;
@@ -2426,25 +2452,31 @@ module dte_tb;
     while (request_credits_held != 0)
       @(posedge core_clk);
     held_whole_reads = 1'b1;
-    while (job_queue.size() != 0 || desc_offering || shape_records.size() != 0 || shape_lists.size() != 0) begin
-      quiet = 0;
-      requests_before    = requests_total;
-      completions_before = completions_sent;
-      while (quiet < 24) begin
-        @(posedge core_clk);
-        if (pending_count != 0 || requests_total != requests_before || completions_sent != completions_before) begin
-          quiet              = 0;
-          requests_before    = requests_total;
-          completions_before = completions_sent;
+    grant_when_quiet();
+
+    // Jobs one at a time, so that each first entry meets an idle coalescer.
+    // A one-line block comes first, then blocks alternately start a line and
+    // add a range to it, so records leave beside an entry's second block.
+    for (int job = 0; job < 8; job++) begin
+      base    = take_list_space(8, 1'b1);
+      address = data_region(base) + 64'(64 * pick(test_state, 0, 55));
+      offset  = int'(pick(test_state, 0, 63));
+      length  = int'(pick(test_state, 1, 64 - offset));
+      entries.delete();
+      entries.push_back(entry_at(base, address + 64'(offset), length));
+      for (int i = 1; i < 8; i++) begin
+        if (i % 2 == 1) begin
+          address += 64'd64;
+          offset   = 0;
+          length   = int'(pick(test_state, 1, 48));
         end else begin
-          quiet++;
+          offset  += length;
+          length   = int'(pick(test_state, 1, 64 - offset));
         end
+        entries.push_back(entry_at(base, address + 64'(offset), length));
       end
-      if (job_queue.size() == 0 && !desc_offering && shape_records.size() == 0 && shape_lists.size() == 0)
-        break;
-      grant_now = 1;
-      while (requests_total == requests_before)
-        @(posedge core_clk);
+      queue_job(base, entries);
+      grant_when_quiet();
     end
     held_whole_reads = 1'b0;
     host_hold_grants = 1'b0;
