@@ -350,6 +350,14 @@ module dte_tb;
   int     burst_made   = 0;
   int     sweep_tag    = 256;
 
+  // Data line held before a list slot, then sent with a duplicate of the
+  // data line two tags on, other data, in the next cycle
+  localparam longint STOP_SETTLE_CYCLES = 300;
+  int     stop_wanted = 0;
+  int     stop_made   = 0;
+  int     stop_tag    = -1;
+  longint stop_since  = -1;
+
   // Scenario M3: request credits are granted one at a time, and a stray for
   // the next tag is timed against the measured grant-to-request delay
   bit     host_hold_grants   = 1'b0;
@@ -738,6 +746,17 @@ module dte_tb;
     if (limits_settled() && pending_count > limit_tags)
       fail($sformatf("%0d lines outstanding with LIMIT_TAGS %0d", pending_count, limit_tags));
     next_tag = req_tag + 8'(lines);
+
+    // Data line, list line, data line on consecutive tags
+    if (stop_wanted > stop_made && stop_tag < 0 && tag_kind[req_tag] == KIND_DATA
+        && tag_kind[req_tag - 8'd1] == KIND_LIST && pending_valid[req_tag - 8'd1]
+        && tag_kind[req_tag - 8'd2] == KIND_DATA && pending_valid[req_tag - 8'd2]) begin
+      stop_tag   = int'(8'(req_tag - 8'd2));
+      stop_since = -1;
+      pending_ready[stop_tag]   = 64'h7FFF_FFFF_FFFF_FFFF;
+      pending_slotted[stop_tag] = 1'b0;
+      pending_held[stop_tag]    = 1'b1;
+    end
   endfunction
 
   function automatic void drop_pending();
@@ -753,6 +772,7 @@ module dte_tb;
     pending_count = 0;
     request_order.delete();
     planned.delete();
+    stop_tag    = -1;
     aim_holding = 1'b0;
     aim_paired  = 1'b0;
     aim_stop    = -1;
@@ -1163,6 +1183,31 @@ module dte_tb;
     stray_trials++;
   endfunction
 
+  // The held line goes after the settle time as the oldest line with both
+  // lines behind it done, so that the head waits at it with read-ahead and
+  // read credits full
+  function automatic bit stop_release(longint send_cycle, bit free_send);
+    logic [7:0] list_tag;
+    logic [7:0] data_tag;
+    if (stop_tag < 0)
+      return 1'b0;
+    list_tag = 8'(stop_tag) + 8'd1;
+    data_tag = 8'(stop_tag) + 8'd2;
+    if (oldest_pending() != stop_tag || pending_valid[list_tag] || pending_valid[data_tag]) begin
+      stop_since = -1;
+      return 1'b0;
+    end
+    if (stop_since < 0)
+      stop_since = send_cycle;
+    if (send_cycle - stop_since < STOP_SETTLE_CYCLES || free_send || !core_rst_n || completion_credits < 2
+        || planned.size() != 0)
+      return 1'b0;
+    planned.push_back('{cycle: send_cycle + 1, tag: int'(data_tag), line_data: 1'b1,
+                        data: ~memory.read_line(pending_address[data_tag][63:6])});
+    stop_made++;
+    return 1'b1;
+  endfunction
+
   // Port use is counted over the rate window where a run has one
   function automatic bit port_counted();
     if (window_open_cycle >= 0)
@@ -1224,7 +1269,14 @@ module dte_tb;
       end
     end
 
-    if (host_bank_aim && !free_send)
+    if (stop_release(send_cycle, free_send)) begin
+      tag      = stop_tag;
+      stop_tag = -1;
+      if (owner >= 0 && owner != tag) begin
+        pending_slotted[owner] = 1'b0;
+        pending_ready[owner]   = send_cycle;
+      end
+    end else if (host_bank_aim && !free_send)
       tag = choose_aimed(send_cycle);
     else if (host_bank_aim)
       tag = choose_line(send_cycle, 1'b0, 2'd0, -1);
@@ -2317,6 +2369,7 @@ module dte_tb;
   endfunction
 
   task automatic run_errors();
+    longint start;
     host_latency_max = 160;
 
     // Strays while nothing is outstanding
@@ -2369,6 +2422,20 @@ module dte_tb;
     wait_idle();
     sweep_tag = 0;
     wait (sweep_tag == 256);
+
+    // Duplicate of the data slot after a list slot, with other data, as the
+    // head reaches the list slot
+    start       = core_cycle;
+    feed_kind   = FEED_MIXED;
+    stop_wanted = 12;
+    while (stop_made < stop_wanted) begin
+      if (core_cycle - start > 40000)
+        fail($sformatf("held data line before a list slot sent %0d of %0d times", stop_made, stop_wanted));
+      @(posedge core_clk);
+    end
+    feed_kind = FEED_NONE;
+    wait_idle();
+    $display("INFO held before a list slot %0d times, each with a duplicate of the slot after it", stop_made);
   endtask
 
   task automatic run_backpressure();
