@@ -28,8 +28,9 @@ c4e6586    place-6 to signoff-w4, and eco-4          Section 2
 eb83071    place-7 to signoff-w6, eco-7 to route-7   Section 3
 a67d4f7    synth-8 to signoff-b11, eco-11 to eco-19  Section 4
 f229867    synth-20 to signoff-b20, shrink-route-21  Section 5, first step
-2feab6e    route-22 and shrink-grt-23 on             Section 5
            and signoff-s21
+2feab6e    route-22 to signoff-b22, shrink-grt-23    Section 5
+           to signoff-s24
 =========  ========================================  ========================
 
 
@@ -147,22 +148,24 @@ Lint                        pass                                       lint-22
 Testbench                   12 runs pass, every full-rate step 32,000  bench-7
                             beats in 36,000 cycles
 Four-state check            pass                                       xcheck-22
-Line and branch coverage    100% (no exclusion)                        function-22b
-Mutants                     28 of 30, and 19 of 20 in control logic    function-22b
+Line and branch coverage    100% (no exclusion)                        function-24
+Mutants                     29 of 30, and 20 of 20 in control logic    function-24
 ==========================  =========================================  ==============
 
 The first run on the changed RTL (run function-22) left five survivors among the 50 mutants of both
 draws. Two of them, the three- and
 four-tag terms of the tag ring's allocation decode, were caught once the ``backpressure`` run held
 the request grants back so that whole reads of three and four lines are requested (run function-22b).
-Three survive. ``meta_ren`` stuck at 1 has survived every draw since RTL freeze. The coalescer's
-read-end flag of a record that leaves beside the entry's second block, forced to 1
-(``rtl/dte_coalesce.sv``, ``record_read_last``), survives the held-grant step, which was meant to
-catch it, and its cause was not found. The reorder buffer's match of a completion to the slot after
-the head with that slot's done flag ignored (``cpl_hit1``) acts only on a duplicate of that slot in
-the completion register while the head waits at a list slot. A probe copy of the ``bank_aim`` run
-(not committed) sent such a duplicate in each stop at a kept list line: the mutated RTL then failed
-only on the reorder buffer's bypass assertion, passed with that assertion removed, and the copy cut
-the run's write choices with two pool lines waiting behind a list slot from 23 to 9, so it was not
-kept.
+Three survived. ``meta_ren`` stuck at 1 has survived every draw since RTL freeze (section 11.2 of
+the specification gives the reason). The coalescer's read-end flag of a record that leaves beside
+the entry's second block, forced to 1 (``rtl/dte_coalesce.sv``, ``record_read_last``), only splits a
+read early, which shows at the ports only while the request grants are held, and the flag matters only
+for a job's first record at an idle coalescer or for a block that adds a range to a line before a
+block that starts the next line. The held-grant jobs had neither, so the ``backpressure`` run now adds
+jobs queued one at a time of that shape. The reorder buffer's match of a completion to the slot after
+the head with that slot's done flag ignored (``cpl_hit1``) shows at the ports only when a done list
+slot passes together with the data slot after it while a duplicate of that data slot is in the
+completion register. The ``errors`` run now makes that case 12 times with a duplicate that carries
+other data. Run function-24 on the testbench of commit 976727b catches both (29 of 30 mutants, and 20
+of 20 in control logic), and ``meta_ren`` alone survives.
 

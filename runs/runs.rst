@@ -844,6 +844,22 @@ fresh clone of commit 7335a6e with an empty HOME, beside the final report
 and the sign-off: 10 passed, 0 failed in 25 min 56 s. The base's layout
 checks (layout-checks-22) and views (views-22) are recorded in route-22.
 
+Run function-24 is ``signoff run --only
+lock,design,bench,coverage,mutants -j 2`` on the testbench of commit
+976727b (8 min 14 s, beside the shrunk revision's views and checks). All
+five groups pass, lines and branches are 100% covered, and the mutants
+check catches 29 of 30 and 20 of 20 in control logic. The coalescer's
+``record_read_last`` forced to 1 is caught by the ``backpressure`` run's
+jobs queued one at a time, and ``cpl_hit1`` with the slot's done flag
+ignored by the ``errors`` run's duplicate of the slot after a list slot.
+``meta_ren`` stuck at 1 survives. Both new steps were run on a scratch
+copy of the RTL with each mutant: the first mutant fails at core cycle
+32,867 ("request of 1 lines ... after a held grant, where its read has 4
+assembled"), the second on the reorder buffer's bypass assertion, and
+with that assertion removed on the host's completion credit count at
+cycle 12,894. Only seed 1 was run. The sign-off of run signoff-s24 ran
+on the earlier testbench and lists both as survivors.
+
 Run views-check-24 is ``make views-check`` and ``make views-selftest`` on
 the base's views of run views-22 (layout of route-22), after the SDC
 check learned to measure the offset between the SDC's reference register
