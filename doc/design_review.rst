@@ -395,9 +395,9 @@ The faults found are listed in the following table.
        under their pin spans is added only if the routed timing or the port skew of D3 misses.
      - Run signoff-s19 on the routed shrunk layout ahead of its ECO: port skew passes, and the worst
        setup path (-6.7 ps) is inside the reorder buffer, not at a north port; a north input misses hold
-       by 2.1 ps at FF (case D3). No placement region was added. Run signoff-s21 on the present RTL's
-       routed shrunk layout: core port skew passes (29.3 ps at SS), hold passes at every corner, and
-       the 8 setup misses (-51.3 ps at SS) lie inside the reorder buffer, none at a north port.
+       by 2.1 ps at FF (case D3). No placement region was added. Run signoff-s24 on the present RTL's
+       routed shrunk layout: core port skew passes (41.8 ps at SS), hold passes at every corner, and
+       the 5 setup misses (-27.2 ps at SS) lie inside the reorder buffer, none at a north port.
    * - D3
      - The reach of D2 costs the north interfaces slack. The worst ``desc_`` input path loses 37.6 ps
        (350.4 to 312.8 ps), ``desc_ready`` 30.2 ps (286.5 to 256.3 ps), the worst AHB input 105.3 ps
@@ -411,8 +411,8 @@ The faults found are listed in the following table.
      - Run signoff-s19 (routed, ahead of the ECO): the port skew items pass and the setup misses lie
        inside the reorder buffer and the packer, but one of the 4 hold misses at FF is a north port
        path, ``desc_data[109]`` to ``u_intake.input_data[109]`` (-2.1 ps), beside scan input paths.
-       Run signoff-s21 on the present RTL: port skew of the ``desc_`` and ``ahb_`` registers passes,
-       no north port path misses setup or hold, and hold passes at every corner (+1.5 ps at FF).
+       Run signoff-s24 on the present RTL: port skew of the ``desc_`` and ``ahb_`` registers passes,
+       no north port path misses setup or hold, and hold passes at every corner (+3.9 ps at FF).
    * - D4
      - Section 9.8.5 says that pin access is the base's, because the pins and channels keep their
        places. The cells that the strip pushed out of the rows above the macros went into the band and
@@ -429,9 +429,9 @@ The faults found are listed in the following table.
      - Run shrink-fp-3: global route with no overflow after 8 extra iterations and 1,510,043 um of
        wire (the base's grt-9: 1,470,657 um). Its demand map shows the busiest gcells along the band's
        edges and at the channel mouths, as in the base. The soft blockages over the rows above the top
-       macros and their channels hold global placement only. Run shrink-route-21 on the present RTL:
-       no overflow after 7 extra iterations (1,524,522 um), and the detailed route ended with no
-       violation after seven passes; routing and drc pass in run signoff-s21.
+       macros and their channels hold global placement only. Runs shrink-grt-23 and shrink-route-24 on
+       the present RTL: no overflow after 10 extra iterations (1,573,464 um), and the detailed route
+       ended with no violation after seven passes; routing and drc pass in run signoff-s24.
    * - D5
      - Section 9.8.6 expects the drop to stay at or below the base's because the path to the nearest
        strap is shorter. Sign-off feeds each net over its whole M9 pin shapes, which lie at the same x
@@ -444,8 +444,8 @@ The faults found are listed in the following table.
      - low
      - Section 9.8.6 gives the cause in place of the shorter path, with the measured drop.
      - Run signoff-s19 (routed, ahead of the ECO): ir passes with 1.55% on VDD and 1.64% (11.5 mV)
-       on VSS, inside the estimate. Run signoff-s21 on the present RTL: 1.53% on each rail (10.7 mV
-       at ``u_meta``).
+       on VSS, inside the estimate. Run signoff-s24 on the present RTL: 1.66% on VDD (11.6 mV at a
+       clock buffer) and 1.53% on VSS (10.7 mV at ``u_meta``).
    * - D6
      - Every stage of the shrunk revision lists the base's final database as an input, to read pins and
        macros from it. The pending list calls for a second ECO round on the base, and that round

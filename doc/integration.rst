@@ -9,17 +9,14 @@ is handed over with its GDS, abstract (LEF), timing models (Liberty), netlist, p
 constraints (SDC) and pin file, and the pin comparison between the two is attached to the release.
 
 The ports and their rules are given in the Cosenza-DTE Interface Specification, and the floorplan in
-the Cosenza-DTE Specification, section 9. The figures below that name runs views-20 and
-views-check-20 are of the base layout of the RTL of commit f229867 (run route-20, signed off in run
-signoff-b20). The present base layout (run route-22, RTL of commit 2feab6e, signed off in run
-signoff-b22) has its views built by run views-22. Its models agree with the block within 0.22 ps at
-every corner (run views-check-22), and its SDCs pass the check of section 8.2 (run views-check-24).
-The other tables below were not measured again on it.
-Every figure below names its run. The second revision's views are built by run views-s21 from the layout of run
-shrink-route-21 (signed off in run signoff-s21) and checked by run views-check-s21, and its figures
-are given beside the base's where they differ. The figures that name run views-b4 come from an
-earlier layout (that of runs route-4 and signoff-w6) and were not measured again on the present
-layout.
+the Cosenza-DTE Specification, section 9. Every figure below names its run. The present layouts are
+of the RTL of commit 2feab6e: the base's of run route-22 (signed off in run signoff-b22, views of run
+views-22) and the second revision's of run shrink-route-24 (signed off in run signoff-s24, views of
+run views-s24). Sections 2.2 and 8.2 give their figures. The other tables name runs views-20 and
+views-check-20, of the base layout of the RTL of commit f229867 (run route-20), and views-s21 and
+views-check-s21, of that RTL's second revision (run shrink-route-21), and were not measured again on
+the present layouts. The figures that name run views-b4 come from an earlier layout (that of runs
+route-4 and signoff-w6).
 
 
 1 Instances
@@ -59,17 +56,17 @@ All crossings are inside the block.
 The external delays of the port budgets are taken against the mean clock arrival at the block's
 registers. The handed-off SDC names the register nearest that mean at every corner as the reference
 pin of each port delay. The mean arrival in ``func`` is given in the following table, measured from
-the clock pin with the SDC's driving cell and the layout's extracted wires (runs views-20 and
-views-s21).
+the clock pin with the SDC's driving cell and the layout's extracted wires (runs views-22 and
+views-s24).
 
-==============  ============  ==========  ==========  ==========  ===========================================
+==============  ============  ==========  ==========  ==========  =================================================
 Clock           Revision      SS          TT          FF          Reference register
-==============  ============  ==========  ==========  ==========  ===========================================
-``core_clk``    dte           498.3 ps    374.6 ps    303.8 ps    ``u_prefetch.g_job[3].stored[95]``
-``core_clk``    dte_shrink    478.6 ps    358.1 ps    289.2 ps    ``u_packer.acc[10]``
-``fabric_clk``  dte           277.8 ps    213.4 ps    177.7 ps    ``u_status_handshake.destination_data[47]``
-``fabric_clk``  dte_shrink    286.7 ps    222.1 ps    186.5 ps    ``u_ahb.write_index[1]``
-==============  ============  ==========  ==========  ==========  ===========================================
+==============  ============  ==========  ==========  ==========  =================================================
+``core_clk``    dte           493.1 ps    370.2 ps    300.1 ps    ``u_packer.g_fifo[3].data_q[219]``
+``core_clk``    dte_shrink    482.5 ps    361.1 ps    291.7 ps    ``u_coalesce.stage_line_low[0][46]``
+``fabric_clk``  dte           276.8 ps    212.5 ps    176.8 ps    ``u_ahb.misaligned_seen[4]``
+``fabric_clk``  dte_shrink    291.8 ps    225.0 ps    188.1 ps    ``u_status_handshake.destination_data[22]``
+==============  ============  ==========  ==========  ==========  =================================================
 
 The parent's clock tree must balance the neighbours' registers against the block's clock pin plus
 this latency, not against the pin alone. Each Liberty model also gives the clock pin's shortest and
@@ -209,14 +206,14 @@ length.
 ~~~~~~~~~~~~~~~~~
 
 The static IR drop limit is 2% per rail for the chip, and the parent's drop adds to the block's. The
-block's own drop is 1.52% on each rail (10.7 mV at TT, 0.70 V), fed on every M9 strap, with 80.2 mW
-of macro power (run signoff-b20). That is each macro's own power at full rate plus the figure of the
-Cosenza-DTE Specification, section 9.6, so the analysis is stricter than that section's 41 mW. The block therefore
-takes 1.6% of the limit (11.2 mV), and the parent's grid must hold the drop from its supply to every M9
-strap of the block within the remaining 0.4% (2.8 mV). A parent that feeds the straps at a few points
-only adds the drop along the straps to the block's share, so it must then analyse the block's mesh
-together with its own grid. The second revision's drop is 1.53% on each rail (10.7 mV) with the same
-macro power (run signoff-s21), so the same share of 1.6% holds for it.
+block's own drop is at most 1.65% (11.6 mV at TT, 0.70 V), 1.61% on VDD and 1.65% on VSS, fed on
+every M9 strap, with the macro power that sign-off adds (run signoff-b22). That is each macro's own
+power at full rate plus the figure of the Cosenza-DTE Specification, section 9.6, so the analysis is
+stricter than that section's 41 mW. The second revision's drop is 1.66% on VDD (11.6 mV) and 1.53%
+on VSS (run signoff-s24). The block therefore takes 1.7% of the limit (11.9 mV) in either revision,
+and the parent's grid must hold the drop from its supply to every M9 strap of the block within the
+remaining 0.3% (2.1 mV). A parent that feeds the straps at a few points only adds the drop along the
+straps to the block's share, so it must then analyse the block's mesh together with its own grid.
 
 
 6 Scan
@@ -337,8 +334,9 @@ Mode       Corner  Rows      Reference offset (core, fabric)    Largest differen
 
 Every difference is the reference offset of its clock, so a parent that times the block with the
 handed-off SDC sees the port budgets up to 2.064 ps later or earlier than sign-off at SS.
-The shrunk revision's SDCs of its previous-RTL layout agreed within 1.795, 0.259 and 0.947 ps at SS,
-TT and FF in both modes under the check's earlier fixed tolerance of 2 ps (run views-check-s21).
+The shrunk revision's SDCs (views-s24) pass in both modes at every corner, within 1.770, 0.316 and
+0.179 ps at SS, TT and FF, where fabric_clk's reference offset is 1.769 ps at SS (run
+views-check-s24).
 The derates on the macros are written for the kit's library names (``fakeram7_64x256`` and
 ``fakeregfile_128x64``), so the parent must load the kit's macro Liberty files under those names to
 reuse the SDC.
@@ -390,8 +388,9 @@ The arcs count from the clock pin, so they contain the block's clock latency, wh
 arcs of the core inputs negative. The input arcs and the clock pins have no slew axis, so the models
 hold for a clock slew at the pin like that of the block's sign-off. The clock tree insertion delays of
 the models are given in the following table, from the rising edge at the clock pin (runs views-20 and
-views-s21). The shrunk revision's fabric maximum is 118.3 ps above the base's at SS, and its sign-off
-finds ``u_fabric_reset_sync.p1`` 182.3 ps after the fabric mean, an open item (run signoff-s21).
+views-s21). The shrunk revision's fabric maximum is 118.3 ps above the base's at SS there. On the
+present layouts its sign-off finds ``u_fabric_reset_sync.p1`` 118.2 ps after the fabric mean at SS,
+an open item (run signoff-s24).
 
 ==============  ============  =======================  =======================  =======================
 Clock           Revision      SS                       TT                       FF

@@ -822,8 +822,8 @@ from the base's synthesized netlist, and its floorplan reads the macro places an
 the base's floorplan database, which holds the same ones as the base's final layout. Both revisions are signed off against the same limits, and the shrunk
 revision's limits add its own die area goal. The figures marked shrink-fp-1 come from the trial of
 that run, from the floorplan to a global route that ended with congestion, on the base's synthesized
-netlist. The figures of runs shrink-route-21 and signoff-s21 are of the RTL of commit f229867. On the
-present RTL (commit 2feab6e) the second revision is laid out only to global route (run shrink-grt-23).
+netlist. The figures of runs shrink-grt-23, shrink-route-24 and signoff-s24 are of the present RTL
+(commit 2feab6e), and those of runs shrink-route-21 and signoff-s21 of the RTL of commit f229867.
 
 9.8.1 Outline
 ^^^^^^^^^^^^^
@@ -915,9 +915,9 @@ port registers were late, up to +62.1 ps. In run shrink-fp-3, with those rows bl
 the tree stage's mark of 10 ps inside the limit and none is over it (worst ``u_intake.input_data[111]``
 at +43.4 ps against 44.4 ps). The fabric reset synchronizer's first flop, at the south edge beside the
 scan input of its chain, is 110.6 ps after the fabric mean against 100 ps. Both are estimates before
-routing. On the routed layout of the present RTL (run signoff-s21) every core port register lies
-within 29.3 ps of the mean at SS, and that flop is 182.3 ps after the fabric mean at SS, which is an
-open item.
+routing. On the routed layout of the present RTL (run signoff-s24) every core port register lies
+within 41.8 ps of the mean at SS, and that flop is 118.2 ps after the fabric mean at SS and 105.9 ps
+at TT, which is an open item (29.3 ps and 182.3 ps on the previous RTL's layout, run signoff-s21).
 
 9.8.5 Density, channels and pin access
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -955,8 +955,8 @@ Global route wire length             1,621,610 um      1,642,453 um      1,510,0
 The base reached no overflow after 6 extra iterations with 1,470,657 um of wire (run grt-9). The
 zone 10 um behind the east pins rose to 53.4% in run shrink-fp-3, against 47.7% in run shrink-fp-2,
 and did not overflow. On the present RTL the shrunk revision's global route reached no overflow after
-7 extra iterations with 1,524,522 um, and its detailed route ended with no violation after seven
-passes (run shrink-route-21).
+10 extra iterations with 1,573,464 um (run shrink-grt-23), and its detailed route ended with no
+violation after seven passes (run shrink-route-24).
 
 9.8.6 Grid feed points
 ^^^^^^^^^^^^^^^^^^^^^^
@@ -964,9 +964,9 @@ passes (run shrink-route-21).
 Sign-off feeds each supply net at its block pins on M9, the highest layer, in both revisions. The M9
 straps run north to south, so the shrunk revision keeps the base's 29 VDD and 30 VSS feed straps at
 the same x positions, each 19.44 um shorter. No cell is nearer its feed than in the base, and the same
-netlist draws the same current from 8.5% less core area. Its sign-off reads 1.53% on each rail (run signoff-s21) against the base's
-1.52% on the same RTL (run signoff-b20), both with the macro power of section 9.6 as sign-off adds
-it.
+netlist draws the same current from 8.5% less core area. Its sign-off reads 1.66% on VDD and 1.53%
+on VSS (run signoff-s24) against the base's 1.61% and 1.65% on the same RTL (run signoff-b22), both
+with the macro power of section 9.6 as sign-off adds it.
 
 9.8.7 Pin comparison
 ^^^^^^^^^^^^^^^^^^^^
@@ -992,6 +992,8 @@ Item               Fails when                                                   
 ``north_spacing``  A gap between neighbouring north pins differs
 ``macros``         A macro differs in master, place or orientation, or is added or lost     yes
 =================  =======================================================================  =========
+
+The comparison of the two revisions' layouts of the present RTL passes every item (run pins-24).
 
 
 9.9 Routing
@@ -1159,10 +1161,16 @@ Run                 Content
 ``errors``          Strays, duplicates far behind the head and at it (M4), empty jobs and blocks, a job
                     ending in an empty block, repeated and overlapping blocks, misaligned list base,
                     4 KB page crossings, address wrap, limits cut while reads wait, and a stray for
-                    each of the 256 tags once every tag has last held a completed line
+                    each of the 256 tags once every tag has last held a completed line. Then, on
+                    consecutive tags holding a data line, a list line and a data line, the first line
+                    is held back until the head waits at it and is sent with a duplicate of the third,
+                    carrying other data, one cycle later, so that the list slot and the slot after it
+                    pass together while the duplicate is in the completion register (12 times)
 ``backpressure``    Random ``stream_ready``, large merged blocks, limits written while jobs run. Then
                     request credits granted one at a time, each after 24 quiet cycles, and every data
-                    request must carry its whole read (jobs of 8 adjacent blocks of 1 to 4 lines)
+                    request must carry its whole read (jobs of 8 adjacent blocks of 1 to 4 lines, then
+                    jobs queued one at a time that open with a one-line block and then alternately
+                    start a line and add a range to it)
 ``ahb``             Every register, reset values, write-one-to-clear, error responses, reads while the
                     core domain is in reset, ``JOB_COUNT`` read at 65,535 and 65,537 jobs, one short of
                     its carry and just past it (empty jobs, which also carry ``BEAT_COUNT``)

@@ -790,6 +790,26 @@ the RTL of commit 2feab6e (Cosenza-DTE Changes after RTL Freeze, section
      - 0 router rules, DRC passes
      - 19,976
      - route-22
+   * - shrink-route-24
+     - 344aefe (global route of shrink-grt-23)
+     - shrunk revision routed in detail (3 h 29 min with fill, 7 passes, 49.0 GB, slowed by swap), final report; no ECO round
+     - -27.2 (final report)
+     - -0.059
+     - met (final report)
+     - -
+     - 0 (router)
+     - -
+     - shrink-route-24
+   * - signoff-s24
+     - 9b430fa (layout of shrink-route-24)
+     - whole sign-off of dte_shrink with --record: SIGNOFF OPEN, 25 groups pass; slack (setup at SS), electrical (1 slew pin at SS), clocks (fabric reset synchronizer) and frozen open; pins compared clean (pins-24)
+     - -27.2
+     - -0.059
+     - +3.9 (FF)
+     - -
+     - 0 router rules, DRC passes
+     - 19,952
+     - shrink-route-24
 
 2 Current layout
 ================
@@ -804,19 +824,21 @@ on 7 register clock pins over 60 ps at TT (worst 133.6 ps at the fabric
 reset synchronizer). Its figures stand in ``runs/signoff.csv``. Sign-off,
 the views and the layout checks read this layout by default
 (``LAYOUT_VARIANT`` and the configuration's ``layout`` are ``base``). The
-picture is ``runs/route-22.png``. The base layout of commit f229867 (runs
-route-20 and signoff-b20) is superseded.
+picture is ``runs/route-22.png``.
 
-The shrunk revision is laid out on the present RTL only to global route
-(run shrink-grt-23). Its newest routed layout is of the RTL of commit
-f229867 (run
-shrink-route-21: ``make shrink-grt``, ``make shrink-route`` and ``make
-shrink-final`` in the same build folder), with no ECO round. Its whole
-sign-off with ``--record`` (run signoff-s21) passes 25 groups and fails
-setup at SS (-51.3 ps on 8 endpoints), slew at SS (4 pins, worst 329.1
-ps) and the fabric clock's port skew and clock pin slew at one register,
-``u_fabric_reset_sync.p1``. Its figures stand in ``runs/signoff.csv``
-under ``dte_shrink``. The picture is ``runs/shrink-route-21.png``.
+The shrunk revision's newest layout is of the same RTL (run
+shrink-route-24: ``make shrink-route`` and ``make shrink-final`` from the
+global route of run shrink-grt-23 in the same build folder), with no ECO
+round. Its whole sign-off with ``--record`` (run signoff-s24) ends
+SIGNOFF OPEN with 25 groups passed: setup at SS misses by 27.2 ps on 5
+endpoints, one pin is 0.8 ps over the slew limit at SS, the fabric reset
+synchronizer's first register is late and slow, and frozen logic stays
+open on the rebuilt scan chains, all on pending rows. Its figures stand
+in ``runs/signoff.csv`` under ``dte_shrink``, and the pin comparison of
+both revisions' layouts of this RTL (run pins-24) passes. The picture is
+``runs/shrink-route-24.png``. The layouts of the RTL of commit f229867
+(runs route-20, signoff-b20, shrink-route-21 and signoff-s21) are
+superseded.
 
 The layouts of the RTL of commit a67d4f7 and their ECO rounds (runs
 route-11 to eco-19, signoff-e19 last, and shrink-route-19 with

@@ -26,11 +26,11 @@ unless another run is named.
 | Hold | SS and FF, 8 ps uncertainty | +20.7 ps at SS; -1.4 ps at FF on one scan input, both modes | signoff-b22 (7335a6e) | open |
 | `scan_en` in shift | 2.0 ns outside, timed in `shift` | +1,988 ps setup at SS; window in the integration notes | signoff-b22 (7335a6e) | met |
 | Port budgets | cpl 445, req 400, stream and desc 355, scan 355, AHB 1000 ps | in both SDCs, sign-off holds the scan ports to 355 ps | signoff-b22 (7335a6e) | met |
-| Stream rate | 8 beats in 9 cycles | 31999 in 36000 (0.88886) | function-22b (7335a6e) | met |
-| Adjacent blocks, jobs of 16 | 8 in 9 at a 253-cycle round trip | 32000 in 36000 at every page alignment and line order, for jobs of 16 adjacent or separate blocks, at `LIMIT_LINES` 1 with the host at 253 and 252 cycles and at `LIMIT_LINES` 2 (31,763 and 31,882 at `LIMIT_LINES` 1 on the previous arbiter) | bench-7 (2feab6e), function-22b (7335a6e) | met |
-| Small blocks | up to two a cycle | 2232 in 2000 cycles, about 1.1 a cycle (port bound 1.6) | function-22b (7335a6e) | open |
-| Head line to first beat | at most 8 cycles | 8 cycles | function-22b (7335a6e) | met, no margin |
-| Coverage | 90% of lines and branches (sign-off bar) | 100% of lines and branches, mutants 28 of 30 and 19 of 20 in control logic | function-22b (7335a6e) | met |
+| Stream rate | 8 beats in 9 cycles | 31999 in 36000 (0.88886) | function-24 (976727b) | met |
+| Adjacent blocks, jobs of 16 | 8 in 9 at a 253-cycle round trip | 32000 in 36000 at every page alignment and line order, for jobs of 16 adjacent or separate blocks, at `LIMIT_LINES` 1 with the host at 253 and 252 cycles and at `LIMIT_LINES` 2 (31,763 and 31,882 at `LIMIT_LINES` 1 on the previous arbiter) | bench-7 (2feab6e), function-24 (976727b) | met |
+| Small blocks | up to two a cycle | 2232 in 2000 cycles, about 1.1 a cycle (port bound 1.6) | function-24 (976727b) | open |
+| Head line to first beat | at most 8 cycles | 8 cycles | function-24 (976727b) | met, no margin |
+| Coverage | 90% of lines and branches (sign-off bar) | 100% of lines and branches, mutants 29 of 30 and 20 of 20 in control logic (`meta_ren` stuck at 1 survives) | function-24 (976727b) | met |
 | SLVT | at most 35% of cells | 3.6% (4,702 of 132,243 cells) | layout-checks-22 (7335a6e) | met |
 | Utilization | 44% | 43.96% at the outline, 50% after global route | outline (ede7b5a), route-22 | met at the outline |
 | Outline | about 1.4:1, long side east-west | 321.408 x 230.310 um | outline (ede7b5a) | met |
@@ -42,8 +42,8 @@ unless another run is named.
 | Clock-pin slew | 60 ps at typical | 7 of 24,410 register clock pins over, worst 133.6 ps at the fabric reset synchronizer; 12 core and 4 fabric tree pins over in the project's check, worst 133.6 ps | signoff-b22 (7335a6e), layout-checks-22 | open |
 | Port register skew | near the mean clock arrival | 0 over at every corner, core 36.8 ps at SS against 44.4 ps, fabric 60.5 ps against 100 ps | signoff-b22 (7335a6e) | met |
 | DRC and LVS | pass | 0 router rule violations, DRC deck and LVS pass | signoff-b22 (7335a6e) | met |
-| Second revision | 48%, pins frozen | laid out on the present RTL only to global route (shrink-grt-23: no overflow, setup +0.16 ps after repair); on the previous RTL: 48.01% at the outline, 54.26% routed; pins and macros compared clean against the base; 0 router rule violations, DRC, LVS and IR (1.53%) pass; setup -51.3 ps at SS on 8 endpoints, 4 pins up to 329.1 ps of slew at SS, the fabric reset synchronizer 182.3 ps from the fabric mean | shrink-grt-23 (2feab6e), shrink-route-21 (7d06ef0), signoff-s21 (ef75ac4) | open |
-| Sign-off | SIGNOFF PASS | `dte`: SIGNOFF FAIL, 26 groups pass, slack fails, clocks open; `dte_shrink` (previous RTL): SIGNOFF FAIL, 25 groups pass, slack, clocks and electrical fail, frozen open | signoff-b22 (7335a6e), signoff-s21 (ef75ac4) | open |
+| Second revision | 48%, pins frozen, every target above | 48.01% at the outline, 54% routed; pins and macros compared clean against the base (pins-24); 0 router rule violations, DRC, LVS and IR (1.66%) pass; hold met at every corner; setup -27.2 ps at SS on 5 endpoints; 1 pin at 320.8 ps of slew at SS; the fabric reset synchronizer 118.2 ps from the fabric mean at SS; 36 core and 2 fabric tree pins over 60 ps | shrink-route-24 (344aefe), signoff-s24 (9b430fa), layout-checks-s24 | open |
+| Sign-off | SIGNOFF PASS | `dte`: SIGNOFF FAIL, 26 groups pass, slack fails, clocks open; `dte_shrink`: SIGNOFF OPEN, 25 groups pass, slack, electrical, clocks and frozen open on their pending rows | signoff-b22 (7335a6e), signoff-s24 (9b430fa) | open |
 
 ## 2 Status
 
@@ -58,37 +58,33 @@ now passes at every corner. The clocks group stays open on 7 register
 clock pins over 60 ps at TT, worst the fabric reset synchronizer's at
 133.6 ps. No ECO round has been made on this layout.
 
-The second revision `dte_shrink` is laid out on the present RTL only to
-global route (run shrink-grt-23: no overflow, setup +0.16 ps and hold met
-after repair). Its detailed route, about 2 h 40 min at about 48 GB, cannot
-run beside the base's and has not run. Its figures below are of its
-layout of the previous RTL, commit f229867 (runs shrink-route-21 and
-signoff-s21), whose pins and macros compare clean against the base's
-layout of that RTL. That sign-off ends SIGNOFF FAIL: 25 groups pass,
-routing, DRC, LVS, IR drop and hold at every corner among them. Setup
-misses by 51.3 ps at SS on 8 endpoints and 4 pins are over the slew limit
-at SS (worst 329.1 ps), all on the reorder buffer's line and forward data
-paths, where the detailed route lengthened the wires behind weak drivers.
-The fabric reset synchronizer's first register is 182.3 ps after the
-fabric mean at SS (limit 100 ps), with a clock pin slew of 102.0 ps at
-TT. Frozen logic stays open on the rebuilt scan chains.
+The second revision `dte_shrink` is laid out on the same RTL (run
+shrink-route-24, no ECO round), and its pins and macros compare clean
+against the base's layout (run pins-24). Its sign-off (run signoff-s24,
+with `--record`) ends SIGNOFF OPEN, every failure on a pending row.
+Routing, DRC, LVS, IR drop, equivalence and hold at every corner pass.
+Setup misses by 27.2 ps at SS on 5 endpoints, all behind the repair
+buffer tree of `u_rob.lookup_tag[0]`, and one pin is 0.8 ps over the
+slew limit at SS. The fabric reset synchronizer's first register is
+118.2 ps after the fabric mean at SS (limit 100 ps), with a clock pin
+slew of 156.6 ps at TT. Frozen logic stays open on the rebuilt scan
+chains. No ECO round has been made on either layout. An ECO route in
+this flow sweeps the whole die at about 47 GB (runs route-5 and eco-17),
+so it takes as long as a new route and cannot run beside one.
 
-The base's hand-off views are built from its present layout (run
-views-22, `make -j3 views`, 18 min). Its checks pass the timing models at
-every corner (within 0.22 ps, run views-check-22) and the SDCs at every
-corner in both modes (run views-check-24). Each SDC difference is the
-clock arrival offset between the SDC's one reference register for all
-corners and sign-off's register at that corner (2.064 ps at SS), and the
-check now allows that measured offset plus 0.1 ps. The shrunk
-revision's views of record are of its previous-RTL layout (views-s21),
-whose checks passed: the models within 0.24 ps and the SDCs within
-1.795 ps (run views-check-s21).
+The hand-off views of both revisions are built from their present
+layouts (runs views-22 and views-s24). Their checks pass the timing
+models at every corner (within 0.22 and 0.26 ps, runs
+views-check-22 and views-check-s24) and the SDCs at every corner in both
+modes (runs views-check-24 and views-check-s24). Each SDC difference is
+the clock arrival offset between the SDC's one reference register for
+all corners and sign-off's register at that corner (at most 2.064 ps, at
+SS in the base), and the check allows that measured offset plus 0.1 ps.
 
 Closed: the outline, RTL freeze, coverage, the stream, adjacent-block and
 short-job rates, the head latency, layers and reserved tracks, scan, DRC,
-LVS, power and the formal checks, and in the base also port skew, signal
-slew and IR drop (the shrunk revision's IR drop passed too on its
-previous layout). The IR drop is judged with more macro power than the
+LVS, power, IR drop and the formal checks, and in the base also port
+skew and signal slew. The IR drop is judged with more macro power than the
 requirements assume (pending row `ir_macro_power`).
 
 Each open item is a row of `signoff/pending` with its figure:
@@ -97,14 +93,13 @@ Each open item is a row of `signoff/pending` with its figure:
 |---|---|
 | `dte:slack` | setup -5.4 ps at SS on 2 endpoints and hold -1.4 ps at FF on one scan input (signoff-b22) |
 | `dte:clocks` | 7 register clock pins over 60 ps at TT, worst 133.6 ps at the fabric reset synchronizer (signoff-b22) |
-| `clock_checks` | tree pins over 60 ps at typical (own check): base 12 core and 4 fabric (layout-checks-22), shrunk 16 core and 19 fabric (layout-checks-s21) |
+| `clock_checks` | tree pins over 60 ps at typical (own check): base 12 core and 4 fabric (layout-checks-22), shrunk 36 core and 2 fabric (layout-checks-s24) |
 | `small_block_rate` | small blocks at about 1.1 a cycle |
-| `dte_shrink:slack` | setup -51.3 ps at SS on 8 endpoints of the shrunk revision (signoff-s21) |
-| `dte_shrink:electrical` | 4 pins over the slew limit at SS, worst 329.1 ps (signoff-s21) |
-| `dte_shrink:clocks` | the fabric reset synchronizer 182.3 ps from the fabric mean at SS, 5 clock pins over 60 ps at TT (signoff-s21) |
-| `shrink_layout` | the shrunk revision laid out on the present RTL only to global route (shrink-grt-23); its rows give the previous RTL's figures |
+| `dte_shrink:slack` | setup -27.2 ps at SS on 5 endpoints of the shrunk revision (signoff-s24) |
+| `dte_shrink:electrical` | 1 pin over the slew limit at SS, 320.8 ps (signoff-s24) |
+| `dte_shrink:clocks` | the fabric reset synchronizer 118.2 ps from the fabric mean at SS, 30 clock pins over 60 ps at TT, worst 156.6 ps (signoff-s24) |
 | `dte_shrink:frozen:logic` | frozen logic against rebuilt scan chains, which cannot both hold |
-| `clean_rebuild` | no `make signoff` as one command from an empty build folder (the base's stages took 4 h 44 min as separate commands) |
+| `clean_rebuild` | no `make signoff` as one command from an empty build folder (the base's stages took 4 h 44 min as separate commands, the shrunk revision's detailed route 3 h 29 min more) |
 | `retained_line` | the retained-line path is unreachable, so never exercised |
 | `ir_macro_power` | the locked macro power is added to each macro's own, so IR drop is judged at 80.2 mW of macro power, not the requirements' 41 mW |
 
@@ -114,7 +109,7 @@ its documentation gives; the SDCs that `make views` hands to integration
 stand alone. The runs are in the run list (`runs/`), and the RTL changes
 since freeze in Cosenza-DTE Changes after RTL Freeze.
 
-The three ECO rounds of the previous RTL's layout (runs eco-14, eco-17 and
+The three ECO rounds of an earlier layout (runs eco-14, eco-17 and
 eco-19) are not part of the build. Their rules are in `flow/eco.mk`, which
 no target includes, and their scripts stay in `flow/` (`eco.tcl`,
 `eco_edits.tcl`, `eco_route.tcl`, `eco_check.tcl`, `eco_hold.py`,
