@@ -135,5 +135,17 @@ and its synchronizer register stood 182.3 ps after the fabric mean. No
 ECO round was made on this layout or on the base's (route-22): an ECO
 route sweeps the whole die at about 47 GB (runs route-5 and eco-17), so
 it cannot run beside another route, and none fitted in this session
-after the shrunk route. The path through ``_102715_/B`` and the place of
-``u_fabric_reset_sync.p1`` were not read.
+after the shrunk route.
+
+A probe of the final database at SS (the project's SS libraries, the
+view's SS parasitics and the ``func`` SDC) read two causes.
+``u_fabric_reset_sync.p1`` stands at the south edge (203.1, 3.0 um)
+beside its chain's scan input, and its clock net ``net20588`` is driven
+by the repair buffer ``wire20589`` 142 um to the north (211.2, 144.7 um),
+whose only other load is ``u_config_handshake.u_acknowledge_sync.stage1``
+beside it. The register's clock pin reads 158.8 ps of slew there, while
+the synchronizer's other two registers have the tree clone
+``cts_clock_clone_135`` beside them (12.3 ps). The slew pin ``_102715_/B``
+is an AO21x1 input on the path from ``u_rob.fetch_forward`` to
+``u_rob.line_data[95]``, driven by the NOR2x1 ``_102714_`` on 23.5 fF, a
+long wire to its one load. Neither has been repaired.
