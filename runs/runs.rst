@@ -882,6 +882,12 @@ with that assertion removed on the host's completion credit count at
 cycle 12,894. Only seed 1 was run. The sign-off of run signoff-s24 ran
 on the earlier testbench and lists both as survivors.
 
+Run ci-24 is ``.ci/run`` in a fresh clone of commit e07c8ad (the
+testbench of commit 976727b) with an empty HOME, beside the shrunk
+revision's view checks: 10 passed, 0 failed, in 22 min 15 s. The later
+commits touch runs/, doc/, the README and signoff/pending, which CI does
+not run.
+
 Run views-check-24 is ``make views-check`` and ``make views-selftest`` on
 the base's views of run views-22 (layout of route-22), after the SDC
 check learned to measure the offset between the SDC's reference register

@@ -123,9 +123,9 @@ The test command is `make ci`, which the CI script `.ci/run` runs. It runs
 Verilator lint, `signoff run --only lock,design,bench,coverage,mutants`, the
 four-state check, the flow through placement with its checks, and `signoff
 run --early` on the placed database, then prints `ci: N passed, N failed`.
-In a fresh clone of commit 7335a6e with an empty HOME it gave 10 passed, 0
-failed in 26 minutes, beside the final report and the sign-off run (run
-ci-22).
+In a fresh clone of commit e07c8ad with an empty HOME it gave 10 passed, 0
+failed in 22 minutes, beside the shrunk revision's view checks (run
+ci-24).
 
 Other targets are `make signoff` (every stage to the routed layout's GDS
 and the views, then sign-off, the project's layout and view checks), `make
