@@ -254,8 +254,9 @@ Block  Displacement  Length  Records                      Read
 5      0x0C0         0       none
 =====  ============  ======  ===========================  ==========================
 
-Read A asks for 3 lines from 0x1000 and read B for 1 line from 0x1080. The job's string is 192 bytes,
-so it gives 3 beats, and the last beat has 64 bytes.
+Read A covers 3 lines from 0x1000 on tags 1 to 3, and read B 1 line from 0x1080 on tag 4. With tags
+and request credits free, read A leaves as three requests of one line (section 4.3). The job's string
+is 192 bytes, so it gives 3 beats, and the last beat has 64 bytes.
 
 
 5 Tag ring and reorder buffer
