@@ -160,6 +160,25 @@ export DTE_RAM_POWER_MW      = 4.0
 export DTE_REGFILE_POWER_MW  = 1.0
 
 # -----------------------------------------------------------------------------
+# Threshold swaps
+# -----------------------------------------------------------------------------
+
+# LVT cells of the routed layout are swapped for their SLVT twins, which
+# have the same outline and pins (vt_swap.tcl), until every endpoint has
+# 3 ps of setup slack and 1.5 ps of hold slack at every corner where a swap
+# can give it. A register clock pin slower than 58 ps at the worst corner
+# has its driver swapped where that brings it within 58 ps, 2 ps inside the
+# 60 ps that sign-off allows at typical. A pin over the libraries' maximum
+# transition of 320 ps has its driver swapped where that brings it to
+# 300 ps. The timer runs on 4 threads.
+# These settings are read by flow.mk, not by ORFS.
+export DTE_VT_SETUP_MARGIN = 3
+export DTE_VT_HOLD_MARGIN  = 1.5
+export DTE_VT_CLOCK_SLEW   = 58
+export DTE_VT_SLEW         = 300
+export DTE_VT_THREADS      = 4
+
+# -----------------------------------------------------------------------------
 # ECO
 # -----------------------------------------------------------------------------
 

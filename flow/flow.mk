@@ -10,8 +10,14 @@ FLOW_RESULTS  = $(WORK_HOME)/results/asap7/dte/$(FLOW_VARIANT)
 FLOW_REPORTS  = $(WORK_HOME)/reports/asap7/dte/$(FLOW_VARIANT)
 STAMPS        = $(WORK_HOME)/stamps/$(FLOW_VARIANT)
 
-# The views, layout checks and sign-off read the routed layout.
-LAYOUT_VARIANT ?= $(FLOW_VARIANT)
+# The routed layout's threshold-voltage swaps (vt_swap.tcl) make a variant
+# of their own, whose final results the views, layout checks and sign-off
+# read.
+VT_VARIANT      = $(FLOW_VARIANT)_vt
+VT_RESULTS      = $(WORK_HOME)/results/asap7/dte/$(VT_VARIANT)
+VT_REPORTS      = $(WORK_HOME)/reports/asap7/dte/$(VT_VARIANT)
+VT_LOGS         = $(WORK_HOME)/logs/asap7/dte/$(VT_VARIANT)
+LAYOUT_VARIANT ?= $(VT_VARIANT)
 LAYOUT_RESULTS  = $(WORK_HOME)/results/asap7/dte/$(LAYOUT_VARIANT)
 LAYOUT_REPORTS  = $(WORK_HOME)/reports/asap7/dte/$(LAYOUT_VARIANT)
 
@@ -69,6 +75,10 @@ ROUTE_INPUTS     = $(FLOW_RESULTS)/5_1_grt.odb flow/config.mk@Routing $(FLOW_VAR
                    flow/config.mk@Detailed\ routing flow/route_rules.tcl
 FINAL_INPUTS     = $(FLOW_RESULTS)/5_route.odb flow/config.mk@Final\ report \
                    flow/rc.tcl flow/final_report.tcl
+VT_INPUTS        = $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.spef $(FLOW_RESULTS)/6_final.sdc \
+                   constraints/func.sdc constraints/shift.sdc flow/config.mk@Threshold\ swaps flow/vt_swap.tcl
+VT_FINAL_INPUTS  = $(VT_RESULTS)/6_1_fill.odb flow/config.mk@Final\ report \
+                   flow/rc.tcl flow/final_report.tcl
 
 .PHONY: FORCE
 FORCE:
@@ -86,6 +96,8 @@ $(STAMPS)/cts.sum:       $(FLOW_RESULTS)/3_place.odb
 $(STAMPS)/grt.sum:       $(FLOW_RESULTS)/4_cts.odb
 $(STAMPS)/route.sum:     $(FLOW_RESULTS)/5_1_grt.odb
 $(STAMPS)/final.sum:     $(FLOW_RESULTS)/5_route.odb
+$(STAMPS)/vt.sum:        $(FLOW_RESULTS)/6_final.gds
+$(STAMPS)/vt_final.sum:  $(VT_RESULTS)/6_1_fill.odb
 
 .PHONY: synth floorplan place cts grt route final views signoff adopt
 
@@ -102,6 +114,8 @@ adopt:
 	@$(call adopt_stage,grt,$(FLOW_RESULTS)/5_1_grt.odb,GRT_INPUTS)
 	@$(call adopt_stage,route,$(FLOW_RESULTS)/5_route.odb,ROUTE_INPUTS)
 	@$(call adopt_stage,final,$(FLOW_RESULTS)/6_final.gds,FINAL_INPUTS)
+	@$(call adopt_stage,vt,$(VT_RESULTS)/6_1_fill.odb,VT_INPUTS)
+	@$(call adopt_stage,vt_final,$(VT_RESULTS)/6_final.gds,VT_FINAL_INPUTS)
 
 # -----------------------------------------------------------------------------
 # Stages
@@ -144,10 +158,39 @@ route: $(FLOW_RESULTS)/5_route.odb
 $(FLOW_RESULTS)/5_route.odb: $(STAMPS)/route.sum
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-final: $(FLOW_RESULTS)/6_final.gds
-$(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.spef: $(FLOW_RESULTS)/6_final.gds
+# The routed layout's own final report and GDS
+$(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.spef $(FLOW_RESULTS)/6_final.sdc: $(FLOW_RESULTS)/6_final.gds
 $(FLOW_RESULTS)/6_final.gds: $(STAMPS)/final.sum
 	$(ORFS) do-finish do-gds
+
+# Threshold-voltage swaps on the routed layout, timed on its extraction in
+# the functional mode and then in the shift mode, each at every corner.
+# They change masters alone, so the result is this variant's filled layout,
+# and its final report and GDS follow as for the routed layout.
+flow_setting = $(shell sed -n 's/^export $(1) *= *//p' flow/config.mk | head -n 1)
+VT_SWAP = DTE_VT_SPEF=$(FLOW_RESULTS)/6_final.spef \
+          DTE_VT_SETUP_MARGIN=$(call flow_setting,DTE_VT_SETUP_MARGIN) \
+          DTE_VT_HOLD_MARGIN=$(call flow_setting,DTE_VT_HOLD_MARGIN) \
+          DTE_VT_CLOCK_SLEW=$(call flow_setting,DTE_VT_CLOCK_SLEW) \
+          DTE_VT_SLEW=$(call flow_setting,DTE_VT_SLEW) \
+          openroad -no_init -no_splash -threads $(call flow_setting,DTE_VT_THREADS) -exit flow/vt_swap.tcl
+
+$(VT_RESULTS)/6_1_fill.odb: $(STAMPS)/vt.sum
+	mkdir -p $(VT_RESULTS) $(VT_REPORTS) $(VT_LOGS)
+	rm -f $@ $(VT_RESULTS)/6_0_vt_func.odb
+	DTE_VT_ODB=$(FLOW_RESULTS)/6_final.odb DTE_VT_MODE=func DTE_VT_OUT=$(VT_RESULTS)/6_0_vt_func.odb \
+	    DTE_VT_REPORT=$(VT_REPORTS)/6_0_vt_func.rpt $(VT_SWAP) > $(VT_LOGS)/6_0_vt_func.log 2>&1
+	DTE_VT_ODB=$(VT_RESULTS)/6_0_vt_func.odb DTE_VT_MODE=shift DTE_VT_OUT=$(VT_RESULTS)/6_0_vt_shift.odb \
+	    DTE_VT_REPORT=$(VT_REPORTS)/6_0_vt_shift.rpt $(VT_SWAP) > $(VT_LOGS)/6_0_vt_shift.log 2>&1
+	cp $(FLOW_RESULTS)/6_final.sdc $(VT_RESULTS)/6_1_fill.sdc
+	cp $(FLOW_RESULTS)/6_final.sdc $(VT_RESULTS)/6_final.sdc
+	cp $(FLOW_REPORTS)/scan_chains.rpt $(VT_REPORTS)/scan_chains.rpt
+	mv $(VT_RESULTS)/6_0_vt_shift.odb $@
+
+final: $(VT_RESULTS)/6_final.gds
+$(VT_RESULTS)/6_final.odb $(VT_RESULTS)/6_final.spef: $(VT_RESULTS)/6_final.gds
+$(VT_RESULTS)/6_final.gds: $(STAMPS)/vt_final.sum
+	$(call orfs,$(VT_VARIANT)) do-6_report do-gds
 
 # -----------------------------------------------------------------------------
 # Hand-off views
@@ -411,7 +454,7 @@ shrink-signoff: final
 # move that the frozen outline does not allow. The report goes with the
 # release.
 PINS_BASE_ODB   ?= $(FINAL_ODB)
-PINS_SHRINK_ODB ?= $(WORK_HOME)/results/asap7/dte/shrink/6_final.odb
+PINS_SHRINK_ODB ?= $(WORK_HOME)/results/asap7/dte/shrink_vt/6_final.odb
 PINS_REPORT     ?= $(CURDIR)/build/pins/pin_comparison.rpt
 
 COMPARE_PINS = DTE_BASE_ODB=$(PINS_BASE_ODB) DTE_SHRINK_ODB=$(PINS_SHRINK_ODB) \

@@ -7,9 +7,9 @@ include  = "signoff/dte.limits.toml"
 design   = "design.json"
 patience = 4
 
-# The routed database is signed off.
+# The routed database after its threshold-voltage swaps is signed off.
 [vars]
-layout = "base"
+layout = "base_vt"
 
 [files]
 synth = "build/flow/results/asap7/dte/base/1_2_yosys.v"

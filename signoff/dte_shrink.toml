@@ -7,9 +7,10 @@ include  = "signoff/dte_shrink.limits.toml"
 design   = "design.json"
 patience = 4
 
-# The routed database is signed off, with the base's synthesis.
+# The routed database after its threshold-voltage swaps is signed off, with
+# the base's synthesis.
 [vars]
-layout = "shrink"
+layout = "shrink_vt"
 
 [files]
 synth = "build/flow/results/asap7/dte/base/1_2_yosys.v"
@@ -24,7 +25,7 @@ gds   = "build/flow/results/asap7/dte/$layout/6_final.gds"
 # its pins move down by the strip. Pin coordinates and macro places are held
 # by the project's pin comparison.
 [frozen]
-start  = "build/flow/results/asap7/dte/base/6_final.odb"
+start  = "build/flow/results/asap7/dte/base_vt/6_final.odb"
 keep   = ["logic", "ports", "pin_order"]
 reason = "the shrunk revision keeps the base's netlist, ports and pin order, with cells, tree and routing laid out again on the smaller outline"
 
