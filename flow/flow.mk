@@ -31,7 +31,9 @@ FLOW_CORES    = 8
 ROUTE_CORES   = 12
 
 
-orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# The flow's own targets of one call run in order, so its make is given -j1
+# where this one runs with more jobs.
+orfs = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) \
        DESIGN_CONFIG=$(FLOW_CONFIG) \
        WORK_HOME=$(WORK_HOME) \
        FLOW_VARIANT=$(1) \
@@ -390,19 +392,27 @@ layout-checks:
 # Sign-off
 # -----------------------------------------------------------------------------
 
-# Rebuilds what changed from synthesis to the GDS and the views, then runs the
-# sign-off command, the project's own layout checks, the view checks and the
-# four-state check. All of them always run. SIGNOFF_FLAGS=--record renews
-# runs/signoff.csv.
+# Rebuilds what changed from synthesis to the GDS, then runs side by side the
+# sign-off command, the views with their checks, the project's own layout
+# checks and the four-state check, each into a log of its own under
+# build/logs/$(REVISION). All of them always run, and the target fails if any
+# of them failed. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 SIGNOFF_OUT   ?= build/signoff/dte
+SIGNOFF_LOGS   = build/logs/$(REVISION)
 
-signoff: final views
-	@status=0; \
-	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
-	$(MAKE) --no-print-directory layout-checks || status=1; \
-	$(MAKE) --no-print-directory views-check || status=1; \
-	scripts/xcheck.sh || status=1; \
+signoff: final
+	@mkdir -p $(SIGNOFF_LOGS); \
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) > $(SIGNOFF_LOGS)/signoff.log 2>&1 & p1=$$!; \
+	{ $(MAKE) --no-print-directory views && $(MAKE) --no-print-directory views-check; } > $(SIGNOFF_LOGS)/views.log 2>&1 & p2=$$!; \
+	$(MAKE) --no-print-directory layout-checks > $(SIGNOFF_LOGS)/layout-checks.log 2>&1 & p3=$$!; \
+	scripts/xcheck.sh > $(SIGNOFF_LOGS)/xcheck.log 2>&1 & p4=$$!; \
+	status=0; \
+	for step in signoff:$$p1 views:$$p2 layout-checks:$$p3 xcheck:$$p4; do \
+	    if wait $${step#*:}; then result=pass; else result=FAIL; status=1; fi; \
+	    echo "==== $${step%%:*}: $$result ($(SIGNOFF_LOGS)/$${step%%:*}.log)"; \
+	    grep -v '^\[WARNING' $(SIGNOFF_LOGS)/$${step%%:*}.log | tail -n 40; \
+	done; \
 	exit $$status
 
 # -----------------------------------------------------------------------------

@@ -127,8 +127,10 @@ In a fresh clone of commit e07c8ad with an empty HOME it gave 10 passed, 0
 failed in 22 minutes, beside the shrunk revision's view checks (run
 ci-24).
 
-Other targets are `make signoff` (every stage to the routed layout's GDS
-and the views, then sign-off, the project's layout and view checks), `make
+Other targets are `make -j3 signoff` (every stage to the GDS of the
+layout with its threshold swaps, then side by side the sign-off command,
+the views with their checks, the project's layout checks and the
+four-state check, each with its log in `build/logs/<revision>`), `make
 bench`, `make xcheck`, the flow stages (`make synth` to `make final`), `make
 views` (GDS, netlist, abstract, pin file, late and early Liberty and SPEF
 at SS, TT and FF, and a standing-alone SDC for each mode; `REVISION`
