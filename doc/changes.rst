@@ -30,7 +30,8 @@ a67d4f7    synth-8 to signoff-b11, eco-11 to eco-19  Section 4
 f229867    synth-20 to signoff-b20, shrink-route-21  Section 5, first step
            and signoff-s21
 2feab6e    route-22 to signoff-b22, shrink-grt-23    Section 5
-           to signoff-s24
+           to signoff-s24, vt-25, route-26 to
+           signoff-b26
 =========  ========================================  ========================
 
 

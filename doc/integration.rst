@@ -10,9 +10,9 @@ constraints (SDC) and pin file, and the pin comparison between the two is attach
 
 The ports and their rules are given in the Cosenza-DTE Interface Specification, and the floorplan in
 the Cosenza-DTE Specification, section 9. Every figure below names its run. The present layouts are
-of the RTL of commit 2feab6e: the base's of run route-22 (signed off in run signoff-b22, views of run
-views-22) and the second revision's of run shrink-route-24 (signed off in run signoff-s24, views of
-run views-s24). Sections 2.2 and 8.2 give their figures. The other tables name runs views-20 and
+of the RTL of commit 2feab6e: the base's routed layout of runs route-22 and route-26 after its
+threshold swaps (signed off in run signoff-b26, views of run views-26) and the second revision's of run
+shrink-route-24, before the swap stage (signed off in run signoff-s24, views of run views-s24). Sections 2.2 and 8.2 give their figures. The other tables name runs views-20 and
 views-check-20, of the base layout of the RTL of commit f229867 (run route-20), and views-s21 and
 views-check-s21, of that RTL's second revision (run shrink-route-21), and were not measured again on
 the present layouts. The figures that name run views-b4 come from an earlier layout (that of runs
@@ -57,7 +57,7 @@ The external delays of the port budgets are taken against the mean clock arrival
 registers. The handed-off SDC names the register nearest that mean at every corner as the reference
 pin of each port delay. The mean arrival in ``func`` is given in the following table, measured from
 the clock pin with the SDC's driving cell and the layout's extracted wires (runs views-22 and
-views-s24).
+views-s24; run views-26 reads the same base figures and reference registers after the swaps).
 
 ==============  ============  ==========  ==========  ==========  =================================================
 Clock           Revision      SS          TT          FF          Reference register
@@ -319,21 +319,25 @@ SDC. The handed-off SDC names one reference register of each clock for all corne
 picks the register nearest the mean at each corner alone, so a port budget can move by the difference
 of the two registers' clock arrivals at that corner. The check measures that offset for each clock,
 early and late, and passes where every slack agrees to within the largest offset plus 0.1 ps. The
-results of run views-check-24 on the base's views (views-22) are given in the following table.
+results of run views-check-26 on the base's views of its swapped layout (views-26) are given in the
+following table.
 
 =========  ======  ========  =================================  ====================  ======
 Mode       Corner  Rows      Reference offset (core, fabric)    Largest difference    Result
 =========  ======  ========  =================================  ====================  ======
-``func``   SS      77,481    2.064 ps, 0.861 ps                 2.064 ps              pass
-``func``   TT      77,481    0.392 ps, 0 ps                     0.392 ps              pass
-``func``   FF      77,481    0.990 ps, 1.124 ps                 1.125 ps              pass
-``shift``  SS      77,481    2.064 ps, 0.861 ps                 2.064 ps              pass
-``shift``  TT      77,481    0.392 ps, 0 ps                     0.393 ps              pass
-``shift``  FF      77,481    0.990 ps, 1.124 ps                 1.125 ps              pass
+``func``   SS      77,481    0.281 ps, 0.861 ps                 0.861 ps              pass
+``func``   TT      77,481    1.391 ps, 0 ps                     1.392 ps              pass
+``func``   FF      77,481    0.422 ps, 1.124 ps                 1.125 ps              pass
+``shift``  SS      77,481    0.281 ps, 0.861 ps                 0.862 ps              pass
+``shift``  TT      77,481    1.391 ps, 0 ps                     1.392 ps              pass
+``shift``  FF      77,481    0.422 ps, 1.124 ps                 1.125 ps              pass
 =========  ======  ========  =================================  ====================  ======
 
 Every difference is the reference offset of its clock, so a parent that times the block with the
-handed-off SDC sees the port budgets up to 2.064 ps later or earlier than sign-off at SS.
+handed-off SDC sees the port budgets up to 1.392 ps later or earlier than sign-off, at TT. On the
+views of the routed layout before the swaps (views-22) the offsets were up to 2.064 ps, at SS (run
+views-check-24): the swaps moved a few clock arrivals and with them the register that sign-off takes
+as nearest the mean.
 The shrunk revision's SDCs (views-s24) pass in both modes at every corner, within 1.770, 0.316 and
 0.179 ps at SS, TT and FF, where fabric_clk's reference offset is 1.769 ps at SS (run
 views-check-s24).

@@ -810,8 +810,8 @@ of its clock pin, as long as the paths it launches keep 10 ps of slack. A clock 
 register or tree cell, slower than 55 ps at SS gets a copy of its driver at the centre of its farther
 loads, in two rounds. The builder alone does not reach the limit at the SRAM clock pins moved up the
 tree, at its last branch nets and at the fabric reset synchronizer, 200 um from the other fabric
-registers (run grt-8). The routed layout is signed off as the detailed router leaves it, with no
-ECO round.
+registers (run grt-8). The routed layout is signed off after the threshold swaps of section 9.10,
+with no ECO round that moves a cell or a wire.
 
 
 9.8 Second revision
@@ -1028,6 +1028,43 @@ rows, so global placement leaves it free, while repair and hold buffers can stil
 
 With these settings the base's detailed route was clean after seven passes in 2 h 51 min at 12
 threads and a peak of 45.8 GB, with 36,635 violations after the first pass (run route-11).
+
+
+9.10 Threshold swaps
+~~~~~~~~~~~~~~~~~~~~
+
+The routed layout's last setup, hold and slew misses are closed by threshold swaps alone. Each LVT
+cell of the library has an SLVT twin of the same outline, pins and routing obstructions, whose
+abstract differs only in the threshold implant layers, so a swap moves no cell and no wire. The
+swap stage (part of ``make final``) reads the routed database with its extracted parasitics at SS, TT
+and FF, in the constraints of ``func`` and then of ``shift``, and swaps in four steps:
+
+1. Setup: each endpoint with less than 3 ps of setup slack at any corner has the LVT cells of its
+   worst data path swapped, the launch register included and hold buffers left out, one at a time
+   and the slowest first, until it has 3 ps.
+2. Hold: each endpoint with less than 1.5 ps of hold slack has its capture register swapped, then
+   the cells of its capture clock from the register upwards, so that the capture edge comes earlier.
+3. Clock slew: each register clock pin slower than 58 ps at the worst corner has the driver of its
+   net swapped where every load of that net is a clock pin. The swap is kept only if the pin then
+   has 58 ps at most, 2 ps inside the limit of 60 ps at TT.
+4. Data slew: each pin over the libraries' maximum transition of 320 ps has its driver swapped,
+   kept only if the pin then has 300 ps at most.
+
+A swap is kept only if it improves its own endpoint or pin and makes no endpoint newly miss setup
+or hold and no clock pin newly slower than 58 ps at any corner. Otherwise it is undone. The SLVT
+share of section 10.1 is checked after the stage by ``make layout-checks``. The stage reports each
+swap with the slack before and after it, and the final report and GDS are then made again from the
+swapped database.
+
+On the base's routed layout of the present RTL the stage kept 5 swaps in ``func`` and none in
+``shift`` (run route-26): two buffers on the paths of the two setup misses, which take the worst setup slack at SS from -5.4
+ps to +2.4 ps, and
+the capture clock's two tree buffers and clock gate of the one hold miss, from -1.4 ps to +2.6 ps at
+FF. The layout's sign-off then passes setup and hold at every corner (run signoff-b26), with SLVT at
+3.6% of the cells (run layout-checks-26). Ten register clock pins stay over 58 ps at SS, among them
+the fabric reset synchronizer's three registers, whose long clock nets no driver swap brings within
+the limit. On the shrunk revision's layout the stage's script read +2.4 ps of setup from -27.2 ps
+with 9 swaps in a trial outside the make build (run vt-25), which has not been signed off.
 
 
 10 Timing

@@ -810,26 +810,72 @@ the RTL of commit 2feab6e (Cosenza-DTE Changes after RTL Freeze, section
      - 0 router rules, DRC passes
      - 19,952
      - shrink-route-24
+   * - vt-25
+     - f4a45fe (layouts of route-22 and shrink-route-24)
+     - trial of the threshold swap script outside the make build: base 5 swaps, shrunk 9 swaps; not signed off, logs lost with the machine
+     - +2.4 (both)
+     - -
+     - +2.6 (base), +3.9 (shrunk)
+     - -
+     - -
+     - -
+     - vt-25
+   * - route-26
+     - fc9d7ec (flow of route-22 with the swap stage)
+     - ``make -j3 signoff SIGNOFF_FLAGS=--record`` from an empty build folder in 5 h 02 min: the routed layout of route-22 repeated exactly (2 h 25 min route, 47.8 GB), then 5 threshold swaps
+     - +2.4 (after swaps; -5.4 before)
+     - 0
+     - +2.6 (after swaps)
+     - 0
+     - 0 (router)
+     - -
+     - route-26
+   * - shrink-grt-26
+     - fc9d7ec (base floorplan of route-26)
+     - shrunk revision from floorplan to global route beside route-26, repeating shrink-grt-23; not routed
+     - +0.16
+     - 0
+     - met
+     - 0
+     - -
+     - 20,194
+     - route-26
+   * - signoff-b26
+     - fc9d7ec (layout of route-26 after its swaps)
+     - whole sign-off with --record inside the same command: 26 groups pass; slack fails only on its emptied pending row (removed after), clocks open (clock pin slew at TT); layout-checks-26 and views-check-26 beside it
+     - +2.4
+     - 0
+     - +2.6 (FF)
+     - -
+     - 0 router rules, DRC passes
+     - 19,976
+     - route-26
 
 2 Current layout
 ================
 
-The newest layout is the routed base layout of the RTL of commit 2feab6e
-(run route-22: ``make grt``, ``make route`` and ``make final`` on one
-empty build folder), with no ECO round. Its whole sign-off with
-``--record`` (run signoff-b22) passes 26 groups; routing, DRC, LVS, slew,
-port skew and IR drop are met. Slack fails on setup at SS (-5.4 ps, 2
-endpoints) and hold at FF (-1.4 ps, one scan input), and clocks stays open
-on 7 register clock pins over 60 ps at TT (worst 133.6 ps at the fabric
-reset synchronizer). Its figures stand in ``runs/signoff.csv``. Sign-off,
-the views and the layout checks read this layout by default
-(``LAYOUT_VARIANT`` and the configuration's ``layout`` are ``base``). The
-picture is ``runs/route-22.png``.
+The newest base layout is the routed layout of the RTL of commit 2feab6e
+after its threshold swaps (run route-26: ``make -j3 signoff
+SIGNOFF_FLAGS=--record`` from an empty build folder, whose routed layout
+repeats that of run route-22 exactly), with no ECO round that moves a
+cell or a wire. Its whole sign-off with ``--record`` (run signoff-b26)
+passes 26 groups; setup (+2.4 ps at SS), hold (+2.6 ps at FF), routing,
+DRC, LVS, slew, port skew and IR drop are met. Slack failed only on its
+pending row, under which nothing failed any more, and the row is
+removed. Clocks stays open on 7 register clock pins over 60 ps at TT
+(worst 133.6 ps at the fabric reset synchronizer). Its figures stand in
+``runs/signoff.csv``. Sign-off, the views and the layout checks read
+this layout by default (``LAYOUT_VARIANT`` and the configuration's
+``layout`` are ``base_vt``). The picture is ``runs/route-22.png``, which
+the final report of run route-26 repeats byte for byte.
 
 The shrunk revision's newest layout is of the same RTL (run
 shrink-route-24: ``make shrink-route`` and ``make shrink-final`` from the
 global route of run shrink-grt-23 in the same build folder), with no ECO
-round. Its whole sign-off with ``--record`` (run signoff-s24) ends
+round and before the threshold swap stage, which the revision's sign-off
+configuration now reads (``shrink_vt``) and which has not been built for
+it (a trial read +2.4 ps of setup, run vt-25). Its whole sign-off with
+``--record`` (run signoff-s24) ends
 SIGNOFF OPEN with 25 groups passed: setup at SS misses by 27.2 ps on 5
 endpoints, one pin is 0.8 ps over the slew limit at SS, the fabric reset
 synchronizer's first register is late and slow, and frozen logic stays
@@ -887,6 +933,12 @@ testbench of commit 976727b) with an empty HOME, beside the shrunk
 revision's view checks: 10 passed, 0 failed, in 22 min 15 s. The later
 commits touch runs/, doc/, the README and signoff/pending, which CI does
 not run.
+
+Run ci-26 is ``.ci/run`` in a fresh clone of commit fc9d7ec (the flow
+with the threshold swap stage and the side-by-side ``make signoff``) with
+an empty HOME, at the lowest scheduling priority beside the first passes
+of the base's detailed route of run route-26: 10 passed, 0 failed, in 23
+min 35 s.
 
 Run views-check-24 is ``make views-check`` and ``make views-selftest`` on
 the base's views of run views-22 (layout of route-22), after the SDC

@@ -46,11 +46,11 @@ dte,core_area_um2,72836.4
 dte,die_area_um2,74023.5
 dte,excepted_endpoints,51392
 dte,exceptions,13
-dte,hold_slack_ns,-0.001355
+dte,hold_slack_ns,0.002648
 dte,max_delays_ns,7.8888
 dte,period_ns,0.8888
-dte,power_mw,148.338
-dte,setup_slack_ns,-0.005432
+dte,power_mw,148.339
+dte,setup_slack_ns,0.002371
 dte,stream_rate,0.888861
 dte,synth_cells,100389
 dte,timed_endpoints,131802
