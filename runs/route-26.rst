@@ -131,6 +131,11 @@ LVT ones (commit eb1eb57), ``make scan-shift`` flushes all 52 chains on
 the swapped netlist (5 min) and ``make scan-shift-selftest`` still fails
 the copy with two scan inputs swapped.
 
+With the row removed, ``signoff run signoff/dte.toml --only slack,clocks``
+on the same layout (run signoff-b26s, not recorded) passes slack, 39 of 39
+items, and leaves clocks open on its pending row, 14 of 16 items:
+SIGNOFF PARTIAL, since the other groups were not run in it.
+
 4 Not met and not run
 =====================
 
