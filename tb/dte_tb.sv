@@ -2341,6 +2341,19 @@ module dte_tb;
     base = take_list_space(0) | 64'h3;
     queue_job(base, entries);
 
+    // Two pairs that start in the last pair of a line, so that the second
+    // pair is alone in the next line. The first pair goes out by itself
+    // before the next line is read, and the last pair alone then ends the
+    // job: a job of two taken one pair at a time.
+    base = take_list_space(2, 1'b1) | 64'h38;
+    region = data_region(base);
+    entries = '{entry_at(base, region + 64'h8040, 64), entry_at(base, region + 64'h9123, 40)};
+    queue_job(base, entries);
+    base = take_list_space(2, 1'b1) | 64'h38;
+    region = data_region(base);
+    entries = '{entry_at(base, region + 64'hA000, 7), entry_at(base, region + 64'hA007, 120)};
+    queue_job(base, entries);
+
     // Reads that would cross a 4 KB page
     base = take_list_space(6);
     region = data_region(base);
