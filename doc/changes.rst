@@ -149,8 +149,8 @@ Lint                        pass                                       lint-22
 Testbench                   12 runs pass, every full-rate step 32,000  bench-7
                             beats in 36,000 cycles
 Four-state check            pass                                       xcheck-22
-Line and branch coverage    100% (no exclusion)                        function-24
-Mutants                     29 of 30, and 20 of 20 in control logic    function-24
+Line and branch coverage    100% (no exclusion)                        function-27
+Mutants                     29 of 30, and 20 of 20 in control logic    function-27
 ==========================  =========================================  ==============
 
 The first run on the changed RTL (run function-22) left five survivors among the 50 mutants of both
@@ -169,4 +169,14 @@ slot passes together with the data slot after it while a duplicate of that data 
 completion register. The ``errors`` run now makes that case 12 times with a duplicate that carries
 other data. Run function-24 on the testbench of commit 976727b catches both (29 of 30 mutants, and 20
 of 20 in control logic), and ``meta_ren`` alone survives.
+
+A one-line fault outside the mutants' draw also passed every run: the coalescer's test that one pair
+remains after an issue of one pair, inverted (``rtl/dte_coalesce.sv``, ``remaining_one``, compared
+unequal to 2 in place of equal). It shows at the ports only when a job's last two pairs leave one at
+a time, which needs the second last pair in the last pair of a line and the last line not yet read
+when it leaves. No run had a job of that shape reach its last line late, so the ``errors`` run now
+queues jobs of two pairs that start in the last pair of a line. With the fault the job goes on past
+its last pair and the run fails at the next list request (run mut-27, seeds 1 to 9). Run function-27
+on the testbench of commit 31d295f passes with the same figures as function-24 (29 of 30 mutants, 20
+of 20 in control logic, ``meta_ren`` the survivor).
 

@@ -1198,6 +1198,8 @@ Run                 Content
 ``small``           Blocks of 1 to 32 bytes, several a line, rate printed
 ``errors``          Strays, duplicates far behind the head and at it (M4), empty jobs and blocks, a job
                     ending in an empty block, repeated and overlapping blocks, misaligned list base,
+                    jobs of two pairs that start in the last pair of a line (while the next line is
+                    not yet read, the first pair leaves alone and the last pair alone ends the job),
                     4 KB page crossings, address wrap, limits cut while reads wait, and a stray for
                     each of the 256 tags once every tag has last held a completed line. Then, on
                     consecutive tags holding a data line, a list line and a data line, the first line

@@ -27,11 +27,11 @@ unless another run is named.
 | Hold | SS and FF, 8 ps uncertainty | +19.0 ps at SS, +16.5 ps at TT, +2.6 ps at FF in both modes (-1.4 ps at FF before the swaps, signoff-b22) | signoff-b26 (fc9d7ec) | met, small margin |
 | `scan_en` in shift | 2.0 ns outside, timed in `shift` | +1,988 ps setup at SS (signoff-b22); the worst setup path of `shift` has +1,986 ps at SS in signoff-b26; window in the integration notes | signoff-b22 (7335a6e), signoff-b26 (fc9d7ec) | met |
 | Port budgets | cpl 445, req 400, stream and desc 355, scan 355, AHB 1000 ps | in both SDCs, sign-off holds the scan ports to 355 ps | signoff-b22 (7335a6e) | met |
-| Stream rate | 8 beats in 9 cycles | 31999 in 36000 (0.88886) | function-24 (976727b) | met |
-| Adjacent blocks, jobs of 16 | 8 in 9 at a 253-cycle round trip | 32000 in 36000 at every page alignment and line order, for jobs of 16 adjacent or separate blocks, at `LIMIT_LINES` 1 with the host at 253 and 252 cycles and at `LIMIT_LINES` 2 (31,763 and 31,882 at `LIMIT_LINES` 1 on the previous arbiter) | bench-7 (2feab6e), function-24 (976727b) | met |
-| Small blocks | up to two a cycle | 2232 in 2000 cycles, about 1.1 a cycle (port bound 1.6) | function-24 (976727b) | open |
-| Head line to first beat | at most 8 cycles | 8 cycles | function-24 (976727b) | met, no margin |
-| Coverage | 90% of lines and branches (sign-off bar) | 100% of lines and branches, mutants 29 of 30 and 20 of 20 in control logic (`meta_ren` stuck at 1 survives) | function-24 (976727b) | met |
+| Stream rate | 8 beats in 9 cycles | 31999 in 36000 (0.88886) | function-27 (31d295f) | met |
+| Adjacent blocks, jobs of 16 | 8 in 9 at a 253-cycle round trip | 32000 in 36000 at every page alignment and line order, for jobs of 16 adjacent or separate blocks, at `LIMIT_LINES` 1 with the host at 253 and 252 cycles and at `LIMIT_LINES` 2 (31,763 and 31,882 at `LIMIT_LINES` 1 on the previous arbiter) | bench-7 (2feab6e), function-27 (31d295f) | met |
+| Small blocks | up to two a cycle | 2232 in 2000 cycles, about 1.1 a cycle (port bound 1.6) | function-27 (31d295f) | open |
+| Head line to first beat | at most 8 cycles | 8 cycles | function-27 (31d295f) | met, no margin |
+| Coverage | 90% of lines and branches (sign-off bar) | 100% of lines and branches, mutants 29 of 30 and 20 of 20 in control logic (`meta_ren` stuck at 1 survives) | function-27 (31d295f) | met |
 | SLVT | at most 35% of cells | 3.6% (4,707 of 132,243 cells, 5 of them from the threshold swaps) | layout-checks-26 (fc9d7ec) | met |
 | Utilization | 44% | 43.96% at the outline, 50% after global route | outline (ede7b5a), route-22 | met at the outline |
 | Outline | about 1.4:1, long side east-west | 321.408 x 230.310 um | outline (ede7b5a) | met |
